@@ -1,0 +1,366 @@
+.. ======================================================================
+.. specification.rst
+.. Ocelot-RXE match cluster functional specification
+.. ======================================================================
+
+==========================================
+Ocelot-RXE Match Cluster: Specification
+==========================================
+
+1 Overview
+==========
+
+The Ocelot-RXE match cluster scans four reassembled payload streams of
+4 bytes a cycle each and returns one verdict per packet on each stream. Each
+stream has its own match engine (``rxe_engine``), and the cluster top
+(``rxe_cluster``) holds the verdict spine, the hit counters, the alert log, the
+table loader and the register port. All four engines hold the same rule set.
+
+Matching follows the lookahead finite automaton of *Hardware Implementation for
+Scalable Lookahead Regular Expression Detection* (sections II and III). Exact
+strings are found first and become events. A correlation unit checks each event
+against per-rule order and distance records, and repetition components are
+confirmed by repetition checkers that count class bytes after a trigger string.
+The paper's dual-port buffers and its contents lookup, frequent repetition and
+short string modules are not implemented.
+
+The ports, the register map and every case in which two requests meet are
+given in the interface specification (``doc/interface.rst``). This document
+gives the matching function, the tables that the loader writes, the pipeline
+and the sizes.
+
+2 Terms
+=======
+
+The terms below are used throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Term
+     - Meaning
+   * - beat
+     - One accepted transfer on a payload port: up to 4 bytes, lane 0 (bits
+       7:0) first in stream order.
+   * - packet offset
+     - Position of a byte in its packet, from 0. Held modulo 65,536.
+   * - event
+     - One node visit in the correlation unit: a string hit, a checker open,
+       a checker close, or the repeated visit of a sibling node.
+   * - node
+     - One of 512 correlation records, numbered 0 to 511.
+   * - anchor
+     - The end offset of the hit that last activated a node.
+   * - limit
+     - The last packet offset at which the string of a node may start, set by
+       a checker close. ``OPEN`` (65,535) when no close has been seen.
+
+3 Engine function
+=================
+
+3.1 Packets
+-----------
+
+A packet starts with a beat that has ``start`` set and ends with a beat that has
+``end`` set (a one-beat packet has both). Every beat but the last carries 4
+bytes. The last carries ``bytes`` bytes (1 to 4) in the low lanes. The flow tag
+is the same on every beat of a packet. All per-packet state of the engine
+(packet offset, string window, checkers, active nodes, verdict priority) starts
+clear for each packet, so no match spans two packets.
+
+3.2 String detector
+-------------------
+
+Each byte position of a beat (lane 0 to 3) has its own hash lane with its own
+copy of the signature table (256 buckets of 64 bits). For the byte at packet
+offset ``x``, the lane hashes the 4 bytes ``b0`` (at ``x``), ``b1`` (at
+``x-1``), ``b2`` and ``b3``::
+
+    hash = b0 ^ rotl8(b1, 1) ^ rotl8(b2, 2) ^ rotl8(b3, 3)
+
+where ``rotl8`` rotates a byte left. The bucket ``hash`` holds at most one
+string, laid out as below.
+
+.. list-table:: Signature table entry (select 0)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 47:0
+     - String bytes, last byte in 7:0, the byte before it in 15:8, and so on.
+       Bytes beyond the length are 0.
+   * - 50:48
+     - Length ``L``, 4, 5 or 6.
+   * - 51
+     - Valid.
+   * - 60:52
+     - Node of the string (its first node).
+   * - 63:61
+     - Reserved, 0.
+
+A string hit is reported at ``x`` when the entry is valid, its ``L`` bytes
+equal the bytes at ``x-L+1`` to ``x``, and ``x-L+1`` is not before the first
+byte of the packet. The hit is a string event with the entry's node, end offset
+``x`` and length ``L``. Each byte gives at most one string event.
+
+3.3 Class filter
+----------------
+
+Each lane has its own copy of the class bitmap (256 words of 64 bits, addressed
+by the byte value). Bit ``c`` of word ``b`` is set when byte value ``b`` belongs
+to class ``c``. The lane gives a 64-bit class vector for every byte.
+
+3.4 Repetition checkers
+-----------------------
+
+The engine has ``REPETITION_CHECKERS`` checkers (8 in this design). Each has
+the setting word below, written by the loader with select 4 and the checker's
+number as index.
+
+.. list-table:: Checker setting word (select 4)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 8:0
+     - Trigger node: a string event with this node arms the checker.
+   * - 17:9
+     - Checker node ``O``: the node of the checker's open and close events.
+   * - 23:18
+     - Class ``c``.
+   * - 31:24
+     - Minimum count ``min``, 1 to 255.
+   * - 39:32
+     - Maximum count ``max``, ``min`` to 255.
+   * - 62:40
+     - Reserved, 0.
+   * - 63
+     - Enable.
+
+A write of the setting word also returns the checker to idle. An enabled
+checker works on the bytes of a packet in order, and is idle at the first byte
+of every packet. At each byte ``x`` the run is updated first and arming
+follows.
+
+Run update, when armed. If byte ``x`` is in class ``c``, the count rises by 1.
+When the count reaches ``min``, the checker reports an open event at ``x``.
+When the count reaches ``max``, it reports a close event at ``x`` and goes idle.
+If byte ``x`` is not in class ``c``, the checker goes idle, and reports a close
+event at ``x-1`` if it had opened. At the last byte of the packet an armed
+checker goes idle, after a close event at that byte if it had opened.
+
+Arming, when idle. A string event at ``x`` whose node is the trigger node arms
+the checker with a count of 0, so that the run starts at ``x+1``. A string
+event is not taken while the checker is armed, nor in a beat in which the
+checker went idle. A checker therefore reports at most one open and one close
+event for each arming, and at most one of each in a beat, and a close always
+follows its open.
+
+A run that is not in class at its first byte ends with no event. An open event
+at ``x`` means that bytes ``x-min+1`` to ``x`` are in class. A close event at
+``y`` means that the run covers its start to ``y``, and no further where it
+ended below ``max``.
+
+3.5 Event order and the burst bound
+-----------------------------------
+
+Events reach the correlation unit in order of end offset. Events with the same
+end offset are taken in this order: the string event, then the checker events
+in checker order, each checker's open before its close. A node with a sibling
+is visited again, with the same event, straight after it.
+
+Events and sibling visits together must not exceed ``n + 32`` in any ``n``
+consecutive beats of a stream. Under that bound no beat is refused. Above it
+``payload_ready`` falls and no event is lost.
+
+3.6 Node records
+----------------
+
+The correlation unit has 512 node records of 64 bits, written with select 2.
+
+.. list-table:: Node record (select 2)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 8:0
+     - Next node. In a final node, bits 7:0 are the action index.
+   * - 17:9
+     - Sibling node, visited with the same event. 0 means none.
+   * - 18
+     - First: the node needs no activation and has no distance check.
+   * - 19
+     - Final: a pass is a match of the rule.
+   * - 28:20
+     - Minimum distance ``dmin``.
+   * - 37:29
+     - Maximum distance ``dmax``. 511 means no upper bound.
+   * - 47:38
+     - History distance ``h``. 0 means no history check.
+   * - 55:48
+     - History low byte ``lo``.
+   * - 63:56
+     - History high byte ``hi``.
+
+A checker node ``O`` has no sibling, and its sibling field is ignored.
+
+3.7 Correlation
+---------------
+
+The unit holds, for each packet, an active bit and a last-hit record (anchor and
+limit) for each node, and an opened bit for each checker. All active bits and
+opened bits are clear at the first event of each packet.
+
+A string event or an open event at node ``n`` with end offset ``e`` passes when
+all of the conditions below hold.
+
+1. Node ``n`` is first, or it is active and ``dmin <= e - anchor(n)`` and
+   (``dmax = 511`` or ``e - anchor(n) <= dmax``), with the difference taken
+   modulo 65,536.
+2. For a string event of length ``L`` at a node that is not first, the limit
+   of ``n`` is ``OPEN`` or ``e - L + 1 <= limit(n)``.
+3. If ``h`` is not 0, the byte at packet offset ``e - h`` lies in the packet,
+   ``h`` is at most the history reach of 768 bytes, and ``lo <= byte <= hi``.
+
+When the event passes:
+
+- a final node gives a match with action index ``next[7:0]``;
+- any other node activates node ``next``: its active bit is set, its anchor
+  becomes ``e`` and its limit becomes ``OPEN``;
+- for an open event, the opened bit of its checker is set.
+
+A close event at node ``O`` with end offset ``y`` does nothing unless its
+checker's opened bit is set. Then the limit of node ``next`` of ``O`` becomes
+``y + 1``, and the opened bit is cleared. A close event never matches and never
+activates.
+
+A sibling visit is an event of the same kind, end offset and length at the
+sibling node, and is judged by the same rules.
+
+3.8 Rule actions and verdicts
+-----------------------------
+
+The action table has 256 words of 64 bits, written with select 3.
+
+.. list-table:: Action word (select 3)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Verdict action.
+   * - 39:32
+     - Priority.
+   * - 46:40
+     - Hit counter index.
+   * - 47
+     - Count: the match increments the hit counter.
+   * - 48
+     - Alert: the match writes an alert.
+   * - 63:49
+     - Reserved, 0.
+
+Every match is handled in event order. It increments its hit counter if the
+count bit is set, and raises an alert (action index, flow tag, end offset) if
+the alert bit is set. The verdict of a packet carries the action of its match
+with the highest priority. Of matches with equal priority the first wins. A
+packet with no match has action 0. Each packet gives exactly one verdict, and
+verdicts leave in packet order.
+
+3.9 Rule-set limits
+-------------------
+
+The limits below follow from the tables and are for the rule compiler to keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Limit
+   * - strings
+     - 4 to 6 bytes, one for each hash bucket (256)
+   * - nodes
+     - 512, including sibling and checker nodes
+   * - rule actions
+     - 256
+   * - repetition components
+     - one for each checker, with a count of 1 to 255
+   * - distance between components
+     - end to end, up to 510 bytes, or unbounded
+   * - history checks
+     - one byte range a node, up to 768 bytes back
+   * - classes
+     - 64
+
+4 Pipeline and latency
+======================
+
+The engine is a pipeline from the payload port to the verdict port. The edges
+from the capture of the last beat to the launch of its verdict are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 1
+     - engine ingress register, fed from the west pins through port buffers
+   * - 2
+     - hash, signature and class addresses taken by the memories, history
+       write
+   * - 3
+     - signature compare to string hit, class vectors registered
+   * - 4
+     - checker select and run update, armed by the string hits of edge 3
+   * - 5
+     - events written to the queue, or passed straight through when it is
+       empty
+   * - 6
+     - queue head to node record address
+   * - 7
+     - node record registered, last-hit and history addresses taken
+   * - 8
+     - distance check, active check and set, last-hit write, history check
+   * - 9
+     - action address taken
+   * - 10
+     - action registered, verdict priority update
+   * - 11
+     - end-of-packet marker retires, verdict FIFO, engine verdict register
+   * - 12
+     - top verdict spine register, east pins
+
+The specified bound is 16 cycles from the end beat at the west pins to its
+verdict at the east pins, with an empty queue and one event from the last beat.
+
+5 Throughput
+============
+
+Each engine takes one beat a cycle while the burst bound of section 3.5 holds.
+At 847 MHz that is 27.1 Gb/s an engine and 108.4 Gb/s a cluster. The sustained
+workload must therefore reach at least 99.6% of the peak rate, 31.87 bits a
+cycle on every engine.
+
+The event queue holds 48 beat groups and releases one event a cycle. A beat
+without events takes no group, except an end beat, whose group carries only
+the end-of-packet marker and retires in the same cycle as the event before it.
+``payload_ready`` falls when fewer than 8 groups are free, which covers the
+beats in flight between the port and the queue.
+
+6 History reach
+===============
+
+The history buffer keeps the last 1,024 bytes of the stream, 4 bytes for each
+beat (a short end beat also takes 4). Between the write of a beat and the
+history check of its last event at most 55 beats are accepted (7 in the
+pipeline and 48 in the queue), so 220 bytes of the buffer are spoken for and
+the reach is set at 768 bytes. A check further back fails, as does a check
+before the first byte of the packet.
