@@ -364,3 +364,186 @@ history check of its last event at most 55 beats are accepted (7 in the
 pipeline and 48 in the queue), so 220 bytes of the buffer are spoken for and
 the reach is set at 768 bytes. A check further back fails, as does a check
 before the first byte of the packet.
+
+7 Clocks, resets and modes
+==========================
+
+The cluster has two clocks, which are asynchronous to each other, and a reset
+for each. The clock names are also the SDC clock names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 16 34
+
+   * - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Reset
+     - Domain
+   * - ``clk_core``
+     - 1.22 ns (1.18 ns after the timing ECO)
+     - 10 ns
+     - ``rst_core_n``
+     - engines and all top logic but the register front end
+   * - ``clk_reg``
+     - 10 ns
+     - 10 ns
+     - ``rst_reg_n``
+     - register port front end
+
+The sign-off modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and
+``shift`` (both at 1, every clock at 100 MHz). Setup is signed off at the SS
+corner (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation, 35 ps
+of setup uncertainty and 8 ps of hold uncertainty.
+
+Each reset is asserted asynchronously at its pin and released through a
+two-stage synchronizer in its own domain. The logic behind it uses a
+synchronous reset, because the kit's scan flip-flops have no asynchronous
+reset. The synchronized core reset reaches each engine's ``rst_core_n`` port,
+where one register stage follows, and the top's own core logic takes its reset
+through one register stage as well, so every core flip-flop leaves reset on
+the same edge. Each synchronized reset is also synchronized into the other
+domain for the register handshake.
+
+Every flip-flop but the synchronizer stages is scanned. The engine has 8
+chains. Top chain ``n`` (0 to 7) threads chain ``n`` of engines 0 to 3 and then
+a top segment, and chain 8 holds the ``clk_reg`` flip-flops alone, so no chain
+mixes clocks. The kit's scan flip-flop has only an inverted output, so the
+chains invert.
+
+Clock gates sit behind one wrapper around the kit's gate with a test enable.
+They gate the checker settings, the class and checker datapath of an idle
+engine, the correlation pipeline when it is empty, and the counter and log
+pipelines of the top. Each enable is the OR of the reset, the valid bit of
+every stage that the gate clocks and the gate's trigger.
+
+8 Floorplan
+===========
+
+The floorplan follows the data flow. Payload enters each engine from the west
+pins, detection sits in the west half of each engine and correlation in the
+east half, and verdicts, hits and alerts leave each engine eastwards into the
+top's strip. The engine macros, from the kit's abstracts, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 18 18
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Total (um2)
+   * - ``fakeram_256x64``
+     - 11
+     - 16.72 x 42.00
+     - 702.2
+     - 7,724.6
+   * - ``fakeregfile_128x64``
+     - 3
+     - 8.36 x 33.60
+     - 280.9
+     - 842.7
+
+The engine's 14 macros take 8,567 um2. The first engine outline is
+236 x 104 um (24,544 um2). At the utilization of 54% (cells and macros over the
+core) set for RTL freeze, that leaves about 4,700 um2 of cells, or 0.19 um2 for
+each of the planned 24,000 cells. The outline is fixed at RTL freeze from the
+synthesized cell area.
+
+Inside each engine the macros form a north row and a south row with the logic
+between them and in the gaps. The four signature tables are in the north-west
+and the four class bitmaps in the south-west, with the hash, compare and
+checker logic between them. The node records and rule actions are in the
+north-east, and the last-hit register files and the history buffer in the
+south-east, around the event queue and correlation logic. The kit's macro pins
+lie on one vertical edge, so macros stand in pairs with their pin edges facing
+an 8 um channel. The north row (seven 16.72 um macros) takes about 149 um and
+the south row (four 16.72 um and three 8.36 um macros) about 124 um of the
+236 um width.
+
+The cluster outline follows from the engine. Four engines are stacked north to
+south with engine 0 at the north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - west margin for pins and port buffers
+     - 4
+     -
+   * - engine
+     - 236
+     - 104 each
+   * - channels between engines
+     -
+     - 10 (12 at most)
+   * - north and south margins
+     -
+     - 5 each
+   * - halo and east strip
+     - 2 + 38
+     -
+   * - cluster die
+     - 280
+     - 456
+
+The height is 4 x 104 + 3 x 10 + 2 x 5 = 456 um, and the width is
+4 + 236 + 2 + 38 = 280 um, so the die is 1.63 times as tall as it is wide. In
+the strip each engine's hit counter register file sits beside its engine, and
+the alert log, the loader and the register port are near the north end.
+
+9 Power grid
+============
+
+Engines route signals and supplies on M1 to M6 and have their supply pins on
+M6 straps. The top routes signals on M1 to M7, and M8 and M9 carry a power
+mesh over the whole cluster. The 3% static drop on each rail is split between
+the levels, 1.0% inside an engine and 2.0% in the top grid down to the engine
+pins. Memory power is taken as 3 mW for each 256x64 macro and 2 mW for each
+two-port macro (61 macros, 167 mW). The bumps are assumed on a 100 um grid for
+each rail, offset by half a pitch, with a second analysis on a 150 um grid for
+the sensitivity to that assumption.
+
+10 Timing budgets
+=================
+
+The port budgets are shares of the period, as listed below for both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Ports
+     - Share
+     - At 1.22 ns
+     - At 1.18 ns
+   * - ``ingress<n>_*`` in and out
+     - 45%
+     - 549 ps
+     - 531 ps
+   * - ``verdict<n>_*`` out
+     - 50%
+     - 610 ps
+     - 590 ps
+   * - ``reg_*`` in and out
+     - 40% of 10 ns
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 40% of 10 ns
+     - 4.0 ns
+     - 4.0 ns
+
+Every engine input and output is registered inside the engine. On the east
+side the top's end of each engine port is a flip-flop and a short wire, so
+those ports get half the period on each side. The ``payload_*`` ports carry
+the top's west budget less a port buffer and about 10 um of wire. The base
+layout is repaired with 40 ps of setup margin, so that the 847 MHz timing ECO
+starts near closure and stays within 3% of each level's instances. SLVT cells
+stay under 28% at each level. Memory timing rests on typical-only views with a
+10% derate, so memory paths are estimates.

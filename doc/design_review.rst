@@ -1,0 +1,142 @@
+.. ======================================================================
+.. design_review.rst
+.. Review findings on the plan and their coverage
+.. ======================================================================
+
+====================================
+Ocelot-RXE Match Cluster: Review
+====================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. The findings below give the failing case,
+its severity, the fix now in the specification and the test or run that covers
+it. Bench runs are named by their plusargs (``test=directed`` and so on) and
+are described in the verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 26 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - Free-running checkers report whole runs. ``login[a-z]{3,5}token`` on
+       "loginbobtoken" sees one 13-byte letter run and misses.
+       ``abc[a-z]{3,5}op`` on "abcxxxxop" misses, and ``ABCDE12xyzFGHIJ``
+       gives a false match.
+     - A checker is armed by a hit of its trigger string and counts from the
+       next byte, with open and close events in end-offset order
+       (specification 3.4).
+     - ``test=directed``
+   * - DR-02
+     - serious
+     - Checker reports on plain text reach 1.64 events a beat with no string
+       hit, and ``[0-9]{1,3}`` on "10.1.2.3" gives two reports from one
+       checker in one beat.
+     - Checkers report only after arming, at most one open and one close an
+       arming, counted in the event bound.
+     - ``test=workload``, ``test=directed``
+   * - DR-03
+     - serious
+     - A packet with no events takes a correlation slot for its marker, which
+       holds a lane to 98.5% with one event-free packet in four.
+     - The marker travels with its beat's events, and a 4-entry verdict FIFO
+       takes two verdicts a cycle.
+     - ``test=workload`` (``engine_bits_per_cycle``)
+   * - DR-04
+     - serious
+     - One string names one node, so ``login.*passwd`` and ``login.*shadow``
+       cannot both advance.
+     - Node records link a sibling node that shares the string, and each node
+       visit is one event.
+     - ``test=directed``
+   * - DR-05
+     - serious
+     - The history ring is overwritten before the check reads it, and
+       back-to-back packets addressed by packet offset overwrite the first
+       bytes of the earlier packet.
+     - Address by a stream offset, with a reach that the queue depth
+       guarantees (specification 6).
+     - ``test=directed``
+   * - DR-06
+     - serious
+     - Clock-gate enables that omit in-flight valid bits freeze the last
+       verdict, skip the last checker update and leave X after a synchronous
+       reset.
+     - Each enable is the OR of the reset, every gated stage's valid bit and
+       the trigger. Port and verdict registers are never gated.
+     - ``test=latency``, ``test=reset_core``, four-state reset check
+   * - DR-07
+     - serious
+     - A core reset alone during a register read is acknowledged with
+       cleared data, a toggle handshake makes a false request after a
+       one-sided reset, and a table write in the first cycle after reset is
+       dropped.
+     - Each reset is synchronized into the other domain, the crossing is a
+       four-phase level handshake, and every core flip-flop leaves reset on
+       the same edge.
+     - ``test=reset_core``, ``test=reset_reg``
+   * - DR-08
+     - serious
+     - One retire a cycle with 1.0 events a beat and a 16-group queue gives
+       95.9% on random traffic and 85.7% on a 24-on, 24-off burst.
+     - The event bound of ``n + 32`` in any ``n`` beats, a 48-group queue with
+       8 groups of reserve, and no space for empty beats.
+     - ``test=workload``, ``test=burst``
+   * - DR-09
+     - serious
+     - A counter memory busy with increments never serves register reads, a
+       single-port log overruns with four engines alerting, and a 64-bit read
+       in halves tears.
+     - Low counter bits in flip-flops, a high-half snapshot, an alert FIFO an
+       engine, a reserved log read slot and a dropped-alert count.
+     - ``test=counters``, ``test=alerts``
+   * - DR-10
+     - serious
+     - A 50 um bump grid on each rail is finer than any package.
+     - Each rail on a 100 um grid offset by half a pitch, with a second run at
+       150 um.
+     - static IR runs at both patterns (open)
+   * - DR-11
+     - minor
+     - A west column of top port registers contradicts the east strip and
+       costs a latency edge.
+     - West pins feed each engine's ingress register through port buffers.
+     - floorplan check in CI, flat timing of the west ports (open)
+   * - DR-12
+     - serious
+     - Found while specifying: a checker close that clears the next string's
+       active bit misses ``abc[x]{3,5}op`` on "abcxxxop", because the close
+       at the out-of-class "o" retires before the event of "op".
+     - A close sets a limit on the next node's start instead, checked when
+       the string's event retires (specification 3.7).
+     - ``test=directed``
+   * - DR-13
+     - serious
+     - Found while specifying: with a 48-group queue up to 55 beats pass
+       between a beat's history write and its last check, so the plan's reach
+       of about 900 bytes would read overwritten bytes.
+     - The reach is 768 bytes (specification 6).
+     - ``test=directed`` (checks at 768 and 769 bytes with the queue full)
+   * - DR-14
+     - serious
+     - Found while specifying: an access that a core reset interrupts is
+       performed again after the release, so a table write replayed from
+       reset staging registers, or a log pop by read, would corrupt state.
+     - The table staging registers have no reset, and the log is released by
+       writing ``ALERT_TAIL`` rather than by a read (interface 8.1).
+     - ``test=reset_core``
+   * - DR-15
+     - minor
+     - Found while specifying: the memories have no reset, so every signature
+       bucket and class word must be written before traffic, which takes over
+       1,500 register accesses.
+     - A fill bit in ``TABLE_ADDR`` writes one word to a whole table.
+     - every bench run (tables are cleared by fill)
