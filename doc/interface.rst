@@ -312,7 +312,8 @@ specification, sections 3.2 to 3.8.
      - checker, 0 to 7
      - every engine
 
-Selects 5 to 7 and indexes beyond a table are ignored. With the fill bit set,
+Selects 5 to 7 and indexes beyond a table are ignored (the checker table has
+8 entries). With the fill bit set,
 the write of ``TABLE_DATA_HI`` writes the same word to every index from
 ``TABLE_ADDR[8:0]`` to the end of the table, one index a cycle, and is
 acknowledged after the last. Software uses it to clear a table at start-up,
@@ -418,8 +419,12 @@ engines, leaves reset on the same edge. While the core is in reset,
 performed. The core reset clears the packets in flight, the event queues, the
 hit counters, the alert log (``ALERT_HEAD``, ``ALERT_TAIL`` and
 ``ALERT_DROPPED``) and ``SCRATCH``. It leaves the tables, the checker settings
-and the ``TABLE_*`` registers as they are. After the release,
-``ingress<n>_ready`` rises within 4 ``clk_core`` cycles.
+and the ``TABLE_*`` registers as they are. The outputs fall within 2
+``clk_core`` cycles of the assertion, because the logic behind the synchronizer
+resets synchronously. After the release, ``ingress<n>_ready`` rises within 4
+``clk_core`` cycles, and register requests are taken from the 32nd cycle on.
+The wait lets the register front end see the core's acknowledge fall before a
+repeated access can change the read data.
 
 A core reset alone, with ``clk_reg`` running, does not disturb the register
 front end. A request that is waiting, or arrives, while the core is in reset is
