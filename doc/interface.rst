@@ -373,8 +373,10 @@ engine at one point in its stream.
   pauses one cycle to take the write. Events retired before see the old
   contents, events after see the new.
 
-A packet in flight during a write can thus be detected with old tables and
-correlated with new ones. To change rules consistently, software stops the
+A checker's open and close events that are still queued when its setting
+word is written take the new checker node ``O``, because the queue stores the
+checker number and not its node. A packet in flight during a write can thus be
+detected with old tables and correlated with new ones. To change rules consistently, software stops the
 traffic of the lanes and waits for their verdicts before it writes.
 
 7 Shared resources

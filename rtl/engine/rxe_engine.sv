@@ -1,0 +1,341 @@
+// ======================================================================
+// rxe_engine.sv
+// Match engine for one payload stream
+// ======================================================================
+
+module rxe_engine #(
+  parameter int REPETITION_CHECKERS = 8
+) (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        payload_valid,
+  output logic        payload_ready,
+  input  logic        payload_start,
+  input  logic        payload_end,
+  input  logic [2:0]  payload_bytes,
+  input  logic [15:0] payload_flow,
+  input  logic [31:0] payload_data,
+  output logic        verdict_valid,
+  output logic [15:0] verdict_flow,
+  output logic [31:0] verdict_action,
+  output logic        hit_valid,
+  output logic [6:0]  hit_counter,
+  output logic        alert_valid,
+  output logic [7:0]  alert_rule,
+  output logic [15:0] alert_flow,
+  output logic [15:0] alert_offset,
+  input  logic        table_valid,
+  input  logic [2:0]  table_select,
+  input  logic [8:0]  table_index,
+  input  logic [63:0] table_data,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  localparam int CHECKERS = REPETITION_CHECKERS;
+
+  logic                  rst_n;
+
+  logic                  port_valid;
+  logic [2:0]            port_select;
+  logic [8:0]            port_index;
+  logic [63:0]           port_data;
+  logic                  table_stall;
+  logic                  signature_write;
+  logic                  class_write;
+  logic [7:0]            memory_index;
+  logic [63:0]           memory_data;
+  logic [CHECKERS-1:0]   setting_write;
+  logic [63:0]           setting_data;
+  logic [CHECKERS-1:0]   setting_clear;
+
+  logic                  queue_full;
+  logic                  beat_valid;
+  logic                  beat_start;
+  logic                  beat_end;
+  logic [2:0]            beat_bytes;
+  logic [15:0]           beat_flow;
+  logic [15:0]           beat_offset;
+  logic [7:0]            beat_number;
+  logic [1:0]            beat_prior;
+  logic [31:0]           beat_data;
+  logic [39:0]           beat_window;
+
+  logic                  lookup_valid;
+  logic [3:0]            lookup_match;
+  logic [35:0]           lookup_node;
+  logic                  hit_beat_valid;
+  logic                  hit_beat_start;
+  logic [3:0]            hit_lane_valid;
+  logic [3:0]            hit_last_lane;
+
+  logic                  group_valid;
+  logic                  group_start;
+  logic                  group_end;
+  logic [15:0]           group_flow;
+  logic [15:0]           group_offset;
+  logic [7:0]            group_beat;
+  logic [3:0]            string_valid;
+  logic [35:0]           string_node;
+  logic [11:0]           string_length;
+
+  logic                  datapath_enable;
+  logic                  datapath_clk;
+  logic [255:0]          class_vector;
+
+  logic [CHECKERS-1:0]   open_valid;
+  logic [2*CHECKERS-1:0] open_lane;
+  logic [CHECKERS-1:0]   close_valid;
+  logic [3*CHECKERS-1:0] close_position;
+  logic [9*CHECKERS-1:0] checker_node;
+
+  logic                  event_valid;
+  logic [1:0]            event_kind;
+  logic [8:0]            event_node;
+  logic [2:0]            event_length;
+  logic [15:0]           event_offset;
+  logic [9:0]            event_stream;
+  logic [3:0]            event_checker;
+  logic [15:0]           event_flow;
+  logic                  event_end;
+  logic                  marker_valid;
+  logic [15:0]           marker_flow;
+  logic                  event_ready;
+
+  logic                  history_read;
+  logic [6:0]            history_address;
+  logic [63:0]           history_data;
+
+  logic                  unused_test;
+
+  // Reset register
+  // The cluster delays its own reset by one flip-flop as well, so every core
+  // flip-flop leaves reset on the same edge.
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_core_n;
+  end
+
+  // Scan chains are stitched in the layout, and test mode needs no logic here.
+  assign scan_out    = '0;
+  assign unused_test = test_mode ^ (^scan_in);
+
+  // Table port
+  rxe_engine_tables #(
+    .CHECKERS (CHECKERS)
+  ) u_tables (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .table_valid     (table_valid),
+    .table_select    (table_select),
+    .table_index     (table_index),
+    .table_data      (table_data),
+    .port_valid      (port_valid),
+    .port_select     (port_select),
+    .port_index      (port_index),
+    .port_data       (port_data),
+    .stall           (table_stall),
+    .signature_write (signature_write),
+    .class_write     (class_write),
+    .memory_index    (memory_index),
+    .memory_data     (memory_data),
+    .setting_write   (setting_write),
+    .setting_data    (setting_data),
+    .setting_clear   (setting_clear)
+  );
+
+  // Ingress
+  rxe_engine_ingress u_ingress (
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .payload_valid (payload_valid),
+    .payload_ready (payload_ready),
+    .payload_start (payload_start),
+    .payload_end   (payload_end),
+    .payload_bytes (payload_bytes),
+    .payload_flow  (payload_flow),
+    .payload_data  (payload_data),
+    .queue_full    (queue_full),
+    .table_stall   (table_stall),
+    .beat_valid    (beat_valid),
+    .beat_start    (beat_start),
+    .beat_end      (beat_end),
+    .beat_bytes    (beat_bytes),
+    .beat_flow     (beat_flow),
+    .beat_offset   (beat_offset),
+    .beat_number   (beat_number),
+    .beat_prior    (beat_prior),
+    .beat_data     (beat_data),
+    .beat_window   (beat_window)
+  );
+
+  // String detector
+  rxe_string_detector u_strings (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .beat_valid     (beat_valid),
+    .beat_start     (beat_start),
+    .beat_end       (beat_end),
+    .beat_bytes     (beat_bytes),
+    .beat_flow      (beat_flow),
+    .beat_offset    (beat_offset),
+    .beat_number    (beat_number),
+    .beat_prior     (beat_prior),
+    .beat_data      (beat_data),
+    .beat_window    (beat_window),
+    .table_write    (signature_write),
+    .table_index    (memory_index),
+    .table_data     (memory_data),
+    .lookup_valid   (lookup_valid),
+    .lookup_match   (lookup_match),
+    .lookup_node    (lookup_node),
+    .hit_beat_valid (hit_beat_valid),
+    .hit_beat_start (hit_beat_start),
+    .hit_lane_valid (hit_lane_valid),
+    .hit_last_lane  (hit_last_lane),
+    .group_valid    (group_valid),
+    .group_start    (group_start),
+    .group_end      (group_end),
+    .group_flow     (group_flow),
+    .group_offset   (group_offset),
+    .group_beat     (group_beat),
+    .string_valid   (string_valid),
+    .string_node    (string_node),
+    .string_length  (string_length)
+  );
+
+  // Class and checker datapath clock
+  // Open while a beat is between the lookup stage and the group register, or
+  // a setting write must return a checker to idle.
+  assign datapath_enable = !rst_n | lookup_valid | hit_beat_valid | group_valid | (|setting_clear);
+
+  rxe_clock_gate u_datapath_gate (
+    .clk         (clk_core),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // Class filter
+  rxe_class_filter u_classes (
+    .clk          (clk_core),
+    .datapath_clk (datapath_clk),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .table_write  (class_write),
+    .table_index  (memory_index),
+    .table_data   (memory_data),
+    .class_vector (class_vector)
+  );
+
+  // Repetition checkers
+  for (genvar c = 0; c < CHECKERS; c++) begin : g_checker
+    rxe_repetition_checker u_checker (
+      .clk            (clk_core),
+      .datapath_clk   (datapath_clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .setting_write  (setting_write[c]),
+      .setting_data   (setting_data),
+      .setting_clear  (setting_clear[c]),
+      .lookup_match   (lookup_match),
+      .lookup_node    (lookup_node),
+      .beat_valid     (hit_beat_valid),
+      .beat_start     (hit_beat_start),
+      .lane_valid     (hit_lane_valid),
+      .last_lane      (hit_last_lane),
+      .class_vector   (class_vector),
+      .open_valid     (open_valid[c]),
+      .open_lane      (open_lane[2*c +: 2]),
+      .close_valid    (close_valid[c]),
+      .close_position (close_position[3*c +: 3]),
+      .checker_node   (checker_node[9*c +: 9])
+    );
+  end
+
+  // History buffer
+  rxe_history_buffer u_history (
+    .clk          (clk_core),
+    .write        (beat_valid),
+    .write_beat   (beat_number),
+    .write_data   (beat_data),
+    .read         (history_read),
+    .read_address (history_address),
+    .read_data    (history_data)
+  );
+
+  // Event queue
+  rxe_event_queue #(
+    .CHECKERS (CHECKERS)
+  ) u_queue (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .group_valid    (group_valid),
+    .group_start    (group_start),
+    .group_end      (group_end),
+    .group_flow     (group_flow),
+    .group_offset   (group_offset),
+    .group_beat     (group_beat),
+    .string_valid   (string_valid),
+    .string_node    (string_node),
+    .string_length  (string_length),
+    .open_valid     (open_valid),
+    .open_lane      (open_lane),
+    .close_valid    (close_valid),
+    .close_position (close_position),
+    .checker_node   (checker_node),
+    .queue_full     (queue_full),
+    .event_valid    (event_valid),
+    .event_kind     (event_kind),
+    .event_node     (event_node),
+    .event_length   (event_length),
+    .event_offset   (event_offset),
+    .event_stream   (event_stream),
+    .event_checker  (event_checker),
+    .event_flow     (event_flow),
+    .event_end      (event_end),
+    .marker_valid   (marker_valid),
+    .marker_flow    (marker_flow),
+    .event_ready    (event_ready)
+  );
+
+  // Correlation unit
+  rxe_correlation_unit #(
+    .CHECKERS (CHECKERS)
+  ) u_correlation (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .event_valid     (event_valid),
+    .event_kind      (event_kind),
+    .event_node      (event_node),
+    .event_length    (event_length),
+    .event_offset    (event_offset),
+    .event_stream    (event_stream),
+    .event_checker   (event_checker),
+    .event_flow      (event_flow),
+    .event_end       (event_end),
+    .marker_valid    (marker_valid),
+    .marker_flow     (marker_flow),
+    .event_ready     (event_ready),
+    .table_valid     (port_valid),
+    .table_select    (port_select),
+    .table_index     (port_index),
+    .table_data      (port_data),
+    .history_read    (history_read),
+    .history_address (history_address),
+    .history_data    (history_data),
+    .verdict_valid   (verdict_valid),
+    .verdict_flow    (verdict_flow),
+    .verdict_action  (verdict_action),
+    .hit_valid       (hit_valid),
+    .hit_counter     (hit_counter),
+    .alert_valid     (alert_valid),
+    .alert_rule      (alert_rule),
+    .alert_flow      (alert_flow),
+    .alert_offset    (alert_offset)
+  );
+
+endmodule
