@@ -176,8 +176,10 @@ of section 3.1 of the specification: a packet starts with ``start``, ends with
 sender may leave gaps between beats at any point.
 
 ``ingress<n>_ready`` is low while the core is in reset, for one cycle when an
-engine takes a detection table write (section 6), and while the event queue of
-engine ``n`` has fewer than 8 free groups.
+engine takes a detection table write (section 6), while the event queue of
+engine ``n`` has fewer than 8 free groups, and while its oldest waiting beat is
+48 beats old (specification, section 5). Within the burst bound of the
+specification (section 3.5) only the first two cases occur.
 
 4 Register port
 ===============

@@ -169,8 +169,12 @@ ended below ``max``.
 
 Events reach the correlation unit in order of end offset. Events with the same
 end offset are taken in this order: the string event, then the checker events
-in checker order, each checker's open before its close. A node with a sibling
-is visited again, with the same event, straight after it.
+in checker order, each checker's open before its close. One exception follows
+from the beat groups of the queue: a close at ``x-1`` that a checker reports
+for an out-of-class byte ``x`` in lane 0 follows every event of the previous
+beat. A node with a sibling is visited again, with the same event, straight
+after it. A node or action table write can fall between two visits of one
+event. Sibling chains must not form a loop.
 
 Events and sibling visits together must not exceed ``n + 32`` in any ``n``
 consecutive beats of a stream. Under that bound no beat is refused. Above it
@@ -352,17 +356,23 @@ cycle on every engine.
 The event queue holds 48 beat groups and releases one event a cycle. A beat
 without events takes no group, except an end beat, whose group carries only
 the end-of-packet marker and retires in the same cycle as the event before it.
-``payload_ready`` falls when fewer than 8 groups are free, which covers the
-beats in flight between the port and the queue.
+A second event-free packet in a row takes a cycle of its own, which the beat
+that carried it has already paid for. ``payload_ready`` falls when fewer than
+8 groups are free, which covers the beats in flight between the port and the
+queue, and when the oldest beat whose events wait for their history check is
+48 beats old. Within the burst bound neither condition refuses a beat. Each
+queue entry has its own clock gate, opened only by a write to that entry or by
+the reset.
 
 6 History reach
 ===============
 
 The history buffer keeps the last 1,024 bytes of the stream, 4 bytes for each
 beat (a short end beat also takes 4). Between the write of a beat and the
-history check of its last event at most 55 beats are accepted (7 in the
-pipeline and 48 in the queue), so 220 bytes of the buffer are spoken for and
-the reach is set at 768 bytes. A check further back fails, as does a check
+history check of its last event at most 54 beats are accepted: the queue
+refuses beats once its oldest waiting beat is 48 beats old, and 7 more can be
+in flight. So 216 bytes of the buffer are spoken for, and the reach is set at
+768 bytes. A check further back fails, as does a check
 before the first byte of the packet.
 
 7 Clocks, resets and modes

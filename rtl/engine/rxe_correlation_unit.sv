@@ -1,0 +1,745 @@
+// ======================================================================
+// rxe_correlation_unit.sv
+// Node checks, rule actions and packet verdicts
+// ======================================================================
+
+module rxe_correlation_unit #(
+  parameter int CHECKERS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        event_valid,
+  input  logic [1:0]  event_kind,
+  input  logic [8:0]  event_node,
+  input  logic [2:0]  event_length,
+  input  logic [15:0] event_offset,
+  input  logic [9:0]  event_stream,
+  input  logic [3:0]  event_checker,
+  input  logic [15:0] event_flow,
+  input  logic        event_end,
+  input  logic        marker_valid,
+  input  logic [15:0] marker_flow,
+  output logic        event_ready,
+
+  input  logic        table_valid,
+  input  logic [2:0]  table_select,
+  input  logic [8:0]  table_index,
+  input  logic [63:0] table_data,
+
+  output logic        history_read,
+  output logic [6:0]  history_address,
+  input  logic [63:0] history_data,
+
+  output logic        verdict_valid,
+  output logic [15:0] verdict_flow,
+  output logic [31:0] verdict_action,
+  output logic        hit_valid,
+  output logic [6:0]  hit_counter,
+  output logic        alert_valid,
+  output logic [7:0]  alert_rule,
+  output logic [15:0] alert_flow,
+  output logic [15:0] alert_offset
+);
+
+  // ====================================================================
+  // Constants and records
+  // ====================================================================
+
+  localparam logic [2:0]  SELECT_NODE   = 3'd2;
+  localparam logic [2:0]  SELECT_ACTION = 3'd3;
+  localparam logic [1:0]  KIND_STRING   = 2'd0;
+  localparam logic [1:0]  KIND_OPEN     = 2'd1;
+  localparam logic [1:0]  KIND_CLOSE    = 2'd2;
+  localparam logic [15:0] LIMIT_OPEN    = 16'hFFFF;
+  localparam logic [9:0]  HISTORY_REACH = 10'd768;
+  localparam logic [8:0]  DISTANCE_ANY  = 9'd511;
+  localparam int          VERDICTS      = 4;
+  localparam int          ACTION_DELAY  = 3;
+
+  // Visit whose node record is being read
+  typedef struct packed {
+    logic        valid;
+    logic        fetched;       // record read on the edge that loaded the slot
+    logic [1:0]  kind;
+    logic [8:0]  node;
+    logic [15:0] offset;
+    logic [15:0] start;         // first byte of a string
+    logic [9:0]  stream;
+    logic [3:0]  checker_index;
+    logic [15:0] flow;
+    logic        clear;         // first event of a packet
+    logic        end_first;     // a packet ends after this slot
+    logic        end_second;    // and an event-free packet after that
+    logic [15:0] second_flow;
+  } visit_t;
+
+  // Visit with its record, at the check
+  typedef struct packed {
+    logic            valid;
+    logic [1:0]      kind;
+    logic            node_memory;
+    logic            node_half;
+    logic [2:0][7:0] node_select;
+    logic [8:0]      next;
+    logic [2:0][7:0] next_select;
+    logic            first_node;
+    logic            final_node;
+    logic [15:0]     window_low;    // anchors that pass, as a circular range
+    logic [15:0]     window_high;
+    logic            window_wrap;
+    logic            window_empty;
+    logic [7:0]      low;
+    logic [7:0]      high;
+    logic            history_check;
+    logic            history_reach;
+    logic [2:0]      byte_select;
+    logic [15:0]     offset;
+    logic [15:0]     start;
+    logic [3:0]      checker_index;
+    logic [15:0]     flow;
+    logic            clear;
+    logic            forward_match;
+    logic            forward_distance_ok;
+    logic            forward_limit_ok;
+    logic            end_first;
+    logic            end_second;
+    logic [15:0]     second_flow;
+  } check_t;
+
+  // Match and packet ends, on the way to the verdict
+  typedef struct packed {
+    logic        match;
+    logic [7:0]  action_index;
+    logic [15:0] offset;
+    logic [15:0] flow;
+    logic        end_first;
+    logic        end_second;
+    logic [15:0] second_flow;
+  } result_t;
+
+  // Delayed action write
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  index;
+    logic [48:0] data;
+  } action_write_t;
+
+  // Verdict FIFO entry
+  typedef struct packed {
+    logic [15:0] flow;
+    logic [31:0] action;
+  } verdict_t;
+
+  // Three 8-bit one-hot fields of a node number
+  function automatic logic [2:0][7:0] predecode(input logic [8:0] node);
+    logic [2:0][7:0] select;
+    for (int g = 0; g < 3; g++) begin
+      select[g] = 8'b1 << node[3*g +: 3];
+    end
+    return select;
+  endfunction
+
+  // Node one-hot from the three fields
+  function automatic logic [511:0] decode(input logic [2:0][7:0] select);
+    logic [511:0] onehot;
+    for (int n = 0; n < 512; n++) begin
+      onehot[n] = select[2][n / 64] & select[1][(n / 8) % 8] & select[0][n % 8];
+    end
+    return onehot;
+  endfunction
+
+  // ====================================================================
+  // Pipeline clock
+  // ====================================================================
+
+  visit_t                            visit;
+  check_t                            check;
+  result_t                           result;
+  result_t                           lookup;
+  logic                              retire_first;
+  logic                              retire_second;
+  logic [15:0]                       retire_flow;
+  logic [15:0]                       retire_second_flow;
+  action_write_t [ACTION_DELAY-1:0]  action_delay;
+
+  logic pipe_enable;
+  logic pipe_clk;
+  logic table_pause;
+  logic node_write;
+  logic action_write;
+
+  assign node_write   = table_valid & (table_select == SELECT_NODE);
+  assign action_write = table_valid & (table_select == SELECT_ACTION) & !table_index[8];
+  assign table_pause  = table_valid & ((table_select == SELECT_NODE) | (table_select == SELECT_ACTION));
+
+  // Gate enable: anything in flight or arriving
+  always_comb begin
+    pipe_enable = !rst_n | event_valid | marker_valid | table_pause;
+    pipe_enable = pipe_enable | visit.valid | visit.end_first;
+    pipe_enable = pipe_enable | check.valid | check.end_first;
+    pipe_enable = pipe_enable | result.match | result.end_first;
+    pipe_enable = pipe_enable | lookup.match | lookup.end_first;
+    pipe_enable = pipe_enable | retire_first;
+    for (int i = 0; i < ACTION_DELAY; i++) begin
+      pipe_enable = pipe_enable | action_delay[i].valid;
+    end
+  end
+
+  rxe_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  // ====================================================================
+  // Edge 6: event taken, node record read
+  // ====================================================================
+
+  logic [63:0] node_data [2];
+  logic [63:0] record;
+  logic [8:0]  record_next;
+  logic [8:0]  record_sibling;
+  logic        record_first;
+  logic        record_final;
+  logic [8:0]  record_distance_min;
+  logic [8:0]  record_distance_max;
+  logic [9:0]  record_history;
+  logic [7:0]  record_low;
+  logic [7:0]  record_high;
+
+  assign record              = node_data[visit.node[8]];
+  assign record_next         = record[8:0];
+  assign record_sibling      = record[17:9];
+  assign record_first        = record[18];
+  assign record_final        = record[19];
+  assign record_distance_min = record[28:20];
+  assign record_distance_max = record[37:29];
+  assign record_history      = record[47:38];
+  assign record_low          = record[55:48];
+  assign record_high         = record[63:56];
+
+  // Sibling visits and reads put off by a table write hold the queue.
+  // The verdict FIFO room is checked here too: a slot with two packet ends
+  // waits until the FIFO and the slots ahead of it leave room for both.
+  logic       fetched;
+  logic       sibling;
+  logic       refetch;
+  logic [2:0] doubles;
+  logic [2:0] verdict_count;
+  logic       verdict_room;
+  logic       take;
+  logic       take_end;
+  logic       take_second;
+  logic       after_end;
+
+  assign fetched = visit.valid & visit.fetched;
+  assign sibling = fetched & (visit.kind == KIND_STRING) & (record_sibling != '0);
+  assign refetch = visit.valid & !visit.fetched;
+
+  assign doubles = 3'(visit.end_second) + 3'(check.end_second) + 3'(result.end_second) +
+                   3'(lookup.end_second) + 3'(retire_second);
+
+  assign take_end     = (event_valid & event_end) | marker_valid;
+  assign take_second  = event_valid & event_end & marker_valid;
+  assign verdict_room = !take_second | ({1'b0, verdict_count} + {1'b0, doubles} < 4'(VERDICTS));
+  assign event_ready  = !table_pause & !sibling & !refetch & verdict_room;
+  assign take         = event_ready & (event_valid | marker_valid);
+
+  // Node record memories, node n in memory n[8] at word n[7:0]
+  logic       read_request;
+  logic [8:0] read_node;
+
+  // No record is read on the edge of a table write, so the slot behind it is
+  // still empty when the delayed action write reaches edge 9.
+  assign read_request = !table_pause & (sibling | refetch | (take & event_valid));
+  assign read_node    = sibling ? record_sibling : (refetch ? visit.node : event_node);
+
+  for (genvar m = 0; m < 2; m++) begin : g_node
+    rxe_sram_256x64 u_node (
+      .clk        (clk),
+      .enable     ((node_write & (table_index[8] == 1'(m))) | (read_request & (read_node[8] == 1'(m)))),
+      .write      (node_write),
+      .address    (node_write ? table_index[7:0] : read_node[7:0]),
+      .write_data (table_data),
+      .read_data  (node_data[m])
+    );
+  end
+
+  // Visit register
+  visit_t visit_next;
+
+  always_comb begin
+    visit_next            = visit;
+    visit_next.valid      = 1'b0;
+    visit_next.end_first  = 1'b0;
+    visit_next.end_second = 1'b0;
+    if (sibling) begin
+      visit_next         = visit;
+      visit_next.node    = record_sibling;
+      visit_next.fetched = !table_pause;
+      visit_next.clear   = 1'b0;
+    end else if (refetch) begin
+      visit_next         = visit;
+      visit_next.fetched = !table_pause;
+    end else if (take) begin
+      visit_next.valid         = event_valid;
+      visit_next.fetched       = 1'b1;
+      visit_next.kind          = event_kind;
+      visit_next.node          = event_node;
+      visit_next.offset        = event_offset;
+      visit_next.start         = event_offset - 16'(event_length) + 16'd1;
+      visit_next.stream        = event_stream;
+      visit_next.checker_index = event_checker;
+      visit_next.flow          = event_valid ? event_flow : marker_flow;
+      visit_next.clear         = event_valid & after_end;
+      visit_next.end_first     = take_end;
+      visit_next.end_second    = take_second;
+      visit_next.second_flow   = marker_flow;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    visit <= visit_next;
+    if (!rst_n) begin
+      visit.valid      <= 1'b0;
+      visit.end_first  <= 1'b0;
+      visit.end_second <= 1'b0;
+    end
+  end
+
+  // Active and opened bits are cleared by the first event after a packet
+  // end, so reset only has to mark that point.
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      after_end <= 1'b1;
+    end else if (take) begin
+      if (take_end) begin
+        after_end <= 1'b1;
+      end else if (event_valid) begin
+        after_end <= 1'b0;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Edge 7: record registered, last-hit and history reads
+  // ====================================================================
+
+  logic [9:0]  history_position;
+  logic        needs_order;
+  logic        open_ended;
+  logic [15:0] window_low;
+  logic [15:0] window_high;
+  logic [15:0] forward_distance;
+  logic [15:0] check_limit;
+  check_t      check_next;
+
+  assign history_position = visit.stream - record_history;
+  assign needs_order      = fetched & (visit.kind != KIND_CLOSE) & !record_first;
+
+  assign history_read    = fetched & (visit.kind != KIND_CLOSE) & (record_history != '0);
+  assign history_address = history_position[9:3];
+
+  // Distance check as a range of anchors, so that the check needs no
+  // subtraction after the last-hit read: dmin <= e - anchor <= dmax holds
+  // for anchor in e - dmax .. e - dmin, and dmin <= e - anchor alone for
+  // anchor in e + 1 .. e - dmin, both taken around the 16-bit circle.
+  assign open_ended  = (record_distance_max == DISTANCE_ANY);
+  assign window_low  = open_ended ? visit.offset + 16'd1 : visit.offset - {7'd0, record_distance_max};
+  assign window_high = visit.offset - {7'd0, record_distance_min};
+
+  // Candidates for a last-hit record written by the slot now at the check:
+  // it writes anchor = its offset and limit = OPEN, or limit = its offset + 1.
+  assign forward_distance = visit.offset - check.offset;
+  assign check_limit      = check.offset + 16'd1;
+
+  always_comb begin
+    check_next.valid               = fetched;
+    check_next.kind                = visit.kind;
+    check_next.node_memory         = visit.node[8];
+    check_next.node_half           = visit.node[0];
+    check_next.node_select         = predecode(visit.node);
+    check_next.next                = record_next;
+    check_next.next_select         = predecode(record_next);
+    check_next.first_node          = record_first;
+    check_next.final_node          = record_final;
+    check_next.window_low          = window_low;
+    check_next.window_high         = window_high;
+    check_next.window_wrap         = (window_low > window_high);
+    check_next.window_empty        = !open_ended & (record_distance_max < record_distance_min);
+    check_next.low                 = record_low;
+    check_next.high                = record_high;
+    check_next.history_check       = (record_history != '0);
+    check_next.history_reach       = (record_history <= HISTORY_REACH) & ({6'd0, record_history} <= visit.offset);
+    check_next.byte_select         = history_position[2:0];
+    check_next.offset              = visit.offset;
+    check_next.start               = visit.start;
+    check_next.checker_index       = visit.checker_index;
+    check_next.flow                = visit.flow;
+    check_next.clear               = fetched & visit.clear;
+    check_next.forward_match       = check.valid & (check.next == visit.node);
+    check_next.forward_distance_ok = (forward_distance >= {7'd0, record_distance_min}) &
+                                     (open_ended | (forward_distance <= {7'd0, record_distance_max}));
+    check_next.forward_limit_ok    = (visit.start <= check_limit);
+    // Packet ends stay with the visit that is still to come.
+    check_next.end_first           = visit.end_first & !sibling & !refetch;
+    check_next.end_second          = visit.end_second & !sibling & !refetch;
+    check_next.second_flow         = visit.second_flow;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    check <= check_next;
+    if (!rst_n) begin
+      check.valid      <= 1'b0;
+      check.end_first  <= 1'b0;
+      check.end_second <= 1'b0;
+    end
+  end
+
+  // Last-hit records, node n in memory n[8] at word n[7:1], half n[0],
+  // {limit, anchor} in each half
+  logic [63:0] last_hit_data [2];
+  logic        last_hit_write;
+  logic [31:0] last_hit_record;
+  logic [31:0] last_hit_half_mask;
+
+  for (genvar m = 0; m < 2; m++) begin : g_last_hit
+    rxe_regfile_128x64 u_last_hit (
+      .clk           (clk),
+      .write         (last_hit_write & (check.next[8] == 1'(m))),
+      .write_address (check.next[7:1]),
+      .write_data    ({last_hit_record, last_hit_record}),
+      .write_mask    (check.next[0] ? {last_hit_half_mask, 32'd0} : {32'd0, last_hit_half_mask}),
+      .read          (needs_order & (visit.node[8] == 1'(m))),
+      .read_address  (visit.node[7:1]),
+      .read_data     (last_hit_data[m])
+    );
+  end
+
+  // ====================================================================
+  // Edge 8: checks, active set, last-hit write
+  // ====================================================================
+
+  // Active and opened bits
+  logic [511:0]        active;
+  logic [CHECKERS-1:0] opened;
+  logic [511:0]        node_onehot;
+  logic [511:0]        next_onehot;
+  logic                active_bit;
+  logic                opened_bit;
+
+  assign node_onehot = decode(check.node_select);
+  assign next_onehot = decode(check.next_select);
+  assign active_bit  = !check.clear & (|(active & node_onehot));
+
+  always_comb begin
+    opened_bit = 1'b0;
+    for (int c = 0; c < CHECKERS; c++) begin
+      opened_bit = opened_bit | (opened[c] & (check.checker_index == 4'(c)));
+    end
+    opened_bit = opened_bit & !check.clear;
+  end
+
+  // Last-hit record of the node, or the one written on the edge of its read
+  logic [63:0] last_hit_word;
+  logic [31:0] last_hit_half;
+  logic [15:0] anchor;
+  logic [15:0] limit;
+  logic        above_low;
+  logic        below_high;
+  logic        forward_anchor;
+  logic        forward_limit;
+  logic        forward_activate;
+  logic        forward_close;
+  logic        distance_ok;
+  logic        limit_ok;
+
+  assign last_hit_word = check.node_memory ? last_hit_data[1] : last_hit_data[0];
+  assign last_hit_half = check.node_half ? last_hit_word[63:32] : last_hit_word[31:0];
+  assign anchor        = last_hit_half[15:0];
+  assign limit         = last_hit_half[31:16];
+  assign above_low     = (anchor >= check.window_low);
+  assign below_high    = (anchor <= check.window_high);
+
+  assign forward_anchor = forward_activate & check.forward_match;
+  assign forward_limit  = (forward_activate | forward_close) & check.forward_match;
+
+  always_comb begin
+    if (forward_anchor) begin
+      distance_ok = check.forward_distance_ok;
+    end else begin
+      distance_ok = !check.window_empty &
+                    (check.window_wrap ? (above_low | below_high) : (above_low & below_high));
+    end
+    if (forward_limit) begin
+      limit_ok = forward_activate | check.forward_limit_ok;
+    end else begin
+      limit_ok = (check.start <= limit);
+    end
+  end
+
+  // History byte
+  logic [7:0] history_byte;
+  logic       history_ok;
+
+  assign history_byte = history_data[8*check.byte_select +: 8];
+  assign history_ok   = !check.history_check |
+                        (check.history_reach & (history_byte >= check.low) & (history_byte <= check.high));
+
+  // Decision
+  logic order_ok;
+  logic string_ok;
+  logic pass;
+  logic match;
+  logic activate;
+  logic open_hit;
+  logic close_hit;
+
+  assign order_ok  = check.first_node | (active_bit & distance_ok);
+  assign string_ok = (check.kind != KIND_STRING) | check.first_node | limit_ok;
+  assign pass      = check.valid & (check.kind != KIND_CLOSE) & order_ok & string_ok & history_ok;
+  assign match     = pass & check.final_node;
+  assign activate  = pass & !check.final_node;
+  assign open_hit  = pass & (check.kind == KIND_OPEN);
+  assign close_hit = check.valid & (check.kind == KIND_CLOSE) & opened_bit;
+
+  // Last-hit write: anchor and limit on activation, limit alone on a close
+  assign last_hit_write     = activate | close_hit;
+  assign last_hit_record    = (check.kind == KIND_CLOSE) ? {check_limit, check.offset} : {LIMIT_OPEN, check.offset};
+  assign last_hit_half_mask = (check.kind == KIND_CLOSE) ? 32'hFFFF_0000 : 32'hFFFF_FFFF;
+
+  always_ff @(posedge pipe_clk) begin
+    if (check.valid & check.clear) begin
+      active <= activate ? next_onehot : '0;
+    end else if (activate) begin
+      active <= active | next_onehot;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int c = 0; c < CHECKERS; c++) begin
+      if (check.checker_index == 4'(c)) begin
+        if (open_hit) begin
+          opened[c] <= 1'b1;
+        end else if (close_hit) begin
+          opened[c] <= 1'b0;
+        end else if (check.valid & check.clear) begin
+          opened[c] <= 1'b0;
+        end
+      end else if (check.valid & check.clear) begin
+        opened[c] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      forward_activate <= 1'b0;
+      forward_close    <= 1'b0;
+    end else begin
+      forward_activate <= activate;
+      forward_close    <= close_hit;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    result.match        <= match;
+    result.action_index <= check.next[7:0];
+    result.offset       <= check.offset;
+    result.flow         <= check.flow;
+    result.end_first    <= check.end_first;
+    result.end_second   <= check.end_second;
+    result.second_flow  <= check.second_flow;
+    if (!rst_n) begin
+      result.match      <= 1'b0;
+      result.end_first  <= 1'b0;
+      result.end_second <= 1'b0;
+    end
+  end
+
+  // ====================================================================
+  // Edge 9: action read
+  // ====================================================================
+
+  // A table write leaves an empty slot that reaches this edge three cycles
+  // later, so the action write is delayed to meet it. Events taken before
+  // the write read the old action, events taken after it the new one.
+  logic [63:0] action_data;
+
+  always_ff @(posedge pipe_clk) begin
+    action_delay[0].valid <= action_write;
+    action_delay[0].index <= table_index[7:0];
+    action_delay[0].data  <= table_data[48:0];
+    for (int i = 1; i < ACTION_DELAY; i++) begin
+      action_delay[i] <= action_delay[i - 1];
+    end
+    if (!rst_n) begin
+      for (int i = 0; i < ACTION_DELAY; i++) begin
+        action_delay[i].valid <= 1'b0;
+      end
+    end
+  end
+
+  rxe_sram_256x64 u_action (
+    .clk        (clk),
+    .enable     (result.match | action_delay[ACTION_DELAY-1].valid),
+    .write      (action_delay[ACTION_DELAY-1].valid),
+    .address    (action_delay[ACTION_DELAY-1].valid ? action_delay[ACTION_DELAY-1].index : result.action_index),
+    .write_data ({15'd0, action_delay[ACTION_DELAY-1].data}),
+    .read_data  (action_data)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    lookup <= result;
+    if (!rst_n) begin
+      lookup.match      <= 1'b0;
+      lookup.end_first  <= 1'b0;
+      lookup.end_second <= 1'b0;
+    end
+  end
+
+  // ====================================================================
+  // Edge 10: action registered, hits, alerts, verdict priority
+  // ====================================================================
+
+  logic [31:0] action_verdict;
+  logic [7:0]  action_priority;
+  logic [6:0]  action_counter;
+  logic        action_count;
+  logic        action_alert;
+
+  assign action_verdict  = action_data[31:0];
+  assign action_priority = action_data[39:32];
+  assign action_counter  = action_data[46:40];
+  assign action_count    = action_data[47];
+  assign action_alert    = action_data[48];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_valid   <= 1'b0;
+      alert_valid <= 1'b0;
+    end else begin
+      hit_valid   <= lookup.match & action_count;
+      alert_valid <= lookup.match & action_alert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_counter  <= action_counter;
+    alert_rule   <= lookup.action_index;
+    alert_flow   <= lookup.flow;
+    alert_offset <= lookup.offset;
+  end
+
+  // Best match of the packet. The slot ahead retires its verdict on this
+  // same edge, so its packet end restarts the search.
+  logic        best_valid;
+  logic [7:0]  best_priority;
+  logic [31:0] best_action;
+  logic        base_valid;
+  logic        better;
+
+  assign base_valid = best_valid & !retire_first;
+  assign better     = lookup.match & (!base_valid | (action_priority > best_priority));
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      best_valid <= 1'b0;
+    end else begin
+      best_valid <= base_valid | lookup.match;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (better) begin
+      best_priority <= action_priority;
+      best_action   <= action_verdict;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      retire_first  <= 1'b0;
+      retire_second <= 1'b0;
+    end else begin
+      retire_first  <= lookup.end_first;
+      retire_second <= lookup.end_second;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    retire_flow        <= lookup.flow;
+    retire_second_flow <= lookup.second_flow;
+  end
+
+  // ====================================================================
+  // Edge 11: verdict FIFO and verdict register
+  // ====================================================================
+
+  verdict_t   verdict_first;
+  verdict_t   verdict_second;
+  verdict_t   verdict_fifo [VERDICTS];
+  logic [1:0] fifo_head;
+  logic [1:0] fifo_tail;
+  logic       fifo_pop;
+  logic [1:0] fifo_push;
+  verdict_t   fifo_in [2];
+
+  assign verdict_first.flow    = retire_flow;
+  assign verdict_first.action  = best_valid ? best_action : 32'd0;
+  assign verdict_second.flow   = retire_second_flow;
+  assign verdict_second.action = 32'd0;
+
+  // The verdict register takes the FIFO head, else the first new verdict.
+  always_comb begin
+    fifo_pop   = (verdict_count != '0);
+    fifo_push  = '0;
+    fifo_in[0] = verdict_first;
+    fifo_in[1] = verdict_second;
+    if (fifo_pop) begin
+      fifo_push = 2'(retire_first) + 2'(retire_second);
+    end else if (retire_second) begin
+      fifo_push  = 2'd1;
+      fifo_in[0] = verdict_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_head     <= '0;
+      fifo_tail     <= '0;
+      verdict_count <= '0;
+      verdict_valid <= 1'b0;
+    end else begin
+      fifo_head     <= fifo_head + 2'(fifo_pop);
+      fifo_tail     <= fifo_tail + fifo_push;
+      verdict_count <= verdict_count - 3'(fifo_pop) + 3'(fifo_push);
+      verdict_valid <= fifo_pop | retire_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push != '0) begin
+      verdict_fifo[fifo_tail] <= fifo_in[0];
+    end
+    if (fifo_push == 2'd2) begin
+      verdict_fifo[fifo_tail + 2'd1] <= fifo_in[1];
+    end
+    if (fifo_pop) begin
+      verdict_flow   <= verdict_fifo[fifo_head].flow;
+      verdict_action <= verdict_fifo[fifo_head].action;
+    end else begin
+      verdict_flow   <= verdict_first.flow;
+      verdict_action <= verdict_first.action;
+    end
+  end
+
+  // Reserved action bits are never stored.
+  logic unused_action;
+
+  assign unused_action = ^action_data[63:49];
+
+endmodule

@@ -1,0 +1,670 @@
+// ======================================================================
+// rxe_event_queue.sv
+// Beat-group event queue in end-offset order
+// ======================================================================
+
+module rxe_event_queue #(
+  parameter int CHECKERS = 8,
+  parameter int DEPTH    = 48,
+  parameter int RESERVE  = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  group_valid,
+  input  logic                  group_start,
+  input  logic                  group_end,
+  input  logic [15:0]           group_flow,
+  input  logic [15:0]           group_offset,
+  input  logic [7:0]            group_beat,
+  input  logic [3:0]            string_valid,
+  input  logic [4*9-1:0]        string_node,
+  input  logic [4*3-1:0]        string_length,
+  input  logic [CHECKERS-1:0]   open_valid,
+  input  logic [2*CHECKERS-1:0] open_lane,
+  input  logic [CHECKERS-1:0]   close_valid,
+  input  logic [3*CHECKERS-1:0] close_position,
+  input  logic [9*CHECKERS-1:0] checker_node,
+  output logic                  queue_full,
+
+  output logic                  event_valid,
+  output logic [1:0]            event_kind,
+  output logic [8:0]            event_node,
+  output logic [2:0]            event_length,
+  output logic [15:0]           event_offset,
+  output logic [9:0]            event_stream,
+  output logic [3:0]            event_checker,
+  output logic [15:0]           event_flow,
+  output logic                  event_end,
+  output logic                  marker_valid,
+  output logic [15:0]           marker_flow,
+  input  logic                  event_ready
+);
+
+  // ====================================================================
+  // Sizes and records
+  // ====================================================================
+
+  // The head register holds one group, so the array holds the rest.
+  localparam int STORE        = DEPTH - 1;
+  localparam int POINTER      = $clog2(STORE);
+  localparam int COUNT        = $clog2(DEPTH + 1);
+  localparam int FULL_LEVEL   = DEPTH - RESERVE;
+  localparam int AGE_LIMIT    = 48;
+  localparam int LANE_EVENTS  = 2 * CHECKERS;
+  localparam int CHECKER_BITS = $clog2(CHECKERS);
+  localparam int LANE_BITS    = $clog2(LANE_EVENTS);
+
+  localparam logic [1:0] KIND_STRING = 2'd0;
+  localparam logic [1:0] KIND_OPEN   = 2'd1;
+  localparam logic [1:0] KIND_CLOSE  = 2'd2;
+
+  // Stored group. The lane 0 offset of a beat is a multiple of 4, so only
+  // its word number is kept. Event codes are 0 for none.
+  typedef struct packed {
+    logic                     marker;       // end of a packet that had no events
+    logic [15:0]              flow;
+    logic [13:0]              word;         // group_offset[15:2]
+    logic [7:0]               beat;
+    logic [3:0][1:0]          string_code;  // length - 3
+    logic [3:0][8:0]          string_node;
+    logic [CHECKERS-1:0][2:0] open_code;    // lane + 1
+    logic [CHECKERS-1:0][2:0] close_code;   // position + 1
+  } group_t;
+
+  // Events still to release, in release order: closes on the last byte of
+  // the previous beat, then for each lane the string and each checker's open
+  // and close.
+  typedef struct packed {
+    logic [CHECKERS-1:0]           previous;
+    logic [3:0]                    text;
+    logic [3:0][LANE_EVENTS-1:0]   lane;
+  } pending_t;
+
+  // Output register
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  kind;
+    logic [8:0]  node;
+    logic [2:0]  length;
+    logic [15:0] offset;
+    logic [9:0]  stream;
+    logic [3:0]  checker_index;
+    logic [15:0] flow;
+    logic        packet_end;
+    logic        marker;
+    logic [15:0] marker_flow;
+    logic        last;          // last event of its group
+  } output_t;
+
+  // Head group with its pending events
+  typedef struct packed {
+    logic            valid;
+    logic            marker;
+    logic            packet_end;
+    logic            trailing;      // an event-free packet ends after it
+    logic [15:0]     trailing_flow;
+    logic [15:0]     flow;
+    logic [13:0]     word;
+    logic [7:0]      beat;
+    logic [3:0][1:0] string_code;
+    logic [3:0][8:0] string_node;
+    pending_t        pending;
+  } head_t;
+
+  // Pending events of a group
+  function automatic pending_t expand(input logic [3:0][1:0]          string_code,
+                                      input logic [CHECKERS-1:0][2:0] open_code,
+                                      input logic [CHECKERS-1:0][2:0] close_code);
+    pending_t pending;
+    pending = '0;
+    for (int c = 0; c < CHECKERS; c++) begin
+      pending.previous[c] = (close_code[c] == 3'd1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      pending.text[k] = (string_code[k] != 2'd0);
+      for (int c = 0; c < CHECKERS; c++) begin
+        pending.lane[k][2*c]     = (open_code[c] == 3'(k + 1));
+        pending.lane[k][2*c + 1] = (close_code[c] == 3'(k + 2));
+      end
+    end
+    return pending;
+  endfunction
+
+  // Head load
+  function automatic head_t load_head(input group_t group, input logic packet_end);
+    head_t head;
+    head.valid         = 1'b1;
+    head.marker        = group.marker;
+    head.packet_end    = packet_end;
+    head.trailing      = 1'b0;
+    head.trailing_flow = group.flow;
+    head.flow          = group.flow;
+    head.word          = group.word;
+    head.beat          = group.beat;
+    head.string_code   = group.string_code;
+    head.string_node   = group.string_node;
+    head.pending       = expand(group.string_code, group.open_code, group.close_code);
+    return head;
+  endfunction
+
+  // End marker with no event
+  function automatic output_t marker_alone(input logic [15:0] flow);
+    output_t slot;
+    slot             = '0;
+    slot.marker      = 1'b1;
+    slot.marker_flow = flow;
+    slot.flow        = flow;
+    return slot;
+  endfunction
+
+  // ====================================================================
+  // State
+  // ====================================================================
+
+  group_t             store [STORE];
+  logic [STORE-1:0]   store_end;
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER-1:0] write_pointer;
+  logic [COUNT-1:0]   store_count;
+  logic               tail_end;
+
+  head_t              head;
+  output_t            out;
+
+  logic [7:0]         latest_beat;
+
+  // ====================================================================
+  // Incoming group
+  // ====================================================================
+
+  group_t   incoming;
+  pending_t incoming_pending;
+  logic     incoming_events;
+  logic     incoming_group;
+  logic     incoming_marker;
+
+  always_comb begin
+    incoming        = '0;
+    incoming.flow   = group_flow;
+    incoming.word   = group_offset[15:2];
+    incoming.beat   = group_beat;
+    incoming.marker = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      incoming.string_code[k] = string_valid[k] ? 2'(string_length[3*k +: 3] - 3'd3) : 2'd0;
+      incoming.string_node[k] = string_node[9*k +: 9];
+    end
+    for (int c = 0; c < CHECKERS; c++) begin
+      incoming.open_code[c]  = open_valid[c] ? {1'b0, open_lane[2*c +: 2]} + 3'd1 : 3'd0;
+      incoming.close_code[c] = close_valid[c] ? close_position[3*c +: 3] + 3'd1 : 3'd0;
+    end
+  end
+
+  assign incoming_pending = expand(incoming.string_code, incoming.open_code, incoming.close_code);
+  assign incoming_events  = (|string_valid) | (|open_valid) | (|close_valid);
+  assign incoming_group   = group_valid & incoming_events;
+  assign incoming_marker  = group_valid & !incoming_events & group_end;
+
+  // ====================================================================
+  // Event pick
+  // ====================================================================
+
+  // The source is the head group, or the incoming group when the queue is
+  // empty, so a lone event reaches the output register on the edge that
+  // would have written it.
+  logic            use_head;
+  pending_t        source_pending;
+  logic [15:0]     source_flow;
+  logic [13:0]     source_word;
+  logic [7:0]      source_beat;
+  logic [3:0][1:0] source_string_code;
+  logic [3:0][8:0] source_string_node;
+
+  assign use_head = head.valid & !head.marker;
+
+  always_comb begin
+    if (use_head) begin
+      source_pending     = head.pending;
+      source_flow        = head.flow;
+      source_word        = head.word;
+      source_beat        = head.beat;
+      source_string_code = head.string_code;
+      source_string_node = head.string_node;
+    end else begin
+      source_pending     = incoming_pending;
+      source_flow        = incoming.flow;
+      source_word        = incoming.word;
+      source_beat        = incoming.beat;
+      source_string_code = incoming.string_code;
+      source_string_node = incoming.string_node;
+    end
+  end
+
+  // First event of each region
+  logic                      previous_any;
+  logic [3:0]                checker_any;
+  logic [3:0]                lane_any;
+  logic [CHECKER_BITS-1:0]   previous_index;
+  logic [3:0][LANE_BITS-1:0] lane_index;
+
+  always_comb begin
+    previous_any   = |source_pending.previous;
+    previous_index = '0;
+    for (int c = CHECKERS - 1; c >= 0; c--) begin
+      if (source_pending.previous[c]) begin
+        previous_index = CHECKER_BITS'(c);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      checker_any[k] = |source_pending.lane[k];
+      lane_any[k]    = source_pending.text[k] | checker_any[k];
+      lane_index[k]  = '0;
+      for (int j = LANE_EVENTS - 1; j >= 0; j--) begin
+        if (source_pending.lane[k][j]) begin
+          lane_index[k] = LANE_BITS'(j);
+        end
+      end
+    end
+  end
+
+  // Selected event
+  logic        pick_valid;
+  logic        pick_previous;
+  logic [1:0]  pick_lane;
+  logic        pick_text;
+  logic [3:0]  pick_checker;
+  logic        pick_close;
+  pending_t    pick_rest;
+  logic        pick_last;
+  output_t     pick_slot;
+  logic [13:0] previous_word;
+  logic [7:0]  previous_beat;
+
+  always_comb begin
+    pick_valid    = previous_any | (|lane_any);
+    pick_previous = previous_any;
+    pick_lane     = 2'd3;
+    for (int k = 3; k >= 0; k--) begin
+      if (lane_any[k]) begin
+        pick_lane = 2'(k);
+      end
+    end
+    pick_text    = !previous_any & source_pending.text[pick_lane];
+    pick_checker = previous_any ? 4'(previous_index) : 4'(lane_index[pick_lane] >> 1);
+    pick_close   = previous_any | lane_index[pick_lane][0];
+
+    // Remaining events
+    pick_rest = source_pending;
+    if (previous_any) begin
+      pick_rest.previous[previous_index] = 1'b0;
+    end else if (pick_text) begin
+      pick_rest.text[pick_lane] = 1'b0;
+    end else begin
+      pick_rest.lane[pick_lane][lane_index[pick_lane]] = 1'b0;
+    end
+    pick_last = (pick_rest == '0);
+  end
+
+  assign previous_word = source_word - 14'd1;
+  assign previous_beat = source_beat - 8'd1;
+
+  // Event fields
+  always_comb begin
+    pick_slot       = '0;
+    pick_slot.valid = pick_valid;
+    pick_slot.flow  = source_flow;
+    if (pick_text) begin
+      pick_slot.kind   = KIND_STRING;
+      pick_slot.node   = source_string_node[pick_lane];
+      pick_slot.length = {1'b0, source_string_code[pick_lane]} + 3'd3;
+    end else begin
+      pick_slot.kind          = pick_close ? KIND_CLOSE : KIND_OPEN;
+      pick_slot.node          = checker_node[9*pick_checker +: 9];
+      pick_slot.checker_index = pick_checker;
+    end
+    if (pick_previous) begin
+      pick_slot.offset = {previous_word, 2'd3};
+      pick_slot.stream = {previous_beat, 2'd3};
+    end else begin
+      pick_slot.offset = {source_word, pick_lane};
+      pick_slot.stream = {source_beat, pick_lane};
+    end
+  end
+
+  // ====================================================================
+  // Array read ports
+  // ====================================================================
+
+  logic [POINTER-1:0] read_pointer_next;
+  group_t             store_head;
+  logic               store_head_end;
+  logic               second_marker;
+  logic [15:0]        second_flow;
+
+  assign read_pointer_next = (read_pointer == POINTER'(STORE - 1)) ? '0 : read_pointer + 1'b1;
+  assign store_head        = store[read_pointer];
+  assign store_head_end    = store_end[read_pointer];
+  assign second_marker     = store[read_pointer_next].marker;
+  assign second_flow       = store[read_pointer_next].flow;
+
+  // ====================================================================
+  // Next state
+  // ====================================================================
+
+  // Moves come first, and the incoming beat then joins the state that they
+  // leave, so a beat can land behind a group whose last event leaves on the
+  // same edge.
+  logic             output_free;
+  logic             head_leaves;
+  output_t          out_next;
+  head_t            head_next;
+  logic [1:0]       pop_count;
+  logic [COUNT-1:0] store_left;
+  logic             push;
+  group_t           push_group;
+  logic             push_end;
+  logic             mark_tail;
+
+  assign output_free = !(out.valid | out.marker) | event_ready;
+
+  always_comb begin
+    out_next    = out;
+    head_next   = head;
+    head_leaves = 1'b0;
+    pop_count   = 2'd0;
+    push        = 1'b0;
+    push_group  = incoming;
+    push_end    = group_end;
+    mark_tail   = 1'b0;
+
+    // Output register and head
+    if (output_free) begin
+      out_next.valid  = 1'b0;
+      out_next.marker = 1'b0;
+      if (head.valid) begin
+        if (head.marker) begin
+          out_next    = marker_alone(head.flow);
+          head_leaves = 1'b1;
+        end else begin
+          out_next = pick_slot;
+          if (pick_last) begin
+            out_next.last        = 1'b1;
+            out_next.packet_end  = head.packet_end;
+            out_next.marker      = head.trailing;
+            out_next.marker_flow = head.trailing_flow;
+            head_leaves          = 1'b1;
+          end else begin
+            head_next.pending = pick_rest;
+          end
+        end
+      end
+    end
+
+    // Head reload, taking along an end marker stored right behind it
+    if (head_leaves) begin
+      if (store_count != '0) begin
+        head_next = load_head(store_head, store_head_end);
+        pop_count = 2'd1;
+        if (store_count >= COUNT'(2) && !store_head.marker && second_marker) begin
+          head_next.trailing      = 1'b1;
+          head_next.trailing_flow = second_flow;
+          pop_count               = 2'd2;
+        end
+      end else begin
+        head_next = '0;
+      end
+    end
+
+    store_left = store_count - COUNT'(pop_count);
+
+    // Incoming group with events
+    if (incoming_group) begin
+      if (output_free && !head.valid) begin
+        out_next = pick_slot;
+        if (pick_last) begin
+          out_next.last       = 1'b1;
+          out_next.packet_end = group_end;
+        end else begin
+          head_next         = load_head(incoming, group_end);
+          head_next.pending = pick_rest;
+        end
+      end else if (!head_next.valid) begin
+        head_next = load_head(incoming, group_end);
+      end else begin
+        push = 1'b1;
+      end
+    end
+
+    // Incoming end beat without events
+    // Within a packet it sets the end flag of the newest group. After a
+    // packet end it stands for an event-free packet, which trails the newest
+    // group if that has room and takes a place of its own otherwise.
+    if (incoming_marker) begin
+      push_group        = '0;
+      push_group.marker = 1'b1;
+      push_group.flow   = group_flow;
+      push_group.beat   = group_beat;
+      push_end          = 1'b1;
+      if (store_left != '0) begin
+        if (!tail_end) begin
+          mark_tail = 1'b1;
+        end else begin
+          push = 1'b1;
+        end
+      end else if (head_next.valid) begin
+        if (!head_next.packet_end) begin
+          head_next.packet_end = 1'b1;
+        end else if (head_next.marker || head_next.trailing) begin
+          push = 1'b1;
+        end else begin
+          head_next.trailing      = 1'b1;
+          head_next.trailing_flow = group_flow;
+        end
+      end else if (out_next.valid && out_next.last) begin
+        if (!out_next.packet_end) begin
+          out_next.packet_end = 1'b1;
+        end else if (!out_next.marker) begin
+          out_next.marker      = 1'b1;
+          out_next.marker_flow = group_flow;
+        end else begin
+          head_next = load_head(push_group, 1'b1);
+        end
+      end else if (!out_next.valid && !out_next.marker) begin
+        out_next = marker_alone(group_flow);
+      end else begin
+        head_next = load_head(push_group, 1'b1);
+      end
+    end
+  end
+
+  // ====================================================================
+  // Registers
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
+    out  <= out_next;
+    if (!rst_n) begin
+      head.valid <= 1'b0;
+      out.valid  <= 1'b0;
+      out.marker <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      store_count   <= '0;
+    end else begin
+      if (pop_count == 2'd1) begin
+        read_pointer <= read_pointer_next;
+      end else if (pop_count == 2'd2) begin
+        read_pointer <= (read_pointer_next == POINTER'(STORE - 1)) ? '0 : read_pointer_next + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER'(STORE - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      store_count <= store_left + COUNT'(push);
+    end
+  end
+
+  // Array entries
+  // Each entry has its own clock gate, opened by a write of the entry, so
+  // the 6,000 array bits need no hold multiplexers.
+  logic [POINTER-1:0] tail_pointer;
+
+  assign tail_pointer = (write_pointer == '0) ? POINTER'(STORE - 1) : write_pointer - 1'b1;
+
+  for (genvar i = 0; i < STORE; i++) begin : g_entry
+    logic   entry_write;
+    logic   entry_mark;
+    logic   entry_clk;
+    group_t entry;
+    logic   entry_end;
+
+    assign entry_write = push & (write_pointer == POINTER'(i));
+    assign entry_mark  = mark_tail & (tail_pointer == POINTER'(i));
+
+    rxe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n | entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_group;
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_write) begin
+        entry_end <= push_end;
+      end else if (entry_mark) begin
+        entry_end <= 1'b1;
+      end
+    end
+
+    assign store[i]     = entry;
+    assign store_end[i] = entry_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      tail_end <= push_end;
+    end else if (mark_tail) begin
+      tail_end <= 1'b1;
+    end
+  end
+
+  // ====================================================================
+  // Ready
+  // ====================================================================
+
+  // Fill level
+  // On the edge that takes the level past FULL_LEVEL, five accepted beats
+  // can still be on their way: four in the ingress and detection stages,
+  // and one that payload_ready admits before it follows queue_full. The
+  // level therefore stays at or below 46 of the 48 groups.
+  logic [COUNT-1:0] used_next;
+
+  assign used_next = store_left + COUNT'(push) + COUNT'(head_next.valid);
+
+  // History age
+  // The 768-byte history reach holds only while at most 55 beats are
+  // accepted between the history write of a beat (edge 2) and the history
+  // read of its last visit, which happens on the edge that moves the visit
+  // out of the first correlation stage. A beat without events takes no
+  // group, so the fill level alone cannot bound that count, and the age of
+  // the oldest beat still to be read is bounded instead.
+  //
+  // The tracker follows the first correlation stage. It takes the beat of
+  // each event taken and keeps it while event_ready is low, which covers
+  // sibling visits and table writes. Events leave in order, so the oldest
+  // beat still to be read is the tracked one, else that of the output event
+  // or of the head group. An end marker in the head is older than any group
+  // behind it, so its beat stands in for them.
+  //
+  // The age is taken from the state after edge t. queue_full follows at
+  // t+1 and payload_ready at t+2, so that state decides the beats accepted
+  // up to edge t+3. latest_beat at t came from the beat accepted at t-4, so
+  // at most 7 beats are accepted after it. An age below AGE_LIMIT (48) thus
+  // admits at most 47 + 7 = 54 beats after the oldest beat before its read.
+  // Under the burst bound a backlog of at most 32 events keeps the age
+  // below 40, so the check refuses no beat there.
+  logic       tracked_valid;
+  logic [7:0] tracked_beat;
+  logic       age_known;
+  logic [7:0] oldest_beat;
+  logic [7:0] age;
+  logic       too_old;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracked_valid <= 1'b0;
+    end else if (event_ready) begin
+      tracked_valid <= event_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_ready) begin
+      tracked_beat <= event_stream[9:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      latest_beat <= group_beat;
+    end
+  end
+
+  always_comb begin
+    age_known   = 1'b1;
+    oldest_beat = tracked_beat;
+    if (tracked_valid) begin
+      oldest_beat = tracked_beat;
+    end else if (out.valid) begin
+      oldest_beat = out.stream[9:2];
+    end else if (head.valid) begin
+      oldest_beat = head.beat;
+    end else begin
+      age_known = 1'b0;
+    end
+  end
+
+  assign age     = latest_beat - oldest_beat;
+  assign too_old = age_known & (age >= 8'(AGE_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_full <= 1'b0;
+    end else begin
+      queue_full <= (used_next > COUNT'(FULL_LEVEL)) | too_old;
+    end
+  end
+
+  // ====================================================================
+  // Outputs
+  // ====================================================================
+
+  assign event_valid   = out.valid;
+  assign event_kind    = out.kind;
+  assign event_node    = out.node;
+  assign event_length  = out.length;
+  assign event_offset  = out.offset;
+  assign event_stream  = out.stream;
+  assign event_checker = out.checker_index;
+  assign event_flow    = out.flow;
+  assign event_end     = out.packet_end;
+  assign marker_valid  = out.marker;
+  assign marker_flow   = out.marker_flow;
+
+  // Packet starts need no action here, and a lane 0 offset is always a
+  // multiple of 4.
+  logic unused_inputs;
+
+  assign unused_inputs = group_start ^ (|group_offset[1:0]);
+
+endmodule
