@@ -1,0 +1,44 @@
+# ======================================================================
+# tools.mk
+# Tool commands and their fixed options
+# ======================================================================
+
+# Every tool runs on the same pinned thread count
+THREADS := 8
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The run record makes a dropped SDC command end the run with a non-zero
+# code
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synthesis.tcl
+synth_run     = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
+
+# A name in the SDC that matches nothing only warns, so the log is read too
+SYNTH_LOG_FAULTS := \[SDC-[0-9]+\]
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+# --no-guess stops a stage at anything dropped or guessed, such as an SDC
+# object that is not found or an unconstrained endpoint, and the run
+# record makes the checks named by check_run decide the exit code.
+PNR      := laypnr
+pnr_run   = $(PNR) --run-record $(1) --no-guess -exit
+
+# Without the stops, for the self-test that spoils a database on purpose
+pnr_plain := $(PNR) -exit
+
+# Commands of the router's own that the stages call by neutral names
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# ----------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------
+
+# Part of every stage's stamp, so that a new tool version redoes the stage
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1)
+PNR_VERSION   := $(shell $(PNR) -version 2>&1)
