@@ -1,0 +1,199 @@
+# ======================================================================
+# Makefile
+# Synthesis and layout stages of the engine
+# ======================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_DIR      ?= /opt/signoff
+BUILD        ?= build
+FLOW_COMMON  := flow/common/kit.tcl flow/common/checks.tcl
+VIEWER       := openroad
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stamp holds the settings and the sha256 sums of a stage's inputs, and
+# is rewritten only when they change. Stages depend on stamps, so a stage
+# is redone when the content of an input changes, never for a date alone.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------
+# Layout stage template
+# ----------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) script, $(4) input database, $(5) further
+# inputs, $(6) further environment
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha256: FORCE $(4) $(5)
+	$$(call content_stamp,$$@,$(3) $(4) $(FLOW_COMMON) $(LAYOUT_HOOKS) $(5),$(PNR_VERSION) $(THREADS) $(6))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
+	rm -f $$(@D)/$(1).odb $$(@D)/$(1).def
+	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(1) FLOW_THREADS=$(THREADS) \
+	FLOW_COMMON_DIR=flow/common FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_OUT_DIR=$$(@D) FLOW_IN_DB=$(4) $(6) \
+	  $$(call pnr_run,$$(@D)/$(2).run.json) $(3) > $$(@D)/$(2).log 2>&1 \
+	  || { tail -25 $$(@D)/$(2).log; echo "$(1) $(2) failed, see $$(@D)/$(2).log"; exit 1; }
+	@grep -h "^timing\|^area:\|^routability:\|: clean$$$$" $$(@D)/$(2).log || true
+endef
+
+# ----------------------------------------------------------------------
+# Engine
+# ----------------------------------------------------------------------
+
+ENGINE     := rxe_engine
+ENGINE_DIR := $(BUILD)/$(ENGINE)
+ENGINE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+ENGINE_SDC ?= constraints/rxe_engine.sdc
+ENGINE_NET := $(ENGINE_DIR)/synth/$(ENGINE).v
+
+$(ENGINE_DIR)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(ENGINE_RTL) $(SYNTH_SCRIPT) $(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,$(SYNTH_VERSION) $(THREADS) $(ENGINE_RTL))
+
+$(ENGINE_NET): $(ENGINE_DIR)/synth/inputs.sha256
+	rm -f $@
+	printf '%s\n' $(ENGINE_RTL) > $(@D)/files.f
+	$(call synth_run,$(@D)/synth.run.json) $(ENGINE) $(@D)/files.f $(ENGINE_SDC) $(SDC_DIR) \
+	  $(@D) $(PLATFORM_DIR) $(THREADS) > $(@D)/synth.log 2>&1 \
+	  || { tail -25 $(@D)/synth.log; echo "$(ENGINE) synthesis failed, see $(@D)/synth.log"; exit 1; }
+	@if grep -E '$(SYNTH_LOG_FAULTS)' $(@D)/synth.log; then rm -f $@; echo "constraint faults in synthesis"; exit 1; fi
+	@grep -h "^cells\|^registers\|^area" $(@D)/synth.log
+
+$(eval $(call layout_stage,$(ENGINE),floorplan,flow/$(ENGINE)/floorplan.tcl,,$(ENGINE_NET),FLOW_NETLIST=$(ENGINE_NET)))
+$(eval $(call layout_stage,$(ENGINE),macros,flow/$(ENGINE)/macros.tcl,$(ENGINE_DIR)/floorplan/$(ENGINE).odb))
+$(eval $(call layout_stage,$(ENGINE),taps,flow/$(ENGINE)/taps.tcl,$(ENGINE_DIR)/macros/$(ENGINE).odb))
+$(eval $(call layout_stage,$(ENGINE),pins,flow/$(ENGINE)/pins.tcl,$(ENGINE_DIR)/taps/$(ENGINE).odb))
+$(eval $(call layout_stage,$(ENGINE),power,flow/$(ENGINE)/power.tcl,$(ENGINE_DIR)/pins/$(ENGINE).odb))
+$(eval $(call layout_stage,$(ENGINE),scan,flow/$(ENGINE)/scan_swap.tcl,$(ENGINE_DIR)/power/$(ENGINE).odb,flow/common/scan.tcl))
+$(eval $(call layout_stage,$(ENGINE),place,flow/$(ENGINE)/place.tcl,$(ENGINE_DIR)/scan/$(ENGINE).odb,$(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,FLOW_SDC=$(ENGINE_SDC)))
+
+.PHONY: engine-synth engine-floorplan engine-macros engine-taps engine-pins engine-power engine-scan engine-place
+engine-synth:     $(ENGINE_NET)
+engine-floorplan: $(ENGINE_DIR)/floorplan/$(ENGINE).odb
+engine-macros:    $(ENGINE_DIR)/macros/$(ENGINE).odb
+engine-taps:      $(ENGINE_DIR)/taps/$(ENGINE).odb
+engine-pins:      $(ENGINE_DIR)/pins/$(ENGINE).odb
+engine-power:     $(ENGINE_DIR)/power/$(ENGINE).odb
+engine-scan:      $(ENGINE_DIR)/scan/$(ENGINE).odb
+engine-place:     $(ENGINE_DIR)/place/$(ENGINE).odb
+
+# ----------------------------------------------------------------------
+# Engine views for the cluster
+# ----------------------------------------------------------------------
+
+ENGINE_VIEWS := $(ENGINE_DIR)/views
+VIEW_CORNERS := SS TT FF
+
+$(ENGINE_VIEWS)/inputs.sha256: FORCE $(ENGINE_DIR)/place/$(ENGINE).odb
+	$(call content_stamp,$@,flow/common/views.tcl $(FLOW_COMMON) $(ENGINE_DIR)/place/$(ENGINE).odb $(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,$(PNR_VERSION) $(THREADS) $(VIEW_CORNERS))
+
+# Each corner in a session of its own, from the SDC without port drivers
+$(ENGINE_VIEWS)/$(ENGINE).lef: $(ENGINE_VIEWS)/inputs.sha256
+	rm -f $(@D)/*.lef $(@D)/*.lib
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(ENGINE) FLOW_THREADS=$(THREADS) \
+	  FLOW_COMMON_DIR=flow/common FLOW_OUT_DIR=$(@D) FLOW_IN_DB=$(ENGINE_DIR)/place/$(ENGINE).odb \
+	  FLOW_SDC=$(ENGINE_SDC) FLOW_CORNER=$$corner PORT_DRIVERS=0 \
+	    $(call pnr_run,$(@D)/views_$$corner.run.json) flow/common/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -25 $(@D)/views_$$corner.log; echo "$(ENGINE) views at $$corner failed"; exit 1; }; \
+	done
+	@ls $(@D)/*.lib $@
+
+# ----------------------------------------------------------------------
+# Engine picture
+# ----------------------------------------------------------------------
+
+ENGINE_PICTURE := $(ENGINE_DIR)/place/$(ENGINE).png
+
+$(ENGINE_DIR)/place/picture.sha256: FORCE $(ENGINE_DIR)/place/$(ENGINE).odb
+	$(call content_stamp,$@,flow/common/picture.tcl $(ENGINE_DIR)/place/$(ENGINE).def,$(VIEWER))
+
+$(ENGINE_PICTURE): $(ENGINE_DIR)/place/picture.sha256
+	rm -f $@
+	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(ENGINE_DIR)/place/$(ENGINE).def FLOW_IMAGE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1
+	@test -s $@ || { echo "no picture written, see $(@D)/picture.log"; exit 1; }
+
+.PHONY: engine-views engine-picture engine
+engine-views:   $(ENGINE_VIEWS)/$(ENGINE).lef
+engine-picture: $(ENGINE_PICTURE)
+engine:         engine-place engine-views engine-picture
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The stages fail on their own checks. The self-test then shows that each
+# check still catches the fault it is there for.
+.PHONY: ci-flow
+ci-flow: engine-place
+	$(MAKE) --no-print-directory flow-selftest
+	@cat $(ENGINE_DIR)/place/timing.rpt $(ENGINE_DIR)/place/area.rpt
+
+include flow/rxe_cluster/rules.mk
+
+# ----------------------------------------------------------------------
+# Self-test of the checks
+# ----------------------------------------------------------------------
+
+# Every check of the stages is run on a spoiled copy of the placed engine
+# and must catch it. A constraint that names nothing must stop both
+# synthesis and layout.
+SELFTEST     := $(BUILD)/selftest
+BAD_SDC      := tests/cases/flow/rxe_engine_unmatched.sdc
+SELFTEST_ENV := FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(ENGINE) FLOW_THREADS=$(THREADS) \
+                FLOW_COMMON_DIR=flow/common FLOW_OUT_DIR=$(SELFTEST) FLOW_IN_DB=$(ENGINE_DIR)/place/$(ENGINE).odb
+
+.PHONY: flow-selftest
+flow-selftest: $(ENGINE_DIR)/place/$(ENGINE).odb $(ENGINE_NET)
+	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	$(SELFTEST_ENV) FLOW_SDC=$(ENGINE_SDC) $(pnr_plain) flow/common/selftest.tcl > $(SELFTEST)/checks.log 2>&1 \
+	  || { grep "^selftest:" $(SELFTEST)/checks.log; tail -5 $(SELFTEST)/checks.log; exit 1; }
+	@grep "^selftest:" $(SELFTEST)/checks.log
+	if $(SELFTEST_ENV) FLOW_SDC=$(BAD_SDC) $(call pnr_run,$(SELFTEST)/layout.run.json) \
+	    flow/common/read_constraints.tcl > $(SELFTEST)/layout.log 2>&1; then \
+	  echo "selftest: unmatched constraint in layout MISSED"; exit 1; fi
+	grep -q "payload_strobe" $(SELFTEST)/layout.log
+	@echo "selftest: unmatched constraint in layout caught"
+	printf '%s\n' $(ENGINE_RTL) > $(SELFTEST)/files.f
+	if $(call synth_run,$(SELFTEST)/synth.run.json) $(ENGINE) $(SELFTEST)/files.f $(BAD_SDC) $(SDC_DIR) \
+	    $(SELFTEST) $(PLATFORM_DIR) $(THREADS) > $(SELFTEST)/synth.log 2>&1 \
+	    && ! grep -E '$(SYNTH_LOG_FAULTS)' $(SELFTEST)/synth.log; then \
+	  echo "selftest: unmatched constraint in synthesis MISSED"; exit 1; fi
+	grep -q "payload_strobe" $(SELFTEST)/synth.log
+	@echo "selftest: unmatched constraint in synthesis caught"
+
+# ----------------------------------------------------------------------
+# Run records
+# ----------------------------------------------------------------------
+
+# Copies the logs of the last engine run under tools/logs/RUN and its
+# reports under runs/RUN, for a run that decided something
+.PHONY: engine-record
+engine-record:
+	@test -n "$(RUN)" || { echo "name the run: make engine-record RUN=E05"; exit 1; }
+	mkdir -p tools/logs/$(RUN) runs/$(RUN)
+	cp $(ENGINE_DIR)/synth/synth.log tools/logs/$(RUN)/
+	for stage in floorplan macros taps pins power scan place; do \
+	  cp $(ENGINE_DIR)/$$stage/$$stage.log tools/logs/$(RUN)/; done
+	cp $(ENGINE_DIR)/place/setup_paths.rpt $(ENGINE_DIR)/place/failing_paths.tsv \
+	   $(ENGINE_DIR)/place/aim_failing_paths.tsv tools/logs/$(RUN)/
+	cp $(ENGINE_DIR)/place/timing.rpt $(ENGINE_DIR)/place/aim_timing.rpt \
+	   $(ENGINE_DIR)/place/area.rpt $(ENGINE_DIR)/place/macros.rpt \
+	   $(ENGINE_DIR)/scan/scan_swap.rpt $(ENGINE_DIR)/taps/taps.rpt runs/$(RUN)/
+	cp $(ENGINE_DIR)/synth/inputs.sha256 tools/logs/$(RUN)/synth_inputs.sha256
+	cp $(ENGINE_DIR)/place/inputs.sha256 tools/logs/$(RUN)/place_inputs.sha256
