@@ -1,0 +1,202 @@
+.. ======================================================================
+.. README.rst
+.. Index of the layout runs and their figures
+.. ======================================================================
+
+================
+Layout Run Index
+================
+
+1 Runs
+======
+
+Every layout run that decided something about the flow has a record in
+this folder under its own name. The engine runs start with E and the
+cluster runs with C. Each run went from synthesis through global
+placement unless its row says otherwise.
+
+The figures below come from the stage reports of each run. Slack is setup
+or hold at the SS corner with ideal clocks, derates and uncertainty from
+the engine SDC, and with estimated wires after placement. The sign-off
+estimate is the router's forecast of sign-off timing, which adds
+crosstalk. Routability is the demand on the tightest area in the trial
+route of the placed engine. No run has been routed, so no run has a DRC
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 10 11 10 12 14 9 10
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - Setup slack, ps
+     - Setup TNS, ps
+     - Sign-off estimate, ps
+     - Routability
+     - Cells
+     - Utilization
+   * - E01
+     - stand-in
+     - place
+     - 132.4
+     - 0
+     - not run
+     - not run
+     - 13,326
+     - 44.9%
+   * - E02
+     - stand-in
+     - power
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
+     - not placed
+   * - E03
+     - RTL, first
+     - place
+     - -2.0
+     - -2.0
+     - not run
+     - not run
+     - 40,139
+     - 63.0%
+   * - E04
+     - RTL
+     - place
+     - 89.6
+     - 0
+     - not run
+     - 126%
+     - 27,034
+     - 58.4%
+   * - E05
+     - RTL
+     - place
+     - 109.0
+     - 0
+     - -119.9 (TNS -5,963.5)
+     - 121%
+     - 27,439
+     - 58.5%
+   * - E06
+     - RTL, as E05
+     - place
+     - 94.6
+     - 0
+     - -125.1 (TNS -9,909.2)
+     - 110%
+     - 27,083
+     - 58.4%
+   * - E07
+     - RTL, as E05
+     - place
+     - 94.6
+     - 0
+     - -125.1 (TNS -9,909.2)
+     - 110%
+     - 27,083
+     - 58.4%
+
+Hold slack with ideal clocks was between -6.5 and -6.8 ps in runs E03 to
+E07, and 55.0 ps in run E01. Hold is repaired after the clock tree, so
+these values only show that no path is far short.
+
+The cluster runs are listed below. Their slack is taken the same way,
+from the cluster SDC, with the engine as a block by its slow view, and
+the core clock is given apart from the whole design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 12 13 13 14 12 12
+
+   * - Run
+     - Netlist
+     - Engine view
+     - Setup slack, ``clk_core``, ps
+     - Setup slack, whole, ps
+     - Sign-off estimate, ps
+     - Cells
+     - Strip utilization
+   * - C01
+     - stand-in
+     - stand-in
+     - 109.6
+     - 109.6
+     - not run
+     - 13,280
+     - 10.8%
+   * - C02
+     - RTL
+     - placed engine
+     - 81.8
+     - 81.8
+     - -96.0 (TNS -1,746.9)
+     - 17,066
+     - 17.1%
+   * - C03
+     - RTL, as C02
+     - placed engine
+     - 64.5
+     - 64.5
+     - -234.0 (TNS -1,720.6)
+     - 16,893
+     - 17.0%
+   * - C04
+     - RTL, as C02
+     - placed engine
+     - 93.7
+     - 93.7
+     - -141.7 (TNS -1,247.7)
+     - 17,028
+     - 17.1%
+
+2 Records
+=========
+
+The records are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Subject
+   * - E01
+     - Scan-in pins left open by the flip-flop swap were unconstrained
+       endpoints.
+   * - E02
+     - M5 supply straps across memory pin edges lost their vias.
+   * - E03
+     - First placement of the RTL, and its one failing path.
+   * - E04
+     - Placed engine on the revised RTL, the first with a trial route.
+   * - E05
+     - Sign-off estimate of the placed engine.
+   * - E06
+     - Memory rows turned to bring read data to the logic strip.
+   * - E07
+     - Reference placement, with scan ports mirrored and an early
+       sign-off.
+   * - C01
+     - Rows of the engine column cut before the taps, and the west port
+       buffers fenced alone.
+   * - C02
+     - First cluster placement on the engine's views, and a reset path
+       bound by the constraints.
+   * - C03
+     - Register bank fenced at the middle of the strip, not kept.
+   * - C04
+     - Blockages over the engine column in place of the west fence.
+
+3 Files
+=======
+
+Each run folder holds the stage reports that the flow writes (timing,
+area, macros, taps and scan swap), where they were kept. The logs of the
+same run and the sums of its inputs are kept with the tools, as
+described in ``tools/README.rst``. A run is recorded by
+``make engine-record RUN=NAME`` or ``make cluster-record RUN=NAME`` after
+the run.
