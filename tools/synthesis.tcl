@@ -4,8 +4,12 @@
 # ======================================================================
 
 # Arguments: top, file list, SDC, folder of files that the SDC sources,
-# output folder, platform folder, threads
+# output folder, platform folder, threads, then the slow Liberty views of
+# any hardened blocks that the level instantiates
 lassign $argv top file_list sdc_file sdc_dir out_dir platform_dir threads
+set block_libs [lrange $argv 7 end]
+
+source [file join [file dirname [info script]] design_inputs.tcl]
 
 set_thread_count $threads
 
@@ -13,26 +17,8 @@ set_thread_count $threads
 # Libraries
 # ----------------------------------------------------------------------
 
-# LVT and RVT only, so that SLVT is left for timing repair after layout
-set lib_dir $platform_dir/lib/NLDM
-set cell_libs {}
-foreach vt {LVT RVT} {
-  lappend cell_libs \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-
-# Macro views last, because the first library sets the time unit
-set macro_libs [list \
-  $lib_dir/fakeram_256x64.lib \
-  $lib_dir/fakeregfile_128x64.lib]
-
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty $lib
-}
+# A hardened block enters as a black box with the timing arcs of its view
+read_slow_libraries $platform_dir $block_libs
 
 # Scan flip-flops come in after the floorplan. Flip-flops with a Q output
 # are barred because the scan twin has QN only.
@@ -48,17 +34,7 @@ set_dont_use {
 # Design
 # ----------------------------------------------------------------------
 
-set sources {}
-set list_channel [open $file_list r]
-foreach line [split [read $list_channel] "\n"] {
-  set line [string trim $line]
-  if {$line ne "" && ![string match "#*" $line]} {
-    lappend sources $line
-  }
-}
-close $list_channel
-
-read_rtl -top $top {*}$sources
+read_rtl -top $top {*}[read_source_list $file_list]
 
 # The event queue is a register array of some 6,200 bits by design
 set_memory_limit 8192

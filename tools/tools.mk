@@ -19,6 +19,13 @@ synth_run     = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
 # A name in the SDC that matches nothing only warns, so the log is read too
 SYNTH_LOG_FAULTS := \[SDC-[0-9]+\]
 
+# Instance paths of named modules, from the elaborated RTL
+INSTANCES_SCRIPT := tools/module_instances.tcl
+instances_run     = $(SYNTH) --run-record $(1) $(INSTANCES_SCRIPT)
+
+# Scripts that a synthesis stage reads, for its stamp
+SYNTH_FILES := $(SYNTH_SCRIPT) $(INSTANCES_SCRIPT) tools/design_inputs.tcl
+
 # ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
