@@ -52,33 +52,72 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 endef
 
 # ----------------------------------------------------------------------
+# Synthesis stage template
+# ----------------------------------------------------------------------
+
+# The stages of these modules stay plain flip-flops at every level
+SYNCHRONIZERS := rxe_synchronizer rxe_reset_synchronizer
+
+# $(1) level, $(2) RTL files, $(3) SDC, $(4) slow views of hardened
+# blocks. The run also lists the level's synchronizer instances for the
+# scan swap.
+define synthesis_stage
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE $(4)
+	$$(call content_stamp,$$@,$(2) $(SYNTH_FILES) $(3) $(SDC_DIR)/sdc.tcl $(4),$(SYNTH_VERSION) $(THREADS) $(2) $(4) $(SYNCHRONIZERS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+	rm -f $$@ $$(@D)/synchronizers.tsv
+	printf '%s\n' $(2) > $$(@D)/files.f
+	$$(call synth_run,$$(@D)/synth.run.json) $(1) $$(@D)/files.f $(3) $(SDC_DIR) \
+	  $$(@D) $(PLATFORM_DIR) $(THREADS) $(4) > $$(@D)/synth.log 2>&1 \
+	  || { tail -25 $$(@D)/synth.log; echo "$(1) synthesis failed, see $$(@D)/synth.log"; exit 1; }
+	@if grep -E '$(SYNTH_LOG_FAULTS)' $$(@D)/synth.log; then rm -f $$@; echo "constraint faults in synthesis"; exit 1; fi
+	$$(call instances_run,$$(@D)/instances.run.json) $(1) $$(@D)/files.f $$(@D)/synchronizers.tsv \
+	  $(PLATFORM_DIR) $(THREADS) "$(SYNCHRONIZERS)" $(4) > $$(@D)/instances.log 2>&1 \
+	  || { tail -25 $$(@D)/instances.log; echo "$(1) synchronizer list failed, see $$(@D)/instances.log"; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^module_instances" $$(@D)/synth.log $$(@D)/instances.log
+
+$(BUILD)/$(1)/synth/synchronizers.tsv: $(BUILD)/$(1)/synth/$(1).v ;
+endef
+
+# ----------------------------------------------------------------------
+# Picture template
+# ----------------------------------------------------------------------
+
+# $(1) level, $(2) placed DEF, $(3) image, $(4) abstracts of hardened
+# blocks
+define layout_picture
+$(dir $(3))picture.sha256: FORCE $(2:.def=.odb)
+	$$(call content_stamp,$$@,flow/common/picture.tcl $(FLOW_COMMON) $(2) $(4),$(VIEWER) $(THREADS))
+
+$(3): $(dir $(3))picture.sha256
+	rm -f $$@
+	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(1) FLOW_THREADS=$(THREADS) \
+	FLOW_COMMON_DIR=flow/common FLOW_OUT_DIR=$$(@D) FLOW_DEF=$(2) FLOW_BLOCK_LEFS="$(4)" \
+	FLOW_IMAGE=$$(abspath $$@) QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -exit flow/common/picture.tcl > $$(@D)/picture.log 2>&1
+	@test -s $$@ || { echo "no picture written, see $$(@D)/picture.log"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------
 # Engine
 # ----------------------------------------------------------------------
 
-ENGINE     := rxe_engine
-ENGINE_DIR := $(BUILD)/$(ENGINE)
-ENGINE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
-ENGINE_SDC ?= constraints/rxe_engine.sdc
-ENGINE_NET := $(ENGINE_DIR)/synth/$(ENGINE).v
+ENGINE       := rxe_engine
+ENGINE_DIR   := $(BUILD)/$(ENGINE)
+ENGINE_RTL   ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+ENGINE_SDC   ?= constraints/rxe_engine.sdc
+ENGINE_NET   := $(ENGINE_DIR)/synth/$(ENGINE).v
+ENGINE_SYNCS := $(ENGINE_DIR)/synth/synchronizers.tsv
 
-$(ENGINE_DIR)/synth/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(ENGINE_RTL) $(SYNTH_SCRIPT) $(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,$(SYNTH_VERSION) $(THREADS) $(ENGINE_RTL))
-
-$(ENGINE_NET): $(ENGINE_DIR)/synth/inputs.sha256
-	rm -f $@
-	printf '%s\n' $(ENGINE_RTL) > $(@D)/files.f
-	$(call synth_run,$(@D)/synth.run.json) $(ENGINE) $(@D)/files.f $(ENGINE_SDC) $(SDC_DIR) \
-	  $(@D) $(PLATFORM_DIR) $(THREADS) > $(@D)/synth.log 2>&1 \
-	  || { tail -25 $(@D)/synth.log; echo "$(ENGINE) synthesis failed, see $(@D)/synth.log"; exit 1; }
-	@if grep -E '$(SYNTH_LOG_FAULTS)' $(@D)/synth.log; then rm -f $@; echo "constraint faults in synthesis"; exit 1; fi
-	@grep -h "^cells\|^registers\|^area" $(@D)/synth.log
+$(eval $(call synthesis_stage,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),))
 
 $(eval $(call layout_stage,$(ENGINE),floorplan,flow/$(ENGINE)/floorplan.tcl,,$(ENGINE_NET),FLOW_NETLIST=$(ENGINE_NET)))
 $(eval $(call layout_stage,$(ENGINE),macros,flow/$(ENGINE)/macros.tcl,$(ENGINE_DIR)/floorplan/$(ENGINE).odb))
 $(eval $(call layout_stage,$(ENGINE),taps,flow/$(ENGINE)/taps.tcl,$(ENGINE_DIR)/macros/$(ENGINE).odb))
 $(eval $(call layout_stage,$(ENGINE),pins,flow/$(ENGINE)/pins.tcl,$(ENGINE_DIR)/taps/$(ENGINE).odb))
 $(eval $(call layout_stage,$(ENGINE),power,flow/$(ENGINE)/power.tcl,$(ENGINE_DIR)/pins/$(ENGINE).odb))
-$(eval $(call layout_stage,$(ENGINE),scan,flow/$(ENGINE)/scan_swap.tcl,$(ENGINE_DIR)/power/$(ENGINE).odb,flow/common/scan.tcl))
+$(eval $(call layout_stage,$(ENGINE),scan,flow/common/scan_swap.tcl,$(ENGINE_DIR)/power/$(ENGINE).odb,flow/common/scan.tcl $(ENGINE_SYNCS),FLOW_SYNCHRONIZERS=$(ENGINE_SYNCS)))
 $(eval $(call layout_stage,$(ENGINE),place,flow/$(ENGINE)/place.tcl,$(ENGINE_DIR)/scan/$(ENGINE).odb,$(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,FLOW_SDC=$(ENGINE_SDC)))
 
 .PHONY: engine-synth engine-floorplan engine-macros engine-taps engine-pins engine-power engine-scan engine-place
@@ -119,14 +158,7 @@ $(ENGINE_VIEWS)/$(ENGINE).lef: $(ENGINE_VIEWS)/inputs.sha256
 
 ENGINE_PICTURE := $(ENGINE_DIR)/place/$(ENGINE).png
 
-$(ENGINE_DIR)/place/picture.sha256: FORCE $(ENGINE_DIR)/place/$(ENGINE).odb
-	$(call content_stamp,$@,flow/common/picture.tcl $(ENGINE_DIR)/place/$(ENGINE).def,$(VIEWER))
-
-$(ENGINE_PICTURE): $(ENGINE_DIR)/place/picture.sha256
-	rm -f $@
-	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(ENGINE_DIR)/place/$(ENGINE).def FLOW_IMAGE=$(abspath $@) \
-	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1
-	@test -s $@ || { echo "no picture written, see $(@D)/picture.log"; exit 1; }
+$(eval $(call layout_picture,$(ENGINE),$(ENGINE_DIR)/place/$(ENGINE).def,$(ENGINE_PICTURE),))
 
 .PHONY: engine-views engine-picture engine
 engine-views:   $(ENGINE_VIEWS)/$(ENGINE).lef
@@ -194,6 +226,73 @@ engine-record:
 	   $(ENGINE_DIR)/place/aim_failing_paths.tsv tools/logs/$(RUN)/
 	cp $(ENGINE_DIR)/place/timing.rpt $(ENGINE_DIR)/place/aim_timing.rpt \
 	   $(ENGINE_DIR)/place/area.rpt $(ENGINE_DIR)/place/macros.rpt \
-	   $(ENGINE_DIR)/scan/scan_swap.rpt $(ENGINE_DIR)/taps/taps.rpt runs/$(RUN)/
+	   $(ENGINE_DIR)/scan/scan_swap.rpt $(ENGINE_DIR)/scan/scan_check.rpt \
+	   $(ENGINE_DIR)/taps/taps.rpt runs/$(RUN)/
 	cp $(ENGINE_DIR)/synth/inputs.sha256 tools/logs/$(RUN)/synth_inputs.sha256
 	cp $(ENGINE_DIR)/place/inputs.sha256 tools/logs/$(RUN)/place_inputs.sha256
+
+# ======================================================================
+# Checks of the placed layout
+# ======================================================================
+
+CHECK_THREADS := 4
+
+# ----------------------------------------------------------------------
+# Placed engine netlist
+# ----------------------------------------------------------------------
+
+ENGINE_PLACED_NET := $(ENGINE_DIR)/place/$(ENGINE).v
+
+$(ENGINE_PLACED_NET): $(ENGINE_DIR)/place/$(ENGINE).odb scripts/write_netlist.tcl
+	rm -f $@
+	FLOW_THREADS=$(CHECK_THREADS) FLOW_IN_DB=$< FLOW_OUT_NETLIST=$@ \
+	  $(call pnr_run,$(@D)/netlist.run.json) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -25 $(@D)/netlist.log; echo "$(ENGINE) netlist failed, see $(@D)/netlist.log"; exit 1; }
+	@grep -h "^netlist:" $(@D)/netlist.log
+
+.PHONY: engine-netlist
+engine-netlist: $(ENGINE_PLACED_NET)
+
+# Equivalence with the RTL, in functional mode
+include tools/equivalence.mk
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+# The cluster is checked once its placed DEF exists, or whenever it is
+# named in TARGET_LEVELS. A failed item passes only if its key is a row
+# of signoff/pending.
+TARGETS_DIR   := $(BUILD)/targets
+CLUSTER_DEF   := $(BUILD)/rxe_cluster/place/rxe_cluster.def
+TARGET_LEVELS ?= engine $(if $(wildcard $(CLUSTER_DEF)),cluster)
+TARGETS_ENV   := TARGETS_PLATFORM_DIR=$(PLATFORM_DIR) TARGETS_ENGINE_LEF=$(ENGINE_VIEWS)/$(ENGINE).lef
+target_defs    = $(foreach level,$(1),$(level) $(if $(filter engine,$(level)),$(ENGINE_DIR)/place/$(ENGINE).def,$(CLUSTER_DEF)))
+
+.PHONY: ci-targets
+ci-targets: $(ENGINE_DIR)/place/$(ENGINE).odb
+	$(TARGETS_ENV) scripts/check_targets.sh $(TARGETS_DIR) $(call target_defs,$(TARGET_LEVELS))
+
+# A copy of the placed engine with payload_valid on the east edge and the
+# lane 0 signature table turned must fail on both
+TARGETS_SELFTEST := $(TARGETS_DIR)/selftest
+
+.PHONY: targets-selftest
+targets-selftest: $(ENGINE_DIR)/place/$(ENGINE).odb
+	rm -rf $(TARGETS_SELFTEST) && mkdir -p $(TARGETS_SELFTEST)
+	$(TARGETS_ENV) SPOIL_IN=$(ENGINE_DIR)/place/$(ENGINE).def SPOIL_OUT=$(TARGETS_SELFTEST)/$(ENGINE).def \
+	  $(VIEWER) -no_init -threads 1 -exit scripts/spoil_targets.tcl > $(TARGETS_SELFTEST)/spoil.log 2>&1 \
+	  || { tail -5 $(TARGETS_SELFTEST)/spoil.log; exit 1; }
+	if $(TARGETS_ENV) scripts/check_targets.sh $(TARGETS_SELFTEST) engine $(TARGETS_SELFTEST)/$(ENGINE).def \
+	    > $(TARGETS_SELFTEST)/check.log 2>&1; then \
+	  echo "selftest: spoiled engine passed the target check"; exit 1; fi
+	grep -q "^FAIL engine_pin_sides .*payload_valid on east" $(TARGETS_SELFTEST)/check.log \
+	  || { echo "selftest: pin on the wrong edge MISSED"; exit 1; }
+	@echo "selftest: pin on the wrong edge caught"
+	grep -q "^FAIL engine_macro_orientation .*g_lane\[0\]\.u_signature" $(TARGETS_SELFTEST)/check.log \
+	  || { echo "selftest: turned macro MISSED"; exit 1; }
+	@echo "selftest: turned macro caught"
+	grep "^targets: FAIL, not in" $(TARGETS_SELFTEST)/check.log | grep -q "engine_pin_sides" \
+	  && grep "^targets: FAIL, not in" $(TARGETS_SELFTEST)/check.log | grep -q "engine_macro_orientation" \
+	  || { echo "selftest: wrapper let the spoiled items pass"; exit 1; }
+	@echo "selftest: wrapper rejects both"

@@ -99,9 +99,18 @@ count.
      - 110%
      - 27,083
      - 58.4%
+   * - E08
+     - RTL, as E05
+     - place
+     - 94.6
+     - 0
+     - -125.1 (TNS -9,909.2)
+     - 110%
+     - 27,083
+     - 58.4%
 
 Hold slack with ideal clocks was between -6.5 and -6.8 ps in runs E03 to
-E07, and 55.0 ps in run E01. Hold is repaired after the clock tree, so
+E08, and 55.0 ps in run E01. Hold is repaired after the clock tree, so
 these values only show that no path is far short.
 
 The cluster runs are listed below. Their slack is taken the same way,
@@ -152,6 +161,14 @@ the core clock is given apart from the whole design.
      - -141.7 (TNS -1,247.7)
      - 17,028
      - 17.1%
+   * - C05
+     - RTL, as C02
+     - placed engine
+     - 62.4
+     - 62.4
+     - -294.1 (TNS -2,465.5)
+     - 17,303
+     - 19.3%
 
 2 Records
 =========
@@ -180,6 +197,9 @@ The records are listed below.
    * - E07
      - Reference placement, with scan ports mirrored and an early
        sign-off.
+   * - E08
+     - Engine on the shared flow scripts, with the synchronizer stages
+       listed from the RTL and a check of the scan swap.
    * - C01
      - Rows of the engine column cut before the taps, and the west port
        buffers fenced alone.
@@ -190,12 +210,15 @@ The records are listed below.
      - Register bank fenced at the middle of the strip, not kept.
    * - C04
      - Blockages over the engine column in place of the west fence.
+   * - C05
+     - Flip-flops of the cluster top swapped for scan flip-flops, with
+       the synchronizer stages kept plain.
 
 3 Files
 =======
 
 Each run folder holds the stage reports that the flow writes (timing,
-area, macros, taps and scan swap), where they were kept. The logs of the
+area, macros, taps, scan swap and scan check), where they were kept. The logs of the
 same run and the sums of its inputs are kept with the tools, as
 described in ``tools/README.rst``. A run is recorded by
 ``make engine-record RUN=NAME`` or ``make cluster-record RUN=NAME`` after

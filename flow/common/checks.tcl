@@ -249,7 +249,7 @@ proc check_supply_pins {report} {
 # Every endpoint timed, every register clocked, no loops. Missing port
 # delays are listed for information only: inputs under case analysis and
 # scan ports may lack them by intent.
-proc check_constraints {report} {
+proc check_constraints {report {list_port_delays 1}} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
   set channel [open $report r]
   set text [read $channel]
@@ -262,8 +262,39 @@ proc check_constraints {report} {
     }
   }
 
-  check_setup -verbose -no_input_delay -no_output_delay >> $report
+  if {$list_port_delays} {
+    check_setup -verbose -no_input_delay -no_output_delay >> $report
+  }
   fail_on_faults "check_constraints ($report)" $faults
+}
+
+# ----------------------------------------------------------------------
+# Placed level
+# ----------------------------------------------------------------------
+
+# Cells, grids, supply pins and macros of a placed level, each with its
+# report in DIR
+proc check_placed_level {dir} {
+  check_placement -verbose -report_file_name $dir/placement.rpt
+  check_power_grid -net VDD -error_file $dir/grid_VDD.rpt
+  check_power_grid -net VSS -error_file $dir/grid_VSS.rpt
+  check_supply_pins $dir/supply_pins.rpt
+  report_macros     $dir/macros.rpt
+  check_macros      $dir/macros.rpt
+}
+
+# Timing with wires estimated from the placement, and the causes of the
+# failing paths
+proc report_placed_timing {dir {tag ""}} {
+  estimate_parasitics -placement
+  report_timing_summary $dir $tag
+  report_path_causes $dir/[expr {$tag eq "" ? "" : "${tag}_"}]failing_paths.tsv
+}
+
+# Trial route of a copy, for the record only
+proc report_trial_route {file} {
+  set routable [trial_route $file]
+  puts "routability: [expr {$routable ? "routes" : "does not route"}] by the trial route"
 }
 
 # ----------------------------------------------------------------------

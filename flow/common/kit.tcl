@@ -44,6 +44,22 @@ proc set_kit_wire_rc {} {
 }
 
 # ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Core of a die of the given size in microns, inset by 10 sites and 2
+# rows so that pins and the outer rails keep clear of each other
+proc inset_core {die_width die_height} {
+  set site_width 0.054
+  set row_height 0.27
+  set left   [expr {10 * $site_width}]
+  set bottom [expr {2 * $row_height}]
+  set rows   [expr {int(($die_height - 2 * $bottom) / $row_height)}]
+  set top    [expr {$bottom + $rows * $row_height}]
+  return [list $left $bottom [expr {$die_width - $left}] $top]
+}
+
+# ----------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------
 

@@ -27,16 +27,65 @@ proc connect_pin {inst pin net} {
   $iterm connect $net
 }
 
-# Flip-flops whose path matches keep_pattern stay plain. Writes a report
-# and fails if nothing was swapped.
-proc swap_to_scan {keep_pattern report} {
-  set block [ord::get_db_block]
+# ----------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------
 
-  set scan_port [$block findBTerm scan_en]
-  if {$scan_port eq "NULL"} {
-    error "scan_swap: no scan_en port"
+# Synchronizer instances as listed by synthesis, one path a line
+proc read_synchronizers {file} {
+  set paths {}
+  set channel [open $file r]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lappend paths [lindex [split $line "\t"] 0]
   }
-  set scan_net [$scan_port getNet]
+  close $channel
+  return $paths
+}
+
+# Instance names carry escapes before brackets
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Synchronizer that holds the instance, or empty
+proc synchronizer_of {inst synchronizers} {
+  set name [plain_name $inst]
+  foreach path $synchronizers {
+    if {[string first "$path." $name] == 0} {
+      return $path
+    }
+  }
+  return {}
+}
+
+proc scan_enable_net {} {
+  set port [[ord::get_db_block] findBTerm scan_en]
+  if {$port eq "NULL"} {
+    error "scan: no scan_en port"
+  }
+  return [$port getNet]
+}
+
+# Flip-flops and latches, clock gates and blocks apart
+proc is_register {master} {
+  return [expr {[$master isSequential] && ![$master isBlock] &&
+                ![string match ICG* [$master getName]]}]
+}
+
+# ----------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------
+
+# Every register outside the synchronizers is swapped. Those inside stay
+# plain, so that no scan mux sits in a synchronizer's path and no chain
+# ends on its first stage. Writes a report and fails if nothing was
+# swapped.
+proc swap_to_scan {synchronizers report} {
+  set block    [ord::get_db_block]
+  set scan_net [scan_enable_net]
 
   set swapped   0
   set inverters 0
@@ -47,18 +96,16 @@ proc swap_to_scan {keep_pattern report} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$inst getName]
-    if {![$master isSequential] || [$master isBlock]} {
+    if {![is_register $master]} {
+      continue
+    }
+    if {[synchronizer_of $inst $synchronizers] ne {}} {
+      lappend kept $name
       continue
     }
     set target [scan_master [$master getName]]
     if {$target eq {}} {
-      if {![string match ICG* [$master getName]]} {
-        lappend unscanned "$name ([$master getName])"
-      }
-      continue
-    }
-    if {[regexp $keep_pattern $name]} {
-      lappend kept $name
+      lappend unscanned "$name ([$master getName])"
       continue
     }
     lassign $target scan has_qn vt
@@ -113,4 +160,99 @@ proc swap_to_scan {keep_pattern report} {
   if {$swapped == 0} {
     error "scan_swap: no flip-flop swapped"
   }
+}
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+
+# Net that drives NET through buffers and pairs of inverters, or NULL
+# where another cell or an odd number of inverters lies between
+proc buffered_source {net} {
+  if {[info exists ::buffered_source_cache([$net getName])]} {
+    return $::buffered_source_cache([$net getName])
+  }
+  set source   $net
+  set inverted 0
+  while {1} {
+    set driver {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(CK)?INV} $master]} {
+      incr inverted
+    } elseif {![regexp {^(CK)?BUF|^HB} $master]} {
+      set source NULL
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+  if {$inverted % 2 != 0} {
+    set source NULL
+  }
+  set ::buffered_source_cache([$net getName]) $source
+  return $source
+}
+
+# Every register outside the synchronizers is a scan flip-flop whose SE
+# is fed from scan_en, every register inside one is plain, and every
+# synchronizer has at least one register
+proc check_scan {synchronizers report} {
+  set block    [ord::get_db_block]
+  set scan_net [scan_enable_net]
+  set faults   {}
+  set scanned  0
+  set kept     0
+  array set stages {}
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_register $master]} {
+      continue
+    }
+    set name [plain_name $inst]
+    set scan [string match SDF* [$master getName]]
+    set path [synchronizer_of $inst $synchronizers]
+    if {$path ne {}} {
+      incr stages($path)
+      incr kept
+      if {$scan} {
+        lappend faults "$name is a scan flip-flop inside synchronizer $path"
+      }
+      continue
+    }
+    if {!$scan} {
+      lappend faults "$name ([$master getName]) is not a scan flip-flop"
+      continue
+    }
+    incr scanned
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || [buffered_source $enable] ne $scan_net} {
+      lappend faults "$name/SE is not fed from scan_en"
+    }
+  }
+
+  foreach path $synchronizers {
+    if {![info exists stages($path)]} {
+      lappend faults "synchronizer $path has no register"
+    }
+  }
+
+  set channel [open $report w]
+  puts $channel "scan flip-flops $scanned, synchronizers [llength $synchronizers], plain stages $kept, faults [llength $faults]"
+  foreach path [lsort [array names stages]] {
+    puts $channel [format "  %-48s %2d stages" $path $stages($path)]
+  }
+  foreach fault $faults {
+    puts $channel $fault
+  }
+  close $channel
+
+  fail_on_faults "check_scan ($report)" $faults
 }

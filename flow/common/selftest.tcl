@@ -8,6 +8,7 @@
 
 source $::env(FLOW_COMMON_DIR)/kit.tcl
 source $::env(FLOW_COMMON_DIR)/checks.tcl
+source $::env(FLOW_COMMON_DIR)/scan.tcl
 
 open_stage
 
@@ -151,6 +152,37 @@ odb::dbBox_destroy $shape
 odb::dbBox_create $pin $layer [expr {$east - $width}] $bottom $east $top
 expect_fault "port on the wrong edge" {payload_valid lies on right} \
   {check_port_edges $edges $report}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+expect_clean "scan flip-flops as swapped" {check_scan {} $report}
+
+# A group of scan flip-flops taken for a synchronizer
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [string first . [plain_name $inst]] > 0} {
+    set flop $inst
+    break
+  }
+}
+set group [join [lrange [split [plain_name $flop] .] 0 end-1] .]
+expect_fault "scan flip-flop in a synchronizer" {inside synchronizer} \
+  {check_scan [list $group] $report}
+
+expect_fault "synchronizer without a register" {u_missing_sync has no register} \
+  {check_scan {u_missing_sync} $report}
+
+set enable [[$flop findITerm SE] getNet]
+[$flop findITerm SE] disconnect
+expect_fault "scan enable open" {/SE is not fed from scan_en} {check_scan {} $report}
+[$flop findITerm SE] connect $enable
+
+set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] selftest_plain]
+expect_fault "plain flip-flop left" {selftest_plain .* is not a scan flip-flop} {check_scan {} $report}
+odb::dbInst_destroy $plain
+
+expect_clean "scan flip-flops restored" {check_scan {} $report}
 
 # ----------------------------------------------------------------------
 # Constraints

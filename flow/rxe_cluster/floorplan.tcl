@@ -42,18 +42,9 @@ set die_width  [expr {$west_margin + $engine_width + $east_halo + $strip_width}]
 set die_height [expr {$south_margin + $engine_count * $engine_height \
                       + ($engine_count - 1) * $channel + $north_margin}]
 
-# The core is inset by 10 sites and 2 rows, as in the engine
-set site_width  0.054
-set row_height  0.27
-set core_left   [expr {10 * $site_width}]
-set core_bottom [expr {2 * $row_height}]
-set core_rows   [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
-set core_right  [expr {$die_width - $core_left}]
-set core_top    [expr {$core_bottom + $core_rows * $row_height}]
-
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_bottom $core_right $core_top] \
+  -core_area [inset_core $die_width $die_height] \
   -site      asap7sc7p5t
 
 source $platform_dir/openRoad/make_tracks.tcl

@@ -114,22 +114,15 @@ foreach name $astray {
 close $channel
 fail_on_faults "west port buffers ($out_dir/west_buffers.rpt)" $astray
 
-check_placement -verbose -report_file_name $out_dir/placement.rpt
-check_power_grid -net VDD -error_file $out_dir/grid_VDD.rpt
-check_power_grid -net VSS -error_file $out_dir/grid_VSS.rpt
-check_supply_pins $out_dir/supply_pins.rpt
-report_macros $out_dir/macros.rpt
-check_macros  $out_dir/macros.rpt
+check_placed_level $out_dir
 
-# Every endpoint timed, every register clocked, no loops. The reset pins
-# have no input delay by intent: set_max_delay bounds them instead.
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \
-  > $out_dir/constraints.rpt
+# The reset pins have no input delay by intent, since set_max_delay bounds
+# them. Missing port delays are therefore not listed, because the router
+# stops at such a list.
+check_constraints $out_dir/constraints.rpt 0
 
-estimate_parasitics -placement
-report_timing_summary $out_dir
-report_path_causes $out_dir/failing_paths.tsv
-report_area_summary $out_dir/area.rpt
+report_placed_timing $out_dir
+report_area_summary  $out_dir/area.rpt
 
 # Setup by clock, so that the core clock's slack stands apart from the
 # port and reset bounds, which the whole-design figures include
@@ -189,9 +182,7 @@ puts $channel [format "strip_utilization_pct %.1f" [expr {100.0 * $strip_cell_ar
 puts $channel [format "west_cells %d" $west_cells]
 close $channel
 
-# Trial route of a copy, for the record only
-set routable [trial_route $out_dir/congestion.rpt]
-puts "routability: [expr {$routable ? "routes" : "does not route"}] by the trial route"
+report_trial_route $out_dir/congestion.rpt
 
 save_stage
 
@@ -202,6 +193,4 @@ save_stage
 # After the save, so that the saved database keeps plain timing. The
 # estimate adds crosstalk and input stacking to the derates.
 aim_at_signoff
-estimate_parasitics -placement
-report_timing_summary $out_dir aim
-report_path_causes $out_dir/aim_failing_paths.tsv
+report_placed_timing $out_dir aim

@@ -14,21 +14,13 @@ link_design $design
 # Outline
 # ----------------------------------------------------------------------
 
-# Die from the first outline. The core is inset by 10 sites and 2 rows so
-# that pins and the outer rails keep clear of each other.
-set die_width   236.0
-set die_height  104.0
-set site_width  0.054
-set row_height  0.27
-set core_left   [expr {10 * $site_width}]
-set core_bottom [expr {2 * $row_height}]
-set core_rows   [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
-set core_right  [expr {$die_width - $core_left}]
-set core_top    [expr {$core_bottom + $core_rows * $row_height}]
+# Die from the first outline
+set die_width  236.0
+set die_height 104.0
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_bottom $core_right $core_top] \
+  -core_area [inset_core $die_width $die_height] \
   -site      asap7sc7p5t
 
 # ----------------------------------------------------------------------

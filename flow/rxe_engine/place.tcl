@@ -42,22 +42,12 @@ global_connect
 # Checks and reports
 # ----------------------------------------------------------------------
 
-check_placement -verbose -report_file_name $out_dir/placement.rpt
-check_power_grid -net VDD -error_file $out_dir/grid_VDD.rpt
-check_power_grid -net VSS -error_file $out_dir/grid_VSS.rpt
-check_supply_pins $out_dir/supply_pins.rpt
-report_macros $out_dir/macros.rpt
-check_macros  $out_dir/macros.rpt
-check_constraints $out_dir/constraints.rpt
+check_placed_level $out_dir
+check_constraints  $out_dir/constraints.rpt
 
-estimate_parasitics -placement
-report_timing_summary $out_dir
-report_path_causes $out_dir/failing_paths.tsv
-report_area_summary $out_dir/area.rpt
-
-# Trial route of a copy, for the record only
-set routable [trial_route $out_dir/congestion.rpt]
-puts "routability: [expr {$routable ? "routes" : "does not route"}] by the trial route"
+report_placed_timing $out_dir
+report_area_summary  $out_dir/area.rpt
+report_trial_route   $out_dir/congestion.rpt
 
 save_stage
 
@@ -69,6 +59,4 @@ save_stage
 # estimate adds crosstalk and input stacking to the derates, which the
 # plain report above leaves out.
 aim_at_signoff
-estimate_parasitics -placement
-report_timing_summary $out_dir aim
-report_path_causes $out_dir/aim_failing_paths.tsv
+report_placed_timing $out_dir aim
