@@ -24,7 +24,23 @@ module rxe_reset_synchronizer (
     end
   end
 
-  // Tester drives the reset pin straight through
-  assign reset_out_n = test_mode ? reset_in_n : stage2;
+  // Tester drives the reset pin straight through. The bypass is built
+  // from kit cells because synthesis otherwise adds the consensus term
+  // reset_in_n & stage2, which lets the raw pin reach the logic behind
+  // the synchronizer in functional mode.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A  (test_mode),
+    .Y  (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (reset_out_n)
+  );
 
 endmodule
