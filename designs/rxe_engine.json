@@ -1,0 +1,71 @@
+{
+  "top": "rxe_engine",
+  "files": [
+    "rtl/common/rxe_clock_gate.sv",
+    "rtl/common/rxe_regfile_128x64.sv",
+    "rtl/common/rxe_sram_256x64.sv",
+    "rtl/engine/rxe_class_filter.sv",
+    "rtl/engine/rxe_correlation_unit.sv",
+    "rtl/engine/rxe_engine.sv",
+    "rtl/engine/rxe_engine_ingress.sv",
+    "rtl/engine/rxe_engine_tables.sv",
+    "rtl/engine/rxe_event_queue.sv",
+    "rtl/engine/rxe_history_buffer.sv",
+    "rtl/engine/rxe_repetition_checker.sv",
+    "rtl/engine/rxe_string_detector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.22, "target_ns": 1.22}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rxe_cluster_tb",
+    "instance": "dut.u_engine0",
+    "files": [
+      "rtl/common/rxe_reset_synchronizer.sv",
+      "rtl/common/rxe_synchronizer.sv",
+      "rtl/cluster/rxe_alert_log.sv",
+      "rtl/cluster/rxe_cluster.sv",
+      "rtl/cluster/rxe_hit_counters.sv",
+      "rtl/cluster/rxe_register_bank.sv",
+      "rtl/cluster/rxe_register_port.sv",
+      "rtl/cluster/rxe_table_loader.sv",
+      "rtl/cluster/rxe_verdict_spine.sv",
+      "tb/rxe_model_pkg.sv",
+      "tb/rxe_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=tables",
+      "+test=burst",
+      "+test=counters",
+      "+test=alerts",
+      "+test=scan",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rxe_model_pkg.sv",
+  "macros": [
+    {"name": "fakeram_256x64",     "model": "models/fakeram_256x64.v"},
+    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.v"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/rxe_engine.sdc"]},
+  "goal": {"figure": "engine_gbps_at_847mhz", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst",
+      "Hardware Implementation for Scalable Lookahead Regular Expression Detection, sections II and III"
+    ]
+  }
+}
