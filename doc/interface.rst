@@ -423,9 +423,11 @@ engines, leaves reset on the same edge. While the core is in reset,
 performed. The core reset clears the packets in flight, the event queues, the
 hit counters, the alert log (``ALERT_HEAD``, ``ALERT_TAIL`` and
 ``ALERT_DROPPED``) and ``SCRATCH``. It leaves the tables, the checker settings
-and the ``TABLE_*`` registers as they are. The outputs fall within 2
-``clk_core`` cycles of the assertion, because the logic behind the synchronizer
-resets synchronously. After the release, ``ingress<n>_ready`` rises within 4
+and the ``TABLE_*`` registers as they are. ``ingress<n>_ready`` falls as the
+reset is asserted, so no beat is taken by logic that is about to reset.
+``verdict<n>_valid`` falls within 2 ``clk_core`` cycles of the assertion,
+because the logic behind the synchronizer resets synchronously; a verdict in
+those cycles belongs to a packet that ended before the reset. After the release, ``ingress<n>_ready`` rises within 4
 ``clk_core`` cycles, and register requests are taken from the 32nd cycle on.
 The wait lets the register front end see the core's acknowledge fall before a
 repeated access can change the read data.
@@ -447,7 +449,15 @@ that the core has begun is completed, and its effect stands, but it is not
 acknowledged. A request held high across the release is taken as a new request
 in the first ``clk_reg`` cycle after the release.
 
-8.3 Test mode
+8.3 Reset pulse width
+---------------------
+
+Each reset pin must be held asserted for at least 40 ns, four ``clk_reg``
+cycles, so that both domains see it. A shorter core reset can be missed by the
+register front end, which then completes an access with the acknowledge from
+before the reset.
+
+8.4 Test mode
 -------------
 
 With ``test_mode`` high, both synchronizers are bypassed and the reset pins act

@@ -86,6 +86,7 @@ module rxe_cluster (
   logic             core_sync_reset_n;
   logic             core_reset_n;
   logic             reg_reset_n;
+  logic [3:0]       engine_ready;
   logic [3:0]       engine_verdict_valid;
   logic [3:0][15:0] engine_verdict_flow;
   logic [3:0][31:0] engine_verdict_action;
@@ -157,6 +158,14 @@ module rxe_cluster (
     core_reset_n <= core_sync_reset_n;
   end
 
+  // Ready falls as soon as the core reset is asserted, because the
+  // engines reset synchronously two edges later and a beat taken in
+  // between would be lost with the packet.
+  assign ingress0_ready = engine_ready[0] & core_sync_reset_n;
+  assign ingress1_ready = engine_ready[1] & core_sync_reset_n;
+  assign ingress2_ready = engine_ready[2] & core_sync_reset_n;
+  assign ingress3_ready = engine_ready[3] & core_sync_reset_n;
+
   // ====================================================================
   // Engines
   // ====================================================================
@@ -165,7 +174,7 @@ module rxe_cluster (
     .clk_core       (clk_core),
     .rst_core_n     (core_sync_reset_n),
     .payload_valid  (ingress0_valid),
-    .payload_ready  (ingress0_ready),
+    .payload_ready  (engine_ready[0]),
     .payload_start  (ingress0_start),
     .payload_end    (ingress0_end),
     .payload_bytes  (ingress0_bytes),
@@ -194,7 +203,7 @@ module rxe_cluster (
     .clk_core       (clk_core),
     .rst_core_n     (core_sync_reset_n),
     .payload_valid  (ingress1_valid),
-    .payload_ready  (ingress1_ready),
+    .payload_ready  (engine_ready[1]),
     .payload_start  (ingress1_start),
     .payload_end    (ingress1_end),
     .payload_bytes  (ingress1_bytes),
@@ -223,7 +232,7 @@ module rxe_cluster (
     .clk_core       (clk_core),
     .rst_core_n     (core_sync_reset_n),
     .payload_valid  (ingress2_valid),
-    .payload_ready  (ingress2_ready),
+    .payload_ready  (engine_ready[2]),
     .payload_start  (ingress2_start),
     .payload_end    (ingress2_end),
     .payload_bytes  (ingress2_bytes),
@@ -252,7 +261,7 @@ module rxe_cluster (
     .clk_core       (clk_core),
     .rst_core_n     (core_sync_reset_n),
     .payload_valid  (ingress3_valid),
-    .payload_ready  (ingress3_ready),
+    .payload_ready  (engine_ready[3]),
     .payload_start  (ingress3_start),
     .payload_end    (ingress3_end),
     .payload_bytes  (ingress3_bytes),
