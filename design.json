@@ -25,16 +25,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.22, "target_ns": 1.22},
-    {"port": "clk_reg",  "period_ns": 10,   "target_ns": 10}
+    {
+      "port": "clk_core",
+      "period_ns": 1.22,
+      "target_ns": 1.22
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxe_cluster_tb",
-    "files": ["tb/rxe_model_pkg.sv", "tb/rxe_cluster_tb.sv"],
+    "files": [
+      "tb/rxe_model_pkg.sv",
+      "tb/rxe_cluster_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "plusargs": [
@@ -48,19 +67,37 @@
       "+test=counters",
       "+test=alerts",
       "+test=scan",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rxe_model_pkg.sv",
   "macros": [
-    {"name": "rxe_engine",         "model": "rtl/engine/rxe_engine.sv"},
-    {"name": "fakeram_256x64",     "model": "models/fakeram_256x64.v"},
-    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.v"}
+    {
+      "name": "rxe_engine",
+      "model": "rtl/engine/rxe_engine.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "models/fakeram_256x64.v"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "models/fakeregfile_128x64.v"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/rxe_cluster/rules.mk", "sdc": ["constraints/rxe_cluster.sdc"]},
-  "goal": {"figure": "cluster_gbps_at_847mhz", "claimed": null},
+  "flow": {
+    "config": "flow/rxe_cluster/rules.mk",
+    "sdc": [
+      "constraints/rxe_cluster.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cluster_gbps_at_847mhz",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

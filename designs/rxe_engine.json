@@ -16,9 +16,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.22, "target_ns": 1.22}
+    {
+      "port": "clk_core",
+      "period_ns": 1.22,
+      "target_ns": 1.22
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rxe_cluster_tb",
     "instance": "dut.u_engine0",
@@ -48,18 +56,33 @@
       "+test=counters",
       "+test=alerts",
       "+test=scan",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rxe_model_pkg.sv",
   "macros": [
-    {"name": "fakeram_256x64",     "model": "models/fakeram_256x64.v"},
-    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.v"}
+    {
+      "name": "fakeram_256x64",
+      "model": "models/fakeram_256x64.v"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "models/fakeregfile_128x64.v"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rxe_engine.sdc"]},
-  "goal": {"figure": "engine_gbps_at_847mhz", "claimed": null},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxe_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "engine_gbps_at_847mhz",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

@@ -1,0 +1,314 @@
+.. ======================================================================
+.. verification.rst
+.. Cluster testbench, reference model and runs
+.. ======================================================================
+
+==========================================
+Ocelot-RXE Match Cluster: Verification
+==========================================
+
+1 Testbench
+===========
+
+The cluster is verified by one self-checking testbench, ``rxe_cluster_tb``
+(``tb/rxe_cluster_tb.sv``), which holds ``rxe_cluster`` as ``dut`` and checks it
+against a reference model written from the specification alone
+(``tb/rxe_model_pkg.sv``). The bench has no hierarchical reference into the
+design, overrides no parameter, uses no DPI and writes no file. It runs in
+Verilator (``--binary --timing``) and in the four-state simulator.
+
+The bench contains the parts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Function
+   * - payload sources
+     - One a lane. Beats are driven at the falling edge of ``clk_core``, with
+       random data on idle cycles and on the lanes past the end of a short end
+       beat. A beat counts as taken when ``ready`` is high at that falling
+       edge and the core is not in reset.
+   * - verdict monitors
+     - One a lane, sampled at the falling edge. Every ``verdict_valid`` pulse
+       is compared in order with the model (flow tag and action). A verdict
+       with no packet outstanding, or before its packet's end beat was taken,
+       is an error.
+   * - register host
+     - One process on ``clk_reg`` that performs the four-phase handshake of
+       interface section 4.1, one access at a time. It also checks that
+       ``reg_ack`` never rises without a request and that ``reg_rdata`` is 0
+       outside a read acknowledge.
+   * - rule loader
+     - Writes the tables through ``TABLE_ADDR``, ``TABLE_DATA_LO`` and
+       ``TABLE_DATA_HI`` and updates the model at the same time. Every run
+       first clears all five tables with the fill mode, because the memories
+       power up random in gate-level runs.
+   * - stimulus
+     - A class of the model package with its own generator, seeded by
+       ``+seed``, so that Verilator and the four-state simulator see the same
+       traffic.
+
+``clk_core`` has the period given by ``+period_ns`` (1.22 ns when absent).
+``clk_reg`` has a 10 ns period and starts 3.37 ns into the run, so that its
+edges sweep 61 phases of the core clock. Both resets are asserted at time 0
+and released at falling edges. Outputs are first judged three core cycles after
+the start, when the asserted resets have acted. A watchdog ends every run.
+
+2 Reference model
+=================
+
+The model takes the bytes of a packet and the tables and gives the ordered
+event list, the correlation result, the matches and the verdict, as in
+specification sections 3.2 to 3.8. Beat ``k`` of a packet holds bytes ``4k`` to
+``4k+3``, which fixes the beat in which a checker goes idle. A close event found
+at byte ``x`` for byte ``x-1`` belongs to the beat of ``x``. Events are ordered
+by end offset, then string event, then checker events in checker order with
+open before close. A string event visits its node and then each node of its
+sibling chain. The history check fails for ``h`` above 768 and for a byte
+before the packet start.
+
+The cluster part of the model keeps, for each lane, the packets taken and not
+yet retired, and for each engine the counter increments of the packets taken
+and of those retired, and the alerts raised in order. A core reset clears all of them, as
+it clears the design.
+
+3 Rule set
+==========
+
+Strings must be 4 to 6 bytes (specification section 3.9), and a checker is
+armed only by a string. The review cases that use shorter literals or a bare
+repetition are therefore carried by rules that give the same result on the
+payloads of the cases, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Rule loaded
+   * - ``abc[a-z]{3,5}op``
+     - ``abcx[a-z]{1,2}xxop``, which agrees with it where the letters
+       between ``abc`` and ``op`` are four or more ``x``
+   * - ``ABCDE[a-z]{3}bar`` on ``ABCDEfoobar``
+     - ``ABCDE[a-z]{2}obar``, sharing ``ABCDE`` with ``ABCDE[a-z]{3}FGHIJ``
+       through a sibling node
+   * - ``[0-9]{1,3}`` on ``10.1.2.3``
+     - ``addr[0-9]{1,3}\.1\.2``
+   * - ``login.*passwd``, ``login.*shadow``
+     - ``login`` at node 20 for ``passwd``, the later rule at sibling node 50
+
+The checker of ``login[a-z]{3,5}token`` is armed by the same ``login`` node.
+Its checker node is a first node, because node 20 already activates the
+``passwd`` node. The checker node of ``num=[0-9]{2,4}`` is final. All rules
+are written as node records in the bench (``build_*_rules``).
+
+4 Runs
+======
+
+Each run is selected by ``+test`` and is independent of the others. The runs
+are listed below with the findings of *Ocelot-RXE Match Cluster: Review*,
+section 1, that they cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 62 25
+
+   * - Run
+     - Stimulus and checks
+     - Findings
+   * - ``workload``
+     - Every lane offers a beat every cycle for a window of 6,000 cycles.
+       Packets are 64 to 1,500 bytes of text or numbers with armed checkers,
+       and about 1 packet in 10 is event-free. The generator keeps the model's
+       node visits near 0.97 a beat in each packet and aims at most 24 above
+       the beat count in any window. Checks: the stimulus within the burst
+       bound, every verdict, no source idle and no beat refused in the
+       window, visits 0.9 to 1.0 a beat, counters in use.
+     - DR-02, DR-03, DR-08
+   * - ``latency``
+     - On each lane alone, eight packets whose only event is ``evil`` in the
+       end beat (end beats of 1 to 4 bytes), stream idle after each. Latency
+       must be 16 cycles or less on every lane. Then packets whose last events
+       come from checkers in the end beat, and an event-free packet.
+     - DR-06
+   * - ``directed``
+     - Register basics (``ID``, ``SCRATCH``, read-only and unmapped
+       addresses, ``TABLE_*`` read-back). The review cases of DR-01, DR-02
+       and DR-04 on every lane and alignment, each also checked against a
+       written expectation. No match across two packets, and a string whose
+       last byte lies past the end of a short end beat. History at exactly
+       768 bytes and at 769 on four lanes of 1,500-byte packets with the
+       queue held full (back-pressure must occur). Eight back-to-back
+       40-byte packets a lane with history checks on bytes 0 to 19. All
+       logged alerts are read.
+     - DR-01, DR-02, DR-04, DR-05
+   * - ``reset_core``
+     - Three core resets in mid-traffic with traffic offered through the
+       release. A core reset in mid-packet with the stream idle after it.
+       Core resets swept across the acknowledge of reads of ``ID``,
+       ``TABLE_DATA_LO`` and ``SCRATCH`` and writes of ``SCRATCH``, with
+       pulses of 5 and 40 cycles. Table writes (rule action, signature)
+       requested during the reset and performed after it, with traffic
+       offered from the release, then checked by traffic. An access in the
+       first register cycle after a release.
+     - DR-06, DR-07
+   * - ``reset_reg``
+     - Traffic on all lanes throughout. Register resets swept across writes
+       of ``SCRATCH`` and reads of ``ID`` with the request held across the
+       release, which must be acknowledged within 200 ns of the release;
+       requests dropped in the reset followed by an access in the first
+       cycle after it; table writes cut by a register reset.
+     - DR-07
+   * - ``tables``
+     - Writes and fills to signature buckets, class words, node records,
+       actions, checker settings, select 5 and indexes past a table, all on
+       entries the traffic never uses, against running traffic. New rules
+       after the lanes are quiet, then traffic that uses them.
+     - (section 6 of the interface)
+   * - ``burst``
+     - Blocks of 24 beats at two visits a beat and 24 quiet beats, and 32
+       such beats with 40 quiet ones (exactly at the bound): no beat may be
+       refused. Then 200 beats at four visits a beat: ``ready`` must fall,
+       and every verdict and count must be right.
+     - DR-08
+   * - ``counters``
+     - One-beat packets on every lane every cycle while every counter of
+       every engine is read (``COUNT_LO``, and ``COUNT_HI`` where in use).
+       Each value must lie between the count retired before the request and
+       the count taken before the acknowledge, never fall, and be
+       acknowledged within 24 register cycles. Exact counts at the end.
+     - DR-09
+   * - ``alerts``
+     - Four lanes alerting in the same cycles within the FIFOs: the log must
+       hold every alert, in order for each engine, with none dropped. A
+       one-beat alert flood that overflows the FIFOs and the log: logged
+       entries must follow each engine's alerts in order, and
+       ``ALERT_HEAD`` plus ``ALERT_DROPPED`` must equal the alerts raised.
+       After ``ALERT_TAIL`` releases the log, new alerts are all logged.
+     - DR-09
+   * - ``scan``
+     - ``test_mode`` and ``scan_en`` high for 400 shift cycles at 10 ns with
+       random ``scan_in``, then both resets, a full table load and traffic.
+     - DR-06
+   * - ``random``
+     - A random rule set (16 rules of strings, distances, checkers, shared
+       strings and history checks over 15 symbols) and 150 random packets a
+       lane with random gaps.
+     - (model cross-check)
+
+In every run the verdicts of all packets must arrive, the counters in use
+must read exactly (high halves on one engine, chosen by ``+seed``), and
+``ALERT_HEAD`` plus ``ALERT_DROPPED`` must equal the alerts raised. While the
+core reset is asserted, ``ready`` and ``verdict_valid`` must be 0 at every
+falling edge. The bench asserts the reset 0.3 to 0.4 cycle after a falling
+edge, so a rising edge always passes before the first check. After a release
+without a pending register access, ``ready`` must rise within 4 cycles. While
+the register reset is asserted, ``reg_ack`` must be 0.
+
+A core reset around an access is judged by when ``reg_ack`` rose, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``reg_ack`` rose
+     - Read of ``SCRATCH`` returns
+     - ``SCRATCH`` after a write
+   * - before the assertion
+     - the old value
+     - 0
+   * - during the reset
+     - the old value or 0
+     - 0 or the new value
+   * - after the release
+     - 0
+     - the new value
+
+An acknowledge that rises more than 35 ns into the reset is an error. Reads of
+``ID`` and ``TABLE_DATA_LO`` must return their value in every case.
+
+5 Figures
+=========
+
+The figures below are printed as ``FIGURE`` lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Figure
+     - Run
+     - Measurement
+   * - ``cluster_bits_per_cycle``
+     - workload
+     - Payload bytes taken by the four lanes in the window, times 8, over
+       the window cycles.
+   * - ``engine_bits_per_cycle``
+     - workload
+     - The same for the lowest lane.
+   * - ``events_per_cycle``
+     - workload
+     - Node visits counted by the model for the beats taken in the window,
+       over the window cycles, mean of the four lanes.
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - workload
+     - Times of the window, for the power window.
+   * - ``verdict_latency_cycles``
+     - latency
+     - Largest number of cycles, over all lanes, from the rising edge that
+       takes the end beat to the rising edge that launches its verdict.
+
+A short end beat carries fewer than 4 bytes, so the bits a cycle stay slightly
+below 32 even when every beat is taken.
+
+6 Running
+=========
+
+The plusargs of the bench are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - run of section 4 (``directed`` when absent)
+   * - ``+seed=N``
+     - stimulus seed (1)
+   * - ``+period_ns=P``
+     - ``clk_core`` period in ns (1.22)
+   * - ``+cycles=N``
+     - workload window (6,000)
+   * - ``+packets=N``
+     - packets a lane of the random run (150)
+   * - ``+shift=N``
+     - shift cycles of the scan run (400)
+   * - ``+watchdog_us=N``
+     - watchdog, about three times the simulated time of a passing run
+       (50 to 150 us)
+   * - ``+max_errors=N``
+     - errors before the run stops (20)
+   * - ``+verbose``
+     - packet and reset trace, and the model's alerts next to a log mismatch
+
+A passing run ends with the line ``BENCH PASS``. Every error prints a line
+with ``BENCH FAIL``, and a failing run ends with ``$error``.
+
+7 Limits
+========
+
+The points below are not checked by the bench.
+
+- Counter wrap at 2^64 and a torn read are out of reach: no count passes
+  2^32 in a run, so ``COUNT_HI`` always reads 0.
+- Which alerts a full FIFO drops is not predicted. The log is checked as an
+  ordered subsequence of each engine's alerts, and in the flood of the
+  ``alerts`` run only every eighth entry and the last eight are read.
+- The order of alerts between engines is not checked (it is free).
+- When a held table write takes effect after a core reset is not checked.
+  Packets offered from the release avoid the written entries, and the write
+  is checked by traffic sent after its acknowledge.
+- The scan chains are not checked, only the functional reset after a shift.

@@ -1,0 +1,2019 @@
+// ======================================================================
+// rxe_cluster_tb.sv
+// Self-checking testbench of the match cluster
+// ======================================================================
+
+`timescale 1ns/1ps
+
+module rxe_cluster_tb;
+
+  import rxe_model_pkg::*;
+
+  // ====================================================================
+  // Register map
+  // ====================================================================
+
+  localparam bit [15:0] ADDR_ID            = 16'h0000;
+  localparam bit [15:0] ADDR_SCRATCH       = 16'h0008;
+  localparam bit [15:0] ADDR_TABLE_ADDR    = 16'h0010;
+  localparam bit [15:0] ADDR_TABLE_DATA_LO = 16'h0014;
+  localparam bit [15:0] ADDR_TABLE_DATA_HI = 16'h0018;
+  localparam bit [15:0] ADDR_ALERT_HEAD    = 16'h0020;
+  localparam bit [15:0] ADDR_ALERT_TAIL    = 16'h0024;
+  localparam bit [15:0] ADDR_ALERT_DROPPED = 16'h0028;
+  localparam bit [31:0] ID_VALUE           = 32'h52584531;
+
+  // ====================================================================
+  // Pins
+  // ====================================================================
+
+  logic        clk_core   = 1'b0;
+  logic        clk_reg    = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_reg_n  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [8:0]  scan_in    = '0;
+  wire  [8:0]  scan_out;
+
+  logic        in_valid [LANES] = '{default: 1'b0};
+  logic        in_start [LANES] = '{default: 1'b0};
+  logic        in_end   [LANES] = '{default: 1'b0};
+  logic [2:0]  in_bytes [LANES] = '{default: 3'd0};
+  logic [15:0] in_flow  [LANES] = '{default: 16'h0};
+  logic [31:0] in_data  [LANES] = '{default: 32'h0};
+  wire         in_ready [LANES];
+
+  wire         out_valid  [LANES];
+  wire  [15:0] out_flow   [LANES];
+  wire  [31:0] out_action [LANES];
+
+  logic        reg_req   = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr  = '0;
+  logic [31:0] reg_wdata = '0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+
+  rxe_cluster dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .clk_reg          (clk_reg),
+    .rst_reg_n        (rst_reg_n),
+    .ingress0_valid   (in_valid[0]),
+    .ingress0_ready   (in_ready[0]),
+    .ingress0_start   (in_start[0]),
+    .ingress0_end     (in_end[0]),
+    .ingress0_bytes   (in_bytes[0]),
+    .ingress0_flow    (in_flow[0]),
+    .ingress0_data    (in_data[0]),
+    .ingress1_valid   (in_valid[1]),
+    .ingress1_ready   (in_ready[1]),
+    .ingress1_start   (in_start[1]),
+    .ingress1_end     (in_end[1]),
+    .ingress1_bytes   (in_bytes[1]),
+    .ingress1_flow    (in_flow[1]),
+    .ingress1_data    (in_data[1]),
+    .ingress2_valid   (in_valid[2]),
+    .ingress2_ready   (in_ready[2]),
+    .ingress2_start   (in_start[2]),
+    .ingress2_end     (in_end[2]),
+    .ingress2_bytes   (in_bytes[2]),
+    .ingress2_flow    (in_flow[2]),
+    .ingress2_data    (in_data[2]),
+    .ingress3_valid   (in_valid[3]),
+    .ingress3_ready   (in_ready[3]),
+    .ingress3_start   (in_start[3]),
+    .ingress3_end     (in_end[3]),
+    .ingress3_bytes   (in_bytes[3]),
+    .ingress3_flow    (in_flow[3]),
+    .ingress3_data    (in_data[3]),
+    .verdict0_valid   (out_valid[0]),
+    .verdict0_flow    (out_flow[0]),
+    .verdict0_action  (out_action[0]),
+    .verdict1_valid   (out_valid[1]),
+    .verdict1_flow    (out_flow[1]),
+    .verdict1_action  (out_action[1]),
+    .verdict2_valid   (out_valid[2]),
+    .verdict2_flow    (out_flow[2]),
+    .verdict2_action  (out_action[2]),
+    .verdict3_valid   (out_valid[3]),
+    .verdict3_flow    (out_flow[3]),
+    .verdict3_action  (out_action[3]),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ====================================================================
+  // Run control and error reporting
+  // ====================================================================
+
+  string       test_name = "";
+  bit          verbose = 1'b0;
+  int unsigned seed = 1;
+  real         period_ns = 1.22;
+  real         core_half_ns = 0.61;
+  int          errors = 0;
+  int          max_errors = 20;
+
+  rxe_cluster_model model;
+  rxe_stimulus      stimulus;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL [%0t] %s", $time, message);
+    if (errors >= max_errors) finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic bit [31:0] random32();
+    return stimulus.random32();
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return stimulus.random_range(low, high);
+  endfunction
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  // Register clock phase is chosen so that its edges sweep the core period.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.22;
+    core_half_ns = period_ns / 2.0;
+    forever #(core_half_ns) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.37;
+    forever #5.0 clk_reg = ~clk_reg;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk_core) cycle = cycle + 1;
+
+  // ====================================================================
+  // Payload drivers and verdict monitors
+  // ====================================================================
+
+  rxe_packet send_queue [LANES][$];
+  rxe_packet current    [LANES];
+  int        beat_index [LANES] = '{default: 0};
+  bit        presented  [LANES] = '{default: 1'b0};
+  bit        taken_next [LANES] = '{default: 1'b0};
+  int        gap_percent [LANES] = '{default: 0};
+
+  bit        judging = 1'b0;
+  bit        core_in_reset = 1'b1;
+  bit        check_ready_rise = 1'b0;
+  longint    release_cycle = 0;
+  bit        ready_seen_after_release [LANES] = '{default: 1'b0};
+
+  longint    window_start = -1;
+  longint    window_end   = -1;
+  longint    window_bytes   [LANES] = '{default: 0};
+  longint    window_visits  [LANES] = '{default: 0};
+  longint    window_refused [LANES] = '{default: 0};
+  longint    window_idle    [LANES] = '{default: 0};
+  longint    refused_total  [LANES] = '{default: 0};
+
+  int        latency_max   [LANES] = '{default: 0};
+  int        latency_count [LANES] = '{default: 0};
+
+  function automatic bit [7:0] beat_byte(rxe_packet packet, int index);
+    if (index < packet.data.size()) return packet.data[index];
+    if (packet.pad >= 0) return packet.pad[7:0];
+    return random32() & 8'hff;
+  endfunction
+
+  function automatic void present_idle(int lane);
+    bit [31:0] junk = random32();
+    in_valid[lane] = 1'b0;
+    in_start[lane] = junk[0];
+    in_end[lane]   = junk[1];
+    in_bytes[lane] = junk[4:2];
+    in_flow[lane]  = junk[20:5];
+    in_data[lane]  = random32();
+  endfunction
+
+  function automatic void present_beat(int lane);
+    rxe_packet packet = current[lane];
+    int        b = beat_index[lane];
+    int        last = packet.beats() - 1;
+    in_valid[lane] = 1'b1;
+    in_start[lane] = (b == 0);
+    in_end[lane]   = (b == last);
+    in_bytes[lane] = (b == last) ? 3'(packet.data.size() - 4 * b) : 3'd4;
+    in_flow[lane]  = packet.flow;
+    for (int i = 0; i < 4; i++) in_data[lane][8*i +: 8] = beat_byte(packet, 4 * b + i);
+  endfunction
+
+  function automatic bit in_window();
+    return window_start >= 0 && cycle > window_start && cycle <= window_end;
+  endfunction
+
+  // beat presented at the last falling edge was taken at the rising edge just passed
+  function automatic void account_taken_beat(int lane);
+    rxe_packet packet = current[lane];
+    int        b = beat_index[lane];
+    int        last = packet.beats() - 1;
+    if (b == 0) begin
+      model.accept(packet);
+      if (verbose)
+        $display("[%0t] lane %0d takes packet %0d flow %h, %0d bytes, %0d hits, %0d alerts",
+                 $time, lane, packet.serial, packet.flow, packet.data.size(),
+                 packet.counter_hits.size(), packet.alerts.size());
+    end
+    if (in_window()) begin
+      window_bytes[lane]  += (b == last) ? packet.data.size() - 4 * b : 4;
+      window_visits[lane] += packet.beat_visits[b];
+    end
+    if (b == last) begin
+      packet.end_cycle = cycle;
+      current[lane]    = null;
+    end else begin
+      beat_index[lane]++;
+    end
+    taken_next[lane] = 1'b0;
+  endfunction
+
+  function automatic void drive_lane(int lane);
+    if (taken_next[lane]) account_taken_beat(lane);
+
+    if (current[lane] == null && send_queue[lane].size() > 0) begin
+      current[lane]    = send_queue[lane].pop_front();
+      beat_index[lane] = 0;
+      presented[lane]  = 1'b0;
+    end
+
+    if (current[lane] != null &&
+        (presented[lane] || random_range(0, 99) >= gap_percent[lane])) begin
+      present_beat(lane);
+      presented[lane] = 1'b1;
+    end else begin
+      present_idle(lane);
+      presented[lane] = 1'b0;
+      if (in_window()) window_idle[lane]++;
+    end
+
+    if (presented[lane] && !core_in_reset) begin
+      if (in_ready[lane] === 1'b1) begin
+        taken_next[lane] = 1'b1;
+        presented[lane]  = 1'b0;
+      end else begin
+        refused_total[lane]++;
+        if (in_window()) window_refused[lane]++;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_lane(int lane);
+    rxe_packet packet;
+    string     complaint;
+    if (core_in_reset) begin
+      if (out_valid[lane] !== 1'b0 || in_ready[lane] !== 1'b0)
+        fail($sformatf("lane %0d: verdict_valid %b ready %b while the core is in reset",
+                       lane, out_valid[lane], in_ready[lane]));
+      return;
+    end
+    if ($isunknown(out_valid[lane]) || $isunknown(in_ready[lane])) begin
+      fail($sformatf("lane %0d: verdict_valid %b ready %b unknown", lane,
+                     out_valid[lane], in_ready[lane]));
+      return;
+    end
+    if (check_ready_rise && in_ready[lane] === 1'b1) ready_seen_after_release[lane] = 1'b1;
+    if (out_valid[lane] !== 1'b1) return;
+    if ($isunknown(out_flow[lane]) || $isunknown(out_action[lane]))
+      fail($sformatf("lane %0d: verdict flow %h action %h unknown", lane,
+                     out_flow[lane], out_action[lane]));
+    complaint = model.retire(lane, out_flow[lane], out_action[lane], packet);
+    if (complaint != "") fail(complaint);
+    if (packet == null) return;
+    if (packet.end_cycle < 0) begin
+      fail($sformatf("lane %0d: verdict of packet %0d before its end beat was taken",
+                     lane, packet.serial));
+    end else if (packet.timed) begin
+      int latency = int'(cycle - packet.end_cycle);
+      latency_count[lane]++;
+      if (latency > latency_max[lane]) latency_max[lane] = latency;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (judging) begin
+      for (int lane = 0; lane < LANES; lane++) monitor_lane(lane);
+      if (check_ready_rise && !core_in_reset && cycle == release_cycle + 4) begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (!ready_seen_after_release[lane] && in_ready[lane] !== 1'b1)
+            fail($sformatf("lane %0d: ready still low 4 cycles after the core reset release", lane));
+        check_ready_rise = 1'b0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (judging) drive_lane(lane);
+      else present_idle(lane);
+    end
+  end
+
+  // ====================================================================
+  // Packets and waiting
+  // ====================================================================
+
+  function automatic rxe_packet make_packet(int lane, byte unsigned bytes [$]);
+    byte unsigned data [];
+    data = new[bytes.size()];
+    foreach (bytes[i]) data[i] = bytes[i];
+    return model.make_packet(lane, 16'(random32()), data);
+  endfunction
+
+  function automatic rxe_packet text_packet(int lane, string text);
+    byte unsigned bytes [$];
+    for (int i = 0; i < text.len(); i++) bytes.push_back(text[i]);
+    return make_packet(lane, bytes);
+  endfunction
+
+  function automatic void append_text(ref byte unsigned bytes [$], input string text);
+    for (int i = 0; i < text.len(); i++) bytes.push_back(text[i]);
+  endfunction
+
+  function automatic void send(rxe_packet packet);
+    send_queue[packet.lane].push_back(packet);
+  endfunction
+
+  function automatic bit lanes_quiet();
+    for (int lane = 0; lane < LANES; lane++)
+      if (send_queue[lane].size() != 0 || current[lane] != null) return 1'b0;
+    return model.outstanding() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit_cycles, string what);
+    int waited = 0;
+    while (!lanes_quiet() && waited < limit_cycles) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!lanes_quiet()) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (model.pending[lane].size() != 0 || send_queue[lane].size() != 0 || current[lane] != null)
+          fail($sformatf("%s: lane %0d has %0d verdicts missing and %0d packets unsent after %0d cycles",
+                         what, lane, model.pending[lane].size(), send_queue[lane].size(),
+                         limit_cycles));
+    end
+    repeat (4) @(negedge clk_core);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  function automatic void expect_verdict(rxe_packet packet, bit [31:0] action, string what);
+    if (packet.verdict !== action)
+      fail($sformatf("model gives %h for %s (\"%s\"), the directed case expects %h",
+                     packet.verdict, what, packet.printable(), action));
+  endfunction
+
+  // ====================================================================
+  // Resets
+  // ====================================================================
+
+  // Asserted away from both clock edges, then released at a falling core edge.
+  // Shortest core reset that the interface allows: 40 ns
+  function automatic int reset_min_cycles();
+    return int'($ceil(40.0 / period_ns)) + 1;
+  endfunction
+
+  task automatic assert_core_reset();
+    if (verbose) $display("[%0t] core reset asserted", $time);
+    rst_core_n    = 1'b0;
+    core_in_reset = 1'b1;
+    model.core_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      current[lane]    = null;
+      presented[lane]  = 1'b0;
+      taken_next[lane] = 1'b0;
+    end
+  endtask
+
+  task automatic release_core_reset(bit check_ready);
+    @(negedge clk_core);
+    rst_core_n       = 1'b1;
+    core_in_reset    = 1'b0;
+    release_cycle    = cycle;
+    check_ready_rise = check_ready;
+    foreach (ready_seen_after_release[lane]) ready_seen_after_release[lane] = 1'b0;
+  endtask
+
+  bit reg_in_reset = 1'b1;
+  int reg_reset_cycles = 0;
+
+  task automatic assert_reg_reset();
+    rst_reg_n        = 1'b0;
+    reg_in_reset     = 1'b1;
+    reg_reset_cycles = 0;
+  endtask
+
+  task automatic release_reg_reset();
+    @(negedge clk_reg);
+    rst_reg_n    = 1'b1;
+    reg_in_reset = 1'b0;
+  endtask
+
+  // ====================================================================
+  // Register host
+  // ====================================================================
+
+  bit     reg_judging = 1'b0;
+  bit     ack_before = 1'b0;
+  bit     req_before = 1'b0;
+  bit     access_is_read = 1'b0;
+  int     reg_timeout = 400;
+  int     ack_wait_last = 0;
+  int     ack_wait_max = 0;
+  longint reg_accesses = 0;
+  bit     table_lo_known = 1'b0;
+  bit [31:0] table_lo_cache = '0;
+  bit [31:0] table_addr_last = '0;
+  bit [31:0] table_hi_last = '0;
+
+  always @(negedge clk_reg) begin
+    if (reg_judging) begin
+      if (reg_in_reset) begin
+        reg_reset_cycles++;
+        if (reg_reset_cycles >= 1 && reg_ack !== 1'b0)
+          fail($sformatf("reg_ack %b while the register reset is asserted", reg_ack));
+      end else if ($isunknown(reg_ack)) begin
+        fail("reg_ack unknown");
+      end else begin
+        if (reg_ack === 1'b1 && !ack_before && reg_req !== 1'b1 && !req_before)
+          fail("reg_ack rose with no request");
+        if ((reg_ack !== 1'b1 || !access_is_read) && reg_rdata !== 32'h0)
+          fail($sformatf("reg_rdata %h outside a read acknowledge", reg_rdata));
+      end
+      ack_before = (reg_ack === 1'b1);
+      req_before = (reg_req === 1'b1);
+    end
+  end
+
+  // One process performs every access, so that callers stay small.
+  typedef struct {
+    bit        write;
+    bit [15:0] address;
+    bit [31:0] data;
+    int        probe_engine;
+    int        probe_counter;
+  } reg_op_t;
+
+  reg_op_t         reg_ops [$];
+  int              reg_issued = 0;
+  int              reg_completed = 0;
+  bit [31:0]       reg_result = '0;
+  bit              reg_abort = 1'b0;
+  longint unsigned probe_lower = 0;
+  longint unsigned probe_upper = 0;
+
+  initial begin : register_host
+    forever begin
+      reg_op_t op;
+      int      waited;
+      do @(negedge clk_reg); while (reg_ops.size() == 0);
+      op = reg_ops.pop_front();
+      reg_write      = op.write;
+      reg_addr       = op.address;
+      reg_wdata      = op.write ? op.data : random32();
+      access_is_read = !op.write;
+      reg_req        = 1'b1;
+      if (op.probe_engine >= 0) probe_lower = model.retired[op.probe_engine][op.probe_counter];
+      waited = 0;
+      do begin
+        @(negedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1'b1 && !reg_abort && waited < reg_timeout);
+      if (reg_abort) begin
+        reg_req    = 1'b0;
+        reg_result = 'x;
+      end else begin
+        if (reg_ack !== 1'b1)
+          fail($sformatf("no acknowledge for %s of %h after %0d register cycles",
+                         op.write ? "write" : "read", op.address, waited));
+        if (op.probe_engine >= 0) probe_upper = model.started[op.probe_engine][op.probe_counter];
+        ack_wait_last = waited;
+        if (waited > ack_wait_max) ack_wait_max = waited;
+        reg_result = reg_rdata;
+        reg_accesses++;
+        reg_req = 1'b0;
+        waited  = 0;
+        do begin
+          @(negedge clk_reg);
+          waited++;
+        end while (reg_ack !== 1'b0 && waited < reg_timeout);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("reg_ack still high %0d cycles after the request fell", waited));
+      end
+      reg_write = random32() & 1;
+      reg_addr  = random32();
+      reg_wdata = random32();
+      reg_completed++;
+    end
+  end
+
+  function automatic int reg_start(bit write, bit [15:0] address, bit [31:0] data,
+                                   int probe_engine = -1, int probe_counter = -1);
+    reg_op_t op;
+    op.write         = write;
+    op.address       = address;
+    op.data          = data;
+    op.probe_engine  = probe_engine;
+    op.probe_counter = probe_counter;
+    reg_ops.push_back(op);
+    return reg_issued++;
+  endfunction
+
+  task automatic reg_finish(int ticket, output bit [31:0] data);
+    while (reg_completed <= ticket) @(posedge clk_reg);
+    data = reg_result;
+  endtask
+
+  task automatic reg_access(bit write, bit [15:0] address, bit [31:0] data,
+                            output bit [31:0] result);
+    reg_finish(reg_start(write, address, data), result);
+  endtask
+
+  task automatic reg_write32(bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    reg_finish(reg_start(1'b1, address, data), unused);
+  endtask
+
+  task automatic reg_read32(bit [15:0] address, output bit [31:0] data);
+    reg_finish(reg_start(1'b0, address, '0), data);
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] value, string what);
+    bit [31:0] data;
+    reg_read32(address, data);
+    if (data !== value) fail($sformatf("%s: read %h from %h, expected %h", what, data, address, value));
+  endtask
+
+  // ====================================================================
+  // Table loading
+  // ====================================================================
+
+  task automatic table_issue(int select, int index, bit [63:0] word, bit fill);
+    bit [31:0] address_word = '0;
+    address_word[31]    = fill;
+    address_word[18:16] = select[2:0];
+    address_word[8:0]   = index[8:0];
+    reg_write32(ADDR_TABLE_ADDR, address_word);
+    table_addr_last = address_word;
+    if (!table_lo_known || table_lo_cache != word[31:0]) begin
+      reg_write32(ADDR_TABLE_DATA_LO, word[31:0]);
+      table_lo_cache = word[31:0];
+      table_lo_known = 1'b1;
+    end
+    reg_write32(ADDR_TABLE_DATA_HI, word[63:32]);
+    table_hi_last = word[63:32];
+  endtask
+
+  rxe_rule_loader loader;
+
+  task automatic flush_tables();
+    while (loader.problems.size() > 0) fail(loader.problems.pop_front());
+    while (loader.ops.size() > 0) begin
+      table_op_t op = loader.ops.pop_front();
+      table_issue(op.select, op.index, op.word, op.fill);
+    end
+  endtask
+
+  function automatic void table_write(int select, int index, bit [63:0] word);
+    loader.write(select, index, word);
+  endfunction
+
+  function automatic void table_fill(int select, int index, bit [63:0] word);
+    loader.fill(select, index, word);
+  endfunction
+
+  function automatic void load_string(string text, int first_node);
+    loader.add_string(text, first_node);
+  endfunction
+
+  function automatic void load_node(int index, int next, int sibling, bit is_first, bit is_final,
+                                    int dmin, int dmax, int history = 0, int low = 0,
+                                    int high = 0);
+    loader.add_node(index, next, sibling, is_first, is_final, dmin, dmax, history, low, high);
+  endfunction
+
+  function automatic void load_action(int index, int precedence, int counter, bit count,
+                                      bit alert);
+    loader.write(SELECT_ACTION, index,
+                 action_word(verdict_of(index), precedence, counter, count, alert));
+  endfunction
+
+  function automatic void load_checker(int index, int trigger, int checker_node, int class_index,
+                                       int minimum, int maximum);
+    loader.write(SELECT_CHECKER, index,
+                 checker_word(trigger, checker_node, class_index, minimum, maximum, 1'b1));
+  endfunction
+
+  function automatic bit [31:0] verdict_of(int action_index);
+    return 32'hA500_0000 | (32'(action_index) << 12) | 32'(action_index * 7 + 1);
+  endfunction
+
+  // ====================================================================
+  // Standard rule set
+  // ====================================================================
+
+  localparam int CLASS_LOWER = 0;
+  localparam int CLASS_DIGIT = 1;
+  localparam int CLASS_UPPER = 2;
+
+  localparam int ACTION_ABC    = 1;
+  localparam int ACTION_LOGIN  = 2;
+  localparam int ACTION_FGHIJ  = 3;
+  localparam int ACTION_OBAR   = 4;
+  localparam int ACTION_ADDR   = 5;
+  localparam int ACTION_PASSWD = 6;
+  localparam int ACTION_SHADOW = 7;
+  localparam int ACTION_REACH  = 8;
+  localparam int ACTION_BEYOND = 9;
+  localparam int ACTION_NEAR20 = 10;
+  localparam int ACTION_NEAR23 = 11;
+  localparam int ACTION_EVIL   = 13;
+  localparam int ACTION_ADMIN  = 14;
+  localparam int ACTION_WGET   = 15;
+  localparam int ACTION_HOST   = 16;
+  localparam int ACTION_SEQ    = 17;
+  localparam int ACTION_GET    = 18;
+  localparam int ACTION_USER   = 19;
+  localparam int ACTION_FLOOD  = 20;
+  localparam int ACTION_FAST2  = 28;
+  localparam int ACTION_NUM    = 250;
+
+  int    flood_counters [8] = '{0, 31, 32, 63, 64, 95, 126, 127};
+  bit    flood_alerts [8] = '{0, 0, 0, 1, 0, 0, 1, 1};
+
+  function automatic void clear_tables();
+    table_fill(SELECT_SIGNATURE, 0, '0);
+    table_fill(SELECT_CLASS, 0, '0);
+    table_fill(SELECT_NODE, 0, '0);
+    table_fill(SELECT_ACTION, 0, '0);
+    table_fill(SELECT_CHECKER, 0, '0);
+  endfunction
+
+  // classes by ascending fills: digits, upper case, lower case
+  function automatic void load_classes();
+    table_fill(SELECT_CLASS, 8'h30, 64'(1) << CLASS_DIGIT);
+    table_fill(SELECT_CLASS, 8'h3a, '0);
+    table_fill(SELECT_CLASS, 8'h41, 64'(1) << CLASS_UPPER);
+    table_fill(SELECT_CLASS, 8'h5b, '0);
+    table_fill(SELECT_CLASS, 8'h61, 64'(1) << CLASS_LOWER);
+    table_fill(SELECT_CLASS, 8'h7b, '0);
+  endfunction
+
+  localparam int RULES_BASIC   = 1;
+  localparam int RULES_REVIEW  = 2;
+  localparam int RULES_WEB     = 4;
+  localparam int RULES_HISTORY = 8;
+  localparam int RULES_FLOOD   = 16;
+  localparam int RULES_TEXT    = RULES_BASIC | RULES_REVIEW | RULES_WEB;
+
+  task automatic load_standard_rules(int groups);
+    clear_tables();
+    load_classes();
+    if (groups & RULES_BASIC) build_basic_rules();
+    if (groups & RULES_REVIEW) build_review_rules();
+    if (groups & RULES_WEB) build_web_rules();
+    if (groups & RULES_HISTORY) build_history_rules();
+    if (groups & RULES_FLOOD) build_flood_rules();
+    flush_tables();
+  endtask
+
+  // rules of the review cases
+  function automatic void build_review_rules();
+    // abc[a-z]{3,5}op, carried as abcx[a-z]{1,2}xxop
+    load_string("abcx", 10);
+    load_string("xxop", 12);
+    load_node(10, 11, 0, 1, 0, 0, 0);
+    load_node(11, 12, 0, 0, 0, 1, 1);
+    load_node(12, ACTION_ABC, 0, 0, 1, 4, 5);
+    load_checker(0, 10, 11, CLASS_LOWER, 1, 2);
+    load_action(ACTION_ABC, 10, 1, 1, 0);
+
+    // login.*passwd first, login.*shadow second as its sibling
+    load_string("login", 20);
+    load_string("passwd", 51);
+    load_string("shadow", 53);
+    load_node(20, 51, 50, 1, 0, 0, 0);
+    load_node(51, ACTION_PASSWD, 0, 0, 1, 6, DISTANCE_ANY);
+    load_node(50, 53, 0, 1, 0, 0, 0);
+    load_node(53, ACTION_SHADOW, 0, 0, 1, 6, DISTANCE_ANY);
+    load_action(ACTION_PASSWD, 40, 6, 1, 0);
+    load_action(ACTION_SHADOW, 40, 7, 1, 1);
+
+    // login[a-z]{3,5}token, checker node first because login activates passwd
+    load_string("token", 22);
+    load_node(21, 22, 0, 1, 0, 0, 0);
+    load_node(22, ACTION_LOGIN, 0, 0, 1, 5, 7);
+    load_checker(1, 20, 21, CLASS_LOWER, 3, 5);
+    load_action(ACTION_LOGIN, 20, 2, 1, 1);
+
+    // ABCDE[a-z]{3}FGHIJ and ABCDE[a-z]{2}obar share ABCDE
+    load_string("ABCDE", 30);
+    load_string("FGHIJ", 32);
+    load_string("obar", 35);
+    load_node(30, 31, 33, 1, 0, 0, 0);
+    load_node(31, 32, 0, 0, 0, 3, 3);
+    load_node(32, ACTION_FGHIJ, 0, 0, 1, 5, 5);
+    load_node(33, 34, 0, 1, 0, 0, 0);
+    load_node(34, 35, 0, 0, 0, 2, 2);
+    load_node(35, ACTION_OBAR, 0, 0, 1, 4, 4);
+    load_checker(2, 30, 31, CLASS_LOWER, 3, 3);
+    load_checker(3, 30, 34, CLASS_LOWER, 2, 2);
+    load_action(ACTION_FGHIJ, 30, 3, 1, 0);
+    load_action(ACTION_OBAR, 30, 4, 1, 0);
+
+    // addr[0-9]{1,3}\.1\.2
+    load_string("addr", 40);
+    load_string(".1.2", 42);
+    load_node(40, 41, 0, 1, 0, 0, 0);
+    load_node(41, 42, 0, 0, 0, 1, 1);
+    load_node(42, ACTION_ADDR, 0, 0, 1, 4, 6);
+    load_checker(4, 40, 41, CLASS_DIGIT, 1, 3);
+    load_action(ACTION_ADDR, 5, 5, 1, 1);
+  endfunction
+
+  // rules of ordinary text and numbers
+  function automatic void build_basic_rules();
+    // num=[0-9]{2,4}, the checker node is final
+    load_string("num=", 70);
+    load_node(70, 71, 0, 1, 0, 0, 0);
+    load_node(71, ACTION_NUM, 0, 0, 1, 2, 2);
+    load_checker(5, 70, 71, CLASS_DIGIT, 2, 4);
+    load_action(ACTION_NUM, 6, 12, 1, 0);
+
+    // single strings
+    load_string("evil", 80);
+    load_string("admin", 81);
+    load_string("wget ", 82);
+    load_node(80, ACTION_EVIL, 0, 1, 1, 0, 0);
+    load_node(81, ACTION_ADMIN, 0, 1, 1, 0, 0);
+    load_node(82, ACTION_WGET, 0, 1, 1, 0, 0);
+    load_action(ACTION_EVIL, 60, 13, 1, 1);
+    load_action(ACTION_ADMIN, 61, 14, 1, 0);
+    load_action(ACTION_WGET, 62, 15, 0, 0);
+
+    // host=[a-z]{2,10}\.com
+    load_string("host=", 90);
+    load_string(".com", 92);
+    load_node(90, 91, 0, 1, 0, 0, 0);
+    load_node(91, 92, 0, 0, 0, 2, 2);
+    load_node(92, ACTION_HOST, 0, 0, 1, 4, 12);
+    load_checker(6, 90, 91, CLASS_LOWER, 2, 10);
+    load_action(ACTION_HOST, 15, 16, 1, 0);
+
+    // seq=[0-9]{2,6}&ack
+    load_string("seq=", 95);
+    load_string("&ack", 97);
+    load_node(95, 96, 0, 1, 0, 0, 0);
+    load_node(96, 97, 0, 0, 0, 2, 2);
+    load_node(97, ACTION_SEQ, 0, 0, 1, 4, 8);
+    load_checker(7, 95, 96, CLASS_DIGIT, 2, 6);
+    load_action(ACTION_SEQ, 16, 17, 1, 0);
+  endfunction
+
+  // GET /.{0,40}HTTP/ and a history check on " user="
+  function automatic void build_web_rules();
+    load_string("GET /", 100);
+    load_string("HTTP/", 101);
+    load_node(100, 101, 0, 1, 0, 0, 0);
+    load_node(101, ACTION_GET, 0, 0, 1, 5, 45);
+    load_action(ACTION_GET, 17, 18, 1, 0);
+    load_string("user=", 105);
+    load_node(105, ACTION_USER, 0, 1, 1, 0, 0, 5, " ", " ");
+    load_action(ACTION_USER, 18, 19, 1, 0);
+  endfunction
+
+  // history at the reach and one byte beyond
+  function automatic void build_history_rules();
+    load_string("qqqq", 60);
+    load_node(60, ACTION_REACH, 61, 1, 1, 0, 0, HISTORY_REACH, "M", "M");
+    load_node(61, ACTION_BEYOND, 0, 1, 1, 0, 0, HISTORY_REACH + 1, 0, 255);
+    load_action(ACTION_REACH, 1, 8, 1, 1);
+    load_action(ACTION_BEYOND, 50, 9, 1, 1);
+
+    // history near the packet start
+    load_string("kkkk", 64);
+    load_node(64, ACTION_NEAR20, 65, 1, 1, 0, 0, 20, "A", "M");
+    load_node(65, ACTION_NEAR23, 0, 1, 1, 0, 0, 23, "A", "M");
+    load_action(ACTION_NEAR20, 2, 10, 1, 0);
+    load_action(ACTION_NEAR23, 3, 11, 1, 0);
+  endfunction
+
+  // one-beat flood words, fast with a sibling
+  function automatic void build_flood_rules();
+    for (int i = 0; i < 8; i++) begin
+      load_string(stimulus.flood_words[i], 110 + i);
+      load_node(110 + i, ACTION_FLOOD + i, (i == 4) ? 118 : 0, 1, 1, 0, 0);
+      load_action(ACTION_FLOOD + i, 70 + i, flood_counters[i], 1, flood_alerts[i]);
+    end
+    load_node(118, ACTION_FAST2, 0, 1, 1, 0, 0);
+    load_action(ACTION_FAST2, 69, 100, 1, 0);
+  endfunction
+
+  // ====================================================================
+  // Start-up and final checks
+  // ====================================================================
+
+  task automatic power_up();
+    for (int lane = 0; lane < LANES; lane++) begin
+      present_idle(lane);
+      current[lane]     = null;
+      gap_percent[lane] = 0;
+    end
+    rst_core_n    = 1'b0;
+    rst_reg_n     = 1'b0;
+    core_in_reset = 1'b1;
+    reg_in_reset  = 1'b1;
+    repeat (3) @(negedge clk_core);
+    judging = 1'b1;
+    repeat (2) @(negedge clk_reg);
+    reg_judging = 1'b1;
+    repeat (3) @(negedge clk_reg);
+    release_reg_reset();
+    release_core_reset(1'b1);
+    core_cycles(8);
+  endtask
+
+  // Every counter in use is read, the high halves on one engine a run.
+  task automatic check_counters(string what);
+    int high_engine = seed % LANES;
+    for (int e = 0; e < LANES; e++)
+      for (int i = 0; i < COUNTERS; i++) begin
+        bit [31:0] low, high = '0;
+        longint unsigned want = model.retired[e][i];
+        if (want == 0 && model.started[e][i] == 0) continue;
+        reg_read32(rxe_cluster_model::count_lo_address(e, i), low);
+        if (e == high_engine || want > 32'hffff_ffff)
+          reg_read32(rxe_cluster_model::count_lo_address(e, i) + 16'h4, high);
+        if ({high, low} !== want)
+          fail($sformatf("%s: engine %0d counter %0d reads %0d, expected %0d",
+                         what, e, i, {high, low}, want));
+      end
+  endtask
+
+  // every logged alert against the model, then release the log
+  int log_skipped = 0;
+
+  task automatic check_log(string what, bit exact, bit free_log, bit read_entries = 1'b1,
+                           int stride = 1);
+    bit [31:0] head, tail, dropped;
+    int        skipped_total = 0;
+    reg_read32(ADDR_ALERT_HEAD, head);
+    reg_read32(ADDR_ALERT_TAIL, tail);
+    reg_read32(ADDR_ALERT_DROPPED, dropped);
+    if (head[31:16] != 0 || tail[31:16] != 0)
+      fail($sformatf("%s: ALERT_HEAD %h or ALERT_TAIL %h above 16 bits", what, head, tail));
+    if (16'(head - tail) > LOG_ENTRIES)
+      fail($sformatf("%s: %0d entries outstanding in a %0d-entry log", what,
+                     16'(head - tail), LOG_ENTRIES));
+    for (bit [15:0] seq = tail[15:0]; read_entries && seq != head[15:0]; seq++) begin
+      bit [31:0] low, high;
+      int        skipped;
+      string     complaint;
+      if (stride > 1 && seq % stride != 0 && 16'(head - seq) > 8) continue;
+      reg_read32(rxe_cluster_model::log_lo_address(seq % LOG_ENTRIES), low);
+      reg_read32(rxe_cluster_model::log_lo_address(seq % LOG_ENTRIES) + 16'h4, high);
+      complaint = model.check_log_entry(seq, {high, low}, skipped);
+      if (complaint != "") begin
+        fail({what, ": ", complaint});
+        if (verbose)
+          for (int k = 0; k < model.alerts[int'(low[9:8])].size(); k++)
+            $display("  engine %0d alert %0d: action %0d flow %h offset %0d", low[9:8], k,
+                     model.alerts[int'(low[9:8])][k].action, model.alerts[int'(low[9:8])][k].flow,
+                     model.alerts[int'(low[9:8])][k].offset);
+      end
+      skipped_total += skipped;
+    end
+    if (int'(head[15:0]) + int'(dropped) != model.alerts_total)
+      fail($sformatf("%s: ALERT_HEAD %0d + ALERT_DROPPED %0d differ from the %0d alerts raised",
+                     what, head, dropped, model.alerts_total));
+    if (exact && dropped != 0)
+      fail($sformatf("%s: %0d alerts dropped where none may be", what, dropped));
+    if (exact && read_entries && skipped_total != 0)
+      fail($sformatf("%s: %0d alerts missing from the log", what, skipped_total));
+    $display("%s: log head %0d tail %0d dropped %0d, %0d alerts raised, %0d not logged",
+             what, head, tail, dropped, model.alerts_total, skipped_total);
+    log_skipped = skipped_total;
+    if (free_log) reg_write32(ADDR_ALERT_TAIL, head);
+  endtask
+
+  task automatic final_checks(string what, bit read_log = 1'b0);
+    wait_quiet(20000, what);
+    check_counters(what);
+    check_log(what, 1'b0, 1'b0, read_log);
+  endtask
+
+  // ====================================================================
+  // Payload generation
+  // ====================================================================
+
+  bit flood_on = 1'b0;
+  bit flood_alerts_only = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (flood_on)
+      for (int lane = 0; lane < LANES; lane++)
+        while (send_queue[lane].size() < 4) send(stimulus.one_beat_packet(lane, flood_alerts_only));
+  end
+
+  function automatic void clear_statistics();
+    for (int lane = 0; lane < LANES; lane++) begin
+      window_bytes[lane]   = 0;
+      window_visits[lane]  = 0;
+      window_refused[lane] = 0;
+      window_idle[lane]    = 0;
+      refused_total[lane]  = 0;
+    end
+  endfunction
+
+  // ====================================================================
+  // Test: workload
+  // ====================================================================
+
+  task automatic test_workload();
+    int     window_cycles;
+    int     excess [LANES];
+    real    engine_bits [LANES];
+    real    lowest = 1.0e9;
+    real    cluster_bits = 0.0;
+    real    visits = 0.0;
+    longint beats_queued [LANES];
+    realtime window_start_ns, window_end_ns;
+
+    if (!$value$plusargs("cycles=%d", window_cycles)) window_cycles = 6000;
+    load_standard_rules(RULES_TEXT);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      excess[lane]       = 0;
+      beats_queued[lane] = 0;
+      while (beats_queued[lane] < window_cycles + 400) begin
+        rxe_packet packet = stimulus.traffic_packet(lane, excess[lane], 1500, 10, 1'b0);
+        send(packet);
+        beats_queued[lane] += packet.beats();
+      end
+    end
+
+    clear_statistics();
+    @(negedge clk_core);
+    window_start = cycle + 24;
+    window_end   = window_start + window_cycles;
+    while (cycle < window_start) @(negedge clk_core);
+    window_start_ns = $realtime;
+    while (cycle <= window_end + 1) @(negedge clk_core);
+    window_end_ns = $realtime;
+    @(negedge clk_core);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      engine_bits[lane] = real'(window_bytes[lane] * 8) / real'(window_cycles);
+      cluster_bits += engine_bits[lane];
+      if (engine_bits[lane] < lowest) lowest = engine_bits[lane];
+      visits += real'(window_visits[lane]) / real'(window_cycles);
+      $display("lane %0d: %0d bytes, %0d visits, %0d refused, %0d idle in %0d cycles, %0.3f bits a cycle",
+               lane, window_bytes[lane], window_visits[lane], window_refused[lane],
+               window_idle[lane], window_cycles, engine_bits[lane]);
+      if (window_idle[lane] != 0)
+        fail($sformatf("lane %0d: source left %0d cycles idle in the window", lane, window_idle[lane]));
+      if (window_refused[lane] != 0)
+        fail($sformatf("lane %0d: %0d beats refused within the burst bound", lane, window_refused[lane]));
+    end
+    visits = visits / LANES;
+    $display("FIGURE cluster_bits_per_cycle %0.3f", cluster_bits);
+    $display("FIGURE engine_bits_per_cycle %0.3f", lowest);
+    $display("FIGURE events_per_cycle %0.3f", visits);
+    $display("FIGURE workload_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", window_end_ns);
+    if (visits < 0.9 || visits > 1.0)
+      fail($sformatf("workload event rate %0.3f a beat is outside 0.9 to 1.0", visits));
+    if (stimulus.worst_excess > BURST_ALLOWANCE)
+      fail($sformatf("workload stimulus exceeds the burst bound by %0d", stimulus.worst_excess));
+    window_start = -1;
+    final_checks("workload");
+  endtask
+
+  // ====================================================================
+  // Test: latency
+  // ====================================================================
+
+  task automatic test_latency();
+    int worst = 0;
+    load_standard_rules(RULES_BASIC | RULES_REVIEW);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int tail = 0; tail < 8; tail++) begin
+        rxe_packet packet;
+        byte unsigned bytes [$];
+        repeat (4 + tail + 4 * (tail % 3)) bytes.push_back(".");
+        append_text(bytes, "evil");
+        packet = make_packet(lane, bytes);
+        packet.timed = 1'b1;
+        if (packet.visit_total() != 1 || packet.visits[0].beat != packet.beats() - 1)
+          fail($sformatf("latency packet \"%s\" has %0d visits", packet.printable(), packet.visit_total()));
+        expect_verdict(packet, verdict_of(ACTION_EVIL), "evil in the end beat");
+        send(packet);
+        wait_quiet(200, "latency");
+        core_cycles(random_range(0, 3));
+      end
+      $display("lane %0d: verdict latency %0d cycles (%0d packets)", lane, latency_max[lane],
+               latency_count[lane]);
+      if (latency_count[lane] != 8)
+        fail($sformatf("lane %0d: %0d latency samples", lane, latency_count[lane]));
+      if (latency_max[lane] > 16)
+        fail($sformatf("lane %0d: verdict latency %0d cycles above 16", lane, latency_max[lane]));
+      if (latency_max[lane] > worst) worst = latency_max[lane];
+    end
+    $display("FIGURE verdict_latency_cycles %0d", worst);
+
+    // end beat events from checkers, stream idle after each packet
+    for (int lane = 0; lane < LANES; lane++) begin
+      rxe_packet packet;
+      packet = text_packet(lane, "ABCDEfoobar");
+      expect_verdict(packet, verdict_of(ACTION_OBAR), "ABCDEfoobar");
+      send(packet);
+      wait_quiet(200, "latency");
+      packet = text_packet(lane, "......num=12");
+      expect_verdict(packet, verdict_of(ACTION_NUM), "num=12 at the end");
+      send(packet);
+      wait_quiet(200, "latency");
+      packet = text_packet(lane, "loginbobtoken");
+      expect_verdict(packet, verdict_of(ACTION_LOGIN), "loginbobtoken");
+      send(packet);
+      wait_quiet(200, "latency");
+      packet = text_packet(lane, "abc");
+      expect_verdict(packet, 32'h0, "event-free packet");
+      send(packet);
+      wait_quiet(200, "latency");
+    end
+    final_checks("latency");
+  endtask
+
+  // ====================================================================
+  // Test: directed cases
+  // ====================================================================
+
+  typedef struct {
+    string text;
+    int    prefix;
+    int    action;
+  } directed_case_t;
+
+  task automatic check_registers_basic();
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after reset");
+    reg_expect(ADDR_ALERT_HEAD, 32'h0, "ALERT_HEAD after reset");
+    reg_expect(ADDR_ALERT_TAIL, 32'h0, "ALERT_TAIL after reset");
+    reg_expect(ADDR_ALERT_DROPPED, 32'h0, "ALERT_DROPPED after reset");
+    reg_write32(ADDR_SCRATCH, 32'h5a5a_c3c3);
+    reg_expect(ADDR_SCRATCH, 32'h5a5a_c3c3, "SCRATCH");
+    reg_write32(ADDR_SCRATCH, 32'ha5a5_3c3c);
+    reg_expect(ADDR_SCRATCH, 32'ha5a5_3c3c, "SCRATCH");
+    reg_write32(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write32(ADDR_ALERT_HEAD, 32'h5);
+    reg_expect(ADDR_ALERT_HEAD, 32'h0, "ALERT_HEAD after a write");
+    reg_write32(ADDR_ALERT_DROPPED, 32'h5);
+    reg_expect(ADDR_ALERT_DROPPED, 32'h0, "ALERT_DROPPED after a write");
+    reg_write32(16'h0030, 32'hffff_ffff);
+    reg_expect(16'h0030, 32'h0, "unmapped 0x0030");
+    reg_expect(16'h000c, 32'h0, "unmapped 0x000c");
+    reg_expect(16'h0ffc, 32'h0, "unmapped 0x0ffc");
+    reg_write32(rxe_cluster_model::count_lo_address(1, 5), 32'h1234);
+    reg_expect(rxe_cluster_model::count_lo_address(1, 5), 32'h0, "COUNT_LO after a write");
+    reg_expect(ADDR_SCRATCH, 32'ha5a5_3c3c, "SCRATCH after other writes");
+  endtask
+
+  task automatic test_directed();
+    directed_case_t cases [$];
+    rxe_packet packet;
+
+    check_registers_basic();
+    load_standard_rules(RULES_TEXT | RULES_HISTORY);
+    reg_expect(ADDR_TABLE_ADDR, table_addr_last, "TABLE_ADDR read back");
+    reg_expect(ADDR_TABLE_DATA_LO, table_lo_cache, "TABLE_DATA_LO read back");
+    reg_expect(ADDR_TABLE_DATA_HI, table_hi_last, "TABLE_DATA_HI read back");
+
+    // checker arming and repetition bounds
+    cases.push_back('{"abcxxxxop", -1, ACTION_ABC});
+    cases.push_back('{"abcxxxxxxop", -1, 0});
+    cases.push_back('{"abcxxxxxop", -1, ACTION_ABC});
+    cases.push_back('{"loginbobtoken", -1, ACTION_LOGIN});
+    cases.push_back('{"loginbtoken", -1, 0});
+    cases.push_back('{"loginbobbobtoken", -1, 0});
+    cases.push_back('{"ABCDEfoobar", -1, ACTION_OBAR});
+    cases.push_back('{"ABCDE12xyzFGHIJ", -1, 0});
+    cases.push_back('{"ABCDExyzFGHIJ", -1, ACTION_FGHIJ});
+    cases.push_back('{"ABCDExyFGHIJ", -1, 0});
+    cases.push_back('{"addr10.1.2.3", -1, ACTION_ADDR});
+    cases.push_back('{"addr1234.1.2", -1, 0});
+    cases.push_back('{"addraddr7.1.2", 0, 0});
+    cases.push_back('{"addraddr7.1.2", 1, ACTION_ADDR});
+    cases.push_back('{"num=12", -1, ACTION_NUM});
+    cases.push_back('{"num=1", -1, 0});
+    cases.push_back('{"num=12345", -1, ACTION_NUM});
+    cases.push_back('{"host=example.com", -1, ACTION_HOST});
+    cases.push_back('{"host=a.com", -1, 0});
+    cases.push_back('{"seq=123&ack", -1, ACTION_SEQ});
+    // siblings and equal priorities
+    cases.push_back('{"login=root; cat /etc/shadow", -1, ACTION_SHADOW});
+    cases.push_back('{"login: cat /etc/passwd", -1, ACTION_PASSWD});
+    cases.push_back('{"login /etc/passwd /etc/shadow", -1, ACTION_PASSWD});
+    cases.push_back('{"login /etc/shadow /etc/passwd", -1, ACTION_SHADOW});
+    cases.push_back('{"cat /etc/shadow", -1, 0});
+    // distances, history near the string, priorities
+    cases.push_back('{"GET /index.html HTTP/1.1", -1, ACTION_GET});
+    cases.push_back('{"GET /HTTP/", -1, ACTION_GET});
+    cases.push_back('{"GET /aaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaHTTP/", -1, ACTION_GET});
+    cases.push_back('{"GET /aaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaaHTTP/", -1, 0});
+    cases.push_back('{"GET HTTP/", -1, 0});
+    cases.push_back('{"a user=bob", -1, ACTION_USER});
+    cases.push_back('{"xuser=bob", -1, 0});
+    cases.push_back('{"xxevil evil admin", -1, ACTION_ADMIN});
+    cases.push_back('{"evi", -1, 0});
+    cases.push_back('{"e", -1, 0});
+
+    foreach (cases[i]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        byte unsigned bytes [$];
+        int prefix = (cases[i].prefix >= 0) ? cases[i].prefix : (lane + i) % 4;
+        repeat (prefix) bytes.push_back(".");
+        append_text(bytes, cases[i].text);
+        packet = make_packet(lane, bytes);
+        expect_verdict(packet, (cases[i].action == 0) ? 32'h0 : verdict_of(cases[i].action),
+                       cases[i].text);
+        send(packet);
+      end
+    end
+    wait_quiet(2000, "directed cases");
+
+    // no match across packets, and lanes past the end carry the rest of a string
+    for (int lane = 0; lane < LANES; lane++) begin
+      packet = text_packet(lane, "xxev");
+      send(packet);
+      packet = text_packet(lane, "ilxx");
+      send(packet);
+      packet = text_packet(lane, "xxxxevi");
+      packet.pad = "l";
+      expect_verdict(packet, 32'h0, "evi with l past the end");
+      send(packet);
+      packet = text_packet(lane, "xxxxe");
+      packet.pad = "v";
+      send(packet);
+    end
+    wait_quiet(2000, "packet boundaries");
+
+    // history at 768 and 769 bytes, queue held full on every lane
+    for (int lane = 0; lane < LANES; lane++)
+      for (int copy = 0; copy < 2; copy++) begin
+        int expected, reach, beyond;
+        packet = stimulus.reach_packet(lane, expected);
+        reach  = stimulus.count_matches(packet, ACTION_REACH);
+        beyond = stimulus.count_matches(packet, ACTION_BEYOND);
+        if (reach != expected || beyond != 0)
+          fail($sformatf("model finds %0d matches at the reach and %0d beyond, expected %0d and 0",
+                         reach, beyond, expected));
+        send(packet);
+      end
+    wait_quiet(20000, "history reach");
+    for (int lane = 0; lane < LANES; lane++)
+      if (refused_total[lane] == 0)
+        fail($sformatf("lane %0d: queue never filled during the history reach case", lane));
+
+    // back-to-back short packets, checks on bytes 0 to 19 of each
+    for (int lane = 0; lane < LANES; lane++)
+      for (int copy = 0; copy < 8; copy++) begin
+        int expect20, expect23;
+        packet = stimulus.near_packet(lane, expect20, expect23);
+        if (stimulus.count_matches(packet, ACTION_NEAR20) != expect20 ||
+            stimulus.count_matches(packet, ACTION_NEAR23) != expect23)
+          fail("model disagrees with the history count near the packet start");
+        send(packet);
+      end
+    wait_quiet(4000, "history near the start");
+
+    final_checks("directed", 1'b1);
+  endtask
+
+  // ====================================================================
+  // Test: burst bound
+  // ====================================================================
+
+  task automatic burst_phase(string what, int busy, int quiet, int blocks, int packets);
+    int excess [LANES];
+    clear_statistics();
+    for (int lane = 0; lane < LANES; lane++) begin
+      excess[lane] = 0;
+      for (int i = 0; i < packets; i++) begin
+        rxe_packet packet = stimulus.burst_packet(lane, busy, quiet, blocks);
+        int peak = stimulus.burst_excess(packet, excess[lane], 1'b1);
+        if (peak > BURST_ALLOWANCE)
+          fail($sformatf("%s: stimulus exceeds the burst bound by %0d", what, peak));
+        send(packet);
+      end
+    end
+    wait_quiet(20000, what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("%s: lane %0d, %0d beats refused", what, lane, refused_total[lane]);
+      if (refused_total[lane] != 0)
+        fail($sformatf("%s: lane %0d refused %0d beats within the burst bound", what, lane,
+                       refused_total[lane]));
+    end
+  endtask
+
+  task automatic test_burst();
+    load_standard_rules(RULES_HISTORY | RULES_FLOOD);
+
+    burst_phase("24 on 24 off", 24, 24, 6, 2);
+    burst_phase("32 at the bound", 32, 40, 4, 2);
+
+    clear_statistics();
+    for (int lane = 0; lane < LANES; lane++) begin
+      send(stimulus.overload_packet(lane, 100));
+      send(stimulus.burst_packet(lane, 24, 24, 2));
+    end
+    wait_quiet(20000, "above the bound");
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("above the bound: lane %0d, %0d beats refused", lane, refused_total[lane]);
+      if (refused_total[lane] == 0)
+        fail($sformatf("lane %0d: no back-pressure at four visits a beat", lane));
+    end
+    final_checks("burst");
+  endtask
+
+  // ====================================================================
+  // Test: counters
+  // ====================================================================
+
+  longint unsigned counter_last [LANES][COUNTERS] = '{default: '{default: 0}};
+
+  task automatic read_counter_bounded(int engine_index, int counter, bit read_high);
+    longint unsigned lower, upper, value;
+    bit [31:0] low, high;
+    bit [15:0] address = rxe_cluster_model::count_lo_address(engine_index, counter);
+    reg_finish(reg_start(1'b0, address, '0, engine_index, counter), low);
+    lower = probe_lower;
+    upper = probe_upper;
+    if (ack_wait_last > 24)
+      fail($sformatf("counter read took %0d register cycles", ack_wait_last));
+    if (read_high) reg_read32(address + 16'h4, high);
+    else high = '0;
+    value = {high, low};
+    if (value < lower || value > upper)
+      fail($sformatf("engine %0d counter %0d read %0d outside %0d to %0d", engine_index, counter,
+                     value, lower, upper));
+    if (value < counter_last[engine_index][counter])
+      fail($sformatf("engine %0d counter %0d fell from %0d to %0d", engine_index, counter,
+                     counter_last[engine_index][counter], value));
+    counter_last[engine_index][counter] = value;
+  endtask
+
+  task automatic test_counters();
+    load_standard_rules(RULES_FLOOD);
+    ack_wait_max = 0;
+    flood_alerts_only = 1'b0;
+    flood_on = 1'b1;
+    core_cycles(50);
+    for (int e = 0; e < LANES; e++)
+      for (int i = 0; i < COUNTERS; i++)
+        read_counter_bounded(e, i, model.started[e][i] != 0 || i == e);
+    for (int i = 0; i < 8; i++) read_counter_bounded(random_range(0, 3), flood_counters[i], 1'b1);
+    flood_on = 1'b0;
+    $display("counters: %0d register accesses, longest acknowledge %0d register cycles",
+             reg_accesses, ack_wait_max);
+    wait_quiet(2000, "counters");
+    check_counters("counters");
+    for (int e = 0; e < LANES; e++)
+      for (int i = 0; i < 8; i++)
+        if (model.retired[e][flood_counters[i]] < 64)
+          fail($sformatf("engine %0d counter %0d only reached %0d", e, flood_counters[i],
+                         model.retired[e][flood_counters[i]]));
+    check_log("counters", 1'b0, 1'b0, 1'b0);
+  endtask
+
+  // ====================================================================
+  // Test: alerts
+  // ====================================================================
+
+  task automatic sparse_alerts(int packets);
+    for (int i = 0; i < packets; i++) begin
+      int word = (i % 3 == 0) ? 3 : (i % 3 == 1) ? 6 : 7;
+      int place = random_range(0, 60);
+      for (int lane = 0; lane < LANES; lane++) begin
+        byte unsigned bytes [$];
+        repeat (64) bytes.push_back(".");
+        for (int j = 0; j < 4; j++) bytes[place + j] = stimulus.flood_words[word][j];
+        send(make_packet(lane, bytes));
+      end
+    end
+  endtask
+
+  task automatic test_alerts();
+    bit [31:0] dropped_before, dropped_after;
+    load_standard_rules(RULES_FLOOD);
+
+    // four lanes alerting in the same cycles, within the FIFOs
+    sparse_alerts(24);
+    wait_quiet(4000, "alerts together");
+    check_log("alerts together", 1'b1, 1'b1);
+
+    // one-beat flood of alerts on every lane: FIFOs and then the log overflow
+    flood_alerts_only = 1'b1;
+    flood_on = 1'b1;
+    core_cycles(600);
+    flood_on = 1'b0;
+    wait_quiet(2000, "alert flood");
+    check_log("alert flood", 1'b0, 1'b1, 1'b1, 8);
+    reg_read32(ADDR_ALERT_DROPPED, dropped_before);
+    if (dropped_before == 0) fail("alert flood dropped nothing");
+    model.settle_alerts();
+
+    // after the release every alert is logged again
+    sparse_alerts(10);
+    wait_quiet(4000, "alerts after release");
+    check_log("alerts after release", 1'b0, 1'b1);
+    reg_read32(ADDR_ALERT_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      fail($sformatf("ALERT_DROPPED rose from %0d to %0d after the release", dropped_before,
+                     dropped_after));
+    if (log_skipped != 0 || model.unmatched_alerts() != 0)
+      fail($sformatf("%0d alerts after the release are missing from the log",
+                     log_skipped + model.unmatched_alerts()));
+    final_checks("alerts");
+  endtask
+
+  // ====================================================================
+  // Test: table writes against traffic
+  // ====================================================================
+
+  int traffic_excess [LANES] = '{default: 0};
+
+  // keeps every lane busy with mixed traffic until stopped
+  bit traffic_on = 1'b0;
+  bit traffic_text_only = 1'b0;
+  int traffic_max_length = 600;
+
+  always @(negedge clk_core) begin
+    if (traffic_on)
+      for (int lane = 0; lane < LANES; lane++)
+        if (send_queue[lane].size() < 2)
+          send(stimulus.traffic_packet(lane, traffic_excess[lane], traffic_max_length, 10,
+                                       traffic_text_only));
+  end
+
+  task automatic unused_table_writes(int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      string text;
+      if (stimulus.free_bucket_string(text) < 0) fail("no free signature bucket");
+      load_string(text, 300 + r);
+      table_write(SELECT_CLASS, random_range(8'he0, 8'hff), stimulus.random64());
+      table_write(SELECT_NODE, random_range(300, 511), stimulus.random64());
+      table_write(SELECT_ACTION, random_range(100, 249), stimulus.random64());
+      table_write(SELECT_CHECKER, 7, checker_word(95, 96, CLASS_DIGIT, random_range(1, 3),
+                                                  random_range(3, 6), 1'b1));
+      table_write(5, random_range(0, 255), stimulus.random64());
+      table_write(SELECT_CHECKER, 8 + random_range(0, 100), stimulus.random64());
+      flush_tables();
+      core_cycles(random_range(0, 40));
+    end
+    table_fill(SELECT_CLASS, 8'hf0, 64'h8000_0000_0000_0000);
+    table_fill(SELECT_NODE, 400, stimulus.random64());
+    table_fill(SELECT_ACTION, 251, stimulus.random64());
+    flush_tables();
+  endtask
+
+  task automatic test_tables();
+    load_standard_rules(RULES_BASIC);
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic_excess[lane] = 0;
+      gap_percent[lane]    = 5 * lane;
+    end
+    traffic_text_only = 1'b1;
+    traffic_on = 1'b1;
+    core_cycles(200);
+    unused_table_writes(3);
+    core_cycles(200);
+    traffic_on = 1'b0;
+    wait_quiet(20000, "tables under traffic");
+
+    // new rules after the lanes are quiet
+    load_string("kraken", 120);
+    load_node(120, 30, 0, 1, 1, 0, 0);
+    load_action(30, 90, 40, 1, 1);
+    load_checker(7, 95, 96, CLASS_DIGIT, 3, 6);
+    load_node(96, 97, 0, 0, 0, 3, 3);
+    load_node(97, ACTION_SEQ, 0, 0, 1, 4, 7);
+    load_action(ACTION_EVIL, 95, 13, 1, 0);
+    flush_tables();
+    for (int lane = 0; lane < LANES; lane++) begin
+      rxe_packet packet;
+      packet = text_packet(lane, "the kraken wakes");
+      expect_verdict(packet, verdict_of(30), "kraken");
+      send(packet);
+      packet = text_packet(lane, "seq=12&ack");
+      expect_verdict(packet, 32'h0, "seq=12&ack with three digits needed");
+      send(packet);
+      packet = text_packet(lane, "seq=123&ack");
+      expect_verdict(packet, verdict_of(ACTION_SEQ), "seq=123&ack");
+      send(packet);
+      packet = text_packet(lane, "admin evil");
+      expect_verdict(packet, verdict_of(ACTION_EVIL), "evil above admin");
+      send(packet);
+    end
+    traffic_text_only = 1'b0;
+    traffic_on = 1'b1;
+    core_cycles(600);
+    traffic_on = 1'b0;
+    final_checks("tables");
+  endtask
+
+  // ====================================================================
+  // Test: core reset
+  // ====================================================================
+
+  realtime ack_rise_time = 0.0;
+  always @(posedge reg_ack) ack_rise_time = $realtime;
+
+  // time of the core reset edges seen by the access under test
+  realtime reset_assert_time = 0.0;
+  realtime reset_release_time = 0.0;
+
+  task automatic core_reset_at(int delay_cycles, int hold_cycles);
+    core_cycles(delay_cycles);
+    #(period_ns * 0.3);
+    assert_core_reset();
+    reset_assert_time = $realtime;
+    core_cycles(hold_cycles);
+    release_core_reset(1'b0);
+    reset_release_time = $realtime;
+  endtask
+
+  // one access with a core reset a few core cycles after the request
+  task automatic access_across_core_reset(bit write, bit [15:0] address, bit [31:0] data,
+                                          int delay_cycles, int hold_cycles,
+                                          output bit [31:0] rdata, output int window);
+    fork
+      begin
+        reg_access(write, address, data, rdata);
+      end
+      begin
+        @(posedge reg_req);
+        core_reset_at(delay_cycles, hold_cycles);
+      end
+    join
+    // 0: acknowledged before the reset, 2: after the release, 1: in between
+    if (ack_rise_time < reset_assert_time) window = 0;
+    else if (ack_rise_time > reset_release_time) window = 2;
+    else window = 1;
+
+    // An acknowledge may still cross into the register domain just after the
+    // assertion, but none can start later while the core is held in reset.
+    if (window == 1 && ack_rise_time - reset_assert_time > 35.0)
+      fail($sformatf("access to %h acknowledged %0.1f ns into a core reset", address,
+                     ack_rise_time - reset_assert_time));
+    core_cycles(8);
+  endtask
+
+  task automatic test_reset_core();
+    int windows [3];
+    bit [31:0] data;
+    rxe_packet packet;
+
+    load_standard_rules(RULES_BASIC);
+
+    // core reset alone in mid-traffic, traffic offered through the release
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic_excess[lane] = 0;
+      gap_percent[lane]    = 3;
+    end
+    traffic_on = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      core_cycles(random_range(150, 400));
+      #(period_ns * 0.4);
+      assert_core_reset();
+      core_cycles(random_range(reset_min_cycles(), reset_min_cycles() + 12));
+      release_core_reset(1'b1);
+    end
+    core_cycles(300);
+    traffic_on = 1'b0;
+    wait_quiet(20000, "core reset in traffic");
+    check_counters("core reset in traffic");
+    check_log("core reset in traffic", 1'b0, 1'b1, 1'b0);
+
+    // core reset in mid-packet with the stream idle after it
+    for (int lane = 0; lane < LANES; lane++)
+      send(stimulus.traffic_packet(lane, traffic_excess[lane], 1500, 0, 1'b1));
+    core_cycles(40);
+    #(period_ns * 0.4);
+    assert_core_reset();
+    core_cycles(reset_min_cycles());
+    release_core_reset(1'b1);
+    core_cycles(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      packet = text_packet(lane, "..evil");
+      send(packet);
+    end
+    wait_quiet(400, "after a reset in mid-packet");
+
+    // core reset around the acknowledge of each kind of access
+    foreach (windows[i]) windows[i] = 0;
+    reg_write32(ADDR_TABLE_ADDR, 32'h0004_0007);
+    reg_write32(ADDR_TABLE_DATA_LO, 32'h1357_9bdf);
+    table_lo_known = 1'b0;
+    for (int delay = 0; delay < 64; delay += 5) begin
+      int window;
+      bit [31:0] previous = 32'h1000 + delay;
+      int hold = (delay % 2 == 0) ? 2 * reset_min_cycles() : reset_min_cycles();
+
+      access_across_core_reset(1'b0, ADDR_ID, '0, delay, hold, data, window);
+      if (data !== ID_VALUE) fail($sformatf("ID read across a core reset (delay %0d) gave %h", delay, data));
+      windows[window]++;
+
+      access_across_core_reset(1'b0, ADDR_TABLE_DATA_LO, '0, delay, hold, data, window);
+      if (data !== 32'h1357_9bdf)
+        fail($sformatf("TABLE_DATA_LO read across a core reset (delay %0d) gave %h", delay, data));
+      windows[window]++;
+
+      reg_write32(ADDR_SCRATCH, previous);
+      access_across_core_reset(1'b0, ADDR_SCRATCH, '0, delay, hold, data, window);
+      windows[window]++;
+      if ((window == 0 && data !== previous) || (window == 2 && data !== 32'h0) ||
+          (window == 1 && data !== previous && data !== 32'h0))
+        fail($sformatf("SCRATCH read across a core reset (delay %0d, window %0d) gave %h", delay,
+                       window, data));
+
+      reg_write32(ADDR_SCRATCH, previous);
+      access_across_core_reset(1'b1, ADDR_SCRATCH, 32'hcafe_0000 + delay, delay, hold, data, window);
+      windows[window]++;
+      reg_read32(ADDR_SCRATCH, data);
+      if ((window == 0 && data !== 32'h0) || (window == 2 && data !== 32'hcafe_0000 + delay) ||
+          (window == 1 && data !== 32'h0 && data !== 32'hcafe_0000 + delay))
+        fail($sformatf("SCRATCH write across a core reset (delay %0d, window %0d) left %h", delay,
+                       window, data));
+    end
+    $display("accesses acknowledged before the reset %0d, during it %0d, after the release %0d",
+             windows[0], windows[1], windows[2]);
+    if (windows[0] == 0 || windows[2] == 0)
+      fail("core reset sweep missed one side of the acknowledge");
+
+    // table writes held through the reset, traffic offered from the release
+    load_node(119, 29, 0, 1, 1, 0, 0);
+    load_action(29, 99, 41, 1, 0);
+    flush_tables();
+    for (int step = 0; step < 2; step++) begin
+      bit [63:0] word;
+      int select = (step == 0) ? SELECT_ACTION : SELECT_SIGNATURE;
+      int index;
+      if (step == 0) begin
+        index = ACTION_EVIL;
+        word  = action_word(32'h0bad_0001, 60, 13, 1'b1, 1'b1);
+      end else begin
+        index = string_bucket("zork");
+        word  = string_word("zork", 119);
+      end
+      reg_write32(ADDR_TABLE_ADDR, {13'b0, select[2:0], 7'b0, index[8:0]});
+      reg_write32(ADDR_TABLE_DATA_LO, word[31:0]);
+      table_lo_known = 1'b0;
+      #(period_ns * 0.3);
+      assert_core_reset();
+      model.tables.write(select, index, word);
+      fork
+        reg_access(1'b1, ADDR_TABLE_DATA_HI, word[63:32], data);
+        begin
+          core_cycles(30);
+          for (int lane = 0; lane < LANES; lane++) begin
+            send(text_packet(lane, "an admin packet offered at the release"));
+            send(text_packet(lane, "wget "));
+          end
+          release_core_reset(1'b0);
+        end
+      join
+      reg_expect(ADDR_TABLE_ADDR, {13'b0, select[2:0], 7'b0, index[8:0]}, "TABLE_ADDR after a held write");
+      reg_expect(ADDR_TABLE_DATA_LO, word[31:0], "TABLE_DATA_LO after a held write");
+      reg_expect(ADDR_TABLE_DATA_HI, word[63:32], "TABLE_DATA_HI after a held write");
+      for (int lane = 0; lane < LANES; lane++) begin
+        packet = text_packet(lane, (step == 0) ? "..evil.." : "..zork..");
+        expect_verdict(packet, (step == 0) ? 32'h0bad_0001 : verdict_of(29), "the held table write");
+        send(packet);
+      end
+      wait_quiet(2000, "table write after a reset");
+    end
+
+    // an access in the first register cycle after the release
+    #(period_ns * 0.3);
+    assert_core_reset();
+    core_cycles(reset_min_cycles());
+    release_core_reset(1'b1);
+    reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after a reset");
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after a reset");
+    final_checks("reset_core");
+  endtask
+
+  // ====================================================================
+  // Test: register reset
+  // ====================================================================
+
+  realtime reg_release_time = 0.0;
+
+  task automatic reg_reset_at(int delay_cycles, int hold_cycles);
+    repeat (delay_cycles) @(negedge clk_reg);
+    #(1.7 + 0.9 * (delay_cycles % 4));
+    assert_reg_reset();
+    repeat (hold_cycles) @(negedge clk_reg);
+    release_reg_reset();
+    reg_release_time = $realtime;
+  endtask
+
+  // a request held across the release is taken in the first cycle after it
+  function automatic void check_held_request(string what);
+    if (ack_rise_time > reg_release_time && ack_rise_time - reg_release_time > 200.0)
+      fail($sformatf("%s: acknowledge %0.1f ns after the register reset release", what,
+                     ack_rise_time - reg_release_time));
+  endfunction
+
+  task automatic test_reset_reg();
+    bit [31:0] data;
+    load_standard_rules(RULES_BASIC);
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic_excess[lane] = 0;
+      gap_percent[lane]    = 3;
+    end
+    traffic_on = 1'b1;
+
+    // request held across the release is taken again
+    for (int delay = 0; delay < 12; delay += 2) begin
+      bit [31:0] value = 32'h7700_0000 + delay;
+      fork
+        begin
+          reg_access(1'b1, ADDR_SCRATCH, value, data);
+        end
+        begin
+          @(posedge reg_req);
+          reg_reset_at(delay, 4 + delay % 4);
+        end
+      join
+      check_held_request("SCRATCH write");
+      reg_expect(ADDR_SCRATCH, value, "SCRATCH written across a register reset");
+      fork
+        begin
+          reg_access(1'b0, ADDR_ID, '0, data);
+        end
+        begin
+          @(posedge reg_req);
+          reg_reset_at(delay, 4);
+        end
+      join
+      check_held_request("ID read");
+      if (data !== ID_VALUE)
+        fail($sformatf("ID read across a register reset (delay %0d) gave %h", delay, data));
+    end
+
+    // request dropped in the reset, next access in the first cycle after it
+    for (int delay = 0; delay < 8; delay += 2) begin
+      bit [31:0] value = 32'h6600_0000 + delay;
+      bit [31:0] previous;
+      int        ticket;
+      reg_read32(ADDR_SCRATCH, previous);
+      ticket = reg_start(1'b1, ADDR_SCRATCH, value);
+      @(posedge reg_req);
+      repeat (delay) @(negedge clk_reg);
+      #(2.3);
+      assert_reg_reset();
+      reg_abort = 1'b1;
+      reg_finish(ticket, data);
+      reg_abort = 1'b0;
+      repeat (4) @(negedge clk_reg);
+      release_reg_reset();
+      reg_access(1'b0, ADDR_SCRATCH, '0, data);
+      if (data !== previous && data !== value)
+        fail($sformatf("SCRATCH after a dropped write (delay %0d) is %h, neither %h nor %h",
+                       delay, data, previous, value));
+      reg_expect(ADDR_ID, ID_VALUE, "ID after a register reset");
+    end
+
+    // table writes cut by a register reset still leave the tables usable
+    for (int delay = 0; delay < 6; delay += 2) begin
+      bit [63:0] word = action_word(32'h5eed_0000 + delay, 10, 60, 1'b1, 1'b0);
+      model.tables.write(SELECT_ACTION, 200, word);
+      reg_write32(ADDR_TABLE_ADDR, {13'b0, 3'(SELECT_ACTION), 7'b0, 9'd200});
+      reg_write32(ADDR_TABLE_DATA_LO, word[31:0]);
+      table_lo_known = 1'b0;
+      fork
+        begin
+          reg_access(1'b1, ADDR_TABLE_DATA_HI, word[63:32], data);
+        end
+        begin
+          @(posedge reg_req);
+          reg_reset_at(delay, 4);
+        end
+      join
+      reg_expect(ADDR_TABLE_DATA_LO, word[31:0], "TABLE_DATA_LO after a register reset");
+      reg_expect(ADDR_TABLE_DATA_HI, word[63:32], "TABLE_DATA_HI after a register reset");
+    end
+
+    traffic_on = 1'b0;
+    wait_quiet(20000, "register resets in traffic");
+    final_checks("reset_reg");
+  endtask
+
+  // ====================================================================
+  // Test: scan shift, then functional reset
+  // ====================================================================
+
+  task automatic test_scan();
+    int shift_cycles;
+    if (!$value$plusargs("shift=%d", shift_cycles)) shift_cycles = 400;
+
+    // shift as a tester would, at the shift clock
+    judging     = 1'b0;
+    reg_judging = 1'b0;
+    @(negedge clk_core);
+    test_mode    = 1'b1;
+    core_half_ns = 5.0;
+    @(negedge clk_core);
+    scan_en = 1'b1;
+    repeat (shift_cycles) begin
+      @(negedge clk_core);
+      scan_in = 9'(random32());
+    end
+    scan_en = 1'b0;
+    @(negedge clk_core);
+    test_mode    = 1'b0;
+    core_half_ns = period_ns / 2.0;
+    @(negedge clk_core);
+
+    // functional reset of both domains
+    #(period_ns * 0.3);
+    assert_core_reset();
+    assert_reg_reset();
+    table_lo_known = 1'b0;
+    repeat (3) @(negedge clk_core);
+    judging = 1'b1;
+    repeat (3) @(negedge clk_reg);
+    reg_judging = 1'b1;
+    repeat (2) @(negedge clk_reg);
+    release_reg_reset();
+    release_core_reset(1'b1);
+    core_cycles(8);
+    check_registers_basic();
+
+    load_standard_rules(RULES_BASIC);
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic_excess[lane] = 0;
+      repeat (6) send(stimulus.traffic_packet(lane, traffic_excess[lane], 600, 10, 1'b0));
+    end
+    final_checks("scan");
+  endtask
+
+  // ====================================================================
+  // Test: random rule sets
+  // ====================================================================
+
+  // Rules of one to three components over 15 symbols, with shared strings,
+  // checkers, distances and history checks drawn at random.
+  task automatic load_random_rules();
+    int next_node = 1;
+    int next_checker = 0;
+    clear_tables();
+    for (int i = 0; i < stimulus.random_alphabet.len(); i++)
+      table_write(SELECT_CLASS, stimulus.random_alphabet[i], 64'(random32() & 32'h3f));
+
+    // strings over the first twelve symbols, one for each bucket
+    stimulus.random_strings.delete();
+    stimulus.random_string_node.delete();
+    while (stimulus.random_strings.size() < 18) begin
+      string text = "";
+      bit    clash = 1'b0;
+      repeat (random_range(4, 6)) text = {text, string'(stimulus.random_symbol(12))};
+      foreach (stimulus.random_strings[i])
+        if (string_bucket(stimulus.random_strings[i]) == string_bucket(text)) clash = 1'b1;
+      if (!clash) begin
+        stimulus.random_strings.push_back(text);
+        stimulus.random_string_node.push_back(0);
+      end
+    end
+
+    for (int rule = 1; rule <= 16; rule++) begin
+      int kind = random_range(0, 4);
+      int first_string = random_range(0, stimulus.random_strings.size() - 1);
+      int head;
+      int entry;
+      int history = 0, low = 0, high = 0;
+
+      // first component: a string of its own or a sibling of a shared one
+      entry = stimulus.random_string_node[first_string];
+      head  = next_node++;
+      if (entry == 0) begin
+        stimulus.random_string_node[first_string] = head;
+        load_string(stimulus.random_strings[first_string], head);
+        entry = head;
+      end else begin
+        bit [63:0] record = model.tables.node[entry];
+        int last = entry;
+        while (model.tables.node[last][17:9] != 0) last = int'(model.tables.node[last][17:9]);
+        record = model.tables.node[last];
+        record[17:9] = head[8:0];
+        table_write(SELECT_NODE, last, record);
+      end
+
+      if (random_range(0, 3) == 0) begin
+        history = (random_range(0, 9) == 0) ? random_range(700, 768) : random_range(1, 40);
+        low     = stimulus.random_symbol(15);
+        high    = stimulus.random_symbol(15);
+        if (low > high) begin int t = low; low = high; high = t; end
+      end
+
+      if ((kind == 2 || kind == 3) && next_checker >= CHECKERS) kind = 1;
+      case (kind)
+        0: load_node(head, rule, 0, 1, 1, 0, 0, history, low, high);
+        1, 4: begin
+          int steps = (kind == 4) ? 2 : 1;
+          int from = head;
+          bit from_first = 1'b1;
+          for (int s = 0; s < steps; s++) begin
+            int    pick;
+            int    to = next_node++;
+            int    dmin = random_range(0, 12);
+            int    dmax = (random_range(0, 4) == 0) ? DISTANCE_ANY : dmin + random_range(0, 24);
+            bit    last_step = (s == steps - 1);
+            load_node(from, to, 0, from_first, 0, dmin_of(from), dmax_of(from),
+                      (from == head) ? history : 0, low, high);
+            pick = fresh_string();
+            if (pick < 0) begin
+              load_node(to, rule, 0, 0, 1, dmin, dmax);
+              break;
+            end
+            stimulus.random_string_node[pick] = to;
+            load_string(stimulus.random_strings[pick], to);
+            set_pending_distance(to, dmin, dmax);
+            if (last_step) load_node(to, rule, 0, 0, 1, dmin, dmax);
+            from = to;
+            from_first = 1'b0;
+          end
+        end
+        default: begin
+          int checker_index = next_checker++;
+          int onode = next_node++;
+          int minimum = random_range(1, 5);
+          int maximum = minimum + random_range(0, 4);
+          bit onode_first = random_range(0, 1);
+          load_node(head, onode, 0, 1, 0, 0, 0, history, low, high);
+          load_checker(checker_index, entry, onode, random_range(0, 5), minimum, maximum);
+          if (kind == 3) begin
+            load_node(onode, 200 + checker_index, 0, onode_first, 1, minimum, minimum);
+            load_action(200 + checker_index, random_range(0, 15), random_range(0, 127),
+                        random_range(0, 3) != 0, random_range(0, 2) == 0);
+          end else begin
+            int    pick = fresh_string();
+            int    to = next_node++;
+            int    slack = random_range(0, 3);
+            load_node(onode, to, 0, onode_first, 0, minimum, minimum);
+            if (pick >= 0) begin
+              int length = stimulus.random_strings[pick].len();
+              stimulus.random_string_node[pick] = to;
+              load_string(stimulus.random_strings[pick], to);
+              load_node(to, rule, 0, 0, 1, length - random_range(0, 1),
+                        length + maximum - minimum + slack);
+            end
+          end
+        end
+      endcase
+      load_action(rule, random_range(0, 15), random_range(0, 127), random_range(0, 3) != 0,
+                  random_range(0, 2) == 0);
+    end
+    flush_tables();
+  endtask
+
+  int pending_dmin [NODES] = '{default: 0};
+  int pending_dmax [NODES] = '{default: 0};
+
+  function automatic void set_pending_distance(int index, int dmin, int dmax);
+    pending_dmin[index] = dmin;
+    pending_dmax[index] = dmax;
+  endfunction
+
+  function automatic int dmin_of(int index);
+    return pending_dmin[index];
+  endfunction
+
+  function automatic int dmax_of(int index);
+    return pending_dmax[index];
+  endfunction
+
+  // a string no rule has used yet
+  function automatic int fresh_string();
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      int pick = random_range(0, stimulus.random_strings.size() - 1);
+      if (stimulus.random_string_node[pick] == 0) return pick;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_random();
+    int packets;
+    int found_matches = 0;
+    if (!$value$plusargs("packets=%d", packets)) packets = 150;
+    load_random_rules();
+    for (int lane = 0; lane < LANES; lane++) begin
+      gap_percent[lane] = random_range(0, 30);
+      for (int i = 0; i < packets; i++) begin
+        rxe_packet packet = stimulus.random_packet(lane);
+        found_matches += packet.found_matches.size();
+        send(packet);
+      end
+    end
+    $display("random: %0d packets, %0d matches in the model", LANES * packets, found_matches);
+    final_checks("random");
+  endtask
+
+  // ====================================================================
+  // Test selection
+  // ====================================================================
+
+  // about three times the simulated time of a passing run
+  function automatic int watchdog_default(string name);
+    case (name)
+      "workload":   return 100;
+      "latency":    return 60;
+      "directed":   return 130;
+      "reset_core": return 80;
+      "reset_reg":  return 60;
+      "tables":     return 60;
+      "burst":      return 50;
+      "counters":   return 150;
+      "alerts":     return 100;
+      "scan":       return 60;
+      "random":     return 100;
+      default:      return 300;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "directed":   test_directed();
+      "reset_core": test_reset_core();
+      "reset_reg":  test_reset_reg();
+      "tables":     test_tables();
+      "burst":      test_burst();
+      "counters":   test_counters();
+      "alerts":     test_alerts();
+      "scan":       test_scan();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ====================================================================
+  // Main sequence
+  // ====================================================================
+
+  initial begin
+    int watchdog_us;
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
+    model    = new();
+    stimulus = new(model, seed);
+    loader = new(model.tables);
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = watchdog_default(test_name);
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us (%0d register accesses, %0d verdicts outstanding)",
+                       test_name, watchdog_us, reg_accesses, model.outstanding()));
+        finish_run();
+      end
+    join_none
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    power_up();
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
