@@ -130,6 +130,113 @@ engine-power:     $(ENGINE_DIR)/power/$(ENGINE).odb
 engine-scan:      $(ENGINE_DIR)/scan/$(ENGINE).odb
 engine-place:     $(ENGINE_DIR)/place/$(ENGINE).odb
 
+# ======================================================================
+# Engine back end
+# ======================================================================
+
+# Scan chains on the placement, clock tree, routing and the final
+# database, netlist and GDS. Each stage reads the one before it.
+STREAMER        := klayout
+BACKEND_HOOKS   := tools/backend_hooks.tcl
+BACKEND_COMMON  := flow/common/scan.tcl flow/common/chains.tcl flow/common/backend.tcl $(BACKEND_HOOKS)
+BACKEND_INPUTS  := $(BACKEND_COMMON) $(ENGINE_SDC) $(SDC_DIR)/sdc.tcl $(ENGINE_SYNCS)
+BACKEND_ENV     := FLOW_SDC=$(ENGINE_SDC) FLOW_SYNCHRONIZERS=$(ENGINE_SYNCS) FLOW_BACKEND_HOOKS=$(BACKEND_HOOKS)
+ENGINE_FINAL    := $(ENGINE_DIR)/final
+ENGINE_FINAL_DB := $(ENGINE_FINAL)/$(ENGINE).odb
+ENGINE_GDS      := $(ENGINE_FINAL)/$(ENGINE).gds
+
+$(eval $(call layout_stage,$(ENGINE),scan_chains,flow/$(ENGINE)/scan_chains.tcl,$(ENGINE_DIR)/place/$(ENGINE).odb,$(BACKEND_INPUTS),$(BACKEND_ENV)))
+$(eval $(call layout_stage,$(ENGINE),cts,flow/$(ENGINE)/cts.tcl,$(ENGINE_DIR)/scan_chains/$(ENGINE).odb,$(BACKEND_INPUTS),$(BACKEND_ENV)))
+$(eval $(call layout_stage,$(ENGINE),route,flow/$(ENGINE)/route.tcl,$(ENGINE_DIR)/cts/$(ENGINE).odb,$(BACKEND_INPUTS),$(BACKEND_ENV)))
+$(eval $(call layout_stage,$(ENGINE),final,flow/$(ENGINE)/finish.tcl,$(ENGINE_DIR)/route/$(ENGINE).odb,$(BACKEND_INPUTS),$(BACKEND_ENV)))
+
+$(ENGINE_FINAL)/$(ENGINE).def: $(ENGINE_FINAL_DB) ;
+$(ENGINE_FINAL)/$(ENGINE).v: $(ENGINE_FINAL_DB) ;
+
+# The final stage times the func mode. The shift mode, whose clock has
+# another period, is timed in a session of its own.
+$(ENGINE_FINAL)/shift.sha256: FORCE $(ENGINE_FINAL_DB)
+	$(call content_stamp,$@,flow/common/routed_timing.tcl $(ENGINE_FINAL_DB) $(FLOW_COMMON) $(LAYOUT_HOOKS) $(BACKEND_INPUTS),$(PNR_VERSION) $(THREADS))
+
+$(ENGINE_FINAL)/shift_timing.rpt: $(ENGINE_FINAL)/shift.sha256
+	rm -f $@
+	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(ENGINE) FLOW_THREADS=$(THREADS) \
+	FLOW_COMMON_DIR=flow/common FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_OUT_DIR=$(@D) FLOW_IN_DB=$(ENGINE_FINAL_DB) \
+	$(BACKEND_ENV) SIGNOFF_MODE=shift \
+	  $(call pnr_run,$(@D)/shift.run.json) flow/common/routed_timing.tcl > $(@D)/shift.log 2>&1 \
+	  || { tail -25 $(@D)/shift.log; echo "$(ENGINE) shift timing failed, see $(@D)/shift.log"; exit 1; }
+	@grep -h "^timing" $(@D)/shift.log
+
+# ----------------------------------------------------------------------
+# Engine GDS
+# ----------------------------------------------------------------------
+
+# The kit's cells are merged by name. The memories have no layout in the
+# kit, so they stay as the abstracts of their LEF views.
+STREAM_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+STREAM_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+STREAM_EMPTY := fake.*
+
+$(ENGINE_FINAL)/stream.sha256: FORCE $(ENGINE_FINAL)/$(ENGINE).def
+	$(call content_stamp,$@,flow/common/stream.py $(ENGINE_FINAL)/$(ENGINE).def $(STREAM_LEFS) $(STREAM_CELLS),$(STREAMER) $(STREAM_EMPTY))
+
+$(ENGINE_GDS): $(ENGINE_FINAL)/stream.sha256
+	rm -f $@
+	$(STREAMER) -zz -r flow/common/stream.py -rd def_file=$(ENGINE_FINAL)/$(ENGINE).def -rd gds_file=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" \
+	  -rd allow_empty='$(STREAM_EMPTY)' > $(@D)/stream.log 2>&1 \
+	  || { tail -10 $(@D)/stream.log; echo "$(ENGINE) GDS failed, see $(@D)/stream.log"; exit 1; }
+	@grep "^stream:" $(@D)/stream.log
+
+.PHONY: engine-scan-chains engine-cts engine-route engine-final engine-gds
+engine-scan-chains: $(ENGINE_DIR)/scan_chains/$(ENGINE).odb
+engine-cts:         $(ENGINE_DIR)/cts/$(ENGINE).odb
+engine-route:       $(ENGINE_DIR)/route/$(ENGINE).odb
+engine-final:       $(ENGINE_FINAL_DB) $(ENGINE_FINAL)/shift_timing.rpt
+engine-gds:         $(ENGINE_GDS)
+
+# ----------------------------------------------------------------------
+# Self-test of the back-end checks
+# ----------------------------------------------------------------------
+
+# Each check of the back-end stages is run on a spoiled copy of the final
+# engine and must catch it
+BACKEND_SELFTEST := $(BUILD)/selftest_backend
+
+.PHONY: backend-selftest
+backend-selftest: $(ENGINE_FINAL_DB)
+	rm -rf $(BACKEND_SELFTEST) && mkdir -p $(BACKEND_SELFTEST)
+	FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(ENGINE) FLOW_THREADS=$(THREADS) FLOW_COMMON_DIR=flow/common \
+	FLOW_OUT_DIR=$(BACKEND_SELFTEST) FLOW_IN_DB=$(ENGINE_FINAL_DB) $(BACKEND_ENV) \
+	  $(pnr_plain) flow/common/backend_selftest.tcl > $(BACKEND_SELFTEST)/checks.log 2>&1 \
+	  || { grep "^selftest:" $(BACKEND_SELFTEST)/checks.log; tail -5 $(BACKEND_SELFTEST)/checks.log; exit 1; }
+	@grep "^selftest:" $(BACKEND_SELFTEST)/checks.log
+
+# ----------------------------------------------------------------------
+# Back-end run records
+# ----------------------------------------------------------------------
+
+# Short excerpts of the back-end logs under tools/logs/RUN and the stage
+# reports under runs/RUN
+BACKEND_STAGES := scan_chains cts route final
+
+.PHONY: engine-backend-record
+engine-backend-record:
+	@test -n "$(RUN)" || { echo "name the run: make engine-backend-record RUN=E09"; exit 1; }
+	mkdir -p tools/logs/$(RUN) runs/$(RUN)
+	for stage in $(BACKEND_STAGES); do \
+	  grep -v "^read \|^wrote \|^\[INFO" $(ENGINE_DIR)/$$stage/$$stage.log | grep -v "^ *[0-9]*[a-z?]* *|" \
+	    | sed 's|$(BUILD)/|build/|g' | head -120 > tools/logs/$(RUN)/$$stage.log; \
+	  sed 's|$(BUILD)/|build/|g' $(ENGINE_DIR)/$$stage/inputs.sha256 > tools/logs/$(RUN)/$${stage}_inputs.sha256; \
+	done
+	for report in scan_chains/chains cts/memory_clocks cts/tree_timing cts/repaired_timing route/global_timing \
+	    route/repaired_timing final/func_timing final/shift_timing final/area final/rows final/port_buffers; do \
+	  cp $(ENGINE_DIR)/$$report.rpt runs/$(RUN)/$$(echo $$report | tr / _).rpt; done
+	head -45 $(ENGINE_FINAL)/func_setup_ss.rpt > tools/logs/$(RUN)/func_setup_ss.rpt
+	head -45 $(ENGINE_FINAL)/func_hold_ff.rpt > tools/logs/$(RUN)/func_hold_ff.rpt
+	cp $(ENGINE_FINAL)/func_failing_paths.tsv tools/logs/$(RUN)/
+
 # ----------------------------------------------------------------------
 # Engine views for the cluster
 # ----------------------------------------------------------------------
@@ -137,15 +244,16 @@ engine-place:     $(ENGINE_DIR)/place/$(ENGINE).odb
 ENGINE_VIEWS := $(ENGINE_DIR)/views
 VIEW_CORNERS := SS TT FF
 
-$(ENGINE_VIEWS)/inputs.sha256: FORCE $(ENGINE_DIR)/place/$(ENGINE).odb
-	$(call content_stamp,$@,flow/common/views.tcl $(FLOW_COMMON) $(ENGINE_DIR)/place/$(ENGINE).odb $(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,$(PNR_VERSION) $(THREADS) $(VIEW_CORNERS))
+$(ENGINE_VIEWS)/inputs.sha256: FORCE $(ENGINE_FINAL_DB)
+	$(call content_stamp,$@,flow/common/views.tcl $(FLOW_COMMON) $(BACKEND_HOOKS) $(ENGINE_FINAL_DB) $(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,$(PNR_VERSION) $(THREADS) $(VIEW_CORNERS))
 
-# Each corner in a session of its own, from the SDC without port drivers
+# Each corner in a session of its own, from the SDC without port drivers,
+# on the final database
 $(ENGINE_VIEWS)/$(ENGINE).lef: $(ENGINE_VIEWS)/inputs.sha256
 	rm -f $(@D)/*.lef $(@D)/*.lib
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(ENGINE) FLOW_THREADS=$(THREADS) \
-	  FLOW_COMMON_DIR=flow/common FLOW_OUT_DIR=$(@D) FLOW_IN_DB=$(ENGINE_DIR)/place/$(ENGINE).odb \
+	  FLOW_COMMON_DIR=flow/common FLOW_OUT_DIR=$(@D) FLOW_IN_DB=$(ENGINE_FINAL_DB) FLOW_BACKEND_HOOKS=$(BACKEND_HOOKS) \
 	  FLOW_SDC=$(ENGINE_SDC) FLOW_CORNER=$$corner PORT_DRIVERS=0 \
 	    $(call pnr_run,$(@D)/views_$$corner.run.json) flow/common/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -25 $(@D)/views_$$corner.log; echo "$(ENGINE) views at $$corner failed"; exit 1; }; \

@@ -15,13 +15,12 @@ this folder under its own name. The engine runs start with E and the
 cluster runs with C. Each run went from synthesis through global
 placement unless its row says otherwise.
 
-The figures below come from the stage reports of each run. Slack is setup
-or hold at the SS corner with ideal clocks, derates and uncertainty from
-the engine SDC, and with estimated wires after placement. The sign-off
-estimate is the router's forecast of sign-off timing, which adds
-crosstalk. Routability is the demand on the tightest area in the trial
-route of the placed engine. No run has been routed, so no run has a DRC
-count.
+The figures below come from the stage reports of each run that ended at
+placement. Slack is setup or hold at the SS corner with ideal clocks,
+derates and uncertainty from the engine SDC, and with estimated wires
+after placement. The sign-off estimate is the router's forecast of
+sign-off timing, which adds crosstalk. Routability is the demand on the
+tightest area in the trial route of the placed engine.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +112,49 @@ Hold slack with ideal clocks was between -6.5 and -6.8 ps in runs E03 to
 E08, and 55.0 ps in run E01. Hold is repaired after the clock tree, so
 these values only show that no path is far short.
 
+The routed runs are listed below. The verdict and the slack come from
+the whole sign-off run on the run's final DEF and GDS: setup slack of
+the func mode at SS, with no negative slack and so no TNS, and the worst
+hold slack over both modes and all three corners. Overflow is that of
+the global route at its end and markers are those of the detailed
+route. Cells leave out taps, fillers and decaps, and utilization counts
+cells, taps and memories over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 11 10 10 10 11 10 10 10
+
+   * - Run
+     - Stage reached
+     - Verdict
+     - Setup slack, ns
+     - Setup TNS, ns
+     - Hold slack, ns
+     - Overflow
+     - Markers
+     - Cells
+     - Utilization
+   * - E09
+     - GDS, views
+     - FAIL
+     - 0.164
+     - 0
+     - 0.009
+     - 0
+     - 0
+     - 37,459
+     - 62.6%
+   * - E10
+     - GDS, views
+     - FAIL
+     - 0.162
+     - 0
+     - 0.007
+     - 0
+     - 0
+     - 37,824
+     - 62.7%
+
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
 the core clock is given apart from the whole design.
@@ -200,6 +242,12 @@ The records are listed below.
    * - E08
      - Engine on the shared flow scripts, with the synchronizer stages
        listed from the RTL and a check of the scan swap.
+   * - E09
+     - First routed engine: scan chains, clock tree, routing, GDS and
+       views, and the first whole sign-off.
+   * - E10
+     - Buffers on the two input ports that met logic, and the shift
+       timing report of the flow.
    * - C01
      - Rows of the engine column cut before the taps, and the west port
        buffers fenced alone.
@@ -222,4 +270,5 @@ area, macros, taps, scan swap and scan check), where they were kept. The logs of
 same run and the sums of its inputs are kept with the tools, as
 described in ``tools/README.rst``. A run is recorded by
 ``make engine-record RUN=NAME`` or ``make cluster-record RUN=NAME`` after
-the run.
+the run, and the back end of the engine by
+``make engine-backend-record RUN=NAME``.
