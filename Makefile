@@ -358,6 +358,16 @@ $(ENGINE_PLACED_NET): $(ENGINE_DIR)/place/$(ENGINE).odb scripts/write_netlist.tc
 	  || { tail -25 $(@D)/netlist.log; echo "$(ENGINE) netlist failed, see $(@D)/netlist.log"; exit 1; }
 	@grep -h "^netlist:" $(@D)/netlist.log
 
+# The routed engine again, without its taps, decaps and fill
+ENGINE_ROUTED_NET := $(ENGINE_DIR)/final/$(ENGINE)_logic.v
+
+$(ENGINE_ROUTED_NET): $(ENGINE_DIR)/final/$(ENGINE).odb scripts/write_netlist.tcl
+	rm -f $@
+	FLOW_THREADS=$(CHECK_THREADS) FLOW_IN_DB=$< FLOW_OUT_NETLIST=$@ \
+	  $(call pnr_run,$(@D)/logic_netlist.run.json) scripts/write_netlist.tcl > $(@D)/logic_netlist.log 2>&1 \
+	  || { tail -25 $(@D)/logic_netlist.log; echo "$(ENGINE) routed netlist failed, see $(@D)/logic_netlist.log"; exit 1; }
+	@grep -h "^netlist:" $(@D)/logic_netlist.log
+
 .PHONY: engine-netlist
 engine-netlist: $(ENGINE_PLACED_NET)
 
