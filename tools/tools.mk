@@ -49,3 +49,15 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 # Part of every stage's stamp, so that a new tool version redoes the stage
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1)
 PNR_VERSION   := $(shell $(PNR) -version 2>&1)
+
+# ----------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------
+
+# The four tools come with the build machine and have no package to
+# install, so a missing one stops the run at once
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools: $(SYNTH_VERSION); $(PNR_VERSION)"
