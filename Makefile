@@ -244,8 +244,12 @@ engine-backend-record:
 ENGINE_VIEWS := $(ENGINE_DIR)/views
 VIEW_CORNERS := SS TT FF
 
-$(ENGINE_VIEWS)/inputs.sha256: FORCE $(ENGINE_FINAL_DB)
-	$(call content_stamp,$@,flow/common/views.tcl $(FLOW_COMMON) $(BACKEND_HOOKS) $(ENGINE_FINAL_DB) $(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,$(PNR_VERSION) $(THREADS) $(VIEW_CORNERS))
+# The views come from the routed engine. Continuous integration takes
+# them from the placed engine instead, to synthesize the cluster early.
+ENGINE_VIEW_DB ?= $(ENGINE_FINAL_DB)
+
+$(ENGINE_VIEWS)/inputs.sha256: FORCE $(ENGINE_VIEW_DB)
+	$(call content_stamp,$@,flow/common/views.tcl $(FLOW_COMMON) $(BACKEND_HOOKS) $(ENGINE_VIEW_DB) $(ENGINE_SDC) $(SDC_DIR)/sdc.tcl,$(PNR_VERSION) $(THREADS) $(VIEW_CORNERS))
 
 # Each corner in a session of its own, from the SDC without port drivers,
 # on the final database
@@ -253,7 +257,7 @@ $(ENGINE_VIEWS)/$(ENGINE).lef: $(ENGINE_VIEWS)/inputs.sha256
 	rm -f $(@D)/*.lef $(@D)/*.lib
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DESIGN=$(ENGINE) FLOW_THREADS=$(THREADS) \
-	  FLOW_COMMON_DIR=flow/common FLOW_OUT_DIR=$(@D) FLOW_IN_DB=$(ENGINE_FINAL_DB) FLOW_BACKEND_HOOKS=$(BACKEND_HOOKS) \
+	  FLOW_COMMON_DIR=flow/common FLOW_OUT_DIR=$(@D) FLOW_IN_DB=$(ENGINE_VIEW_DB) FLOW_BACKEND_HOOKS=$(BACKEND_HOOKS) \
 	  FLOW_SDC=$(ENGINE_SDC) FLOW_CORNER=$$corner PORT_DRIVERS=0 \
 	    $(call pnr_run,$(@D)/views_$$corner.run.json) flow/common/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -25 $(@D)/views_$$corner.log; echo "$(ENGINE) views at $$corner failed"; exit 1; }; \
@@ -414,3 +418,28 @@ targets-selftest: $(ENGINE_DIR)/place/$(ENGINE).odb
 	  && grep "^targets: FAIL, not in" $(TARGETS_SELFTEST)/check.log | grep -q "engine_macro_orientation" \
 	  || { echo "selftest: wrapper let the spoiled items pass"; exit 1; }
 	@echo "selftest: wrapper rejects both"
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+# The README's test command. Every step fails on its own faults; sign-off
+# items that are open stand in signoff/pending.
+SIGNOFF := signoff
+CI_DIR  := $(BUILD)/ci
+CI_JOBS ?= 8
+
+.PHONY: ci ci-function ci-early
+ci: tools-check ci-function ci-flow engine-equiv ci-early ci-targets targets-selftest
+
+# Lock, design description, bench and mutants at both levels
+ci-function:
+	$(SIGNOFF) run signoff/rxe_engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/engine-function
+	$(SIGNOFF) run signoff/rxe_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/cluster-function
+
+# Constraints and taps before routing: the engine on its placed DEF, the
+# cluster on its netlist, synthesized against views of the placed engine
+ci-early: $(ENGINE_DIR)/place/$(ENGINE).odb
+	$(SIGNOFF) run signoff/rxe_engine.toml --early $(ENGINE_DIR)/place/$(ENGINE).def -j $(CI_JOBS) --out $(CI_DIR)/engine-early
+	$(MAKE) --no-print-directory cluster-synth ENGINE_VIEW_DB=$(ENGINE_DIR)/place/$(ENGINE).odb
+	$(SIGNOFF) run signoff/rxe_cluster.toml --early $(CLUSTER_NET) -j $(CI_JOBS) --out $(CI_DIR)/cluster-early

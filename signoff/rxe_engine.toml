@@ -9,10 +9,10 @@ design  = "designs/rxe_engine.json"
 [vars]
 period_ps = "1220"                  # -D period_ps=1180 for the 847 MHz ECO
 
-# The placed layout, until the flow writes final/rxe_engine.def
+# The routed layout of the engine flow
 [files]
 synth = "build/rxe_engine/synth/rxe_engine.v"
-def   = "build/rxe_engine/place/rxe_engine.def"
+def   = "build/rxe_engine/final/rxe_engine.def"
 gds   = "build/rxe_engine/final/rxe_engine.gds"
 
 # ----------------------------------------------------------------------
