@@ -377,6 +377,7 @@ engine-netlist: $(ENGINE_PLACED_NET)
 
 # Equivalence with the RTL, in functional mode
 include tools/equivalence.mk
+include tools/reset_check.mk
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets
@@ -430,7 +431,7 @@ CI_DIR  := $(BUILD)/ci
 CI_JOBS ?= 8
 
 .PHONY: ci ci-function ci-early
-ci: tools-check ci-function ci-flow engine-equiv ci-early ci-targets targets-selftest
+ci: tools-check ci-function ci-flow engine-equiv ci-early ci-targets targets-selftest reset-check reset-check-selftest
 
 # Lock, design description, bench and mutants at both levels
 ci-function:
