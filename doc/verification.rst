@@ -104,6 +104,61 @@ Its checker node is a first node, because node 20 already activates the
 ``passwd`` node. The checker node of ``num=[0-9]{2,4}`` is final. All rules
 are written as node records in the bench (``build_*_rules``).
 
+3.1 Repetition and limit rules
+------------------------------
+
+The ``tables`` run ends with three rule sets that are aimed at the checkers
+and at the limits of section 3.7 of the specification. All use a class map
+in which every lower-case letter is in all 64 classes and every other byte is
+in none, so each checker can be given its own class index.
+
+In the checker sweep, checker ``c`` has the trigger string of four equal
+capital letters at node ``73c xor 4``, its checker node at ``73c xor 2`` and
+a close string (``ENDA`` to ``ENDH``) at ``73c xor 1``, so that the nodes take
+every value of each octal digit. The checker node has ``dmin = dmax = min``
+and activates the close string, which is final with ``dmin`` 4 and no upper
+bound. A match of the close string therefore needs the open at its exact
+offset, and a start no later than the limit set by the close. Four rounds
+give the checkers the (min, max) pairs below, class indices 0 to 31 and a
+checker node that is first in every other round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Checkers
+     - (min, max) over the four rounds
+   * - 0, 3, 6
+     - (1, 1), (1, 3), (4, 6), (7, 9)
+   * - 1, 4, 7
+     - (2, 2), (1, 2), (5, 5), (2, 6)
+   * - 2, 5
+     - (3, 3), (2, 3), (6, 8), (4, 4)
+
+Each checker gets packets with the trigger after 0 to 3 gap bytes, a run of
+0, ``min - 1`` to ``min + 1`` and ``max - 1`` to ``max + 1`` class bytes, and
+one of these endings: the close string at once, a gap byte and the close
+string, ``wxy.`` (a string whose last byte ends the run) and the close
+string, or the packet end. Further packets carry one or two more trigger
+letters, whose string hits in the arming beat must not arm the checker
+again. ``wxyz`` is placed inside some runs as a
+string event between open and close. A packet that ends with the trigger is
+followed on the same lane by one that opens with class bytes, which must not
+count. Every packet is sent on all four lanes.
+
+Setting writes are then made while every lane carries 200-byte class runs
+with no trigger, with the checker nodes first and final. A checker that a
+write left armed would match.
+
+The opened-bit cases take each checker ``c`` in turn. ``ROOT`` activates
+``TAIL`` (no upper bound) and arms checker ``c`` (min 2, max 6, checker node
+151, which activates ``TAIL``) and checker ``c + 3`` (min 3, max 3), whose
+open and close fall inside the run of ``c``. With node 151 not first its open
+never passes, so no close may set the limit of ``TAIL``. With node 151 first
+the close sets it, also when a string event or the other checker's events
+fall between open and close. A last packet of 66,001 bytes places ``TAIL``
+62,000 bytes after ``ROOT``, past the wrap of the offset at 65,536.
+
 4 Runs
 ======
 
@@ -165,7 +220,9 @@ section 1, that they cover.
      - Writes and fills to signature buckets, class words, node records,
        actions, checker settings, select 5 and indexes past a table, all on
        entries the traffic never uses, against running traffic. New rules
-       after the lanes are quiet, then traffic that uses them.
+       after the lanes are quiet, then traffic that uses them. Then the
+       repetition and limit rules of section 3.1, used by traffic as soon as
+       they are written.
      - (section 6 of the interface)
    * - ``burst``
      - Blocks of 24 beats at two visits a beat and 24 quiet beats, and 32
@@ -187,6 +244,9 @@ section 1, that they cover.
        entries must follow each engine's alerts in order, and
        ``ALERT_HEAD`` plus ``ALERT_DROPPED`` must equal the alerts raised.
        After ``ALERT_TAIL`` releases the log, new alerts are all logged.
+       Then a 40-cycle flood on every set of one to three lanes, after each
+       of which the totals must again equal the alerts raised, so that full
+       FIFOs drain while other engines are idle.
      - DR-09
    * - ``scan``
      - ``test_mode`` and ``scan_en`` high for 400 shift cycles at 10 ns with
@@ -195,7 +255,8 @@ section 1, that they cover.
    * - ``random``
      - A random rule set (16 rules of strings, distances, checkers, shared
        strings and history checks over 15 symbols) and 150 random packets a
-       lane with random gaps.
+       lane with random gaps. Rule nodes step through 1 to 511 by 149, so
+       that every digit of the node number varies.
      - (model cross-check)
 
 In every run the verdicts of all packets must arrive, the counters in use
@@ -288,7 +349,7 @@ The plusargs of the bench are listed below.
      - shift cycles of the scan run (400)
    * - ``+watchdog_us=N``
      - watchdog, about three times the simulated time of a passing run
-       (50 to 150 us)
+       (50 to 300 us)
    * - ``+max_errors=N``
      - errors before the run stops (20)
    * - ``+verbose``
@@ -312,3 +373,9 @@ The points below are not checked by the bench.
   Packets offered from the release avoid the written entries, and the write
   is checked by traffic sent after its acknowledge.
 - The scan chains are not checked, only the functional reset after a shift.
+- The cycle in which ``ready`` falls is not predicted, only that no beat is
+  refused within the burst bound and that it falls above it.
+- Node activation is exercised on fewer than 100 of the 512 node numbers
+  (the rule sets and the spread random nodes), not on every one.
+- The beat in which a setting write takes effect is not predicted, so
+  events of a checker in the beats around its write are not checked.

@@ -934,12 +934,14 @@ module rxe_cluster_tb;
   // ====================================================================
 
   bit flood_on = 1'b0;
+  bit [LANES-1:0] flood_lanes = '1;
   bit flood_alerts_only = 1'b0;
 
   always @(negedge clk_core) begin
     if (flood_on)
       for (int lane = 0; lane < LANES; lane++)
-        while (send_queue[lane].size() < 4) send(stimulus.one_beat_packet(lane, flood_alerts_only));
+        while (flood_lanes[lane] && send_queue[lane].size() < 4)
+          send(stimulus.one_beat_packet(lane, flood_alerts_only));
   end
 
   function automatic void clear_statistics();
@@ -1361,6 +1363,18 @@ module rxe_cluster_tb;
     if (log_skipped != 0 || model.unmatched_alerts() != 0)
       fail($sformatf("%0d alerts after the release are missing from the log",
                      log_skipped + model.unmatched_alerts()));
+
+    // floods on some lanes only, so that full FIFOs drain with the others empty
+    for (int mask = 1; mask < 15; mask++) begin
+      flood_lanes = 4'(mask);
+      flood_on = 1'b1;
+      core_cycles(40);
+      flood_on = 1'b0;
+      wait_quiet(2000, $sformatf("alert flood on lanes %b", flood_lanes));
+      check_log($sformatf("alert flood on lanes %b", flood_lanes), 1'b0, 1'b1, 1'b0);
+      model.settle_alerts();
+    end
+    flood_lanes = '1;
     final_checks("alerts");
   endtask
 
@@ -1402,6 +1416,231 @@ module rxe_cluster_tb;
     table_fill(SELECT_NODE, 400, stimulus.random64());
     table_fill(SELECT_ACTION, 251, stimulus.random64());
     flush_tables();
+  endtask
+
+  // ====================================================================
+  // Repetition and limit rules
+  // ====================================================================
+
+  // (min, max) pairs, three apart per round, so that every checker meets a
+  // count reached in the arming beat, one reached in a later lane 3 and min = max
+  int sweep_minimum [12] = '{1, 2, 3, 1, 1, 2, 4, 5, 6, 7, 2, 4};
+  int sweep_maximum [12] = '{1, 2, 3, 3, 2, 3, 6, 5, 8, 9, 6, 4};
+  string sweep_trigger [8] = '{"QQQQ", "RRRR", "SSSS", "TTTT", "UUUU", "VVVV", "GGGG", "HHHH"};
+  string sweep_close [8] = '{"ENDA", "ENDB", "ENDC", "ENDD", "ENDE", "ENDF", "ENDG", "ENDH"};
+
+  localparam int ACTION_SWEEP = 40;
+  localparam int ACTION_INNER = 60;
+  localparam int NODE_INNER   = 190;
+  localparam int ACTION_BREAK = 63;
+  localparam int NODE_BREAK   = 191;
+
+  // Nodes 73c xor 1, 2, 4 take every value of each octal digit of the node number.
+  function automatic int sweep_node(int c, int role);
+    return (73 * c) ^ (1 << role);
+  endfunction
+
+  // Lower-case letters are in all 64 classes and every other byte in none,
+  // so that each checker can take its own class index.
+  function automatic void all_class_letters();
+    table_fill(SELECT_CLASS, 8'h61, '1);
+    table_fill(SELECT_CLASS, 8'h7b, '0);
+  endfunction
+
+  function automatic void sweep_base_rules();
+    clear_tables();
+    all_class_letters();
+    load_string("wxy.", NODE_BREAK);
+    load_node(NODE_BREAK, ACTION_BREAK, 0, 1, 1, 0, 0);
+    load_action(ACTION_BREAK, 3, ACTION_BREAK, 1, 0);
+    load_string("wxyz", NODE_INNER);
+    load_node(NODE_INNER, ACTION_INNER, 0, 1, 1, 0, 0);
+    load_action(ACTION_INNER, 1, ACTION_INNER, 1, 0);
+    for (int c = 0; c < CHECKERS; c++) begin
+      load_string(sweep_trigger[c], sweep_node(c, 2));
+      load_string(sweep_close[c], sweep_node(c, 0));
+      load_node(sweep_node(c, 2), sweep_node(c, 1), 0, 1, 0, 0, 0);
+      load_node(sweep_node(c, 0), ACTION_SWEEP + c, 0, 0, 1, 4, DISTANCE_ANY);
+      load_action(ACTION_SWEEP + c, 10 + c, ACTION_SWEEP + c, 1, 0);
+    end
+  endfunction
+
+  // checker settings and open nodes of a round
+  function automatic void sweep_rules(int round);
+    for (int c = 0; c < CHECKERS; c++) begin
+      int pair = (c + 3 * round) % 12;
+      bit open_first = (c + round) % 2;
+      load_node(sweep_node(c, 1), sweep_node(c, 0), 0, open_first, 0, sweep_minimum[pair],
+                sweep_minimum[pair]);
+      load_checker(c, sweep_node(c, 2), sweep_node(c, 1), c + 8 * round, sweep_minimum[pair],
+                   sweep_maximum[pair]);
+    end
+  endfunction
+
+  function automatic void send_all_lanes(byte unsigned bytes [$]);
+    for (int lane = 0; lane < LANES; lane++) send(make_packet(lane, bytes));
+  endfunction
+
+  // Trigger after 0 to 3 fillers, a run of r class bytes, then the close
+  // string at once, after a gap byte, after a string whose last byte ends
+  // the run, or the packet end. Then one or two extra trigger letters, whose
+  // string hits in the arming beat must not arm again.
+  function automatic void sweep_packet(int c, int filler, int extra, int run, int ending);
+    byte unsigned bytes [$];
+    repeat (filler) bytes.push_back(".");
+    append_text(bytes, sweep_trigger[c]);
+    repeat (extra) bytes.push_back(sweep_trigger[c][0]);
+    for (int k = 0; k < run; k++) begin
+      if (ending == 1 && run >= 6 && k == 1) begin
+        append_text(bytes, "wxyz");
+        k += 3;
+      end else begin
+        bytes.push_back(8'h61 + random_range(0, 15));
+      end
+    end
+    if (ending == 1) bytes.push_back(".");
+    if (ending == 3) append_text(bytes, "wxy.");
+    if (ending != 2) append_text(bytes, sweep_close[c]);
+    send_all_lanes(bytes);
+  endfunction
+
+  function automatic void sweep_packets(int c, int round);
+    int pair = (c + 3 * round) % 12;
+    int minimum = sweep_minimum[pair];
+    int maximum = sweep_maximum[pair];
+    int lengths [$] = '{0, minimum - 1, minimum, minimum + 1, maximum - 1, maximum,
+                        maximum + 1};
+    int runs [$];
+    foreach (lengths[i]) begin
+      bit seen = 1'b0;
+      foreach (runs[j]) if (runs[j] == lengths[i]) seen = 1'b1;
+      if (lengths[i] >= 0 && !seen) runs.push_back(lengths[i]);
+    end
+
+    for (int filler = 0; filler < 4; filler++) begin
+      foreach (runs[i])
+        for (int ending = 0; ending < 4; ending++) begin
+          if (ending == 2 && (filler + i) % 4 != 0) continue;
+          if (ending == 3 && (filler + i) % 2 != 0) continue;
+          sweep_packet(c, filler, 0, runs[i], ending);
+        end
+      for (int extra = 1; extra < 3; extra++)
+        sweep_packet(c, filler, extra, (extra == 1) ? minimum : maximum + 1, 0);
+
+      // trigger as the last bytes of a packet, class bytes opening the next
+      begin
+        byte unsigned bytes [$];
+        repeat (filler) bytes.push_back(".");
+        append_text(bytes, sweep_trigger[c]);
+        send_all_lanes(bytes);
+        bytes.delete();
+        repeat (filler + 3) bytes.push_back(8'h61 + random_range(0, 15));
+        append_text(bytes, sweep_close[c]);
+        send_all_lanes(bytes);
+      end
+    end
+  endfunction
+
+  task automatic checker_sweep(int rounds);
+    sweep_base_rules();
+    for (int round = 0; round < rounds; round++) begin
+      sweep_rules(round);
+      flush_tables();
+      for (int c = 0; c < CHECKERS; c++) sweep_packets(c, round);
+      wait_quiet(20000, $sformatf("checker sweep round %0d", round));
+    end
+  endtask
+
+  // A setting write returns its checker to idle. The open nodes are first
+  // and final here, so a checker left armed by the write would match in the
+  // class run of packets that carry no trigger.
+  task automatic setting_writes_in_runs();
+    for (int c = 0; c < CHECKERS; c++) begin
+      load_node(sweep_node(c, 1), ACTION_SWEEP + c, 0, 1, 1, 0, 0);
+      load_checker(c, sweep_node(c, 2), sweep_node(c, 1), c, 2, 255);
+    end
+    flush_tables();
+    for (int k = 0; k < 48; k++) begin
+      byte unsigned bytes [$];
+      repeat (200) bytes.push_back(8'h61 + random_range(0, 15));
+      bytes.push_back(".");
+      send_all_lanes(bytes);
+    end
+    core_cycles(60);
+    for (int c = 0; c < CHECKERS; c++)
+      table_write(SELECT_CHECKER, c, model.tables.setting[c]);
+    flush_tables();
+    if (lanes_quiet()) fail("setting writes: run traffic ended before the writes");
+    wait_quiet(20000, "setting writes in class runs");
+  endtask
+
+  // A close acts only for its own checker when that checker's open passed.
+  // ROOT activates TAIL and arms checker c (node 151) and checker d (node
+  // 155), whose open and close fall inside the run of c.
+  localparam int ACTION_TAIL = 61;
+  localparam int ACTION_SIDE = 62;
+
+  task automatic opened_cases();
+    clear_tables();
+    all_class_letters();
+    load_string("ROOT", 150);
+    load_string("TAIL", 152);
+    load_string("wxyz", NODE_INNER);
+    load_node(150, 152, 0, 1, 0, 0, 0);
+    load_node(152, ACTION_TAIL, 0, 0, 1, 4, DISTANCE_ANY);
+    load_node(155, ACTION_SIDE, 0, 1, 1, 0, 0);
+    load_node(NODE_INNER, ACTION_INNER, 0, 1, 1, 0, 0);
+    load_action(ACTION_TAIL, 20, ACTION_TAIL, 1, 0);
+    load_action(ACTION_SIDE, 2, ACTION_SIDE, 1, 0);
+    load_action(ACTION_INNER, 1, ACTION_INNER, 1, 0);
+    flush_tables();
+
+    for (int c = 0; c < CHECKERS; c++) begin
+      int d = (c + 3) % CHECKERS;
+      for (int first = 0; first < 2; first++) begin
+        string texts [$];
+        bit    tail [$];
+        bit    unopened;
+        load_node(151, 152, 0, first, 0, 0, 0);
+        load_checker(c, 150, 151, 32 + 2 * c + first, 2, 6);
+        load_checker(d, 150, 155, 48 + 2 * c + first, 3, 3);
+        flush_tables();
+        texts = '{"ROOTabc.TAIL", "ROOTabcTAIL", "ROOTabcdefTAIL", "ROOTabcdefgTAIL",
+                  "ROOTabwxyzTAIL", "ROOTabwxyz.TAIL", "ROOTa.TAIL", ".ROOTab.TAIL",
+                  "..ROOTabcd.TAIL", "...ROOTabcdeTAIL"};
+        // expected TAIL match: with no open passed, no close sets the limit
+        unopened = (first == 0);
+        tail  = '{unopened, 1'b1, 1'b1, unopened, 1'b1, unopened, 1'b1, unopened, unopened, 1'b1};
+        foreach (texts[i])
+          for (int lane = 0; lane < LANES; lane++) begin
+            rxe_packet packet = text_packet(lane, texts[i]);
+            if ((packet.verdict == verdict_of(ACTION_TAIL)) != tail[i])
+              fail($sformatf("model gives %h for \"%s\" with checker %0d, node 151 first %0d",
+                             packet.verdict, texts[i], c, first));
+            send(packet);
+          end
+        wait_quiet(4000, $sformatf("opened bits, checker %0d", c));
+      end
+      table_write(SELECT_CHECKER, c, '0);
+      table_write(SELECT_CHECKER, d, '0);
+    end
+    flush_tables();
+
+    // Offsets wrap at 65,536: ROOT ends at 4,000 and TAIL at 66,000, which
+    // is offset 464, 62,000 bytes on with no upper bound.
+    begin
+      byte unsigned bytes [$];
+      repeat (3997) bytes.push_back(".");
+      append_text(bytes, "ROOT");
+      repeat (66000 - 3 - 4001) bytes.push_back(".");
+      append_text(bytes, "TAIL");
+      for (int lane = 0; lane < LANES; lane++) begin
+        rxe_packet packet = make_packet(lane, bytes);
+        expect_verdict(packet, verdict_of(ACTION_TAIL), "TAIL 62,000 bytes after ROOT");
+        send(packet);
+      end
+      wait_quiet(20000, "offsets past 65,535");
+    end
   endtask
 
   task automatic test_tables();
@@ -1446,6 +1685,12 @@ module rxe_cluster_tb;
     traffic_on = 1'b1;
     core_cycles(600);
     traffic_on = 1'b0;
+    wait_quiet(20000, "tables after new rules");
+
+    for (int lane = 0; lane < LANES; lane++) gap_percent[lane] = 0;
+    checker_sweep(4);
+    setting_writes_in_runs();
+    opened_cases();
     final_checks("tables");
   endtask
 
@@ -1793,8 +2038,14 @@ module rxe_cluster_tb;
 
   // Rules of one to three components over 15 symbols, with shared strings,
   // checkers, distances and history checks drawn at random.
+  // Rule nodes step through 1 to 511 by 149, so that they spread over the
+  // node numbers and all three octal digits.
+  function automatic int spread_node(int count);
+    return ((count + 1) * 149) % 511 + 1;
+  endfunction
+
   task automatic load_random_rules();
-    int next_node = 1;
+    int node_count = 0;
     int next_checker = 0;
     clear_tables();
     for (int i = 0; i < stimulus.random_alphabet.len(); i++)
@@ -1824,7 +2075,7 @@ module rxe_cluster_tb;
 
       // first component: a string of its own or a sibling of a shared one
       entry = stimulus.random_string_node[first_string];
-      head  = next_node++;
+      head  = spread_node(node_count++);
       if (entry == 0) begin
         stimulus.random_string_node[first_string] = head;
         load_string(stimulus.random_strings[first_string], head);
@@ -1854,7 +2105,7 @@ module rxe_cluster_tb;
           bit from_first = 1'b1;
           for (int s = 0; s < steps; s++) begin
             int    pick;
-            int    to = next_node++;
+            int    to = spread_node(node_count++);
             int    dmin = random_range(0, 12);
             int    dmax = (random_range(0, 4) == 0) ? DISTANCE_ANY : dmin + random_range(0, 24);
             bit    last_step = (s == steps - 1);
@@ -1875,7 +2126,7 @@ module rxe_cluster_tb;
         end
         default: begin
           int checker_index = next_checker++;
-          int onode = next_node++;
+          int onode = spread_node(node_count++);
           int minimum = random_range(1, 5);
           int maximum = minimum + random_range(0, 4);
           bit onode_first = random_range(0, 1);
@@ -1887,7 +2138,7 @@ module rxe_cluster_tb;
                         random_range(0, 3) != 0, random_range(0, 2) == 0);
           end else begin
             int    pick = fresh_string();
-            int    to = next_node++;
+            int    to = spread_node(node_count++);
             int    slack = random_range(0, 3);
             load_node(onode, to, 0, onode_first, 0, minimum, minimum);
             if (pick >= 0) begin
@@ -1960,7 +2211,7 @@ module rxe_cluster_tb;
       "directed":   return 130;
       "reset_core": return 80;
       "reset_reg":  return 60;
-      "tables":     return 60;
+      "tables":     return 300;
       "burst":      return 50;
       "counters":   return 150;
       "alerts":     return 100;
