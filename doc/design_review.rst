@@ -72,7 +72,7 @@ are described in the verification document.
        reset.
      - Each enable is the OR of the reset, every gated stage's valid bit and
        the trigger. Port and verdict registers are never gated.
-     - ``test=latency``, ``test=reset_core``, four-state reset check
+     - ``test=latency``, ``test=reset_core``, ``make reset-check``
    * - DR-07
      - serious
      - A core reset alone during a register read is acknowledged with
@@ -103,13 +103,15 @@ are described in the verification document.
      - A 50 um bump grid on each rail is finer than any package.
      - Each rail on a 100 um grid offset by half a pitch, with a second run at
        150 um.
-     - static IR runs at both patterns (open)
+     - static IR at both patterns and the summed drop (open: the engine's
+       own share is measured, the top is not routed)
    * - DR-11
      - minor
      - A west column of top port registers contradicts the east strip and
        costs a latency edge.
      - West pins feed each engine's ingress register through port buffers.
-     - floorplan check in CI, flat timing of the west ports (open)
+     - ``make ci-targets`` (pin sides), flat timing of the west ports
+       (open)
    * - DR-12
      - serious
      - Found while specifying: a checker close that clears the next string's
