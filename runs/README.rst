@@ -154,6 +154,16 @@ cells, taps and memories over the core.
      - 0
      - 37,824
      - 62.7%
+   * - C06
+     - GDS
+     - not reached
+     - 0.120
+     - 0
+     - 0.015
+     - 0
+     - 0
+     - 24,540
+     - 81.7%
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -261,6 +271,10 @@ The records are listed below.
    * - C05
      - Flip-flops of the cluster top swapped for scan flip-flops, with
        the synchronizer stages kept plain.
+   * - C06
+     - First routed cluster: scan chains through the engines, clock
+       trees balanced with the engines' views, routing, GDS with the
+       engines merged, and the first whole sign-off of the cluster.
 
 3 Files
 =======
@@ -271,4 +285,5 @@ same run and the sums of its inputs are kept with the tools, as
 described in ``tools/README.rst``. A run is recorded by
 ``make engine-record RUN=NAME`` or ``make cluster-record RUN=NAME`` after
 the run, and the back end of the engine by
-``make engine-backend-record RUN=NAME``.
+``make engine-backend-record RUN=NAME`` and that of the cluster by
+``make cluster-backend-record RUN=NAME``.

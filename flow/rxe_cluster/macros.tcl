@@ -68,12 +68,17 @@ set core_east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
 # pins face the strip logic. Each hit counter file sits at the south
 # end of its engine, and the alert log at the north end of engine 0.
 # The rest of each engine's span is left for its verdict pins.
+# The register files' pins stand 144 nm apart. On the M5 tracks, the
+# router reached them from above and left about 1,200 markers at their
+# edges, so each file is set half an M5 pitch east, as its pins lie in
+# the engine. The M4 tracks that the pins use are not moved.
+set pin_offset [expr {$macro_pitch / 2}]
 foreach inst [insts_of $block fakeregfile_128x64] {
   if {![regexp {u_hit_counters\D*(\d+)} [$inst getName] -> lane]} {
     error "register file [$inst getName] is not a hit counter bank"
   }
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  set x [snap_down [expr {$core_east - $width}] $macro_pitch]
+  set x [expr {[snap_down [expr {$core_east - $width - $pin_offset}] $macro_pitch] + $pin_offset}]
   place_fixed $inst $x [dict get $engine_y $lane] R0
 }
 
