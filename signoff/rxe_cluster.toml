@@ -9,10 +9,10 @@ design  = "design.json"
 [vars]
 period_ps = "1220"                  # -D period_ps=1180 for the 847 MHz ECO
 
-# The placed layout, until the flow writes final/rxe_cluster.def
+# The routed layout of the cluster flow
 [files]
 synth = "build/rxe_cluster/synth/rxe_cluster.v"
-def   = "build/rxe_cluster/place/rxe_cluster.def"
+def   = "build/rxe_cluster/final/rxe_cluster.def"
 gds   = "build/rxe_cluster/final/rxe_cluster.gds"
 
 # ----------------------------------------------------------------------
