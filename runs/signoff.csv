@@ -1,0 +1,20 @@
+name,figure,value
+rxe_engine,bench_cluster_bits_per_cycle,127.76
+rxe_engine,bench_engine_bits_per_cycle,31.927
+rxe_engine,bench_events_per_cycle,0.931
+rxe_engine,bench_verdict_latency_cycles,11
+rxe_engine,bench_workload_end_ns,25881.1
+rxe_engine,bench_workload_start_ns,18558.6
+rxe_engine,cell_area_um2,6420.51
+rxe_engine,core_area_um2,24164.2
+rxe_engine,die_area_um2,24544
+rxe_engine,engine_gbps_at_847mhz,27.0422
+rxe_engine,excepted_endpoints,0
+rxe_engine,exceptions,2
+rxe_engine,hold_slack_ns,0.007482
+rxe_engine,period_ns,1.22
+rxe_engine,power_mw,83.0957
+rxe_engine,setup_slack_ns,0.161796
+rxe_engine,synth_cells,24913
+rxe_engine,timed_endpoints,41120
+rxe_engine,wire_length_um,279575
