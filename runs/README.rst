@@ -287,3 +287,23 @@ described in ``tools/README.rst``. A run is recorded by
 the run, and the back end of the engine by
 ``make engine-backend-record RUN=NAME`` and that of the cluster by
 ``make cluster-backend-record RUN=NAME``.
+
+2 Sign-off and bench runs
+=========================
+
+The runs below judged the design as a whole rather than one layout stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Run
+     - Subject
+     - Outcome
+   * - M01
+     - mutant scores of the testbench
+     - engine 24 of 30 and 18 of 20, cluster 25 of 30 and 19 of 20; the
+       all-module bar of 85% is missed at both levels
+   * - S01
+     - whole sign-off of the routed engine (E10)
+     - 27 of 32 checks pass; mutants open; figures recorded
