@@ -23,8 +23,11 @@ every check but the mutant score; the cluster's fails on static IR drop
 (the top grid does not yet feed the engines well) and had not finished its
 deck and goal checks when this was written. The 847 MHz timing ECO, RTL
 freeze with the engine outline at 54% utilization, flat timing across the
-levels and the summed IR drop are open. Every open item is a row of
-`signoff/pending` with its figure.
+levels and the summed IR drop are open. The cluster flow's own shift-mode
+timing report stops on six endpoints that only the reset test bypass
+reaches, so `make cluster-final` ends in an error after it has written the
+final database (the sign-off command's constraint checks pass). Every open
+sign-off item is a row of `signoff/pending` with its figure.
 
 The figures below come from the runs named in the last column, on the
 sources of commit 9e4aa29 (the RTL has not changed since commit 55419bc).
