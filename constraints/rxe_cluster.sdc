@@ -178,3 +178,13 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n] $reset_bound
 set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n] -to $reg_out $reg_period
 # Release is synchronized, so no removal or hold check
 set_false_path -hold -from [get_ports rst_reg_n]
+
+# In shift mode the bypass takes each reset pin straight to the logic of
+# its domain. The tester holds the pins while the chains shift and changes
+# them on a clock edge of their domain, so they get that clock with no
+# outside delay, and the bypassed paths are timed against the bounds above
+# rather than left unclocked.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+    set_input_delay {*}$reg_outside  0 [get_ports rst_reg_n]
+}
