@@ -378,6 +378,7 @@ engine-netlist: $(ENGINE_PLACED_NET)
 # Equivalence with the RTL, in functional mode
 include tools/equivalence.mk
 include tools/reset_check.mk
+include tools/scan_shift.mk
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets
