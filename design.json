@@ -13,6 +13,7 @@
     "rtl/engine/rxe_engine_tables.sv",
     "rtl/engine/rxe_event_queue.sv",
     "rtl/engine/rxe_history_buffer.sv",
+    "rtl/engine/rxe_packet_ring.sv",
     "rtl/engine/rxe_repetition_checker.sv",
     "rtl/engine/rxe_string_detector.sv",
     "rtl/cluster/rxe_alert_log.sv",

@@ -177,9 +177,10 @@ sender may leave gaps between beats at any point.
 
 ``ingress<n>_ready`` is low while the core is in reset, for one cycle when an
 engine takes a detection table write (section 6), while the event queue of
-engine ``n`` has fewer than 8 free groups, and while its oldest waiting beat is
-48 beats old (specification, section 5). Within the burst bound of the
-specification (section 3.5) only the first two cases occur.
+engine ``n`` has fewer than 8 free groups or its packet ring fewer than 6 free
+entries, and while its oldest waiting beat is 48 beats old (specification,
+section 5.3). Within the burst bound of the specification (section 3.5) only
+the first two cases occur.
 
 4 Register port
 ===============

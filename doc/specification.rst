@@ -174,7 +174,8 @@ from the beat groups of the queue: a close at ``x-1`` that a checker reports
 for an out-of-class byte ``x`` in lane 0 follows every event of the previous
 beat. A node with a sibling is visited again, with the same event, straight
 after it. A node or action table write can fall between two visits of one
-event. Sibling chains must not form a loop.
+event. Sibling chains must not form a loop. The end of a packet is not an
+event and takes no place in this order (section 5.2).
 
 Events and sibling visits together must not exceed ``n + 32`` in any ``n``
 consecutive beats of a stream. Under that bound no beat is refused. Above it
@@ -336,14 +337,18 @@ below.
    * - 9
      - action address taken
    * - 10
-     - action registered, verdict priority update
+     - action registered, verdict priority update, event counted
    * - 11
-     - end-of-packet marker retires, verdict FIFO, engine verdict register
+     - packet complete, retired from the packet ring to the engine verdict
+       register
    * - 12
      - top verdict spine register, east pins
 
 The specified bound is 16 cycles from the end beat at the west pins to its
 verdict at the east pins, with an empty queue and one event from the last beat.
+A packet whose events have all passed edge 10 when its end beat reaches the
+packet ring (edge 5), such as a packet without events, retires on edge 6 when
+no packet is ahead of it in the ring.
 
 5 Throughput
 ============
@@ -353,16 +358,80 @@ At 847 MHz that is 27.1 Gb/s an engine and 108.4 Gb/s a cluster. The sustained
 workload must therefore reach at least 99.6% of the peak rate, 31.87 bits a
 cycle on every engine.
 
-The event queue holds 48 beat groups and releases one event a cycle. A beat
-without events takes no group, except an end beat, whose group carries only
-the end-of-packet marker and retires in the same cycle as the event before it.
-A second event-free packet in a row takes a cycle of its own, which the beat
-that carried it has already paid for. ``payload_ready`` falls when fewer than
-8 groups are free, which covers the beats in flight between the port and the
-queue, and when the oldest beat whose events wait for their history check is
-48 beats old. Within the burst bound neither condition refuses a beat. Each
-queue entry has its own clock gate, opened only by a write to that entry or by
-the reset.
+5.1 Event queue
+---------------
+
+The event queue holds 48 beat groups and releases one event a cycle. Only a
+beat with events takes a group. Each group carries the packet ring entry of its
+packet and a flag for the first group of the packet, which clears the active
+and opened bits at the first event (section 3.7). Each queue entry has its own
+clock gate, opened only by a write to that entry or by the reset.
+
+5.2 Packet ring
+---------------
+
+The packet ring holds one entry for each packet from its end beat to its
+verdict, in packet order. The end beat of every packet writes an entry at
+edge 5, with or without events. The entry holds the flow tag and the number of
+events that have entered the queue up to and including that beat. The
+correlation unit counts each event once at edge 10, after its last sibling
+visit. A packet is complete when that count has reached the count of its entry.
+Both counts are 11 bits wide and are compared modulo 2,048 by the sign of
+their difference. This holds because fewer than 1,024 events lie between the
+queue input and edge 10 (at most 46 groups of at most 20 events).
+
+The best match of the packet whose events pass edge 10 is kept with its entry
+number. When the packet is complete, the match is written into its entry and
+the search starts again. A retire pointer sends one complete entry a cycle to
+the engine verdict register, in packet order. An entry without a match gives
+action 0. Each entry has its own clock gates, one for the flow tag and count
+and one for the action.
+
+The depth follows from the time between the write of an entry and its verdict.
+With an empty queue the last event of the packet passes edge 10 five cycles
+after the write, and the verdict register takes the entry on the next edge.
+Each visit waiting ahead of that event adds a cycle. Within the burst bound at
+most 32 visits wait ahead, so an entry leaves at most 38 cycles after its write.
+Entries are written at most one a cycle and leave one a cycle. For any edge,
+take the last edge at or before it at which no entry left. There the ring was
+empty or its oldest entry was incomplete, so every entry held had been written
+within the 38 cycles up to that edge, at most 38 entries. After it every edge
+retires one entry and writes at most one, so the ring holds at most 38 entries
+within the burst bound.
+
+The ring is 48 entries deep. The 38 entries and the reserve of 6 in section 5.3
+need 44. The 4 spare entries cover the pause of a single node or action table
+write, up to two cycles, because single writes are at least 8 ``clk_reg``
+cycles apart. A table fill (interface, section 4) holds the correlation unit
+for longer and is meant for start-up.
+
+5.3 Refusal
+-----------
+
+``payload_ready`` falls in each of the cases below. On the edge that crosses a
+level, five accepted beats can still be on their way to the queue and the ring:
+four in the ingress and detection stages, and one that ``payload_ready`` admits
+before it follows. The levels leave room for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Condition
+     - Level
+     - Within the burst bound
+   * - free queue groups
+     - fewer than 8 of 48
+     - at most 33 groups used
+   * - free ring entries
+     - fewer than 6 of 48
+     - at most 38 entries used
+   * - oldest beat waiting for its history check
+     - 48 beats old
+     - below 40 beats
+
+Within the burst bound no condition refuses a beat. Above it the queue and the
+ring fill, and no event or verdict is lost.
 
 6 History reach
 ===============

@@ -4,43 +4,46 @@
 // ======================================================================
 
 module rxe_correlation_unit #(
-  parameter int CHECKERS = 8
+  parameter int CHECKERS = 8,
+  parameter int INDEX    = 6
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic        event_valid,
-  input  logic [1:0]  event_kind,
-  input  logic [8:0]  event_node,
-  input  logic [2:0]  event_length,
-  input  logic [15:0] event_offset,
-  input  logic [9:0]  event_stream,
-  input  logic [3:0]  event_checker,
-  input  logic [15:0] event_flow,
-  input  logic        event_end,
-  input  logic        marker_valid,
-  input  logic [15:0] marker_flow,
-  output logic        event_ready,
+  input  logic             event_valid,
+  input  logic [1:0]       event_kind,
+  input  logic [8:0]       event_node,
+  input  logic [2:0]       event_length,
+  input  logic [15:0]      event_offset,
+  input  logic [9:0]       event_stream,
+  input  logic [3:0]       event_checker,
+  input  logic [15:0]      event_flow,
+  input  logic             event_first,
+  input  logic [INDEX-1:0] event_packet,
+  output logic             event_ready,
 
-  input  logic        table_valid,
-  input  logic [2:0]  table_select,
-  input  logic [8:0]  table_index,
-  input  logic [63:0] table_data,
+  input  logic             table_valid,
+  input  logic [2:0]       table_select,
+  input  logic [8:0]       table_index,
+  input  logic [63:0]      table_data,
 
-  output logic        history_read,
-  output logic [6:0]  history_address,
-  input  logic [63:0] history_data,
+  output logic             history_read,
+  output logic [6:0]       history_address,
+  input  logic [63:0]      history_data,
 
-  output logic        verdict_valid,
-  output logic [15:0] verdict_flow,
-  output logic [31:0] verdict_action,
-  output logic        hit_valid,
-  output logic [6:0]  hit_counter,
-  output logic        alert_valid,
-  output logic [7:0]  alert_rule,
-  output logic [15:0] alert_flow,
-  output logic [15:0] alert_offset
+  output logic [10:0]      done_count,
+  output logic             best_valid,
+  output logic [INDEX-1:0] best_packet,
+  output logic [31:0]      best_action,
+  input  logic             best_clear,
+
+  output logic             hit_valid,
+  output logic [6:0]       hit_counter,
+  output logic             alert_valid,
+  output logic [7:0]       alert_rule,
+  output logic [15:0]      alert_flow,
+  output logic [15:0]      alert_offset
 );
 
   // ====================================================================
@@ -55,68 +58,63 @@ module rxe_correlation_unit #(
   localparam logic [15:0] LIMIT_OPEN    = 16'hFFFF;
   localparam logic [9:0]  HISTORY_REACH = 10'd768;
   localparam logic [8:0]  DISTANCE_ANY  = 9'd511;
-  localparam int          VERDICTS      = 4;
   localparam int          ACTION_DELAY  = 3;
 
   // Visit whose node record is being read
   typedef struct packed {
-    logic        valid;
-    logic        fetched;       // record read on the edge that loaded the slot
-    logic [1:0]  kind;
-    logic [8:0]  node;
-    logic [15:0] offset;
-    logic [15:0] start;         // first byte of a string
-    logic [9:0]  stream;
-    logic [3:0]  checker_index;
-    logic [15:0] flow;
-    logic        clear;         // first event of a packet
-    logic        end_first;     // a packet ends after this slot
-    logic        end_second;    // and an event-free packet after that
-    logic [15:0] second_flow;
+    logic             valid;
+    logic             fetched;       // record read on the edge that loaded the slot
+    logic [1:0]       kind;
+    logic [8:0]       node;
+    logic [15:0]      offset;
+    logic [15:0]      start;         // first byte of a string
+    logic [9:0]       stream;
+    logic [3:0]       checker_index;
+    logic [15:0]      flow;
+    logic [INDEX-1:0] packet;
+    logic             clear;         // first event of a packet
   } visit_t;
 
   // Visit with its record, at the check
   typedef struct packed {
-    logic            valid;
-    logic [1:0]      kind;
-    logic            node_memory;
-    logic            node_half;
-    logic [2:0][7:0] node_select;
-    logic [8:0]      next;
-    logic [2:0][7:0] next_select;
-    logic            first_node;
-    logic            final_node;
-    logic [15:0]     window_low;    // anchors that pass, as a circular range
-    logic [15:0]     window_high;
-    logic            window_wrap;
-    logic            window_empty;
-    logic [7:0]      low;
-    logic [7:0]      high;
-    logic            history_check;
-    logic            history_reach;
-    logic [2:0]      byte_select;
-    logic [15:0]     offset;
-    logic [15:0]     start;
-    logic [3:0]      checker_index;
-    logic [15:0]     flow;
-    logic            clear;
-    logic            forward_match;
-    logic            forward_distance_ok;
-    logic            forward_limit_ok;
-    logic            end_first;
-    logic            end_second;
-    logic [15:0]     second_flow;
+    logic             valid;
+    logic [1:0]       kind;
+    logic             node_memory;
+    logic             node_half;
+    logic [2:0][7:0]  node_select;
+    logic [8:0]       next;
+    logic [2:0][7:0]  next_select;
+    logic             first_node;
+    logic             final_node;
+    logic [15:0]      window_low;    // anchors that pass, as a circular range
+    logic [15:0]      window_high;
+    logic             window_wrap;
+    logic             window_empty;
+    logic [7:0]       low;
+    logic [7:0]       high;
+    logic             history_check;
+    logic             history_reach;
+    logic [2:0]       byte_select;
+    logic [15:0]      offset;
+    logic [15:0]      start;
+    logic [3:0]       checker_index;
+    logic [15:0]      flow;
+    logic             clear;
+    logic             forward_match;
+    logic             forward_distance_ok;
+    logic             forward_limit_ok;
+    logic             done;          // last visit of its event
+    logic [INDEX-1:0] packet;
   } check_t;
 
-  // Match and packet ends, on the way to the verdict
+  // Match and event completion, on the way to the verdict
   typedef struct packed {
-    logic        match;
-    logic [7:0]  action_index;
-    logic [15:0] offset;
-    logic [15:0] flow;
-    logic        end_first;
-    logic        end_second;
-    logic [15:0] second_flow;
+    logic             match;
+    logic             done;
+    logic [7:0]       action_index;
+    logic [15:0]      offset;
+    logic [15:0]      flow;
+    logic [INDEX-1:0] packet;
   } result_t;
 
   // Delayed action write
@@ -125,12 +123,6 @@ module rxe_correlation_unit #(
     logic [7:0]  index;
     logic [48:0] data;
   } action_write_t;
-
-  // Verdict FIFO entry
-  typedef struct packed {
-    logic [15:0] flow;
-    logic [31:0] action;
-  } verdict_t;
 
   // Three 8-bit one-hot fields of a node number
   function automatic logic [2:0][7:0] predecode(input logic [8:0] node);
@@ -158,10 +150,6 @@ module rxe_correlation_unit #(
   check_t                            check;
   result_t                           result;
   result_t                           lookup;
-  logic                              retire_first;
-  logic                              retire_second;
-  logic [15:0]                       retire_flow;
-  logic [15:0]                       retire_second_flow;
   action_write_t [ACTION_DELAY-1:0]  action_delay;
 
   logic pipe_enable;
@@ -176,12 +164,10 @@ module rxe_correlation_unit #(
 
   // Gate enable: anything in flight or arriving
   always_comb begin
-    pipe_enable = !rst_n | event_valid | marker_valid | table_pause;
-    pipe_enable = pipe_enable | visit.valid | visit.end_first;
-    pipe_enable = pipe_enable | check.valid | check.end_first;
-    pipe_enable = pipe_enable | result.match | result.end_first;
-    pipe_enable = pipe_enable | lookup.match | lookup.end_first;
-    pipe_enable = pipe_enable | retire_first;
+    pipe_enable = !rst_n | event_valid | table_pause;
+    pipe_enable = pipe_enable | visit.valid | check.valid;
+    pipe_enable = pipe_enable | result.match | result.done;
+    pipe_enable = pipe_enable | lookup.match | lookup.done;
     for (int i = 0; i < ACTION_DELAY; i++) begin
       pipe_enable = pipe_enable | action_delay[i].valid;
     end
@@ -222,31 +208,17 @@ module rxe_correlation_unit #(
   assign record_high         = record[63:56];
 
   // Sibling visits and reads put off by a table write hold the queue.
-  // The verdict FIFO room is checked here too: a slot with two packet ends
-  // waits until the FIFO and the slots ahead of it leave room for both.
-  logic       fetched;
-  logic       sibling;
-  logic       refetch;
-  logic [2:0] doubles;
-  logic [2:0] verdict_count;
-  logic       verdict_room;
-  logic       take;
-  logic       take_end;
-  logic       take_second;
-  logic       after_end;
+  logic fetched;
+  logic sibling;
+  logic refetch;
+  logic take;
 
   assign fetched = visit.valid & visit.fetched;
   assign sibling = fetched & (visit.kind == KIND_STRING) & (record_sibling != '0);
   assign refetch = visit.valid & !visit.fetched;
 
-  assign doubles = 3'(visit.end_second) + 3'(check.end_second) + 3'(result.end_second) +
-                   3'(lookup.end_second) + 3'(retire_second);
-
-  assign take_end     = (event_valid & event_end) | marker_valid;
-  assign take_second  = event_valid & event_end & marker_valid;
-  assign verdict_room = !take_second | ({1'b0, verdict_count} + {1'b0, doubles} < 4'(VERDICTS));
-  assign event_ready  = !table_pause & !sibling & !refetch & verdict_room;
-  assign take         = event_ready & (event_valid | marker_valid);
+  assign event_ready = !table_pause & !sibling & !refetch;
+  assign take        = event_ready & event_valid;
 
   // Node record memories, node n in memory n[8] at word n[7:0]
   logic       read_request;
@@ -254,7 +226,7 @@ module rxe_correlation_unit #(
 
   // No record is read on the edge of a table write, so the slot behind it is
   // still empty when the delayed action write reaches edge 9.
-  assign read_request = !table_pause & (sibling | refetch | (take & event_valid));
+  assign read_request = !table_pause & (sibling | refetch | take);
   assign read_node    = sibling ? record_sibling : (refetch ? visit.node : event_node);
 
   for (genvar m = 0; m < 2; m++) begin : g_node
@@ -272,10 +244,8 @@ module rxe_correlation_unit #(
   visit_t visit_next;
 
   always_comb begin
-    visit_next            = visit;
-    visit_next.valid      = 1'b0;
-    visit_next.end_first  = 1'b0;
-    visit_next.end_second = 1'b0;
+    visit_next       = visit;
+    visit_next.valid = 1'b0;
     if (sibling) begin
       visit_next         = visit;
       visit_next.node    = record_sibling;
@@ -285,7 +255,7 @@ module rxe_correlation_unit #(
       visit_next         = visit;
       visit_next.fetched = !table_pause;
     end else if (take) begin
-      visit_next.valid         = event_valid;
+      visit_next.valid         = 1'b1;
       visit_next.fetched       = 1'b1;
       visit_next.kind          = event_kind;
       visit_next.node          = event_node;
@@ -293,34 +263,16 @@ module rxe_correlation_unit #(
       visit_next.start         = event_offset - 16'(event_length) + 16'd1;
       visit_next.stream        = event_stream;
       visit_next.checker_index = event_checker;
-      visit_next.flow          = event_valid ? event_flow : marker_flow;
-      visit_next.clear         = event_valid & after_end;
-      visit_next.end_first     = take_end;
-      visit_next.end_second    = take_second;
-      visit_next.second_flow   = marker_flow;
+      visit_next.flow          = event_flow;
+      visit_next.packet        = event_packet;
+      visit_next.clear         = event_first;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
     visit <= visit_next;
     if (!rst_n) begin
-      visit.valid      <= 1'b0;
-      visit.end_first  <= 1'b0;
-      visit.end_second <= 1'b0;
-    end
-  end
-
-  // Active and opened bits are cleared by the first event after a packet
-  // end, so reset only has to mark that point.
-  always_ff @(posedge pipe_clk) begin
-    if (!rst_n) begin
-      after_end <= 1'b1;
-    end else if (take) begin
-      if (take_end) begin
-        after_end <= 1'b1;
-      end else if (event_valid) begin
-        after_end <= 1'b0;
-      end
+      visit.valid <= 1'b0;
     end
   end
 
@@ -384,18 +336,14 @@ module rxe_correlation_unit #(
     check_next.forward_distance_ok = (forward_distance >= {7'd0, record_distance_min}) &
                                      (open_ended | (forward_distance <= {7'd0, record_distance_max}));
     check_next.forward_limit_ok    = (visit.start <= check_limit);
-    // Packet ends stay with the visit that is still to come.
-    check_next.end_first           = visit.end_first & !sibling & !refetch;
-    check_next.end_second          = visit.end_second & !sibling & !refetch;
-    check_next.second_flow         = visit.second_flow;
+    check_next.done                = fetched & !sibling;
+    check_next.packet              = visit.packet;
   end
 
   always_ff @(posedge pipe_clk) begin
     check <= check_next;
     if (!rst_n) begin
-      check.valid      <= 1'b0;
-      check.end_first  <= 1'b0;
-      check.end_second <= 1'b0;
+      check.valid <= 1'b0;
     end
   end
 
@@ -547,16 +495,14 @@ module rxe_correlation_unit #(
 
   always_ff @(posedge pipe_clk) begin
     result.match        <= match;
+    result.done         <= check.valid & check.done;
     result.action_index <= check.next[7:0];
     result.offset       <= check.offset;
     result.flow         <= check.flow;
-    result.end_first    <= check.end_first;
-    result.end_second   <= check.end_second;
-    result.second_flow  <= check.second_flow;
+    result.packet       <= check.packet;
     if (!rst_n) begin
-      result.match      <= 1'b0;
-      result.end_first  <= 1'b0;
-      result.end_second <= 1'b0;
+      result.match <= 1'b0;
+      result.done  <= 1'b0;
     end
   end
 
@@ -595,9 +541,8 @@ module rxe_correlation_unit #(
   always_ff @(posedge pipe_clk) begin
     lookup <= result;
     if (!rst_n) begin
-      lookup.match      <= 1'b0;
-      lookup.end_first  <= 1'b0;
-      lookup.end_second <= 1'b0;
+      lookup.match <= 1'b0;
+      lookup.done  <= 1'b0;
     end
   end
 
@@ -634,18 +579,28 @@ module rxe_correlation_unit #(
     alert_offset <= lookup.offset;
   end
 
-  // Best match of the packet. The slot ahead retires its verdict on this
-  // same edge, so its packet end restarts the search.
-  logic        best_valid;
-  logic [7:0]  best_priority;
-  logic [31:0] best_action;
-  logic        base_valid;
-  logic        better;
+  // Events done, counted once at the last visit of each event
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_count <= '0;
+    end else if (lookup.done) begin
+      done_count <= done_count + 11'd1;
+    end
+  end
 
-  assign base_valid = best_valid & !retire_first;
+  // Best match of the packet whose events pass this edge. The packet ring
+  // takes it once the packet is complete, and the search restarts on the
+  // same edge.
+  logic [7:0] best_priority;
+  logic       base_valid;
+  logic       better;
+
+  assign base_valid = best_valid & !best_clear;
   assign better     = lookup.match & (!base_valid | (action_priority > best_priority));
 
-  always_ff @(posedge pipe_clk) begin
+  // On the ungated clock, because the ring can take the match while the
+  // pipeline is idle.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
     end else begin
@@ -657,83 +612,7 @@ module rxe_correlation_unit #(
     if (better) begin
       best_priority <= action_priority;
       best_action   <= action_verdict;
-    end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    if (!rst_n) begin
-      retire_first  <= 1'b0;
-      retire_second <= 1'b0;
-    end else begin
-      retire_first  <= lookup.end_first;
-      retire_second <= lookup.end_second;
-    end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    retire_flow        <= lookup.flow;
-    retire_second_flow <= lookup.second_flow;
-  end
-
-  // ====================================================================
-  // Edge 11: verdict FIFO and verdict register
-  // ====================================================================
-
-  verdict_t   verdict_first;
-  verdict_t   verdict_second;
-  verdict_t   verdict_fifo [VERDICTS];
-  logic [1:0] fifo_head;
-  logic [1:0] fifo_tail;
-  logic       fifo_pop;
-  logic [1:0] fifo_push;
-  verdict_t   fifo_in [2];
-
-  assign verdict_first.flow    = retire_flow;
-  assign verdict_first.action  = best_valid ? best_action : 32'd0;
-  assign verdict_second.flow   = retire_second_flow;
-  assign verdict_second.action = 32'd0;
-
-  // The verdict register takes the FIFO head, else the first new verdict.
-  always_comb begin
-    fifo_pop   = (verdict_count != '0);
-    fifo_push  = '0;
-    fifo_in[0] = verdict_first;
-    fifo_in[1] = verdict_second;
-    if (fifo_pop) begin
-      fifo_push = 2'(retire_first) + 2'(retire_second);
-    end else if (retire_second) begin
-      fifo_push  = 2'd1;
-      fifo_in[0] = verdict_second;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fifo_head     <= '0;
-      fifo_tail     <= '0;
-      verdict_count <= '0;
-      verdict_valid <= 1'b0;
-    end else begin
-      fifo_head     <= fifo_head + 2'(fifo_pop);
-      fifo_tail     <= fifo_tail + fifo_push;
-      verdict_count <= verdict_count - 3'(fifo_pop) + 3'(fifo_push);
-      verdict_valid <= fifo_pop | retire_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fifo_push != '0) begin
-      verdict_fifo[fifo_tail] <= fifo_in[0];
-    end
-    if (fifo_push == 2'd2) begin
-      verdict_fifo[fifo_tail + 2'd1] <= fifo_in[1];
-    end
-    if (fifo_pop) begin
-      verdict_flow   <= verdict_fifo[fifo_head].flow;
-      verdict_action <= verdict_fifo[fifo_head].action;
-    end else begin
-      verdict_flow   <= verdict_first.flow;
-      verdict_action <= verdict_first.action;
+      best_packet   <= lookup.packet;
     end
   end
 

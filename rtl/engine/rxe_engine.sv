@@ -34,7 +34,9 @@ module rxe_engine #(
   output logic [7:0]  scan_out
 );
 
-  localparam int CHECKERS = REPETITION_CHECKERS;
+  localparam int CHECKERS   = REPETITION_CHECKERS;
+  localparam int RING_DEPTH = 48;
+  localparam int INDEX      = $clog2(RING_DEPTH);
 
   logic                  rst_n;
 
@@ -52,6 +54,8 @@ module rxe_engine #(
   logic [CHECKERS-1:0]   setting_clear;
 
   logic                  queue_full;
+  logic                  ring_full;
+  logic                  backlog_full;
   logic                  beat_valid;
   logic                  beat_start;
   logic                  beat_end;
@@ -80,6 +84,7 @@ module rxe_engine #(
   logic [3:0]            string_valid;
   logic [35:0]           string_node;
   logic [11:0]           string_length;
+  logic [INDEX-1:0]      group_packet;
 
   logic                  datapath_enable;
   logic                  datapath_clk;
@@ -99,10 +104,15 @@ module rxe_engine #(
   logic [9:0]            event_stream;
   logic [3:0]            event_checker;
   logic [15:0]           event_flow;
-  logic                  event_end;
-  logic                  marker_valid;
-  logic [15:0]           marker_flow;
+  logic                  event_first;
+  logic [INDEX-1:0]      event_packet;
   logic                  event_ready;
+
+  logic [10:0]           done_count;
+  logic                  best_valid;
+  logic [INDEX-1:0]      best_packet;
+  logic [31:0]           best_action;
+  logic                  best_clear;
 
   logic                  history_read;
   logic [6:0]            history_address;
@@ -156,7 +166,7 @@ module rxe_engine #(
     .payload_bytes (payload_bytes),
     .payload_flow  (payload_flow),
     .payload_data  (payload_data),
-    .queue_full    (queue_full),
+    .queue_full    (backlog_full),
     .table_stall   (table_stall),
     .beat_valid    (beat_valid),
     .beat_start    (beat_start),
@@ -265,9 +275,39 @@ module rxe_engine #(
     .read_data    (history_data)
   );
 
+  // Packet ring
+  rxe_packet_ring #(
+    .CHECKERS (CHECKERS),
+    .DEPTH    (RING_DEPTH),
+    .INDEX    (INDEX)
+  ) u_ring (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .group_valid    (group_valid),
+    .group_end      (group_end),
+    .group_flow     (group_flow),
+    .string_valid   (string_valid),
+    .open_valid     (open_valid),
+    .close_valid    (close_valid),
+    .group_packet   (group_packet),
+    .ring_full      (ring_full),
+    .done_count     (done_count),
+    .best_valid     (best_valid),
+    .best_packet    (best_packet),
+    .best_action    (best_action),
+    .best_clear     (best_clear),
+    .verdict_valid  (verdict_valid),
+    .verdict_flow   (verdict_flow),
+    .verdict_action (verdict_action)
+  );
+
+  assign backlog_full = queue_full | ring_full;
+
   // Event queue
   rxe_event_queue #(
-    .CHECKERS (CHECKERS)
+    .CHECKERS (CHECKERS),
+    .INDEX    (INDEX)
   ) u_queue (
     .clk            (clk_core),
     .rst_n          (rst_n),
@@ -278,6 +318,7 @@ module rxe_engine #(
     .group_flow     (group_flow),
     .group_offset   (group_offset),
     .group_beat     (group_beat),
+    .group_packet   (group_packet),
     .string_valid   (string_valid),
     .string_node    (string_node),
     .string_length  (string_length),
@@ -295,15 +336,15 @@ module rxe_engine #(
     .event_stream   (event_stream),
     .event_checker  (event_checker),
     .event_flow     (event_flow),
-    .event_end      (event_end),
-    .marker_valid   (marker_valid),
-    .marker_flow    (marker_flow),
+    .event_first    (event_first),
+    .event_packet   (event_packet),
     .event_ready    (event_ready)
   );
 
   // Correlation unit
   rxe_correlation_unit #(
-    .CHECKERS (CHECKERS)
+    .CHECKERS (CHECKERS),
+    .INDEX    (INDEX)
   ) u_correlation (
     .clk             (clk_core),
     .rst_n           (rst_n),
@@ -316,9 +357,8 @@ module rxe_engine #(
     .event_stream    (event_stream),
     .event_checker   (event_checker),
     .event_flow      (event_flow),
-    .event_end       (event_end),
-    .marker_valid    (marker_valid),
-    .marker_flow     (marker_flow),
+    .event_first     (event_first),
+    .event_packet    (event_packet),
     .event_ready     (event_ready),
     .table_valid     (port_valid),
     .table_select    (port_select),
@@ -327,9 +367,11 @@ module rxe_engine #(
     .history_read    (history_read),
     .history_address (history_address),
     .history_data    (history_data),
-    .verdict_valid   (verdict_valid),
-    .verdict_flow    (verdict_flow),
-    .verdict_action  (verdict_action),
+    .done_count      (done_count),
+    .best_valid      (best_valid),
+    .best_packet     (best_packet),
+    .best_action     (best_action),
+    .best_clear      (best_clear),
     .hit_valid       (hit_valid),
     .hit_counter     (hit_counter),
     .alert_valid     (alert_valid),

@@ -6,7 +6,8 @@
 module rxe_event_queue #(
   parameter int CHECKERS = 8,
   parameter int DEPTH    = 48,
-  parameter int RESERVE  = 8
+  parameter int RESERVE  = 8,
+  parameter int INDEX    = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,6 +19,7 @@ module rxe_event_queue #(
   input  logic [15:0]           group_flow,
   input  logic [15:0]           group_offset,
   input  logic [7:0]            group_beat,
+  input  logic [INDEX-1:0]      group_packet,
   input  logic [3:0]            string_valid,
   input  logic [4*9-1:0]        string_node,
   input  logic [4*3-1:0]        string_length,
@@ -36,9 +38,8 @@ module rxe_event_queue #(
   output logic [9:0]            event_stream,
   output logic [3:0]            event_checker,
   output logic [15:0]           event_flow,
-  output logic                  event_end,
-  output logic                  marker_valid,
-  output logic [15:0]           marker_flow,
+  output logic                  event_first,
+  output logic [INDEX-1:0]      event_packet,
   input  logic                  event_ready
 );
 
@@ -63,7 +64,8 @@ module rxe_event_queue #(
   // Stored group. The lane 0 offset of a beat is a multiple of 4, so only
   // its word number is kept. Event codes are 0 for none.
   typedef struct packed {
-    logic                     marker;       // end of a packet that had no events
+    logic                     first;        // first group of its packet
+    logic [INDEX-1:0]         packet;
     logic [15:0]              flow;
     logic [13:0]              word;         // group_offset[15:2]
     logic [7:0]               beat;
@@ -84,33 +86,29 @@ module rxe_event_queue #(
 
   // Output register
   typedef struct packed {
-    logic        valid;
-    logic [1:0]  kind;
-    logic [8:0]  node;
-    logic [2:0]  length;
-    logic [15:0] offset;
-    logic [9:0]  stream;
-    logic [3:0]  checker_index;
-    logic [15:0] flow;
-    logic        packet_end;
-    logic        marker;
-    logic [15:0] marker_flow;
-    logic        last;          // last event of its group
+    logic             valid;
+    logic [1:0]       kind;
+    logic [8:0]       node;
+    logic [2:0]       length;
+    logic [15:0]      offset;
+    logic [9:0]       stream;
+    logic [3:0]       checker_index;
+    logic [15:0]      flow;
+    logic             first;
+    logic [INDEX-1:0] packet;
   } output_t;
 
   // Head group with its pending events
   typedef struct packed {
-    logic            valid;
-    logic            marker;
-    logic            packet_end;
-    logic            trailing;      // an event-free packet ends after it
-    logic [15:0]     trailing_flow;
-    logic [15:0]     flow;
-    logic [13:0]     word;
-    logic [7:0]      beat;
-    logic [3:0][1:0] string_code;
-    logic [3:0][8:0] string_node;
-    pending_t        pending;
+    logic             valid;
+    logic             first;
+    logic [INDEX-1:0] packet;
+    logic [15:0]      flow;
+    logic [13:0]      word;
+    logic [7:0]       beat;
+    logic [3:0][1:0]  string_code;
+    logic [3:0][8:0]  string_node;
+    pending_t         pending;
   } head_t;
 
   // Pending events of a group
@@ -133,30 +131,18 @@ module rxe_event_queue #(
   endfunction
 
   // Head load
-  function automatic head_t load_head(input group_t group, input logic packet_end);
+  function automatic head_t load_head(input group_t group);
     head_t head;
-    head.valid         = 1'b1;
-    head.marker        = group.marker;
-    head.packet_end    = packet_end;
-    head.trailing      = 1'b0;
-    head.trailing_flow = group.flow;
-    head.flow          = group.flow;
-    head.word          = group.word;
-    head.beat          = group.beat;
-    head.string_code   = group.string_code;
-    head.string_node   = group.string_node;
-    head.pending       = expand(group.string_code, group.open_code, group.close_code);
+    head.valid       = 1'b1;
+    head.first       = group.first;
+    head.packet      = group.packet;
+    head.flow        = group.flow;
+    head.word        = group.word;
+    head.beat        = group.beat;
+    head.string_code = group.string_code;
+    head.string_node = group.string_node;
+    head.pending     = expand(group.string_code, group.open_code, group.close_code);
     return head;
-  endfunction
-
-  // End marker with no event
-  function automatic output_t marker_alone(input logic [15:0] flow);
-    output_t slot;
-    slot             = '0;
-    slot.marker      = 1'b1;
-    slot.marker_flow = flow;
-    slot.flow        = flow;
-    return slot;
   endfunction
 
   // ====================================================================
@@ -164,11 +150,10 @@ module rxe_event_queue #(
   // ====================================================================
 
   group_t             store [STORE];
-  logic [STORE-1:0]   store_end;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER-1:0] write_pointer;
   logic [COUNT-1:0]   store_count;
-  logic               tail_end;
+  logic               packet_grouped;
 
   head_t              head;
   output_t            out;
@@ -183,14 +168,14 @@ module rxe_event_queue #(
   pending_t incoming_pending;
   logic     incoming_events;
   logic     incoming_group;
-  logic     incoming_marker;
 
   always_comb begin
     incoming        = '0;
+    incoming.first  = group_start | !packet_grouped;
+    incoming.packet = group_packet;
     incoming.flow   = group_flow;
     incoming.word   = group_offset[15:2];
     incoming.beat   = group_beat;
-    incoming.marker = 1'b0;
     for (int k = 0; k < 4; k++) begin
       incoming.string_code[k] = string_valid[k] ? 2'(string_length[3*k +: 3] - 3'd3) : 2'd0;
       incoming.string_node[k] = string_node[9*k +: 9];
@@ -204,7 +189,15 @@ module rxe_event_queue #(
   assign incoming_pending = expand(incoming.string_code, incoming.open_code, incoming.close_code);
   assign incoming_events  = (|string_valid) | (|open_valid) | (|close_valid);
   assign incoming_group   = group_valid & incoming_events;
-  assign incoming_marker  = group_valid & !incoming_events & group_end;
+
+  // Set once a beat of the packet has taken a group
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_grouped <= 1'b0;
+    end else if (group_valid) begin
+      packet_grouped <= !group_end & (incoming_events | (!group_start & packet_grouped));
+    end
+  end
 
   // ====================================================================
   // Event pick
@@ -213,19 +206,20 @@ module rxe_event_queue #(
   // The source is the head group, or the incoming group when the queue is
   // empty, so a lone event reaches the output register on the edge that
   // would have written it.
-  logic            use_head;
-  pending_t        source_pending;
-  logic [15:0]     source_flow;
-  logic [13:0]     source_word;
-  logic [7:0]      source_beat;
-  logic [3:0][1:0] source_string_code;
-  logic [3:0][8:0] source_string_node;
-
-  assign use_head = head.valid & !head.marker;
+  pending_t         source_pending;
+  logic             source_first;
+  logic [INDEX-1:0] source_packet;
+  logic [15:0]      source_flow;
+  logic [13:0]      source_word;
+  logic [7:0]       source_beat;
+  logic [3:0][1:0]  source_string_code;
+  logic [3:0][8:0]  source_string_node;
 
   always_comb begin
-    if (use_head) begin
+    if (head.valid) begin
       source_pending     = head.pending;
+      source_first       = head.first;
+      source_packet      = head.packet;
       source_flow        = head.flow;
       source_word        = head.word;
       source_beat        = head.beat;
@@ -233,6 +227,8 @@ module rxe_event_queue #(
       source_string_node = head.string_node;
     end else begin
       source_pending     = incoming_pending;
+      source_first       = incoming.first;
+      source_packet      = incoming.packet;
       source_flow        = incoming.flow;
       source_word        = incoming.word;
       source_beat        = incoming.beat;
@@ -312,8 +308,10 @@ module rxe_event_queue #(
   // Event fields
   always_comb begin
     pick_slot       = '0;
-    pick_slot.valid = pick_valid;
-    pick_slot.flow  = source_flow;
+    pick_slot.valid  = pick_valid;
+    pick_slot.flow   = source_flow;
+    pick_slot.first  = source_first;
+    pick_slot.packet = source_packet;
     if (pick_text) begin
       pick_slot.kind   = KIND_STRING;
       pick_slot.node   = source_string_node[pick_lane];
@@ -333,20 +331,18 @@ module rxe_event_queue #(
   end
 
   // ====================================================================
-  // Array read ports
+  // Array read port
   // ====================================================================
 
-  logic [POINTER-1:0] read_pointer_next;
-  group_t             store_head;
-  logic               store_head_end;
-  logic               second_marker;
-  logic [15:0]        second_flow;
+  // AND-OR read, so that a pointer value past the last entry reads 0
+  group_t store_head;
 
-  assign read_pointer_next = (read_pointer == POINTER'(STORE - 1)) ? '0 : read_pointer + 1'b1;
-  assign store_head        = store[read_pointer];
-  assign store_head_end    = store_end[read_pointer];
-  assign second_marker     = store[read_pointer_next].marker;
-  assign second_flow       = store[read_pointer_next].flow;
+  always_comb begin
+    store_head = '0;
+    for (int i = 0; i < STORE; i++) begin
+      store_head = store_head | (store[i] & {$bits(group_t){read_pointer == POINTER'(i)}});
+    end
+  end
 
   // ====================================================================
   // Next state
@@ -359,121 +355,58 @@ module rxe_event_queue #(
   logic             head_leaves;
   output_t          out_next;
   head_t            head_next;
-  logic [1:0]       pop_count;
+  logic             pop;
   logic [COUNT-1:0] store_left;
   logic             push;
-  group_t           push_group;
-  logic             push_end;
-  logic             mark_tail;
 
-  assign output_free = !(out.valid | out.marker) | event_ready;
+  assign output_free = !out.valid | event_ready;
 
   always_comb begin
     out_next    = out;
     head_next   = head;
     head_leaves = 1'b0;
-    pop_count   = 2'd0;
+    pop         = 1'b0;
     push        = 1'b0;
-    push_group  = incoming;
-    push_end    = group_end;
-    mark_tail   = 1'b0;
 
     // Output register and head
     if (output_free) begin
-      out_next.valid  = 1'b0;
-      out_next.marker = 1'b0;
+      out_next.valid = 1'b0;
       if (head.valid) begin
-        if (head.marker) begin
-          out_next    = marker_alone(head.flow);
+        out_next = pick_slot;
+        if (pick_last) begin
           head_leaves = 1'b1;
         end else begin
-          out_next = pick_slot;
-          if (pick_last) begin
-            out_next.last        = 1'b1;
-            out_next.packet_end  = head.packet_end;
-            out_next.marker      = head.trailing;
-            out_next.marker_flow = head.trailing_flow;
-            head_leaves          = 1'b1;
-          end else begin
-            head_next.pending = pick_rest;
-          end
+          head_next.pending = pick_rest;
+          head_next.first   = 1'b0;
         end
       end
     end
 
-    // Head reload, taking along an end marker stored right behind it
+    // Head reload
     if (head_leaves) begin
       if (store_count != '0) begin
-        head_next = load_head(store_head, store_head_end);
-        pop_count = 2'd1;
-        if (store_count >= COUNT'(2) && !store_head.marker && second_marker) begin
-          head_next.trailing      = 1'b1;
-          head_next.trailing_flow = second_flow;
-          pop_count               = 2'd2;
-        end
+        head_next = load_head(store_head);
+        pop       = 1'b1;
       end else begin
         head_next = '0;
       end
     end
 
-    store_left = store_count - COUNT'(pop_count);
+    store_left = store_count - COUNT'(pop);
 
-    // Incoming group with events
+    // Incoming group
     if (incoming_group) begin
       if (output_free && !head.valid) begin
         out_next = pick_slot;
-        if (pick_last) begin
-          out_next.last       = 1'b1;
-          out_next.packet_end = group_end;
-        end else begin
-          head_next         = load_head(incoming, group_end);
+        if (!pick_last) begin
+          head_next         = load_head(incoming);
           head_next.pending = pick_rest;
+          head_next.first   = 1'b0;
         end
       end else if (!head_next.valid) begin
-        head_next = load_head(incoming, group_end);
+        head_next = load_head(incoming);
       end else begin
         push = 1'b1;
-      end
-    end
-
-    // Incoming end beat without events
-    // Within a packet it sets the end flag of the newest group. After a
-    // packet end it stands for an event-free packet, which trails the newest
-    // group if that has room and takes a place of its own otherwise.
-    if (incoming_marker) begin
-      push_group        = '0;
-      push_group.marker = 1'b1;
-      push_group.flow   = group_flow;
-      push_group.beat   = group_beat;
-      push_end          = 1'b1;
-      if (store_left != '0) begin
-        if (!tail_end) begin
-          mark_tail = 1'b1;
-        end else begin
-          push = 1'b1;
-        end
-      end else if (head_next.valid) begin
-        if (!head_next.packet_end) begin
-          head_next.packet_end = 1'b1;
-        end else if (head_next.marker || head_next.trailing) begin
-          push = 1'b1;
-        end else begin
-          head_next.trailing      = 1'b1;
-          head_next.trailing_flow = group_flow;
-        end
-      end else if (out_next.valid && out_next.last) begin
-        if (!out_next.packet_end) begin
-          out_next.packet_end = 1'b1;
-        end else if (!out_next.marker) begin
-          out_next.marker      = 1'b1;
-          out_next.marker_flow = group_flow;
-        end else begin
-          head_next = load_head(push_group, 1'b1);
-        end
-      end else if (!out_next.valid && !out_next.marker) begin
-        out_next = marker_alone(group_flow);
-      end else begin
-        head_next = load_head(push_group, 1'b1);
       end
     end
   end
@@ -488,7 +421,6 @@ module rxe_event_queue #(
     if (!rst_n) begin
       head.valid <= 1'b0;
       out.valid  <= 1'b0;
-      out.marker <= 1'b0;
     end
   end
 
@@ -498,10 +430,8 @@ module rxe_event_queue #(
       write_pointer <= '0;
       store_count   <= '0;
     end else begin
-      if (pop_count == 2'd1) begin
-        read_pointer <= read_pointer_next;
-      end else if (pop_count == 2'd2) begin
-        read_pointer <= (read_pointer_next == POINTER'(STORE - 1)) ? '0 : read_pointer_next + 1'b1;
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER'(STORE - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (push) begin
         write_pointer <= (write_pointer == POINTER'(STORE - 1)) ? '0 : write_pointer + 1'b1;
@@ -512,20 +442,13 @@ module rxe_event_queue #(
 
   // Array entries
   // Each entry has its own clock gate, opened by a write of the entry, so
-  // the 6,000 array bits need no hold multiplexers.
-  logic [POINTER-1:0] tail_pointer;
-
-  assign tail_pointer = (write_pointer == '0) ? POINTER'(STORE - 1) : write_pointer - 1'b1;
-
+  // the 6,400 array bits need no hold multiplexers.
   for (genvar i = 0; i < STORE; i++) begin : g_entry
     logic   entry_write;
-    logic   entry_mark;
     logic   entry_clk;
     group_t entry;
-    logic   entry_end;
 
     assign entry_write = push & (write_pointer == POINTER'(i));
-    assign entry_mark  = mark_tail & (tail_pointer == POINTER'(i));
 
     rxe_clock_gate u_gate (
       .clk         (clk),
@@ -535,27 +458,10 @@ module rxe_event_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= push_group;
+      entry <= incoming;
     end
 
-    always_ff @(posedge clk) begin
-      if (entry_write) begin
-        entry_end <= push_end;
-      end else if (entry_mark) begin
-        entry_end <= 1'b1;
-      end
-    end
-
-    assign store[i]     = entry;
-    assign store_end[i] = entry_end;
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      tail_end <= push_end;
-    end else if (mark_tail) begin
-      tail_end <= 1'b1;
-    end
+    assign store[i] = entry;
   end
 
   // ====================================================================
@@ -583,8 +489,7 @@ module rxe_event_queue #(
   // each event taken and keeps it while event_ready is low, which covers
   // sibling visits and table writes. Events leave in order, so the oldest
   // beat still to be read is the tracked one, else that of the output event
-  // or of the head group. An end marker in the head is older than any group
-  // behind it, so its beat stands in for them.
+  // or of the head group.
   //
   // The age is taken from the state after edge t. queue_full follows at
   // t+1 and payload_ready at t+2, so that state decides the beats accepted
@@ -657,14 +562,12 @@ module rxe_event_queue #(
   assign event_stream  = out.stream;
   assign event_checker = out.checker_index;
   assign event_flow    = out.flow;
-  assign event_end     = out.packet_end;
-  assign marker_valid  = out.marker;
-  assign marker_flow   = out.marker_flow;
+  assign event_first   = out.first;
+  assign event_packet  = out.packet;
 
-  // Packet starts need no action here, and a lane 0 offset is always a
-  // multiple of 4.
-  logic unused_inputs;
+  // A lane 0 offset is always a multiple of 4.
+  logic unused_offset;
 
-  assign unused_inputs = group_start ^ (|group_offset[1:0]);
+  assign unused_offset = |group_offset[1:0];
 
 endmodule
