@@ -39,6 +39,9 @@ pnr_run   = $(PNR) --run-record $(1) --no-guess -exit
 # Without the stops, for the self-test that spoils a database on purpose
 pnr_plain := $(PNR) -exit
 
+# Scripts that read netlists and parasitics themselves, on $(1) threads
+pnr_script = $(PNR) -exit -no_init -threads $(1)
+
 # Commands of the router's own that the stages call by neutral names
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
