@@ -445,3 +445,56 @@ ci-early: $(ENGINE_DIR)/place/$(ENGINE).odb
 	$(SIGNOFF) run signoff/rxe_engine.toml --early $(ENGINE_DIR)/place/$(ENGINE).def -j $(CI_JOBS) --out $(CI_DIR)/engine-early
 	$(MAKE) --no-print-directory cluster-synth ENGINE_VIEW_DB=$(ENGINE_DIR)/place/$(ENGINE).odb
 	$(SIGNOFF) run signoff/rxe_cluster.toml --early $(CLUSTER_NET) -j $(CI_JOBS) --out $(CI_DIR)/cluster-early
+
+# ======================================================================
+# Checks across the hierarchy
+# ======================================================================
+
+# Flat timing and the clock trees of both levels read the final netlists
+# and the parasitics that sign-off extracted at each level.
+HIER_DIR        := $(BUILD)/hier
+ENGINE_SIGNOFF  ?= $(BUILD)/signoff/rxe_engine
+CLUSTER_SIGNOFF ?= $(BUILD)/signoff/rxe_cluster
+HIER_THREADS    := 4
+
+FLAT_ENV := FLAT_PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=$(HIER_THREADS) \
+  FLAT_TOP_NETLIST=$(CLUSTER_DIR)/final/$(CLUSTER).v FLAT_TOP_SPEF_DIR=$(CLUSTER_SIGNOFF)/parasitics \
+  FLAT_ENGINE_NETLIST=$(ENGINE_DIR)/final/$(ENGINE).v FLAT_ENGINE_SPEF_DIR=$(ENGINE_SIGNOFF)/parasitics \
+  FLAT_SDC=$(CLUSTER_SDC)
+
+.PHONY: flat-timing clock-tree-check slvt-check utilization-check hier-checks hier-selftest
+hier-checks: flat-timing clock-tree-check slvt-check utilization-check
+
+flat-timing:
+	mkdir -p $(HIER_DIR)
+	$(FLAT_ENV) FLAT_OUT_DIR=$(HIER_DIR)/flat $(call pnr_script,$(HIER_THREADS)) scripts/flat_timing.tcl \
+	  > $(HIER_DIR)/flat.log 2>&1 || { tail -12 $(HIER_DIR)/flat.log; exit 1; }
+	@grep "^ *\(PASS\|FAIL\) flat_timing" $(HIER_DIR)/flat.log
+
+clock-tree-check:
+	mkdir -p $(HIER_DIR)
+	$(FLAT_ENV) CLOCK_OUT_DIR=$(HIER_DIR)/clock $(call pnr_script,$(HIER_THREADS)) scripts/clock_tree_check.tcl \
+	  > $(HIER_DIR)/clock.log 2>&1 || { tail -16 $(HIER_DIR)/clock.log; exit 1; }
+	@grep "^PASS clock_tree\|^FAIL clock_tree" $(HIER_DIR)/clock.log
+
+slvt-check:
+	scripts/slvt_share.py engine=$(ENGINE_DIR)/final/$(ENGINE).v top=$(CLUSTER_DIR)/final/$(CLUSTER).v
+
+# The engine is judged at placement, where the outline was fixed, and
+# after routing for the record
+utilization-check:
+	scripts/utilization.py --engine-def $(ENGINE_DIR)/place/$(ENGINE).def --target 54 \
+	  --cluster-def $(CLUSTER_DIR)/final/$(CLUSTER).def --lef $(ENGINE_LEF)
+
+# Each bad input must give FAIL and a non-zero exit
+hier-selftest:
+	mkdir -p $(HIER_DIR)/selftest
+	! $(FLAT_ENV) FLAT_SDC="$(CLUSTER_SDC) tests/cases/flat_timing/hold_uncertainty.sdc" FLAT_OUT_DIR=$(HIER_DIR)/selftest/flat \
+	  $(call pnr_script,$(HIER_THREADS)) scripts/flat_timing.tcl > $(HIER_DIR)/selftest/flat.log 2>&1
+	grep -q '^FAIL flat_timing ' $(HIER_DIR)/selftest/flat.log
+	! $(FLAT_ENV) FLAT_SDC="$(CLUSTER_SDC) tests/cases/clock_tree_check/late_engine_root.sdc" CLOCK_OUT_DIR=$(HIER_DIR)/selftest/clock \
+	  $(call pnr_script,$(HIER_THREADS)) scripts/clock_tree_check.tcl > $(HIER_DIR)/selftest/clock.log 2>&1
+	grep -q '^FAIL clock_tree ' $(HIER_DIR)/selftest/clock.log
+	! scripts/slvt_share.py slvt_heavy=tests/cases/slvt_share/slvt_heavy.v
+	! scripts/utilization.py --cluster-def tests/cases/utilization/moved_engine.def --lef $(ENGINE_LEF)
+	@echo "selftest: every check of the hierarchy caught its bad input"

@@ -296,3 +296,46 @@ below.
 
 In shift mode the core period, and so every bound of one core period, is
 10000 ps.
+
+6 Flat timing
+=============
+
+Sign-off times each level alone, and the cluster top sees the engines through
+their Liberty views, so paths that cross an engine port are only estimated
+there. ``scripts/flat_timing.tcl`` times the cluster flat. The top's routed
+netlist is linked with the engine's routed netlist in each of the four copies,
+and the engine's parasitics are read once for each copy (``read_spef -path``)
+beside the top's own. The constraints are those of ``rxe_cluster.sdc``, so
+the derates and uncertainties are as in section 1. One corner is loaded in
+each session, as in sign-off. The sessions are listed below.
+
+.. list-table:: Flat timing sessions
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Mode
+     - Corner
+     - Checks
+   * - func
+     - SS
+     - setup and hold
+   * - func
+     - FF
+     - hold
+   * - shift
+     - SS
+     - setup and hold
+   * - shift
+     - FF
+     - hold
+
+A session passes when every slack is at least 0, and it lists the worst paths
+through an engine port apart. It fails when a flip-flop has no clock or when a
+driver with loads has no parasitics, because either would hide paths.
+
+``scripts/clock_tree_check.tcl`` reads the same design in ``func`` at SS and
+FF. It gives the clock arrival at every flip-flop of each level, and holds the
+flip-flops on both sides of every engine data port to within 5% of the period
+or 30 ps of their mean, whichever is larger. This is the bar that sign-off
+sets for the registers on the port paths of one level. The specification
+sets no skew limit across the levels.
