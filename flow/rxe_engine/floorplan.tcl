@@ -14,9 +14,10 @@ link_design $design
 # Outline
 # ----------------------------------------------------------------------
 
-# Die from the first outline
-set die_width  236.0
-set die_height 104.0
+# Outline from scripts/engine_outline.py, for 54% utilization at
+# placement and a cluster 1.6 times as tall as it is wide
+set die_width  259.200
+set die_height 110.970
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

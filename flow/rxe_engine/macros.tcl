@@ -106,7 +106,13 @@ foreach {west east} $group_insts(class) {
 
 # Correlation, east: node records over the last-hit files, rule actions
 # and history beside them. The event queue fills the gap in between.
-set correlation_x 140.0
+# The group keeps about 96 um from the east die edge, where the verdict
+# and table ports are. Its position moves in steps of 0.432 um, the
+# common pitch of the sites and the M3 and M5 tracks, from 140.0 um,
+# where every pin of the last-hit files was reached without a marker.
+# At 163.2 um the router left end-of-line spacing markers at their pins.
+set die_east      [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set correlation_x [expr {140.0 + round(($die_east - 96.0 - 140.0) / 0.432) * 0.432}]
 set x [put_pair {*}$group_insts(node) $correlation_x $north_y north $ram_width]
 put [lindex $group_insts(action) 0] [expr {$x + $pair_gap}] $north_y MY
 
