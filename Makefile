@@ -498,3 +498,44 @@ hier-selftest:
 	! scripts/slvt_share.py slvt_heavy=tests/cases/slvt_share/slvt_heavy.v
 	! scripts/utilization.py --cluster-def tests/cases/utilization/moved_engine.def --lef $(ENGINE_LEF)
 	@echo "selftest: every check of the hierarchy caught its bad input"
+
+# ======================================================================
+# Sign-off of every level
+# ======================================================================
+
+# Rebuilds both levels to GDS, runs the sign-off command at each level and
+# the project's own checks across the hierarchy, and prints where each
+# verdict stands. A step runs even when one before it failed. Outside CI.
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
+
+SIGNOFF_STEPS := \
+  layout:engine-gds,engine-views,cluster-final,cluster-gds \
+  engine-signoff:signoff-engine \
+  cluster-signoff:signoff-cluster \
+  flat-timing:flat-timing \
+  clock-tree:clock-tree-check \
+  slvt-share:slvt-check \
+  utilization:utilization-check \
+  scan-shift:scan-shift \
+  reset-check:reset-check \
+  selftests:hier-selftest,scan-shift-selftest,reset-check-selftest
+
+.PHONY: signoff signoff-engine signoff-cluster
+signoff:
+	mkdir -p $(dir $(SIGNOFF_VERDICT)) && rm -f $(SIGNOFF_VERDICT)
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; targets=$$(echo $${step#*:} | tr , ' '); \
+	  if $(MAKE) --no-print-directory $$targets > $(BUILD)/signoff/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^selftest:" $(BUILD)/signoff/$$name.log | tail -1); \
+	  printf "%-16s %-5s %s\n" $$name $$verdict "$$detail" | tee -a $(SIGNOFF_VERDICT); \
+	done
+	@echo; cat $(SIGNOFF_VERDICT)
+	@! grep -q " FAIL " $(SIGNOFF_VERDICT)
+
+# A whole run of each level; items on the pending list leave it OPEN
+signoff-engine:
+	$(SIGNOFF) run signoff/rxe_engine.toml -j $(SIGNOFF_JOBS) --out $(ENGINE_SIGNOFF)
+
+signoff-cluster:
+	$(SIGNOFF) run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS) --out $(CLUSTER_SIGNOFF)
