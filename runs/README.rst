@@ -164,6 +164,16 @@ cells, taps and memories over the core.
      - 0
      - 24,540
      - 81.7%
+   * - C07
+     - final database
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 24,471
+     - 81.7%
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -275,6 +285,10 @@ The records are listed below.
      - First routed cluster: scan chains through the engines, clock
        trees balanced with the engines' views, routing, GDS with the
        engines merged, and the first whole sign-off of the cluster.
+   * - C07
+     - Cluster M8 and M9 straps at the rule deck's width, M7 at half
+       pitch over the engines, and the static drop of both levels summed
+       per rail. The top's drop is still over its share.
 
 3 Files
 =======

@@ -25,8 +25,13 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset 1.000
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400  -offset 0.513
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.448 -pitch 10.752 -offset 2.000
-add_pdn_stripe -grid cluster -layer M8 -width 1.600 -spacing 2.000 -pitch 21.600 -offset 4.000
-add_pdn_stripe -grid cluster -layer M9 -width 1.600 -spacing 2.000 -pitch 21.600 -offset 4.000
+
+# M8 and M9 carry power alone, so their straps take the 2 um width
+# limit of the rule deck with 1 um or more between nets. The M9 pitch
+# of 7.2 um keeps a strap of each net under every bump point of the
+# sign-off configuration.
+add_pdn_stripe -grid cluster -layer M8 -width 2.000 -spacing 1.040 -pitch 6.080  -offset 4.000
+add_pdn_stripe -grid cluster -layer M9 -width 2.000 -spacing 1.600 -pitch 7.200  -offset 4.000
 
 # Vias from M6 to M7 keep the 45 nm cut spacing of the rule deck, and
 # those from M8 to M9 a pitch that the GDS writer accepts.
@@ -41,11 +46,17 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 # Engines
 # ----------------------------------------------------------------------
 
-# The cluster's M7 straps cross each engine and drop onto its M6
-# supply straps.
+# Over each engine its own M7 straps replace those of the cluster grid
+# and drop onto the engine's M6 supply straps. Their pitch is half that
+# of the strip, because the drop analysis draws each engine's current
+# at the middle of its M6 straps, and a lone M7 strap there carried most
+# of it. The offset keeps a strap of each net on the cluster grid's
+# straps, so both grids meet at the engine edges.
 define_pdn_grid -name engine -voltage_domains CORE -macro -cells rxe_engine \
   -halo {0 0 0 0}
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.448 -pitch 5.376  -offset 3.884
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid engine -layers {M7 M8}
 
 # ----------------------------------------------------------------------
 # Strip memories
