@@ -462,8 +462,8 @@ FLAT_ENV := FLAT_PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=$(HIER_THREADS) \
   FLAT_ENGINE_NETLIST=$(ENGINE_DIR)/final/$(ENGINE).v FLAT_ENGINE_SPEF_DIR=$(ENGINE_SIGNOFF)/parasitics \
   FLAT_SDC=$(CLUSTER_SDC)
 
-.PHONY: flat-timing clock-tree-check slvt-check utilization-check hier-checks hier-selftest
-hier-checks: flat-timing clock-tree-check slvt-check utilization-check
+.PHONY: flat-timing clock-tree-check slvt-check utilization-check ir-sum hier-checks hier-selftest
+hier-checks: flat-timing clock-tree-check slvt-check utilization-check ir-sum
 
 flat-timing:
 	mkdir -p $(HIER_DIR)
@@ -486,6 +486,38 @@ utilization-check:
 	scripts/utilization.py --engine-def $(ENGINE_DIR)/place/$(ENGINE).def --target 54 \
 	  --cluster-def $(CLUSTER_DIR)/final/$(CLUSTER).def --lef $(ENGINE_LEF)
 
+# Static drop of both levels summed per rail, at the plan's 100 um bump
+# pattern and at the 150 um sensitivity pattern. The cluster's drop at
+# 150 um comes from an ir run of its own.
+CLUSTER_SIGNOFF_150 ?= $(CLUSTER_SIGNOFF)_150
+
+ir-sum:
+	mkdir -p $(HIER_DIR)
+	$(SIGNOFF) run signoff/rxe_cluster.toml -D bump_pitch=150 --only ir -j $(SIGNOFF_JOBS) --out $(CLUSTER_SIGNOFF_150) \
+	  > $(HIER_DIR)/ir_150.log 2>&1 || true
+	scripts/ir_sum.py $(ENGINE_SIGNOFF) $(CLUSTER_SIGNOFF) | tee $(HIER_DIR)/ir_sum_100.txt
+	scripts/ir_sum.py $(ENGINE_SIGNOFF) $(CLUSTER_SIGNOFF_150) | tee $(HIER_DIR)/ir_sum_150.txt
+
+# The bump files under signoff/bumps/ are generated from the cluster
+# floorplan's M9 straps. cluster-bumps writes them again, and
+# cluster-bumps-check fails when the committed ones no longer match.
+BUMP_PITCHES := 100 150
+
+.PHONY: cluster-bumps cluster-bumps-check
+cluster-bumps: $(CLUSTER_DIR)/floorplan/$(CLUSTER).odb
+	for pitch in $(BUMP_PITCHES); do \
+	  scripts/bump_sources.py $(CLUSTER_DIR)/floorplan/$(CLUSTER).def --pitch $$pitch > signoff/bumps/rxe_cluster_$$pitch.toml; \
+	done
+
+cluster-bumps-check: $(CLUSTER_DIR)/floorplan/$(CLUSTER).odb
+	mkdir -p $(HIER_DIR)
+	for pitch in $(BUMP_PITCHES); do \
+	  scripts/bump_sources.py $(CLUSTER_DIR)/floorplan/$(CLUSTER).def --pitch $$pitch > $(HIER_DIR)/bumps_$$pitch.toml; \
+	  diff -q $(HIER_DIR)/bumps_$$pitch.toml signoff/bumps/rxe_cluster_$$pitch.toml \
+	    || { echo "FAIL bumps: signoff/bumps/rxe_cluster_$$pitch.toml does not match the floorplan"; exit 1; }; \
+	done
+	@echo "PASS bumps: the bump files match the floorplan"
+
 # Each bad input must give FAIL and a non-zero exit
 hier-selftest:
 	mkdir -p $(HIER_DIR)/selftest
@@ -497,6 +529,9 @@ hier-selftest:
 	grep -q '^FAIL clock_tree ' $(HIER_DIR)/selftest/clock.log
 	! scripts/slvt_share.py slvt_heavy=tests/cases/slvt_share/slvt_heavy.v
 	! scripts/utilization.py --cluster-def tests/cases/utilization/moved_engine.def --lef $(ENGINE_LEF)
+	! scripts/ir_sum.py tests/cases/ir_sum/engine_high tests/cases/ir_sum/cluster
+	! scripts/ir_sum.py tests/cases/ir_sum/engine_no_vss tests/cases/ir_sum/cluster
+	scripts/ir_sum.py tests/cases/ir_sum/engine_good tests/cases/ir_sum/cluster
 	@echo "selftest: every check of the hierarchy caught its bad input"
 
 # ======================================================================
@@ -511,12 +546,14 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 
 SIGNOFF_STEPS := \
   layout:engine-gds,engine-views,cluster-final,cluster-gds \
+  bumps:cluster-bumps-check \
   engine-signoff:signoff-engine \
   cluster-signoff:signoff-cluster \
   flat-timing:flat-timing \
   clock-tree:clock-tree-check \
   slvt-share:slvt-check \
   utilization:utilization-check \
+  ir-sum:ir-sum \
   scan-shift:scan-shift \
   reset-check:reset-check \
   selftests:hier-selftest,scan-shift-selftest,reset-check-selftest

@@ -164,6 +164,18 @@ at ``x`` means that bytes ``x-min+1`` to ``x`` are in class. A close event at
 ``y`` means that the run covers its start to ``y``, and no further where it
 ended below ``max``.
 
+A trigger string inside a run does not start a second count, so each checker
+follows only the first trigger of a run. Where the trigger's own bytes are in
+the class, a later trigger can therefore hide a match. For
+``user[a-z]{6,8}1234``, ``userxuseryz1234`` matches, because the first
+trigger's run covers 7 letters, but ``userqquservwxyzz1234`` does not: the
+first run closes at 8 letters, and the 6 letters after the second trigger are
+not counted. A checker that followed every trigger would need a record of
+trigger positions as long as ``max`` (255 bits for each checker), and the
+correlation unit, which keeps one anchor and one limit for each node, could
+not express the gaps between the windows of far-apart triggers. This case is
+open (review finding DR-17).
+
 3.5 Event order and the burst bound
 -----------------------------------
 
@@ -524,11 +536,12 @@ top's strip. The engine macros, from the kit's abstracts, are listed below.
      - 280.9
      - 842.7
 
-The engine's 14 macros take 8,567 um2. The first engine outline is
-236 x 104 um (24,544 um2). At the utilization of 54% (cells and macros over the
-core) set for RTL freeze, that leaves about 4,700 um2 of cells, or 0.19 um2 for
-each of the planned 24,000 cells. The outline is fixed at RTL freeze from the
-synthesized cell area.
+The engine's 14 macros take 8,567 um2. The outline was fixed at RTL freeze at
+259.2 x 110.97 um (28,763 um2, core 28,365 um2), so that the placed engine's
+cells, taps and macros fill 54% of the core (run E11: 6,554 um2 of cells and
+182 um2 of taps). ``scripts/engine_outline.py`` solves it from the placed
+engine's area report, with the cluster's height at 1.6 times its width. The
+first outline, 236 x 104 um, was 58.4% full.
 
 Inside each engine the macros form a north row and a south row with the logic
 between them and in the gaps. The four signature tables are in the north-west
@@ -539,7 +552,7 @@ south-east, around the event queue and correlation logic. The kit's macro pins
 lie on one vertical edge, so macros stand in pairs with their pin edges facing
 an 8 um channel. The north row (seven 16.72 um macros) takes about 149 um and
 the south row (four 16.72 um and three 8.36 um macros) about 124 um of the
-236 um width.
+259.2 um width. The correlation macros stand about 96 um from the east edge.
 
 The cluster outline follows from the engine. Four engines are stacked north to
 south with engine 0 at the north.
@@ -555,8 +568,8 @@ south with engine 0 at the north.
      - 4
      -
    * - engine
-     - 236
-     - 104 each
+     - 259.2
+     - 110.97 each
    * - channels between engines
      -
      - 10 (12 at most)
@@ -567,11 +580,13 @@ south with engine 0 at the north.
      - 2 + 38
      -
    * - cluster die
-     - 280
-     - 456
+     - 303.2
+     - 483.88
 
-The height is 4 x 104 + 3 x 10 + 2 x 5 = 456 um, and the width is
-4 + 236 + 2 + 38 = 280 um, so the die is 1.63 times as tall as it is wide. In
+The height is 4 x 110.97 + 3 x 10 + 2 x 5 = 483.88 um, and the width is
+4 + 259.2 + 2 + 38 = 303.2 um, so the die (146,713 um2) is 1.60 times as tall
+as it is wide. The engine rows are set on the 48 nm pitch of M4, so a channel
+is within 24 nm of 10 um. In
 the strip each engine's hit counter register file sits beside its engine, and
 the alert log, the loader and the register port are near the north end.
 
@@ -584,8 +599,9 @@ mesh over the whole cluster. The 3% static drop on each rail is split between
 the levels, 1.0% inside an engine and 2.0% in the top grid down to the engine
 pins. Memory power is taken as 3 mW for each 256x64 macro and 2 mW for each
 two-port macro (61 macros, 167 mW). The bumps are assumed on a 100 um grid for
-each rail, offset by half a pitch, with a second analysis on a 150 um grid for
-the sensitivity to that assumption.
+each rail, offset by half a pitch and centred on the die, with a second
+analysis on a 150 um grid for the sensitivity to that assumption. Each bump is
+taken as a 16 um pad that feeds every M9 strap of its net beneath it.
 
 10 Timing budgets
 =================

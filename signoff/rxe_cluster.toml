@@ -3,11 +3,15 @@
 # Cluster top sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/rxe_cluster.limits.toml"
+# The supply bumps come from a file of their own, generated for each
+# pattern by scripts/bump_sources.py: the plan's 100 um, and 150 um for
+# the sensitivity run (-D bump_pitch=150 --only ir).
+include = ["signoff/rxe_cluster.limits.toml", "signoff/bumps/rxe_cluster_$bump_pitch.toml"]
 design  = "design.json"
 
 [vars]
-period_ps = "1220"                  # -D period_ps=1180 for the 847 MHz ECO
+period_ps  = "1220"                 # -D period_ps=1180 for the 847 MHz ECO
+bump_pitch = "100"
 
 # The routed layout of the cluster flow
 [files]
@@ -135,48 +139,3 @@ reason = "request and acknowledge levels of the four-phase handshake, and each d
 scheme = "qualified"
 from   = ["u_register_port.command_*", "u_register_bank.read_data*"]
 reason = "access fields held from request to acknowledge and read data held from the acknowledge, each taken on its synchronized level"
-
-# ----------------------------------------------------------------------
-# Supply bumps
-# ----------------------------------------------------------------------
-
-# VDD and VSS bumps each on a 100 um grid, offset by half a pitch in both
-# directions (71 um between neighbours), centred on the die: VDD columns
-# at x = 15, 115 and 215 um, VSS at 65, 165 and 265 um. Each point sits on
-# the M9 strap of its net nearest the bump centre, at most 9.3 um away.
-# The engines are fed at their M6 pin straps through the cluster grid.
-[power]
-sources.VDD = [
-    ["M9",   8.14,   3.0],
-    ["M9",   8.14, 103.0],
-    ["M9",   8.14, 203.0],
-    ["M9",   8.14, 303.0],
-    ["M9",   8.14, 403.0],
-    ["M9", 116.14,   3.0],
-    ["M9", 116.14, 103.0],
-    ["M9", 116.14, 203.0],
-    ["M9", 116.14, 303.0],
-    ["M9", 116.14, 403.0],
-    ["M9", 224.14,   3.0],
-    ["M9", 224.14, 103.0],
-    ["M9", 224.14, 203.0],
-    ["M9", 224.14, 303.0],
-    ["M9", 224.14, 403.0],
-]
-sources.VSS = [
-    ["M9",  69.34,  53.0],
-    ["M9",  69.34, 153.0],
-    ["M9",  69.34, 253.0],
-    ["M9",  69.34, 353.0],
-    ["M9",  69.34, 453.0],
-    ["M9", 155.74,  53.0],
-    ["M9", 155.74, 153.0],
-    ["M9", 155.74, 253.0],
-    ["M9", 155.74, 353.0],
-    ["M9", 155.74, 453.0],
-    ["M9", 263.74,  53.0],
-    ["M9", 263.74, 153.0],
-    ["M9", 263.74, 253.0],
-    ["M9", 263.74, 353.0],
-    ["M9", 263.74, 453.0],
-]

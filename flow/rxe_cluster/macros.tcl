@@ -38,7 +38,8 @@ proc insts_of {block master_name} {
 # ----------------------------------------------------------------------
 
 # Engine n takes row n counted from the north. Rows step by the engine
-# height and one channel from the south row.
+# height and one channel from the south row, rounded to the M4 pitch, so
+# that a channel is within 24 nm of its nominal width.
 set engine_x [expr {ceil($west_margin / $macro_pitch - 1e-6) * $macro_pitch}]
 set south_y  [snap_near $south_margin $macro_pitch]
 set engine_y [dict create]
@@ -48,7 +49,7 @@ foreach inst [insts_of $block rxe_engine] {
     error "engine instance [$inst getName] has no lane number"
   }
   set row [expr {$engine_count - 1 - $lane}]
-  set y [expr {$south_y + $row * ($engine_height + $channel)}]
+  set y [expr {$south_y + [snap_near [expr {$row * ($engine_height + $channel)}] $macro_pitch]}]
   place_fixed $inst $engine_x $y R0
   dict set engine_y $lane $y
 }
