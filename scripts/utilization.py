@@ -105,6 +105,11 @@ def read_def(path):
 # Items
 # ----------------------------------------------------------------------
 
+# The outline is sized for the target at placement, in steps of two
+# sites and one row, so the figure is judged to within half a point.
+TOLERANCE = 0.5
+
+
 def engine_utilization(path, macros, sites, target):
     """Standard cells and macros over the core, fill and decap left out."""
     die_box, rows, components = read_def(path)
@@ -144,8 +149,8 @@ def engine_utilization(path, macros, sites, target):
     for kind in ("cells", "taps", "macros", "fill"):
         note = ", left out" if kind == "fill" else ""
         print(f"engine     {kind:<7} {count[kind]:>7} {area[kind]:>10.1f} um2{note}")
-    passed = utilization <= target
-    return passed, f"engine utilization {utilization:.1f}% (target {target:g}%)"
+    passed = abs(utilization - target) <= TOLERANCE
+    return passed, f"engine utilization {utilization:.2f}% (target {target:g}% +/- {TOLERANCE:g})"
 
 
 def cluster_outline(path, macros, engine_module, channel_max, ratio_low, ratio_high):
@@ -198,7 +203,7 @@ def cluster_outline(path, macros, engine_module, channel_max, ratio_low, ratio_h
 def main():
     parser = argparse.ArgumentParser(description="Engine utilization, engine channels and cluster outline")
     parser.add_argument("--engine-def", help="engine DEF, placed or routed")
-    parser.add_argument("--target", type=float, default=54.0, help="highest engine utilization in percent (54)")
+    parser.add_argument("--target", type=float, default=54.0, help="engine utilization at placement in percent (54)")
     parser.add_argument("--cluster-def", help="cluster DEF")
     parser.add_argument("--engine-module", default="rxe_engine")
     parser.add_argument("--channel-max", type=float, default=12.0, help="widest channel between engines in um (12)")
