@@ -17,14 +17,64 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Cluster grid
 # ----------------------------------------------------------------------
 
+# The engines' north and south pins are on M5 and cross the channels.
+# The M5 strap pairs take the first offset on the M5 track pitch that
+# keeps each pair 0.3 um clear of every such pin, because a pair over the
+# scan pins left spacing markers that the router could not clear.
+set block     [ord::get_db_block]
+set core_west [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set m5_pins   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rxe_engine"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M5"} {
+          set pin [$iterm getBBox]
+          lappend m5_pins [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin xMax]]]
+        }
+      }
+    }
+  }
+}
+if {[llength $m5_pins] == 0} {
+  error "power: no engine pin on M5"
+}
+
+set pair_width 0.312
+set clearance  0.3
+set m5_offset  ""
+for {set step 0} {$step < 112} {incr step} {
+  set offset [expr {0.504 + $step * 0.048}]
+  set clear 1
+  foreach pin $m5_pins {
+    lassign $pin pin_west pin_east
+    set phase [expr {fmod($pin_west - $core_west - $offset + 5.4 * 100, 5.4)}]
+    if {$phase < $pair_width + $clearance || $phase > 5.4 - ($pin_east - $pin_west) - $clearance} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set m5_offset $offset
+    break
+  }
+}
+if {$m5_offset eq ""} {
+  error "power: no M5 strap offset clears the engine pins"
+}
+puts [format "power: M5 strap offset %.3f um, clear of %d engine pins" $m5_offset [llength $m5_pins]]
+
 # Rails and the M5 and M6 straps feed the standard cells. The first M5
 # and M7 pairs fall inside the west margin, so its rows reach the mesh.
 define_pdn_grid -name cluster -voltage_domains CORE -pins M9
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid cluster -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset 1.000
+add_pdn_stripe -grid cluster -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset $m5_offset
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400  -offset 0.513
-add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.448 -pitch 10.752 -offset 2.000
+add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.448 -pitch 5.376  -offset 2.000
 
 # M8 and M9 carry power alone, so their straps take the 2 um width
 # limit of the rule deck with 1 um or more between nets. The M9 pitch
@@ -46,17 +96,15 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 # Engines
 # ----------------------------------------------------------------------
 
-# Over each engine its own M7 straps replace those of the cluster grid
-# and drop onto the engine's M6 supply straps. Their pitch is half that
-# of the strip, because the drop analysis draws each engine's current
-# at the middle of its M6 straps, and a lone M7 strap there carried most
-# of it. The offset keeps a strap of each net on the cluster grid's
-# straps, so both grids meet at the engine edges.
+# The cluster's M7 straps cross each engine and drop onto its M6 supply
+# straps. Their pitch is half that of the first grid, because the drop
+# analysis draws each engine's current at the middle of its M6 straps,
+# and a lone M7 strap there carried most of it. An engine grid with M7
+# straps of its own left duplicate M6 to M7 vias on the cluster's M6
+# straps along the engine edges, which broke the V6 cut spacing.
 define_pdn_grid -name engine -voltage_domains CORE -macro -cells rxe_engine \
   -halo {0 0 0 0}
-add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.448 -pitch 5.376  -offset 3.884
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid engine -layers {M7 M8}
 
 # ----------------------------------------------------------------------
 # Strip memories
