@@ -120,7 +120,10 @@ and activates the close string, which is final with ``dmin`` 4 and no upper
 bound. A match of the close string therefore needs the open at its exact
 offset, and a start no later than the limit set by the close. Four rounds
 give the checkers the (min, max) pairs below, class indices 0 to 31 and a
-checker node that is first in every other round.
+checker node that is first in every other round. Every checker meets a
+maximum of 1, 2 and 3, so that a close falls in the arming beat for the
+trigger in each lane that allows it, and one run that crosses beats. The checkers of one row
+take the pairs in a different order.
 
 .. list-table::
    :header-rows: 1
@@ -129,11 +132,11 @@ checker node that is first in every other round.
    * - Checkers
      - (min, max) over the four rounds
    * - 0, 3, 6
-     - (1, 1), (1, 3), (4, 6), (7, 9)
+     - (1, 1), (1, 3), (2, 2), (4, 6)
    * - 1, 4, 7
-     - (2, 2), (1, 2), (5, 5), (2, 6)
+     - (1, 1), (3, 3), (1, 2), (7, 9)
    * - 2, 5
-     - (3, 3), (2, 3), (6, 8), (4, 4)
+     - (1, 1), (2, 3), (2, 6), (5, 5)
 
 Each checker gets packets with the trigger after 0 to 3 gap bytes, a run of
 0, ``min - 1`` to ``min + 1`` and ``max - 1`` to ``max + 1`` class bytes, and
@@ -158,6 +161,58 @@ never passes, so no close may set the limit of ``TAIL``. With node 151 first
 the close sets it, also when a string event or the other checker's events
 fall between open and close. A last packet of 66,001 bytes places ``TAIL``
 62,000 bytes after ``ROOT``, past the wrap of the offset at 65,536.
+
+3.2 Table writes inside traffic
+-------------------------------
+
+The ``tables`` run ends with three detection table writes, each made while
+lane 0 offers a beat every cycle and the other lanes are idle. The traffic is
+500 two-beat packets of ``TRIG`` (checker 0, class 5, min 2, max 4, checker
+node first and final), ``pear``, ``kiwi`` and class runs, with ``kiwi`` also
+across the two beats. The writes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Write
+     - Change
+     - Probe on every lane afterwards
+   * - signature bucket
+     - ``kiwi`` added (action 70)
+     - ``..kiwi..`` matches
+   * - class word
+     - ``q`` joins class 5
+     - ``TRIGqq..`` matches (action 72)
+   * - checker setting
+     - checker 0 min 2 to 3, same node
+     - ``TRIGab..`` gives 0
+
+Lane 0 must refuse exactly one beat for each write (interface section 3). The
+refused beat marks the place of the write: the model evaluates the beats
+taken before it with the old tables and the rest with the new, and a packet
+cut by a setting write has its checker returned to idle at that beat. Every
+verdict of lane 0 is then checked, and the counters of actions 70 to 72 must
+read exactly, so a lost lookup fails. The checker node is left unchanged, so
+which queued events take a new node does not arise.
+
+3.3 Node chains
+---------------
+
+Each random run ends with a sweep of the node numbers. A chain is 32 nodes,
+each with the next one as both its next node and its sibling, all with
+``dmin`` 0 and no upper bound. One string event at the head walks the chain,
+and each visit activates the node visited straight after it, so the last node
+matches only if every member was activated and seen active. A key string at a
+first node activates the head. Eight chains take one half of the node numbers
+as members (0 to 255 with ``+seed`` odd, 256 to 511 with ``+seed`` even),
+with their keys in the other half, so the two random runs decode every node
+as a visited node and as an activated one. Each chain gets three packets on
+every lane: key and head (match), key, head and the head of the next chain
+(only the first chain may match), and the head alone (no match). In the
+second packet no member of the second chain may pass, so a node of the first
+chain that is seen in place of another, or a member that an unrelated
+activation set, makes the second chain match.
 
 4 Runs
 ======
@@ -196,8 +251,15 @@ section 1, that they cover.
        last byte lies past the end of a short end beat. History at exactly
        768 bytes and at 769 on four lanes of 1,500-byte packets with the
        queue held full (back-pressure must occur). Eight back-to-back
-       40-byte packets a lane with history checks on bytes 0 to 19. All
-       logged alerts are read.
+       40-byte packets a lane with history checks on bytes 0 to 19. The
+       close of ``login`` at the byte before a lane-0 ``=`` that ends
+       ``host=`` or ``num=`` (specification section 3.5): the model must
+       put the close and the string in one beat, and the rule armed by the
+       string must match. Then ``user[a-z]{6,8}1234`` (checker 7, checker
+       node first): ``userxuseryz1234`` matches and
+       ``userqquservwxyzz1234`` does not, because the second ``user`` falls
+       while the checker is armed (specification section 3.4). All logged
+       alerts are read.
      - DR-01, DR-02, DR-04, DR-05
    * - ``reset_core``
      - Three core resets in mid-traffic with traffic offered through the
@@ -222,20 +284,33 @@ section 1, that they cover.
        entries the traffic never uses, against running traffic. New rules
        after the lanes are quiet, then traffic that uses them. Then the
        repetition and limit rules of section 3.1, used by traffic as soon as
-       they are written.
+       they are written. Last, the writes of section 3.2 inside the
+       traffic of lane 0.
      - (section 6 of the interface)
    * - ``burst``
      - Blocks of 24 beats at two visits a beat and 24 quiet beats, and 32
        such beats with 40 quiet ones (exactly at the bound): no beat may be
-       refused. Then 200 beats at four visits a beat: ``ready`` must fall,
-       and every verdict and count must be right.
+       refused. A burst that leaves 32 visits queued, 32 one-beat
+       event-free packets, a second such burst and 60 more one-beat
+       event-free packets. The burst is 32 beats of two visits, 12 beats with
+       44 visits, or one beat of 33 visits (a string with 32 siblings). The
+       bench computes the largest excess over all windows (32), and no beat
+       may be refused. Then 200 beats at four visits a beat, and 12 beats
+       of ``wide`` (396 visits) followed by 90 one-beat packets, which wait
+       for their verdicts behind them: ``ready`` must fall in both, and
+       every verdict and count must be right.
      - DR-08
    * - ``counters``
-     - One-beat packets on every lane every cycle while every counter of
-       every engine is read (``COUNT_LO``, and ``COUNT_HI`` where in use).
+     - First one hit on counter 5 of every engine, which must read 1 in
+       ``COUNT_LO`` and 0 in ``COUNT_HI``, because the counter memory powers
+       up random in gate-level runs. One-beat packets on every lane every
+       cycle while every counter of every engine is read (``COUNT_LO``, and
+       ``COUNT_HI`` where in use).
        Each value must lie between the count retired before the request and
        the count taken before the acknowledge, never fall, and be
        acknowledged within 24 register cycles. Exact counts at the end.
+       Last, counter 5 is brought to 13 and a core reset alone is applied:
+       both halves must read 0, and 1 after one more hit.
      - DR-09
    * - ``alerts``
      - Four lanes alerting in the same cycles within the FIFOs: the log must
@@ -256,7 +331,8 @@ section 1, that they cover.
      - A random rule set (16 rules of strings, distances, checkers, shared
        strings and history checks over 15 symbols) and 150 random packets a
        lane with random gaps. Rule nodes step through 1 to 511 by 149, so
-       that every digit of the node number varies.
+       that every digit of the node number varies. Then the node chains of
+       section 3.3.
      - (model cross-check)
 
 In every run the verdicts of all packets must arrive, the counters in use
@@ -375,7 +451,30 @@ The points below are not checked by the bench.
 - The scan chains are not checked, only the functional reset after a shift.
 - The cycle in which ``ready`` falls is not predicted, only that no beat is
   refused within the burst bound and that it falls above it.
-- Node activation is exercised on fewer than 100 of the 512 node numbers
-  (the rule sets and the spread random nodes), not on every one.
-- The beat in which a setting write takes effect is not predicted, so
-  events of a checker in the beats around its write are not checked.
+- Each random run decodes only its half of the node numbers as chain
+  members, so a single run does not cover all 512. Its key nodes are first
+  nodes and are never activated, so they are covered by the other run.
+- The beat in which a setting write takes effect is predicted only for the
+  writes of section 3.2, from the refused beat of lane 0. Elsewhere events
+  of a checker in the beats around its write are not checked.
+- Which queued open and close events take a new checker node (interface
+  section 6) is not checked.
+- A signature length other than 4, 5 or 6 and a beat below 4 bytes without
+  ``end`` are outside the specification and are never driven.
+
+8 Separate test
+===============
+
+The regular-expression outcome of ``user[a-z]{6,8}1234`` is checked by its
+own testbench outside the sign-off runs,
+``tests/cases/retrigger/rxe_retrigger_tb.sv``. It holds ``rxe_cluster``
+alone, loads the rule of the ``directed`` run through the register port and
+sends ``userxuseryz1234`` and ``userqquservwxyzz1234`` on lane 0. Both must
+give the rule's action, as the expression matches both. A passing run ends
+with ``RETRIGGER PASS``, and each miss prints a ``RETRIGGER FAIL`` line.
+
+The second payload fails on the present design, because section 3.4 of the
+specification takes no string event while the checker is armed, so the
+second ``user`` cannot start a run. The test stays in as a known miss, and
+the ``directed`` run checks the outcome that the specification gives.
+

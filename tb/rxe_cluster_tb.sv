@@ -195,6 +195,13 @@ module rxe_cluster_tb;
   longint    window_idle    [LANES] = '{default: 0};
   longint    refused_total  [LANES] = '{default: 0};
 
+  // A detection table write taken inside the traffic of a lane: the beat
+  // refused while the write is pending marks its place in the stream.
+  bit        switch_watch    [LANES] = '{default: 1'b0};
+  int        switch_refusals [LANES] = '{default: 0};
+  rxe_tables switch_before;
+  bit [CHECKERS-1:0] switch_idle = '0;
+
   int        latency_max   [LANES] = '{default: 0};
   int        latency_count [LANES] = '{default: 0};
 
@@ -255,6 +262,18 @@ module rxe_cluster_tb;
     taken_next[lane] = 1'b0;
   endfunction
 
+  // Beats before the refused one saw the old tables and the rest the new.
+  function automatic void take_switch(int lane);
+    rxe_packet packet = current[lane];
+    switch_refusals[lane]++;
+    if (switch_refusals[lane] > 1) return;
+    model.revise(packet, model.variant_of(packet, switch_before, beat_index[lane], switch_idle),
+                 beat_index[lane] > 0);
+    foreach (send_queue[lane][i])
+      model.revise(send_queue[lane][i],
+                   model.variant_of(send_queue[lane][i], switch_before, 0, switch_idle), 1'b0);
+  endfunction
+
   function automatic void drive_lane(int lane);
     if (taken_next[lane]) account_taken_beat(lane);
 
@@ -281,6 +300,7 @@ module rxe_cluster_tb;
       end else begin
         refused_total[lane]++;
         if (in_window()) window_refused[lane]++;
+        if (switch_watch[lane]) take_switch(lane);
       end
     end
   endfunction
@@ -1216,7 +1236,75 @@ module rxe_cluster_tb;
       end
     wait_quiet(4000, "history near the start");
 
+    lane0_string_after_close();
+    retrigger_cases();
     final_checks("directed", 1'b1);
+  endtask
+
+  // True when a checker closes at x - 1 for a byte x in lane 0 and a string
+  // ends at x, so that the close of the previous beat and the string share
+  // one group of the queue.
+  function automatic bit close_beside_string(rxe_packet packet);
+    foreach (packet.events[i])
+      if (packet.events[i].kind == EVENT_CLOSE && packet.events[i].offset % 4 == 3 &&
+          packet.events[i].beat == (packet.events[i].offset + 1) / 4)
+        foreach (packet.events[j])
+          if (packet.events[j].kind == EVENT_STRING &&
+              packet.events[j].offset == packet.events[i].offset + 1)
+            return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // login closes at the byte before = of host= or num=, which lands in lane
+  // 0, and the string that = ends arms the checker of the rule that matches.
+  task automatic lane0_string_after_close();
+    string     texts [2] = '{"...loginhost=ab.com", "....loginnum=12"};
+    int        actions [2] = '{ACTION_HOST, ACTION_NUM};
+    rxe_packet packet;
+    foreach (texts[i])
+      for (int lane = 0; lane < LANES; lane++) begin
+        packet = text_packet(lane, texts[i]);
+        if (!close_beside_string(packet))
+          fail($sformatf("model: \"%s\" has no close beside a lane 0 string", texts[i]));
+        expect_verdict(packet, verdict_of(actions[i]), "lane 0 string after a close");
+        send(packet);
+      end
+    wait_quiet(2000, "lane 0 string after a close");
+    $display("lane 0 string after a previous-byte close: %0d packets a lane sent", 2);
+  endtask
+
+  // user[a-z]{6,8}1234. A string event is not taken while the checker is
+  // armed, so the second user in a run does not start a new one.
+  localparam int NODE_USER      = 140;
+  localparam int NODE_USER_RUN  = 141;
+  localparam int NODE_DIGITS    = 142;
+  localparam int ACTION_RETRIGGER = 12;
+
+  task automatic retrigger_cases();
+    string     texts [2] = '{"userxuseryz1234", "userqquservwxyzz1234"};
+    bit [31:0] verdicts [2];
+    rxe_packet packet;
+    load_string("user", NODE_USER);
+    load_string("1234", NODE_DIGITS);
+    load_node(NODE_USER, NODE_USER_RUN, 0, 1, 0, 0, 0);
+    load_node(NODE_USER_RUN, NODE_DIGITS, 0, 1, 0, 0, 0);
+    load_node(NODE_DIGITS, ACTION_RETRIGGER, 0, 0, 1, 4, 6);
+    load_checker(7, NODE_USER, NODE_USER_RUN, CLASS_LOWER, 6, 8);
+    load_action(ACTION_RETRIGGER, 90, 120, 1'b1, 1'b0);
+    flush_tables();
+    verdicts = '{verdict_of(ACTION_RETRIGGER), 32'h0};
+    foreach (texts[i])
+      for (int lane = 0; lane < LANES; lane++) begin
+        byte unsigned bytes [$];
+        repeat (lane) bytes.push_back(".");
+        append_text(bytes, texts[i]);
+        packet = make_packet(lane, bytes);
+        expect_verdict(packet, verdicts[i], texts[i]);
+        send(packet);
+      end
+    wait_quiet(2000, "second trigger in a run");
+    $display("second trigger in a run: %s expects %h, %s expects %h", texts[0], verdicts[0],
+             texts[1], verdicts[1]);
   endtask
 
   // ====================================================================
@@ -1245,11 +1333,93 @@ module rxe_cluster_tb;
     end
   endtask
 
+  // A burst that leaves 32 visits queued, 32 one-beat event-free packets,
+  // then a second burst. The stimulus holds the bound in every window, so no
+  // beat may be refused.
+  // The burst is 32 beats of fast (two visits a beat), 12 beats of k runs
+  // (four visits a beat) and fast, or one beat of wide with 32 siblings.
+  localparam int BACKLOG_SPREAD = 0;
+  localparam int BACKLOG_DENSE  = 1;
+  localparam int BACKLOG_WIDE   = 2;
+  localparam int NODE_WIDE      = 300;
+  localparam int ACTION_WIDE    = 30;
+
+  function automatic void build_wide_rule();
+    load_string("wide", NODE_WIDE);
+    for (int i = 0; i <= BURST_ALLOWANCE; i++)
+      load_node(NODE_WIDE + i, ACTION_WIDE, (i < BURST_ALLOWANCE) ? NODE_WIDE + i + 1 : 0, 1, 1,
+                0, 0);
+    load_action(ACTION_WIDE, 1, 101, 1'b1, 1'b0);
+  endfunction
+
+  function automatic rxe_packet backlog_packet(int lane, int shape);
+    byte unsigned bytes [$];
+    case (shape)
+      BACKLOG_DENSE: begin
+        repeat (5) append_text(bytes, "kkkkkkkB");
+        append_text(bytes, "fastfast");
+      end
+      BACKLOG_WIDE: append_text(bytes, "wide");
+      default: repeat (32) append_text(bytes, "fast");
+    endcase
+    return make_packet(lane, bytes);
+  endfunction
+
+  // A tail of 60 event-free packets makes the burst beat 48 beats old while
+  // it may still wait behind the end markers.
+  task automatic event_free_behind_backlog(int shape);
+    int excess [LANES];
+    int worst = -1000;
+    int visits = (shape == BACKLOG_WIDE) ? 33 : (shape == BACKLOG_DENSE) ? 44 : 64;
+    clear_statistics();
+    for (int lane = 0; lane < LANES; lane++) begin
+      rxe_packet packets [$];
+      excess[lane] = 0;
+      packets.push_back(backlog_packet(lane, shape));
+      repeat (32) begin
+        string text = "----";
+        packets.push_back(text_packet(lane, text.substr(0, random_range(0, 3))));
+      end
+      packets.push_back(backlog_packet(lane, shape));
+      repeat (60) packets.push_back(text_packet(lane, "----"));
+      foreach (packets[i]) begin
+        int peak = stimulus.burst_excess(packets[i], excess[lane], 1'b1);
+        if (peak > worst) worst = peak;
+        if ((i == 0 || i == 33) && packets[i].visit_total() != visits)
+          fail($sformatf("backlog packet has %0d visits, %0d intended", packets[i].visit_total(),
+                         visits));
+        if (i > 0 && i != 33 && packets[i].visit_total() != 0)
+          fail("event-free packet with visits");
+        send(packets[i]);
+      end
+    end
+    $display("event-free packets behind a backlog of %0d visits: at most %0d visits above the beats in any window",
+             visits, worst);
+    if (worst > BURST_ALLOWANCE)
+      fail($sformatf("event-free case: stimulus exceeds the burst bound by %0d", worst));
+    wait_quiet(20000, "event-free packets behind a backlog");
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("event-free packets behind a backlog: lane %0d, %0d beats refused", lane,
+               refused_total[lane]);
+      if (refused_total[lane] != 0)
+        fail($sformatf("event-free case: lane %0d refused %0d beats within the burst bound", lane,
+                       refused_total[lane]));
+    end
+  endtask
+
   task automatic test_burst();
-    load_standard_rules(RULES_HISTORY | RULES_FLOOD);
+    clear_tables();
+    load_classes();
+    build_history_rules();
+    build_flood_rules();
+    build_wide_rule();
+    flush_tables();
 
     burst_phase("24 on 24 off", 24, 24, 6, 2);
     burst_phase("32 at the bound", 32, 40, 4, 2);
+    event_free_behind_backlog(BACKLOG_SPREAD);
+    event_free_behind_backlog(BACKLOG_DENSE);
+    event_free_behind_backlog(BACKLOG_WIDE);
 
     clear_statistics();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1261,6 +1431,23 @@ module rxe_cluster_tb;
       $display("above the bound: lane %0d, %0d beats refused", lane, refused_total[lane]);
       if (refused_total[lane] == 0)
         fail($sformatf("lane %0d: no back-pressure at four visits a beat", lane));
+    end
+
+    // 12 beats of 33 visits, then 90 one-beat packets that wait for their
+    // verdicts behind them
+    clear_statistics();
+    for (int lane = 0; lane < LANES; lane++) begin
+      byte unsigned bytes [$];
+      repeat (12) append_text(bytes, "wide");
+      send(make_packet(lane, bytes));
+      repeat (90) send(text_packet(lane, "----"));
+    end
+    wait_quiet(20000, "short packets behind a backlog");
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("short packets behind a backlog: lane %0d, %0d beats refused", lane,
+               refused_total[lane]);
+      if (refused_total[lane] == 0)
+        fail($sformatf("lane %0d: no back-pressure behind 396 visits", lane));
     end
     final_checks("burst");
   endtask
@@ -1292,8 +1479,38 @@ module rxe_cluster_tb;
     counter_last[engine_index][counter] = value;
   endtask
 
+  // Counter 5 of every engine must read value in both halves.
+  localparam int COUNTER_FIVE = 5;
+  localparam int ACTION_FIVE  = 29;
+
+  task automatic expect_counter_five(longint unsigned value, string what);
+    for (int e = 0; e < LANES; e++) begin
+      bit [31:0] low, high;
+      reg_read32(rxe_cluster_model::count_lo_address(e, COUNTER_FIVE), low);
+      reg_read32(rxe_cluster_model::count_lo_address(e, COUNTER_FIVE) + 16'h4, high);
+      $display("%s: engine %0d counter 5 reads %h %h, expected %0d", what, e, high, low, value);
+      if ({high, low} !== value || model.retired[e][COUNTER_FIVE] != value)
+        fail($sformatf("%s: engine %0d counter 5 reads %h %h (model %0d), expected %0d", what, e,
+                       high, low, model.retired[e][COUNTER_FIVE], value));
+    end
+  endtask
+
+  task automatic hits_on_counter_five(int count);
+    for (int lane = 0; lane < LANES; lane++)
+      repeat (count) send(text_packet(lane, "five"));
+    wait_quiet(2000, "hits on counter 5");
+  endtask
+
   task automatic test_counters();
     load_standard_rules(RULES_FLOOD);
+    load_string("five", 119);
+    load_node(119, ACTION_FIVE, 0, 1, 1, 0, 0);
+    load_action(ACTION_FIVE, 68, COUNTER_FIVE, 1'b1, 1'b0);
+    flush_tables();
+
+    // the counter memories power up random in gate-level runs
+    hits_on_counter_five(1);
+    expect_counter_five(1, "one hit after power-up");
     ack_wait_max = 0;
     flood_alerts_only = 1'b0;
     flood_on = 1'b1;
@@ -1313,6 +1530,19 @@ module rxe_cluster_tb;
           fail($sformatf("engine %0d counter %0d only reached %0d", e, flood_counters[i],
                          model.retired[e][flood_counters[i]]));
     check_log("counters", 1'b0, 1'b0, 1'b0);
+
+    // 13 hits, a core reset alone, then one hit
+    for (int e = 0; e < LANES; e++)
+      repeat (13 - int'(model.retired[e][COUNTER_FIVE])) send(text_packet(e, "five"));
+    wait_quiet(2000, "hits on counter 5");
+    expect_counter_five(13, "before a core reset");
+    #(period_ns * 0.3);
+    assert_core_reset();
+    core_cycles(reset_min_cycles());
+    release_core_reset(1'b1);
+    expect_counter_five(0, "after a core reset");
+    hits_on_counter_five(1);
+    expect_counter_five(1, "one hit after a core reset");
   endtask
 
   // ====================================================================
@@ -1423,9 +1653,10 @@ module rxe_cluster_tb;
   // ====================================================================
 
   // (min, max) pairs, three apart per round, so that every checker meets a
-  // count reached in the arming beat, one reached in a later lane 3 and min = max
-  int sweep_minimum [12] = '{1, 2, 3, 1, 1, 2, 4, 5, 6, 7, 2, 4};
-  int sweep_maximum [12] = '{1, 2, 3, 3, 2, 3, 6, 5, 8, 9, 6, 4};
+  // maximum of 1, of 2 and of 3, each reachable in its arming beat, and a
+  // run that crosses beats
+  int sweep_minimum [12] = '{1, 1, 1, 1, 3, 2, 2, 1, 2, 4, 7, 5};
+  int sweep_maximum [12] = '{1, 1, 1, 3, 3, 3, 2, 2, 6, 6, 9, 5};
   string sweep_trigger [8] = '{"QQQQ", "RRRR", "SSSS", "TTTT", "UUUU", "VVVV", "GGGG", "HHHH"};
   string sweep_close [8] = '{"ENDA", "ENDB", "ENDC", "ENDD", "ENDE", "ENDF", "ENDG", "ENDH"};
 
@@ -1643,6 +1874,90 @@ module rxe_cluster_tb;
     end
   endtask
 
+  // ====================================================================
+  // Detection table writes inside the traffic of lane 0
+  // ====================================================================
+
+  localparam int NODE_KIWI     = 130;
+  localparam int NODE_PEAR     = 131;
+  localparam int NODE_TRIGGER  = 132;
+  localparam int NODE_RUN      = 133;
+  localparam int ACTION_KIWI   = 70;
+  localparam int ACTION_PEAR   = 71;
+  localparam int ACTION_RUN    = 72;
+  localparam int CLASS_WRITTEN = 5;
+
+  string inside_first  [6] = '{"TRIG", "TRIG", "kiwi", "pear", "..ki", "...."};
+  string inside_second [9] = '{"ab..", "abc.", "qq..", "aqq.", "wi..", "kiwi", "pear",
+                               "abcd", "...."};
+
+  // Two beats: a trigger or a string in the first, a class run or a string
+  // in the second, and kiwi across the two.
+  function automatic rxe_packet inside_packet(int lane);
+    return text_packet(lane, {inside_first[random_range(0, 5)], inside_second[random_range(0, 8)]});
+  endfunction
+
+  function automatic void inside_rules();
+    clear_tables();
+    table_fill(SELECT_CLASS, 8'h61, 64'(1) << CLASS_WRITTEN);
+    table_fill(SELECT_CLASS, 8'h7b, '0);
+    table_write(SELECT_CLASS, "q", '0);
+    load_string("pear", NODE_PEAR);
+    load_string("TRIG", NODE_TRIGGER);
+    load_node(NODE_KIWI, ACTION_KIWI, 0, 1, 1, 0, 0);
+    load_node(NODE_PEAR, ACTION_PEAR, 0, 1, 1, 0, 0);
+    load_node(NODE_TRIGGER, NODE_RUN, 0, 1, 0, 0, 0);
+    load_node(NODE_RUN, ACTION_RUN, 0, 1, 1, 0, 0);
+    load_checker(0, NODE_TRIGGER, NODE_RUN, CLASS_WRITTEN, 2, 4);
+    for (int a = ACTION_KIWI; a <= ACTION_RUN; a++) load_action(a, a - 60, a, 1'b1, 1'b0);
+  endfunction
+
+  // One write while lane 0 offers a beat every cycle and the other lanes
+  // are idle. Exactly one beat may be refused, and every lookup must give
+  // the old contents before it and the new contents after it.
+  task automatic write_inside_traffic(string what, int select, int index, bit [63:0] word,
+                                      bit [CHECKERS-1:0] idle, string probe, bit [31:0] after);
+    for (int i = 0; i < 500; i++) send(inside_packet(0));
+    switch_before      = model.tables.copy();
+    switch_idle        = idle;
+    switch_refusals[0] = 0;
+    clear_statistics();
+    core_cycles(random_range(150, 250));
+    switch_watch[0] = 1'b1;
+    table_write(select, index, word);
+    flush_tables();
+    core_cycles(4);
+    switch_watch[0] = 1'b0;
+    if (send_queue[0].size() == 0) fail({what, ": lane 0 traffic ended before the write"});
+    wait_quiet(20000, what);
+    $display("%s inside lane 0 traffic: %0d beats refused, %0d at the write", what,
+             refused_total[0], switch_refusals[0]);
+    if (refused_total[0] != 1 || switch_refusals[0] != 1)
+      fail($sformatf("%s: lane 0 refused %0d beats, expected exactly one for the write", what,
+                     refused_total[0]));
+
+    // every engine took the write
+    for (int lane = 0; lane < LANES; lane++) begin
+      rxe_packet packet = text_packet(lane, probe);
+      expect_verdict(packet, after, {what, " after the write"});
+      send(packet);
+    end
+    wait_quiet(2000, {what, " on every lane"});
+  endtask
+
+  task automatic writes_inside_traffic();
+    inside_rules();
+    flush_tables();
+    for (int lane = 0; lane < LANES; lane++) gap_percent[lane] = 0;
+    write_inside_traffic("signature write", SELECT_SIGNATURE, string_bucket("kiwi"),
+                         string_word("kiwi", NODE_KIWI), '0, "..kiwi..", verdict_of(ACTION_KIWI));
+    write_inside_traffic("class write", SELECT_CLASS, "q", 64'(1) << CLASS_WRITTEN, '0,
+                         "TRIGqq..", verdict_of(ACTION_RUN));
+    write_inside_traffic("setting write", SELECT_CHECKER, 0,
+                         checker_word(NODE_TRIGGER, NODE_RUN, CLASS_WRITTEN, 3, 4, 1'b1), 8'h01,
+                         "TRIGab..", 32'h0);
+  endtask
+
   task automatic test_tables();
     load_standard_rules(RULES_BASIC);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1691,6 +2006,7 @@ module rxe_cluster_tb;
     checker_sweep(4);
     setting_writes_in_runs();
     opened_cases();
+    writes_inside_traffic();
     final_checks("tables");
   endtask
 
@@ -2182,6 +2498,81 @@ module rxe_cluster_tb;
     return -1;
   endfunction
 
+  // ====================================================================
+  // Node number sweep
+  // ====================================================================
+
+  // A chain is a run of 32 nodes, each with the next as both its next node
+  // and its sibling, so that one string event at the head walks the chain,
+  // activating every member before its visit, and the last member matches.
+  // A key string activates the head. Each random run takes one half of the
+  // node numbers as members and its keys from the other half, so that the
+  // two runs together decode every node as a visit and as an activation.
+  localparam int CHAIN_LENGTH = 32;
+  localparam int CHAINS       = 8;
+  localparam int ACTION_CHAIN = 224;
+
+  string chain_key_text  [CHAINS];
+  string chain_head_text [CHAINS];
+
+  function automatic int chain_member(int half, int chain, int position);
+    return 256 * half + CHAIN_LENGTH * chain + position;
+  endfunction
+
+  // four bytes whose bucket is still free
+  function automatic string free_text(string stem);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      string text = {stem, string'(8'h41 + 8'(random_range(0, 25))),
+                     string'(8'h61 + 8'(random_range(0, 25)))};
+      if (!model.tables.signature[string_bucket(text)][51]) return text;
+    end
+    fail("no free bucket for a chain string");
+    return "";
+  endfunction
+
+  task automatic node_sweep();
+    int half = (seed % 2 == 1) ? 0 : 1;
+    clear_tables();
+    for (int c = 0; c < CHAINS; c++) begin
+      int key  = 256 * (1 - half) + (41 * c + 1) % 256;
+      int head = chain_member(half, c, 0);
+      chain_key_text[c] = free_text("#k");
+      load_string(chain_key_text[c], key);
+      chain_head_text[c] = free_text("#h");
+      load_string(chain_head_text[c], head);
+      load_node(key, head, 0, 1, 0, 0, 0);
+      for (int p = 0; p < CHAIN_LENGTH - 1; p++)
+        load_node(chain_member(half, c, p), chain_member(half, c, p + 1),
+                  chain_member(half, c, p + 1), 0, 0, 0, DISTANCE_ANY);
+      load_node(chain_member(half, c, CHAIN_LENGTH - 1), ACTION_CHAIN + c, 0, 0, 1, 0,
+                DISTANCE_ANY);
+      load_action(ACTION_CHAIN + c, 20 + c, 96 + c, 1'b1, 1'b0);
+    end
+    flush_tables();
+
+    // the walk, a walk with another chain's head after it, a head alone
+    for (int a = 0; a < CHAINS; a++) begin
+      int b = (a + 1) % CHAINS;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rxe_packet packet;
+        packet = text_packet(lane, {"-", chain_key_text[a], "---", chain_head_text[a], "-"});
+        expect_verdict(packet, verdict_of(ACTION_CHAIN + a), "chain walk");
+        send(packet);
+        packet = text_packet(lane, {chain_key_text[a], "-", chain_head_text[a], "-",
+                                    chain_head_text[b], "--"});
+        expect_verdict(packet, verdict_of(ACTION_CHAIN + a), "chain walk before a head");
+        if (packet.found_matches.size() != 1) fail("model: a chain head matched without its key");
+        send(packet);
+        packet = text_packet(lane, {"--", chain_head_text[a]});
+        expect_verdict(packet, 32'h0, "chain head without its key");
+        send(packet);
+      end
+    end
+    wait_quiet(20000, "node sweep");
+    $display("node sweep: members %0d to %0d in %0d chains, %0d packets a lane", 256 * half,
+             256 * half + 255, CHAINS, 3 * CHAINS);
+  endtask
+
   task automatic test_random();
     int packets;
     int found_matches = 0;
@@ -2197,6 +2588,8 @@ module rxe_cluster_tb;
     end
     $display("random: %0d packets, %0d matches in the model", LANES * packets, found_matches);
     final_checks("random");
+    node_sweep();
+    final_checks("node sweep");
   endtask
 
   // ====================================================================
@@ -2216,7 +2609,7 @@ module rxe_cluster_tb;
       "counters":   return 150;
       "alerts":     return 100;
       "scan":       return 60;
-      "random":     return 100;
+      "random":     return 280;
       default:      return 300;
     endcase
   endfunction

@@ -175,6 +175,16 @@ package rxe_model_pkg;
         write(select, i, data);
     endfunction
 
+    function rxe_tables copy();
+      rxe_tables other = new();
+      other.signature = signature;
+      other.class_map = class_map;
+      other.node      = node;
+      other.action    = action;
+      other.setting   = setting;
+      return other;
+    endfunction
+
     function bit [63:0] read(int select, int index);
       case (select)
         SELECT_SIGNATURE: return signature[index];
@@ -240,6 +250,12 @@ package rxe_model_pkg;
     bit opened       [CHECKERS];
     int epoch;
 
+    // Detection tables of the beats before switch_beat, when set. Checkers
+    // in switch_idle return to idle at that beat, as after a setting write.
+    rxe_tables earlier = null;
+    int        switch_beat = 0;
+    bit [CHECKERS-1:0] switch_idle = '0;
+
     function new(rxe_tables tables);
       this.tables = tables;
       epoch = 0;
@@ -247,8 +263,12 @@ package rxe_model_pkg;
       foreach (limit[i]) limit[i] = LIMIT_OPEN;
     endfunction
 
-    function bit in_class(byte unsigned value, int class_index);
-      return tables.class_map[value][class_index];
+    function rxe_tables detection_tables(int beat);
+      return (earlier != null && beat < switch_beat) ? earlier : tables;
+    endfunction
+
+    function bit in_class(byte unsigned value, int class_index, int beat);
+      return detection_tables(beat).class_map[value][class_index];
     endfunction
 
     // ------------------------------------------------------------------
@@ -274,6 +294,10 @@ package rxe_model_pkg;
         int        beat = x / 4;
         bit        hit = 1'b0;
         int        hit_node = 0;
+        rxe_tables view = detection_tables(beat);
+
+        if (earlier != null && x == 4 * switch_beat)
+          foreach (armed[k]) if (switch_idle[k]) armed[k] = 1'b0;
 
         // string hit ending at x
         if (x >= 3) begin
@@ -282,7 +306,7 @@ package rxe_model_pkg;
           int        length;
           bucket = bucket_of(packet.data[x], packet.data[x-1],
                              packet.data[x-2], packet.data[x-3]);
-          entry  = tables.signature[bucket];
+          entry  = view.signature[bucket];
           length = int'(entry[50:48]);
           if (entry[51] && length >= 4 && length <= 6 && x - length + 1 >= 0) begin
             bit same = 1'b1;
@@ -306,7 +330,7 @@ package rxe_model_pkg;
 
         // checkers in order, run update first and arming after
         for (int k = 0; k < CHECKERS; k++) begin
-          bit [63:0] setting = tables.setting[k];
+          bit [63:0] setting = view.setting[k];
           int        trigger = int'(setting[8:0]);
           int        onode   = int'(setting[17:9]);
           int        cls     = int'(setting[23:18]);
@@ -315,7 +339,7 @@ package rxe_model_pkg;
           if (!setting[63]) continue;
 
           if (armed[k]) begin
-            if (in_class(packet.data[x], cls)) begin
+            if (in_class(packet.data[x], cls, beat)) begin
               count[k]++;
               if (count[k] == minimum) begin
                 found.push_back(make_checker_event(EVENT_OPEN, onode, x, k, beat));
@@ -593,6 +617,23 @@ package rxe_model_pkg;
       return packet;
     endfunction
 
+    // The same bytes with the detection tables of before a write in the
+    // beats ahead of switch_beat
+    function rxe_packet variant_of(rxe_packet packet, rxe_tables old_tables, int switch_beat,
+                                   bit [CHECKERS-1:0] idle);
+      rxe_packet other = new();
+      other.data   = packet.data;
+      other.flow   = packet.flow;
+      other.lane   = packet.lane;
+      other.serial = packet.serial;
+      engine.earlier     = old_tables;
+      engine.switch_beat = switch_beat;
+      engine.switch_idle = idle;
+      engine.evaluate(other);
+      engine.earlier = null;
+      return other;
+    endfunction
+
     // first beat of the packet taken by the engine
     function void accept(rxe_packet packet);
       int lane = packet.lane;
@@ -606,6 +647,22 @@ package rxe_model_pkg;
         alerts[lane].push_back(a);
         alerts_total++;
       end
+    endfunction
+
+    // An accepted packet takes another outcome, for a table write that fell
+    // inside it. Alerts are not revised, so the variants must raise none.
+    function void revise(rxe_packet packet, rxe_packet variant, bit accepted);
+      if (accepted)
+        foreach (packet.counter_hits[i]) started[packet.lane][packet.counter_hits[i]]--;
+      packet.events        = variant.events;
+      packet.visits        = variant.visits;
+      packet.beat_visits   = variant.beat_visits;
+      packet.found_matches = variant.found_matches;
+      packet.alerts        = variant.alerts;
+      packet.counter_hits  = variant.counter_hits;
+      packet.verdict       = variant.verdict;
+      if (accepted)
+        foreach (packet.counter_hits[i]) started[packet.lane][packet.counter_hits[i]]++;
     endfunction
 
     // verdict seen on the east pins, returns a complaint or ""
