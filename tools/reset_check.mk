@@ -41,3 +41,25 @@ reset-check-selftest:
 	@if tail -5 $(RESET_DIR)/selftest/sim.log | grep -q "^RESET CHECK PASS"; then \
 	  echo "selftest: a reset that never took hold passed the reset check"; exit 1; fi
 	@echo "selftest: unknown control outputs caught"
+
+# ----------------------------------------------------------------------
+# Known misses
+# ----------------------------------------------------------------------
+
+# The second trigger inside a repetition run is a listed miss: the test
+# checks the regular-expression outcome, which the design does not give.
+# The target passes while the miss is as listed (one payload matched,
+# the other missed), and fails if the test cannot run or the outcome
+# changes, so that the list is kept true.
+MISS_DIR := $(BUILD)/known_misses
+
+.PHONY: known-misses
+known-misses:
+	mkdir -p $(MISS_DIR)
+	printf '%s\n' $(RESET_RTL) $(RESET_MODELS) tests/cases/retrigger/rxe_retrigger_tb.sv > $(MISS_DIR)/files.f
+	$(SIM) sim -f $(MISS_DIR)/files.f --top rxe_retrigger_tb --threads $(SIM_THREADS) > $(MISS_DIR)/retrigger.log 2>&1 || true
+	@grep -h "^RETRIGGER" $(MISS_DIR)/retrigger.log
+	@grep -q "^RETRIGGER PASS userxuseryz1234" $(MISS_DIR)/retrigger.log \
+	  && grep -q "^RETRIGGER FAIL userqquservwxyzz1234" $(MISS_DIR)/retrigger.log \
+	  || { echo "known misses: the retrigger outcome is not as listed, see $(MISS_DIR)/retrigger.log"; exit 1; }
+	@echo "known misses: DR-17 second trigger inside a repetition run, still missed"
