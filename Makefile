@@ -556,6 +556,7 @@ SIGNOFF_STEPS := \
   ir-sum:ir-sum \
   scan-shift:scan-shift \
   reset-check:reset-check \
+  known-misses:known-misses \
   selftests:hier-selftest,scan-shift-selftest,reset-check-selftest
 
 .PHONY: signoff signoff-engine signoff-cluster
@@ -564,7 +565,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  name=$${step%%:*}; targets=$$(echo $${step#*:} | tr , ' '); \
 	  if $(MAKE) --no-print-directory $$targets > $(BUILD)/signoff/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^selftest:" $(BUILD)/signoff/$$name.log | tail -1); \
+	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^selftest:\|^known misses:" $(BUILD)/signoff/$$name.log | tail -1); \
 	  printf "%-16s %-5s %s\n" $$name $$verdict "$$detail" | tee -a $(SIGNOFF_VERDICT); \
 	done
 	@echo; cat $(SIGNOFF_VERDICT)

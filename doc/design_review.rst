@@ -47,8 +47,10 @@ are described in the verification document.
      - serious
      - A packet with no events takes a correlation slot for its marker, which
        holds a lane to 98.5% with one event-free packet in four.
-     - The marker travels with its beat's events, and a 4-entry verdict FIFO
-       takes two verdicts a cycle.
+     - Packet ends leave the event stream: every end beat writes a packet
+       ring, from which one verdict a cycle leaves (see DR-16; the first fix,
+       a marker that travelled with its beat's events and a 4-entry verdict
+       FIFO, failed there).
      - ``test=workload`` (``engine_bits_per_cycle``)
    * - DR-04
      - serious
@@ -142,3 +144,51 @@ are described in the verification document.
        1,500 register accesses.
      - A fill bit in ``TABLE_ADDR`` writes one word to a whole table.
      - every bench run (tables are cleared by fill)
+   * - DR-16
+     - serious
+     - From a second review: a packet leaves 32 events queued, then 32
+       single-beat packets without events follow, then a new burst within
+       the bound. Each event-free end marker took a queue group and an
+       output cycle, so the backlog reached about 64 and ``payload_ready``
+       fell, which section 5 rules out. A stimulus of the case was refused
+       for 21 cycles.
+     - Packet ends leave the event stream for a 48-entry packet ring, with
+       one verdict a cycle from it (specification 5). The same stimulus is
+       now refused for 0 cycles.
+     - ``test=burst`` (three backlog shapes, with ``payload_ready`` held
+       high whenever a beat is offered)
+   * - DR-17
+     - serious
+     - From a second review: a trigger inside a repetition run. For
+       ``user[a-z]{6,8}1234``, ``userqquservwxyzz1234`` is missed, because
+       the checker follows only the first trigger and closes at 8 letters.
+       Restarting at each trigger would miss ``userxuseryz1234`` instead.
+     - Open. Following every trigger needs a record of trigger positions as
+       long as the maximum count (255 bits a checker), and the correlation
+       unit keeps one anchor and one limit for each node, which cannot
+       express gapped windows. The rule is stated in specification 3.4.
+     - ``test=directed`` (the specified outcome), and
+       ``tests/cases/retrigger/`` (the regular-expression outcome, a listed
+       miss)
+   * - DR-18
+     - serious
+     - From a second review: a table write while engine 0 takes a beat
+       every cycle and engine 1 is idle. If the write or the lookup lost
+       the memory port, a string would be missed or the engines would hold
+       different rules.
+     - None needed. Every engine takes the write in the gap of one cycle in
+       which it holds ``payload_ready`` low (interface 6), and no beat loses
+       its lookup.
+     - ``test=tables`` (writes of each detection table inside continuous
+       traffic, then traffic on all four engines that hits the new entry)
+   * - DR-19
+     - serious
+     - From a second review: the hit counter memory is not cleared by reset,
+       so a counter could read an unknown multiple of 8 after power-up, or 8
+       after a core reset at 13.
+     - None needed. Each counter has a word valid flip-flop that the core
+       reset clears, and a clear flag reads the memory word as 0 (interface
+       5).
+     - ``test=counters`` (one hit after power-up reads 1; a counter at 13
+       reads 0 after a core reset), gate simulation from random memory
+       contents
