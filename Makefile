@@ -434,10 +434,10 @@ CI_JOBS ?= 8
 .PHONY: ci ci-function ci-early
 ci: tools-check ci-function ci-flow engine-equiv ci-early ci-targets targets-selftest reset-check reset-check-selftest
 
-# Lock, design description, bench and mutants at both levels
+# Lock, design description, bench, coverage and mutants at both levels
 ci-function:
-	$(SIGNOFF) run signoff/rxe_engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/engine-function
-	$(SIGNOFF) run signoff/rxe_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/cluster-function
+	$(SIGNOFF) run signoff/rxe_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/engine-function
+	$(SIGNOFF) run signoff/rxe_cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/cluster-function
 
 # Constraints and taps before routing: the engine on its placed DEF, the
 # cluster on its netlist, synthesized against views of the placed engine
