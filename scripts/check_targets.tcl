@@ -14,8 +14,9 @@ set platform_dir $::env(TARGETS_PLATFORM_DIR)
 # Targets of the specification, sections 8 and 9
 # ----------------------------------------------------------------------
 
-set engine_die_um        {236.0 104.0}
+set engine_die_um        {259.2 110.97}
 set engine_utilization   54.0
+set utilization_band     0.5
 set macro_channel_um     8.0
 set engine_top_layer     M6
 set cluster_ratio_low    1.5
@@ -290,9 +291,11 @@ proc check_engine {} {
       error "no core area"
     }
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    verdict engine_utilization [expr {$utilization <= $::engine_utilization}] [format \
-      "%.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), target %.0f%%" \
-      $utilization $cell_area $macro_area $core_area $::engine_utilization]
+    # The frozen outline moves in steps of two sites and one row, so the
+    # figure is held to within half a point of the target
+    verdict engine_utilization [expr {abs($utilization - $::engine_utilization) <= $::utilization_band}] [format \
+      "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), target %.0f%% +/- %.1f" \
+      $utilization $cell_area $macro_area $core_area $::engine_utilization $::utilization_band]
   }
 
   item engine_macros_in_core {
