@@ -105,15 +105,15 @@ are described in the verification document.
      - A 50 um bump grid on each rail is finer than any package.
      - Each rail on a 100 um grid offset by half a pitch, with a second run at
        150 um.
-     - static IR at both patterns and the summed drop (open: the engine's
-       own share is measured, the top is not routed)
+     - ``make ir-sum`` at the 100 um and 150 um patterns (the summed drop
+       is over 3%, open: runs C08 and S04)
    * - DR-11
      - minor
      - A west column of top port registers contradicts the east strip and
        costs a latency edge.
      - West pins feed each engine's ingress register through port buffers.
-     - ``make ci-targets`` (pin sides), flat timing of the west ports
-       (open)
+     - ``make ci-targets`` (pin sides), ``make flat-timing`` (the west
+       ports through each engine's ingress register)
    * - DR-12
      - serious
      - Found while specifying: a checker close that clears the next string's
