@@ -174,6 +174,26 @@ cells, taps and memories over the core.
      - 0
      - 24,471
      - 81.7%
+   * - E11
+     - GDS, views
+     - PASS
+     - 0.189
+     - 0
+     - 0.010
+     - 0
+     - 0
+     - 41,155
+     - 57.6%
+   * - C08
+     - GDS
+     - OPEN
+     - 0.201
+     - 0
+     - 0.013
+     - 0
+     - 0
+     - 25,021
+     - 82.7%
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -289,6 +309,12 @@ The records are listed below.
      - Cluster M8 and M9 straps at the rule deck's width, M7 at half
        pitch over the engines, and the static drop of both levels summed
        per rail. The top's drop is still over its share.
+   * - E11
+     - Packet ring RTL on the frozen outline, 259.2 x 110.97 um, 54.0%
+       at placement.
+   * - C08
+     - Cluster on the frozen engine: engine rows on the M4 pitch, one M7
+       mesh, M5 straps clear of the engine pins, bumps as 16 um pads.
 
 3 Files
 =======
@@ -302,7 +328,7 @@ the run, and the back end of the engine by
 ``make engine-backend-record RUN=NAME`` and that of the cluster by
 ``make cluster-backend-record RUN=NAME``.
 
-2 Sign-off and bench runs
+4 Sign-off and bench runs
 =========================
 
 The runs below judged the design as a whole rather than one layout stage.
@@ -321,3 +347,13 @@ The runs below judged the design as a whole rather than one layout stage.
    * - S01
      - whole sign-off of the routed engine (E10)
      - 27 of 32 checks pass; mutants open; figures recorded
+   * - S02
+     - whole sign-off of the engine at RTL freeze (E11)
+     - 27 checks pass; mutants open (24 of 30); figures recorded
+   * - S03
+     - S02 again with the second review's tests
+     - PASS; mutants 27 of 30 and 19 of 20
+   * - S04
+     - whole sign-off of the cluster (C08)
+     - OPEN on the static drop alone (3.99% and 5.63%); 28 checks
+       pass; mutants 27 of 30 and 20 of 20; figures recorded

@@ -40,3 +40,5 @@ specification's inputs do not reach.
 =============
 
 The 847 MHz revision (1.18 ns) was not run.
+
+The check lines of the run are kept in ``runs/S03/signoff_excerpt.txt``.
