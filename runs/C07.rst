@@ -182,7 +182,7 @@ rail power is below four times the engine's own power gives ``FAIL`` and
 exit 1. The last rule is there because a cluster run that loses the
 engines' power reports a small drop and would otherwise pass.
 
-The script was run on the engine's run ``build/signoff/lead-engine-whole2``
+The script was run on the engine's whole run of E10
 (0.511% on VDD, 0.630% on VSS, 83.1 mW) and on each cluster run below.
 
 .. list-table::

@@ -74,7 +74,7 @@ and hold at FF.
      - 25,021 (8,598 buffers)
 
 An ir check alone on this layout, with the engines' own-run power of
-83.4 mW each (``--out build/signoff/lead-cluster-ir``), read:
+83.4 mW each, read:
 
 .. code-block:: text
 
