@@ -100,3 +100,12 @@ min    = 108.0
 figure = "verdict_latency_cycles"
 value  = "bench_verdict_latency_cycles"
 max    = 16
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 303.2 x 483.88 um
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 146700
+max    = 146725

@@ -42,3 +42,12 @@ uncertainty_ns = [0.008, 0.035]
 figure = "engine_gbps_at_847mhz"
 value  = "bench_engine_bits_per_cycle * 0.847"
 min    = 27.0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 259.2 x 110.97 um for 54% utilization
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 28760
+max    = 28767
