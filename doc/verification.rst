@@ -28,8 +28,8 @@ The bench contains the parts below.
    * - payload sources
      - One a lane. Beats are driven at the falling edge of ``clk_core``, with
        random data on idle cycles and on the lanes past the end of a short end
-       beat. A beat counts as taken when ``ready`` is high at that falling
-       edge and the core is not in reset.
+       beat, unless a case sets those lanes. A beat counts as taken when
+       ``ready`` is high at that falling edge and the core is not in reset.
    * - verdict monitors
      - One a lane, sampled at the falling edge. Every ``verdict_valid`` pulse
        is compared in order with the model (flow tag and action). A verdict
@@ -247,8 +247,10 @@ section 1, that they cover.
      - Register basics (``ID``, ``SCRATCH``, read-only and unmapped
        addresses, ``TABLE_*`` read-back). The review cases of DR-01, DR-02
        and DR-04 on every lane and alignment, each also checked against a
-       written expectation. No match across two packets, and a string whose
-       last byte lies past the end of a short end beat. History at exactly
+       written expectation. No match across two packets. ``evil`` and
+       ``admin`` with their last one to three bytes in the lanes past a short
+       end beat, for end beats of 1 to 3 bytes and every lane the string can
+       end in, none of which may match. History at exactly
        768 bytes and at 769 on four lanes of 1,500-byte packets with the
        queue held full (back-pressure must occur). Eight back-to-back
        40-byte packets a lane with history checks on bytes 0 to 19. The
@@ -462,8 +464,11 @@ The points below are not checked by the bench.
 - A signature length other than 4, 5 or 6 and a beat below 4 bytes without
   ``end`` are outside the specification and are never driven.
 
-8 Separate test
-===============
+8 Separate tests
+================
+
+8.1 Retrigger
+-------------
 
 The regular-expression outcome of ``user[a-z]{6,8}1234`` is checked by its
 own testbench outside the sign-off runs,
@@ -478,3 +483,40 @@ specification takes no string event while the checker is armed, so the
 second ``user`` cannot start a run. The test stays in as a known miss, and
 the ``directed`` run checks the outcome that the specification gives.
 
+8.2 Clock gate edges
+--------------------
+
+``tb/rxe_clock_gate_checks.sv`` is bound into every ``rxe_clock_gate``. It
+reports an error when a gated clock rises while its source clock is low, or
+at any time other than a rise of the source clock. The sign-off runs do not
+compile it, because their bench may not reach inside the design. ``make
+clock-gate-check`` runs the ``latency`` and ``directed`` runs with it in the
+four-state simulator, and ``make clock-gate-check-selftest`` inverts the
+clock into every gate and must see the error. Two copies of the RTL with
+one gate's clock inverted (event queue entry 6, packet ring entry 43's
+action) also reported the error at the first gated edge, in Verilator and
+in the four-state simulator. Such a gate captures on the falling edge,
+which zero-delay simulation cannot tell from the rising one at the
+design's ports.
+
+8.3 Checker setting write cut by a core reset
+---------------------------------------------
+
+``tests/cases/setting_reset/rxe_setting_reset_tb.sv`` holds ``rxe_cluster``
+alone. It writes checker 2 240 times, alternating between two setting words
+with their own trigger string and checker node, with a core reset swept
+across each ``TABLE_DATA_HI`` write. A packet with the new trigger, offered
+from the release, must show the old word (no match) or the new one (a match
+at the new node), as interface section 6 gives. A packet after the
+acknowledge must match at the new node. A passing run ends with
+``SETTING RESET PASS``, and each miss prints a ``SETTING RESET FAIL`` line.
+
+The RTL of the freeze failed 28 of the 240 writes, all from the release, in
+Verilator and in the four-state simulator alike. When the reset took the
+engine in the cycle after the setting register loaded, the trigger, class
+and counts were new but the events kept the old checker node until the
+write was repeated. The clear of the setting slot, which loads the node,
+now takes no reset (review DR-25). ``make setting-reset`` runs the test in
+the four-state simulator and passes with all 240 writes, and ``make
+setting-reset-selftest`` puts the reset back on the clear and must see the
+28 failures.

@@ -205,8 +205,11 @@ module rxe_cluster_tb;
   int        latency_max   [LANES] = '{default: 0};
   int        latency_count [LANES] = '{default: 0};
 
+  // Lanes past the end of a short end beat carry after_end, then pad, then random bytes.
   function automatic bit [7:0] beat_byte(rxe_packet packet, int index);
-    if (index < packet.data.size()) return packet.data[index];
+    int past = index - packet.data.size();
+    if (past < 0) return packet.data[index];
+    if (past < packet.after_end.size()) return packet.after_end[past];
     if (packet.pad >= 0) return packet.pad[7:0];
     return random32() & 8'hff;
   endfunction
@@ -1206,6 +1209,7 @@ module rxe_cluster_tb;
       send(packet);
     end
     wait_quiet(2000, "packet boundaries");
+    strings_past_the_end();
 
     // history at 768 and 769 bytes, queue held full on every lane
     for (int lane = 0; lane < LANES; lane++)
@@ -1239,6 +1243,31 @@ module rxe_cluster_tb;
     lane0_string_after_close();
     retrigger_cases();
     final_checks("directed", 1'b1);
+  endtask
+
+  // Strings whose last bytes lie in the lanes past a short end beat, for
+  // every end beat length and every lane they can end in
+  task automatic strings_past_the_end();
+    string     texts [2] = '{"evil", "admin"};
+    rxe_packet packet;
+    int        sent = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bytes = 1; bytes < 4; bytes++)
+        for (int past = 1; past <= 4 - bytes; past++)
+          foreach (texts[t]) begin
+            byte unsigned data [$];
+            int held = texts[t].len() - past;
+            repeat (4 + bytes - held) data.push_back(".");
+            append_text(data, texts[t].substr(0, held - 1));
+            packet = make_packet(lane, data);
+            for (int i = held; i < texts[t].len(); i++) packet.after_end.push_back(texts[t][i]);
+            expect_verdict(packet, 32'h0, $sformatf("%s ending %0d lanes past a %0d-byte end beat",
+                                                    texts[t], past, bytes));
+            send(packet);
+            sent++;
+          end
+    wait_quiet(2000, "strings past the end");
+    $display("strings past the end of a short end beat: %0d packets", sent);
   endtask
 
   // True when a checker closes at x - 1 for a byte x in lane 0 and a string

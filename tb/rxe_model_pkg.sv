@@ -208,6 +208,7 @@ package rxe_model_pkg;
     int           serial;
     bit           timed;
     int           pad = -1;
+    byte unsigned after_end [$];
     longint       end_cycle = -1;
 
     event_t       events [$];

@@ -105,13 +105,18 @@ module rxe_engine_tables #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setting_write <= '0;
-      setting_clear <= '0;
     end else begin
       for (int c = 0; c < CHECKERS; c++) begin
         setting_write[c] <= memory_setting & (memory_index == 8'(c));
       end
-      setting_clear <= setting_write;
     end
+  end
+
+  // The clear takes no reset, so that a core reset in the cycle after a
+  // setting load still loads the checker's node, and the new settings
+  // never run with the old node.
+  always_ff @(posedge clk) begin
+    setting_clear <= setting_write;
   end
 
   always_ff @(posedge clk) begin
