@@ -63,3 +63,77 @@ known-misses:
 	  && grep -q "^RETRIGGER FAIL userqquservwxyzz1234" $(MISS_DIR)/retrigger.log \
 	  || { echo "known misses: the retrigger outcome is not as listed, see $(MISS_DIR)/retrigger.log"; exit 1; }
 	@echo "known misses: DR-17 second trigger inside a repetition run, still missed"
+
+# ----------------------------------------------------------------------
+# Checker setting write cut by a core reset
+# ----------------------------------------------------------------------
+
+# Every checker setting loaded before a core reset must come with its
+# node. The self-test puts the reset back on the clear of the setting
+# slot, the frozen RTL's fault, which the test must catch.
+SETTING_DIR     := $(BUILD)/setting_reset
+SETTING_SPOILED := $(SETTING_DIR)/selftest/rxe_engine_tables.sv
+
+# $(1) output folder, $(2) RTL files
+define setting_reset_run
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(RESET_MODELS) tests/cases/setting_reset/rxe_setting_reset_tb.sv > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top rxe_setting_reset_tb --threads $(SIM_THREADS) > $(1)/sim.log 2>&1 || true
+	@grep -h "^SETTING RESET" $(1)/sim.log | tail -3
+endef
+
+.PHONY: setting-reset setting-reset-selftest
+setting-reset:
+	$(call setting_reset_run,$(SETTING_DIR),$(RESET_RTL))
+	@grep -q "^SETTING RESET PASS" $(SETTING_DIR)/sim.log || { echo "setting reset test failed, see $(SETTING_DIR)/sim.log"; exit 1; }
+
+setting-reset-selftest:
+	mkdir -p $(SETTING_DIR)/selftest
+	sed "s/^    setting_clear <= setting_write;/    setting_clear <= rst_n ? setting_write : '0;/" \
+	  rtl/engine/rxe_engine_tables.sv > $(SETTING_SPOILED)
+	! cmp -s $(SETTING_SPOILED) rtl/engine/rxe_engine_tables.sv
+	$(call setting_reset_run,$(SETTING_DIR)/selftest,$(filter-out rtl/engine/rxe_engine_tables.sv,$(RESET_RTL)) $(SETTING_SPOILED))
+	@if grep -q "^SETTING RESET PASS" $(SETTING_DIR)/selftest/sim.log; then \
+	  echo "selftest: a setting loaded without its node passed"; exit 1; fi
+	@echo "selftest: a setting loaded without its node caught"
+
+# ----------------------------------------------------------------------
+# Gated clock edges
+# ----------------------------------------------------------------------
+
+# The cluster testbench runs with a check bound into every clock gate: a
+# gated clock may rise only with a rise of its source. Zero-delay
+# simulation cannot see an inverted gate clock otherwise. The self-test
+# inverts the clock into every gate.
+GATE_DIR     := $(BUILD)/clock_gate_check
+GATE_TB      := tb/rxe_model_pkg.sv tb/rxe_cluster_tb.sv tb/rxe_clock_gate_checks.sv
+GATE_TESTS   := latency directed
+GATE_SPOILED := $(GATE_DIR)/selftest/rxe_clock_gate.sv
+
+# $(1) output folder, $(2) RTL files
+define clock_gate_run
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(RESET_MODELS) $(GATE_TB) > $(1)/files.f
+	for test in $(GATE_TESTS); do \
+	  $(SIM) sim -f $(1)/files.f --top rxe_cluster_tb --threads $(SIM_THREADS) +test=$$test > $(1)/$$test.log 2>&1 || true; \
+	  grep -h "^BENCH \(PASS\|FAIL\)" $(1)/$$test.log | tail -1 | sed "s/^/$$test: /"; \
+	done
+endef
+
+.PHONY: clock-gate-check clock-gate-check-selftest
+clock-gate-check:
+	$(call clock_gate_run,$(GATE_DIR),$(RESET_RTL))
+	@for test in $(GATE_TESTS); do \
+	  grep -q "^BENCH PASS" $(GATE_DIR)/$$test.log && ! grep -q "gated clock rose" $(GATE_DIR)/$$test.log \
+	    || { echo "clock gate check failed in $$test, see $(GATE_DIR)/$$test.log"; exit 1; }; \
+	done
+	@echo "CLOCK GATE CHECK PASS: $(GATE_TESTS)"
+
+clock-gate-check-selftest:
+	mkdir -p $(GATE_DIR)/selftest
+	sed 's/\.CLK  (clk),/.CLK  (~clk),/' rtl/common/rxe_clock_gate.sv > $(GATE_SPOILED)
+	! cmp -s $(GATE_SPOILED) rtl/common/rxe_clock_gate.sv
+	$(call clock_gate_run,$(GATE_DIR)/selftest,$(filter-out rtl/common/rxe_clock_gate.sv,$(RESET_RTL)) $(GATE_SPOILED))
+	@grep -q "gated clock rose" $(GATE_DIR)/selftest/latency.log \
+	  || { echo "selftest: inverted gate clocks passed the clock gate check"; exit 1; }
+	@echo "selftest: inverted gate clocks caught"
