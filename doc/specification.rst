@@ -594,14 +594,130 @@ the alert log, the loader and the register port are near the north end.
 ============
 
 Engines route signals and supplies on M1 to M6 and have their supply pins on
-M6 straps. The top routes signals on M1 to M7, and M8 and M9 carry a power
-mesh over the whole cluster. The 3% static drop on each rail is split between
-the levels, 1.0% inside an engine and 2.0% in the top grid down to the engine
-pins. Memory power is taken as 3 mW for each 256x64 macro and 2 mW for each
-two-port macro (61 macros, 167 mW). The bumps are assumed on a 100 um grid for
-each rail, offset by half a pitch and centred on the die, with a second
-analysis on a 150 um grid for the sensitivity to that assumption. Each bump is
-taken as a 16 um pad that feeds every M9 strap of its net beneath it.
+M6 straps, 21 for each rail at a pitch of 5.4 um. The top routes signals on
+M1 to M7, and M8 and M9 carry a power mesh over the whole cluster. The 3%
+static drop on each rail is split between the levels, 1.0% inside an engine
+and 2.0% in the top grid down to the engine pins. Memory power is taken as
+3 mW for each 256x64 macro and 2 mW for each two-port macro (61 macros,
+167 mW). Note that the sign-off power analysis adds these figures to the
+internal power that the memories' own timing views give (2.3 mW for each
+256x64 macro and 4.5 mW for each register file on the workload), so memory
+power is counted about twice, and memories make up 94% of an engine's
+83.4 mW and 93% of the top's 33.8 mW at 1.22 ns.
+
+9.1 Top grid
+------------
+
+The drop analysis draws each engine's current at the middle of each of its
+M6 pin straps, 133.6 um from the cluster's west edge. Most of the top's drop
+lies in the short length of pin strap and the M6 to M7 vias between that
+point and the nearest M7 strap, and in M8, which alone carries current east
+and west over the engines. The top grid is shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Layer
+     - Width (um)
+     - Pitch of a pair (um)
+     - Purpose
+   * - M1, M2
+     - 0.018
+     - rows
+     - cell rails
+   * - M5
+     - 0.120
+     - 5.4
+     - rails to M6, clear of the engines' M5 pins
+   * - M6
+     - 0.288
+     - 5.4
+     - top cells, and the M7 straps' landing
+   * - M7
+     - 0.544
+     - 1.344 over the engines, 2.688 over the strip
+     - feed of the engines' M6 pins, packed over the engines, where no top
+       signal uses M7
+   * - M8
+     - 2.000
+     - 6.08
+     - east-west mesh, at the width and spacing limits of the rule deck
+   * - M9
+     - 2.000
+     - 6.0
+     - north-south mesh under the bumps, at the same limits
+
+M6 to M7 vias stand at a cut pitch of 0.078 by 0.08 um, the 45 nm cut spacing
+of the rule deck, so that an M7 strap meets each engine pin strap with 18
+cuts. The M7 width is the deck's largest. With pairs at 1.344 um every point
+of an engine pin strap is within 0.672 um of an M7 strap of its net.
+
+9.2 Bump lattice
+----------------
+
+The 100 um bump map of the plan was an assumption, and no grid on M7 to M9
+met the top's 2.0% share on it (review DR-20). The bump map is therefore
+derived as the cluster's requirement on the package: a square lattice of
+VDD bumps through the cluster's origin, and the same lattice of VSS bumps
+offset by half a pitch in x and y, at the coarsest pitch that meets the 2.0%
+share at the power of the 847 MHz revision, and no finer than 50 um. Each
+bump is a 16 um pad that feeds every M9 strap of its net that it overlaps,
+and only pads wholly on the die are counted. ``scripts/bump_sources.py``
+writes the feed points from the floorplan. The lattice stays regular over
+the whole cluster, and no bump is added or moved to suit the engines
+(review DR-22).
+
+The top's worst drop on the grid above (run C10, at 1.22 ns power) is shown
+below for each pitch at the origin's registration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Pitch (um)
+     - VDD (%)
+     - VSS (%)
+     - Share met at 1.18 ns power
+   * - 50
+     - 1.81
+     - 1.44
+     - yes
+   * - 55
+     - 1.89
+     - 1.87
+     - yes, 1.95% at most
+   * - 60
+     - 1.97
+     - 1.70
+     - no
+   * - 65
+     - 1.83
+     - 2.47
+     - no
+   * - 70
+     - 1.71
+     - 2.32
+     - no
+
+Every current of the analysis grows at most in proportion to the clock rate,
+so at 1.18 ns each drop is at most 1.034 times its figure at 1.22 ns. Only
+the dynamic part grows, about 53% of an engine's power and 67% of the top's,
+since the memories' fixed estimates do not, so the 60 um lattice would read
+about 2.01% on VDD. The 55 um lattice is therefore the derived pitch, and the
+sign-off runs take it. The drop at 1.18 ns power is measured by ``make
+ir-sum`` and recorded with each sign-off run. The drop does not fall steadily
+with the pitch, because the distance from an engine's middle or from the
+strip's south-east counter memory to the nearest bump of each rail changes
+with the pitch. With the engines' middles fed by the packed M7 straps, the
+worst point of most maps is that memory, whose current reaches M6 through
+one M5 strap crossing.
+
+The drop depends on the registration of the lattice (review DR-21). Each
+cluster's origin must be on a lattice point, and no cluster may be mirrored.
+``make ir-sum`` judges the derived lattice and records the drop at three
+other registrations and at the 100 um and 150 um maps, as shown in the run
+records.
 
 10 Timing budgets
 =================

@@ -3,21 +3,29 @@
 # Cluster top sign-off configuration
 # ----------------------------------------------------------------------
 
-# The supply bumps come from a file of their own, generated for each
-# pattern by scripts/bump_sources.py: the plan's 100 um, and 150 um for
-# the sensitivity run (-D bump_pitch=150 --only ir).
-include = ["signoff/rxe_cluster.limits.toml", "signoff/bumps/rxe_cluster_$bump_pitch.toml"]
+# The supply bumps come from a file of their own for each map, generated
+# by scripts/bump_sources.py: the derived 55 um lattice, the same at other
+# registrations, and the plan's 100 um and 150 um maps (-D bump_map=100).
+# The engines' power comes from their own run unless engine_power names
+# a file that states it, as make ir-sum writes for the 847 MHz period.
+include = ["signoff/rxe_cluster.limits.toml", "signoff/bumps/rxe_cluster_$bump_map.toml", "$engine_power"]
 design  = "design.json"
 
 [vars]
-period_ps  = "1220"                 # -D period_ps=1180 for the 847 MHz ECO
-bump_pitch = "100"
+period_ps    = "1220"               # -D period_ps=1180 for the 847 MHz ECO
+workload     = "test=workload"      # its run at 1.18 ns: "test=workload +period_ns=1.18"
+bump_map     = "55"
+engine_power = "signoff/power/engine_own_run.toml"
 
 # The routed layout of the cluster flow
 [files]
 synth = "build/rxe_cluster/synth/rxe_cluster.v"
 def   = "build/rxe_cluster/final/rxe_cluster.def"
 gds   = "build/rxe_cluster/final/rxe_cluster.gds"
+
+# The workload run of the bench gives the activity for power
+[power]
+workload = "$workload"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -8,12 +8,17 @@ design  = "designs/rxe_engine.json"
 
 [vars]
 period_ps = "1220"                  # -D period_ps=1180 for the 847 MHz ECO
+workload  = "test=workload"         # its run at 1.18 ns: "test=workload +period_ns=1.18"
 
 # The routed layout of the engine flow
 [files]
 synth = "build/rxe_engine/synth/rxe_engine.v"
 def   = "build/rxe_engine/final/rxe_engine.def"
 gds   = "build/rxe_engine/final/rxe_engine.gds"
+
+# The workload run of the bench gives the activity for power
+[power]
+workload = "$workload"
 
 # ----------------------------------------------------------------------
 # Modes
