@@ -432,7 +432,8 @@ CI_DIR  := $(BUILD)/ci
 CI_JOBS ?= 8
 
 .PHONY: ci ci-function ci-early
-ci: tools-check ci-function ci-flow engine-equiv ci-early ci-targets targets-selftest reset-check reset-check-selftest
+ci: tools-check ci-function ci-flow engine-equiv ci-early ci-targets targets-selftest reset-check reset-check-selftest \
+    setting-reset setting-reset-selftest clock-gate-check clock-gate-check-selftest
 
 # Lock, design description, bench, coverage and mutants at both levels
 ci-function:
@@ -486,39 +487,89 @@ utilization-check:
 	scripts/utilization.py --engine-def $(ENGINE_DIR)/place/$(ENGINE).def --target 54 \
 	  --cluster-def $(CLUSTER_DIR)/final/$(CLUSTER).def --lef $(ENGINE_LEF)
 
-# Static drop of both levels summed per rail, at the plan's 100 um bump
-# pattern and at the 150 um sensitivity pattern. The cluster's drop at
-# 150 um comes from an ir run of its own.
-CLUSTER_SIGNOFF_150 ?= $(CLUSTER_SIGNOFF)_150
+# Static drop of both levels summed per rail. The derived bump lattice
+# is judged on the cluster's whole sign-off run. The other maps are only
+# recorded, each from an ir run of its own: the lattice at other
+# registrations, the plan's 100 um and 150 um maps, and the derived
+# lattice at the power of the 847 MHz revision. A recorded run that
+# cannot be read still fails the target.
+BUMP_PITCH    := 55
+BUMP_QUARTER  := $(shell python3 -c 'print(f"{$(BUMP_PITCH) / 4:g}")')
+BUMP_HALF     := $(shell python3 -c 'print(f"{$(BUMP_PITCH) / 2:g}")')
+
+# name:pitch:dx:dy, the first being the derived lattice
+BUMP_MAPS := \
+  $(BUMP_PITCH):$(BUMP_PITCH):0:0 \
+  $(BUMP_PITCH)_x$(BUMP_HALF)_y0:$(BUMP_PITCH):$(BUMP_HALF):0 \
+  $(BUMP_PITCH)_x0_y$(BUMP_HALF):$(BUMP_PITCH):0:$(BUMP_HALF) \
+  $(BUMP_PITCH)_x$(BUMP_QUARTER)_y$(BUMP_QUARTER):$(BUMP_PITCH):$(BUMP_QUARTER):$(BUMP_QUARTER) \
+  100:100:0:0 \
+  150:150:0:0
+RECORDED_MAPS := $(wordlist 2,$(words $(BUMP_MAPS)),$(foreach map,$(BUMP_MAPS),$(firstword $(subst :, ,$(map)))))
+ECO_PERIOD_PS := 1180
+IR_ARGS       := $(CLUSTER_DIR)/final/$(CLUSTER).def $(ENGINE_LEF)
+
+ENGINE_ECO_POWER := $(HIER_DIR)/engine_$(ECO_PERIOD_PS)
+ECO_POWER_VARS   := -D period_ps=$(ECO_PERIOD_PS) -D "workload=test=workload +period_ns=$(shell python3 -c 'print($(ECO_PERIOD_PS) / 1000)')"
+
+# The recorded maps need the engine's own run for its power. The run at
+# the 847 MHz period measures the engine's power at that period first.
+.PHONY: ir-records ir-eco ir-report
+ir-records:
+	mkdir -p $(HIER_DIR)
+	for map in $(RECORDED_MAPS); do \
+	  $(SIGNOFF) run signoff/rxe_cluster.toml -D bump_map=$$map --only ir -j 1 --out $(HIER_DIR)/ir_$$map \
+	    > $(HIER_DIR)/ir_$$map.log 2>&1 & \
+	done; \
+	wait
+	for map in $(RECORDED_MAPS); do test -s $(HIER_DIR)/ir_$$map/report.json || exit 1; done
+
+ir-eco:
+	mkdir -p $(HIER_DIR)
+	$(SIGNOFF) run signoff/rxe_engine.toml $(ECO_POWER_VARS) --only power,ir -j 2 --out $(ENGINE_ECO_POWER) \
+	  > $(ENGINE_ECO_POWER).log 2>&1 || true
+	scripts/ir_sum.py --power-file $(ENGINE_ECO_POWER) > $(ENGINE_ECO_POWER).toml
+	$(SIGNOFF) run signoff/rxe_cluster.toml $(ECO_POWER_VARS) -D engine_power=$(ENGINE_ECO_POWER).toml \
+	  --only ir -j 2 --out $(HIER_DIR)/ir_$(ECO_PERIOD_PS) > $(HIER_DIR)/ir_$(ECO_PERIOD_PS).log 2>&1 || true
+	test -s $(HIER_DIR)/ir_$(ECO_PERIOD_PS)/report.json
+
+ir-report:
+	{ for map in $(RECORDED_MAPS); do \
+	    echo "recorded, bump map $$map, 1.22 ns power:"; \
+	    scripts/ir_sum.py --record $(ENGINE_SIGNOFF) $(HIER_DIR)/ir_$$map $(IR_ARGS) || exit 1; \
+	  done; \
+	  echo "recorded, bump map $(BUMP_PITCH), $(ECO_PERIOD_PS) ps power:"; \
+	  scripts/ir_sum.py --record $(ENGINE_ECO_POWER) $(HIER_DIR)/ir_$(ECO_PERIOD_PS) $(IR_ARGS); } | tee $(HIER_DIR)/ir_sum_recorded.txt
+	scripts/ir_sum.py $(ENGINE_SIGNOFF) $(CLUSTER_SIGNOFF) $(IR_ARGS) | tee $(HIER_DIR)/ir_sum.txt
 
 ir-sum:
-	mkdir -p $(HIER_DIR)
-	$(SIGNOFF) run signoff/rxe_cluster.toml -D bump_pitch=150 --only ir -j $(SIGNOFF_JOBS) --out $(CLUSTER_SIGNOFF_150) \
-	  > $(HIER_DIR)/ir_150.log 2>&1 || true
-	scripts/ir_sum.py $(ENGINE_SIGNOFF) $(CLUSTER_SIGNOFF) | tee $(HIER_DIR)/ir_sum_100.txt
-	scripts/ir_sum.py $(ENGINE_SIGNOFF) $(CLUSTER_SIGNOFF_150) | tee $(HIER_DIR)/ir_sum_150.txt
+	$(MAKE) --no-print-directory ir-records ir-eco
+	$(MAKE) --no-print-directory ir-report
 
 # The bump files under signoff/bumps/ are generated from the cluster
 # floorplan's M9 straps. cluster-bumps writes them again, and
 # cluster-bumps-check fails when the committed ones no longer match.
-BUMP_PITCHES := 100 150
+bump_options = --pitch $(word 2,$(subst :, ,$(1))) --dx $(word 3,$(subst :, ,$(1))) --dy $(word 4,$(subst :, ,$(1)))
+bump_name    = $(word 1,$(subst :, ,$(1)))
 
 .PHONY: cluster-bumps cluster-bumps-check
 cluster-bumps: $(CLUSTER_DIR)/floorplan/$(CLUSTER).odb
-	for pitch in $(BUMP_PITCHES); do \
-	  scripts/bump_sources.py $(CLUSTER_DIR)/floorplan/$(CLUSTER).def --pitch $$pitch > signoff/bumps/rxe_cluster_$$pitch.toml; \
-	done
+	rm -f signoff/bumps/rxe_cluster_*.toml
+	$(foreach map,$(BUMP_MAPS),scripts/bump_sources.py $(CLUSTER_DIR)/floorplan/$(CLUSTER).def $(call bump_options,$(map)) \
+	  > signoff/bumps/rxe_cluster_$(call bump_name,$(map)).toml;)
 
 cluster-bumps-check: $(CLUSTER_DIR)/floorplan/$(CLUSTER).odb
-	mkdir -p $(HIER_DIR)
-	for pitch in $(BUMP_PITCHES); do \
-	  scripts/bump_sources.py $(CLUSTER_DIR)/floorplan/$(CLUSTER).def --pitch $$pitch > $(HIER_DIR)/bumps_$$pitch.toml; \
-	  diff -q $(HIER_DIR)/bumps_$$pitch.toml signoff/bumps/rxe_cluster_$$pitch.toml \
-	    || { echo "FAIL bumps: signoff/bumps/rxe_cluster_$$pitch.toml does not match the floorplan"; exit 1; }; \
-	done
+	mkdir -p $(HIER_DIR)/bumps
+	$(foreach map,$(BUMP_MAPS),scripts/bump_sources.py $(CLUSTER_DIR)/floorplan/$(CLUSTER).def $(call bump_options,$(map)) \
+	  > $(HIER_DIR)/bumps/rxe_cluster_$(call bump_name,$(map)).toml;)
+	diff -r $(HIER_DIR)/bumps signoff/bumps \
+	  || { echo "FAIL bumps: signoff/bumps/ does not match the floorplan"; exit 1; }
 	@echo "PASS bumps: the bump files match the floorplan"
 
 # Each bad input must give FAIL and a non-zero exit
+IR_CASES      := tests/cases/ir_sum
+IR_CASE_VIEWS := $(IR_CASES)/cluster.def $(IR_CASES)/engine.lef
+
 hier-selftest:
 	mkdir -p $(HIER_DIR)/selftest
 	! $(FLAT_ENV) FLAT_SDC="$(CLUSTER_SDC) tests/cases/flat_timing/hold_uncertainty.sdc" FLAT_OUT_DIR=$(HIER_DIR)/selftest/flat \
@@ -529,9 +580,11 @@ hier-selftest:
 	grep -q '^FAIL clock_tree ' $(HIER_DIR)/selftest/clock.log
 	! scripts/slvt_share.py slvt_heavy=tests/cases/slvt_share/slvt_heavy.v
 	! scripts/utilization.py --cluster-def tests/cases/utilization/moved_engine.def --lef $(ENGINE_LEF)
-	! scripts/ir_sum.py tests/cases/ir_sum/engine_high tests/cases/ir_sum/cluster
-	! scripts/ir_sum.py tests/cases/ir_sum/engine_no_vss tests/cases/ir_sum/cluster
-	scripts/ir_sum.py tests/cases/ir_sum/engine_good tests/cases/ir_sum/cluster
+	! scripts/ir_sum.py $(IR_CASES)/engine_high $(IR_CASES)/cluster $(IR_CASE_VIEWS)
+	! scripts/ir_sum.py $(IR_CASES)/engine_no_vss $(IR_CASES)/cluster $(IR_CASE_VIEWS)
+	! scripts/ir_sum.py $(IR_CASES)/engine_good $(IR_CASES)/cluster_off_middle $(IR_CASE_VIEWS)
+	! scripts/ir_sum.py --record $(IR_CASES)/engine_no_vss $(IR_CASES)/cluster $(IR_CASE_VIEWS)
+	scripts/ir_sum.py $(IR_CASES)/engine_good $(IR_CASES)/cluster $(IR_CASE_VIEWS)
 	@echo "selftest: every check of the hierarchy caught its bad input"
 
 # ======================================================================
@@ -544,36 +597,39 @@ hier-selftest:
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 
-SIGNOFF_STEPS := \
+# Steps of one group run side by side, and groups one after another. A
+# group's steps need only what earlier groups built: the cluster's run
+# needs the engine's own run, and flat timing both runs' parasitics.
+SIGNOFF_GROUPS := \
   layout:engine-gds,engine-views,cluster-final,cluster-gds \
   bumps:cluster-bumps-check \
-  engine-signoff:signoff-engine \
-  cluster-signoff:signoff-cluster \
-  flat-timing:flat-timing \
-  clock-tree:clock-tree-check \
-  slvt-share:slvt-check \
-  utilization:utilization-check \
-  ir-sum:ir-sum \
-  scan-shift:scan-shift \
-  reset-check:reset-check \
-  known-misses:known-misses \
-  selftests:hier-selftest,scan-shift-selftest,reset-check-selftest
+  engine-signoff:signoff-engine+ir-eco:ir-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+known-misses:known-misses \
+  cluster-signoff:signoff-cluster+ir-records:ir-records+slvt-share:slvt-check+utilization:utilization-check \
+  ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check \
+  selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest
 
 .PHONY: signoff signoff-engine signoff-cluster
 signoff:
 	mkdir -p $(dir $(SIGNOFF_VERDICT)) && rm -f $(SIGNOFF_VERDICT)
-	for step in $(SIGNOFF_STEPS); do \
-	  name=$${step%%:*}; targets=$$(echo $${step#*:} | tr , ' '); \
+	run_step() { \
+	  name=$${1%%:*}; targets=$$(echo $${1#*:} | tr , ' '); start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$targets > $(BUILD)/signoff/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^selftest:\|^known misses:" $(BUILD)/signoff/$$name.log | tail -1); \
-	  printf "%-16s %-5s %s\n" $$name $$verdict "$$detail" | tee -a $(SIGNOFF_VERDICT); \
+	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^SETTING RESET\|^CLOCK GATE\|^selftest:\|^known misses:" $(BUILD)/signoff/$$name.log | tail -1); \
+	  printf "%-16s %-5s %5d s  %s\n" $$name $$verdict $$(( $$(date +%s) - start )) "$$detail" | tee -a $(SIGNOFF_VERDICT); \
+	}; \
+	for group in $(SIGNOFF_GROUPS); do \
+	  for step in $$(echo $$group | tr + ' '); do run_step $$step & done; \
+	  wait; \
 	done
 	@echo; cat $(SIGNOFF_VERDICT)
 	@! grep -q " FAIL " $(SIGNOFF_VERDICT)
 
-# A whole run of each level; items on the pending list leave it OPEN
+# A whole run of each level; items on the pending list leave it OPEN.
+# The run renews the figures in runs/signoff.csv, to be committed.
+SIGNOFF_RECORD ?= --record
+
 signoff-engine:
-	$(SIGNOFF) run signoff/rxe_engine.toml -j $(SIGNOFF_JOBS) --out $(ENGINE_SIGNOFF)
+	$(SIGNOFF) run signoff/rxe_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ENGINE_SIGNOFF)
 
 signoff-cluster:
-	$(SIGNOFF) run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS) --out $(CLUSTER_SIGNOFF)
+	$(SIGNOFF) run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CLUSTER_SIGNOFF)

@@ -103,10 +103,12 @@ are described in the verification document.
    * - DR-10
      - serious
      - A 50 um bump grid on each rail is finer than any package.
-     - Each rail on a 100 um grid offset by half a pitch, with a second run at
-       150 um.
-     - ``make ir-sum`` at the 100 um and 150 um patterns (the summed drop
-       is over 3%, open: runs C08 and S04)
+     - First a 100 um grid a rail with a second run at 150 um, on which the
+       drop stayed over its share (runs C08 and S04). Now the lattice is
+       derived at 55 um, the coarsest that meets the share, no finer than
+       50 um (DR-20).
+     - ``make ir-sum`` (the derived lattice judged, 100 um and 150 um
+       recorded)
    * - DR-11
      - minor
      - A west column of top port registers contradicts the east strip and
@@ -192,3 +194,64 @@ are described in the verification document.
      - ``test=counters`` (one hit after power-up reads 1; a counter at 13
        reads 0 after a core reset), gate simulation from random memory
        contents
+   * - DR-20
+     - serious
+     - From the bump review: the plan's 100 um bump map was an assumption.
+       At 100 um the top's drop at an engine read 3.99% (VDD) and 5.63%
+       (VSS) after three grids (run C08), since M8 alone carries current
+       east and west over the engines and is at its width and spacing
+       limits.
+     - The bump map is derived instead, as the cluster's requirement on
+       the package: the coarsest regular lattice, no finer than 50 um,
+       at which the top's drop meets its 2.0% share at the power of the
+       847 MHz revision (specification 9.2).
+     - ``make ir-sum`` (the derived lattice, judged); the ir runs at 50,
+       55, 60 and 70 um (runs C09 and C10)
+   * - DR-21
+     - serious
+     - From the bump review: the drop depends on where the lattice falls
+       on the cluster. A lattice moved by half a pitch, or a mirrored
+       cluster, puts a bump column of the other rail nearest an engine's
+       middle.
+     - Each cluster's origin is on a lattice point and no cluster is
+       mirrored (integration notes). The drop at other registrations is
+       recorded beside the signed-off one.
+     - ``make ir-sum`` (recorded: the lattice moved by a half and a
+       quarter pitch)
+   * - DR-22
+     - serious
+     - From the bump review: bumps added on an engine's middle line, or
+       engine supply pins reshaped, would meet the analysis's way of
+       drawing an engine's current without feeding a real engine better.
+     - The lattice stays regular over the whole cluster and the engine's
+       pins stay as frozen. The top's grid is made denser over the
+       engines instead (specification 9.1).
+     - ``make cluster-bumps-check`` (the bump files are generated from the
+       floorplan and the lattice alone)
+   * - DR-23
+     - moderate
+     - From the bump review: the grid was sized at 1.22 ns, but the
+       847 MHz revision draws at least 3.4% more power, and its ECO may
+       add buffers.
+     - The lattice is derived at the 1.18 ns power of both levels.
+     - ``make ir-sum`` (recorded: the derived lattice with the engines'
+       and the top's power at 1.18 ns)
+   * - DR-24
+     - moderate
+     - From the bump review: the summed drop took the top's drop at each
+       engine's middle line only, so a worse point of the top elsewhere
+       over an engine would have been missed.
+     - The check adds each engine's worst drop to the top's worst drop at
+       any terminal on that engine's footprint.
+     - ``make hier-selftest`` (``tests/cases/ir_sum/cluster_off_middle``
+       fails, a terminal 20 um from an engine's west edge)
+   * - DR-25
+     - serious
+     - Found by a test written for a surviving mutant: a core reset in the
+       cycle after a checker's setting register loads clears the slot that
+       loads the checker's node, so the new trigger, class and counts run
+       with the old node until the write is repeated (28 of 240 writes).
+     - The clear of the setting slot takes no reset, so the node always
+       follows the setting (the one RTL change after the freeze).
+     - ``make setting-reset`` (240 writes with a core reset swept across
+       each) and its self-test
