@@ -64,3 +64,24 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools: $(SYNTH_VERSION); $(PNR_VERSION)"
+
+# ======================================================================
+# Timing ECO of the engine
+# ======================================================================
+
+# The ECO may swap cells to SLVT, so its netlists are proved against the
+# frozen netlist with the SS views of all three threshold voltages. The
+# job pairs registers by name, which an ECO keeps.
+ECO_EQUIV_JOB  := tools/eco_equivalence_job.yaml
+ECO_EQUIV_LIBS  = $(foreach vt,LVT RVT SLVT, \
+                    $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                  $(EQUIV_LIB_DIR)/fakeram_256x64.lib \
+                  $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib
+ECO_EQUIV_LIB_LIST = $(subst $(empty) ,$(comma) ,$(strip $(foreach lib,$(ECO_EQUIV_LIBS),'$(lib)')))
+
+# Exit code of a job that found a difference, for the self-test
+ECO_EQUIV_DIFFERS := 1
