@@ -66,8 +66,10 @@ define equivalence_inputs
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" $(EQUIV_JOB) > $(1)/job.yaml
 endef
 
-# $(1) job folder. Leaves the exit code in $(1)/exit_code and the wall
-# time in $(1)/wall_s.
+# $(1) job folder. Leaves the exit code in $(1)/exit_code, the wall
+# time in $(1)/wall_s and the tool's output in $(1)/$(EQUIV_LOG).
+EQUIV_LOG := eqcheck.out
+
 define equivalence_run
 	cd "$$(realpath $(1))" && start=$$(date +%s) \
 	  && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; echo $$? > exit_code; } \
