@@ -90,7 +90,7 @@ engine-eco-equiv-round$(1): $(ECO_FROZEN_NET) $(ECO_DIR)/round$(1)/$(ENGINE)_log
 	$$(call equivalence_run,$(ECO_DIR)/round$(1)/equiv)
 	@echo "engine-eco-equiv: round $(1) exit $$$$(cat $(ECO_DIR)/round$(1)/equiv/exit_code) after $$$$(cat $(ECO_DIR)/round$(1)/equiv/wall_s) s"
 	@test "$$$$(cat $(ECO_DIR)/round$(1)/equiv/exit_code)" = 0 \
-	  || { tail -15 $(ECO_DIR)/round$(1)/equiv/eqcheck.out; echo "engine-eco-equiv: round $(1) not proven"; exit 1; }
+	  || { tail -15 $(ECO_DIR)/round$(1)/equiv/$(EQUIV_LOG); echo "engine-eco-equiv: round $(1) not proven"; exit 1; }
 endef
 
 $(foreach round,$(ECO_ROUND_LIST),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),$(ENGINE_FINAL_DB),$(ECO_DIR)/round$(shell expr $(round) - 1)/$(ENGINE).odb),$(if $(filter 1,$(round)),,$(ECO_DIR)/round1/cells_before.tsv))))
@@ -204,5 +204,5 @@ engine-eco-selftest: $(ENGINE_FINAL)/$(ENGINE).def $(ECO_FROZEN_NET)
 	$(call eco_equivalence_inputs,$(ECO_SELFTEST)/equiv,$(ECO_SELFTEST)/changed_gate.v)
 	$(call equivalence_run,$(ECO_SELFTEST)/equiv)
 	@test "$$(cat $(ECO_SELFTEST)/equiv/exit_code)" = $(ECO_EQUIV_DIFFERS) \
-	  || { tail -15 $(ECO_SELFTEST)/equiv/eqcheck.out; echo "selftest: changed gate MISSED"; exit 1; }
+	  || { tail -15 $(ECO_SELFTEST)/equiv/$(EQUIV_LOG); echo "selftest: changed gate MISSED"; exit 1; }
 	@echo "selftest: changed gate caught"
