@@ -605,8 +605,7 @@ SIGNOFF_GROUPS := \
   bumps:cluster-bumps-check \
   engine-signoff:signoff-engine+ir-eco:ir-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+known-misses:known-misses \
   cluster-signoff:signoff-cluster+ir-records:ir-records+slvt-share:slvt-check+utilization:utilization-check \
-  ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check \
-  selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest
+  ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest
 
 .PHONY: signoff signoff-engine signoff-cluster
 signoff:
@@ -614,7 +613,7 @@ signoff:
 	run_step() { \
 	  name=$${1%%:*}; targets=$$(echo $${1#*:} | tr , ' '); start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$targets > $(BUILD)/signoff/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^SETTING RESET\|^CLOCK GATE\|^selftest:\|^known misses:" $(BUILD)/signoff/$$name.log | tail -1); \
+	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^SETTING RESET\|^CLOCK GATE\|^selftest:\|^known misses:" $(BUILD)/signoff/$$name.log | tail -1 || true); \
 	  printf "%-16s %-5s %5d s  %s\n" $$name $$verdict $$(( $$(date +%s) - start )) "$$detail" | tee -a $(SIGNOFF_VERDICT); \
 	}; \
 	for group in $(SIGNOFF_GROUPS); do \
@@ -622,6 +621,8 @@ signoff:
 	  wait; \
 	done
 	@echo; cat $(SIGNOFF_VERDICT)
+	@test $$(wc -l < $(SIGNOFF_VERDICT)) -eq $(words $(subst +, ,$(SIGNOFF_GROUPS))) \
+	  || { echo "signoff: a step left no verdict"; exit 1; }
 	@! grep -q " FAIL " $(SIGNOFF_VERDICT)
 
 # A whole run of each level; items on the pending list leave it OPEN.
@@ -634,3 +635,4 @@ signoff-engine:
 signoff-cluster:
 	$(SIGNOFF) run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CLUSTER_SIGNOFF)
 include eco/rules.mk
+include flow/handoff.mk
