@@ -85,3 +85,15 @@ ECO_EQUIV_LIB_LIST = $(subst $(empty) ,$(comma) ,$(strip $(foreach lib,$(ECO_EQU
 
 # Exit code of a job that found a difference, for the self-test
 ECO_EQUIV_DIFFERS := 1
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+# write_timing_model warns (LPN-0006) that it leaves out exceptions with
+# -through or -to. The cluster's are those of its clock crossings and the
+# register reset's bound on reg_ack and reg_rdata. The plain clock
+# relations that take their place are tighter, so the cluster's views
+# pass the warning. The engine's SDC has no such exception.
+VIEW_EXCEPTIONS_ALLOW := --allow LPN-0006
+pnr_views_run          = $(PNR) --run-record $(1) --no-guess $(2) -exit
