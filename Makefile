@@ -635,3 +635,4 @@ signoff-engine:
 signoff-cluster:
 	$(SIGNOFF) run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CLUSTER_SIGNOFF)
 include eco/rules.mk
+include flow/handoff.mk

@@ -1,0 +1,217 @@
+# ======================================================================
+# handoff.mk
+# Views and files of each revision for chip integration
+# ======================================================================
+
+REV ?= 820
+
+# ----------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------
+
+# The 820 MHz revision is the frozen engine inside the cluster flow. The
+# 847 MHz one is the engine after its timing ECO, inside a cluster from
+# an ECO stage of its own. The 820 MHz cluster never stands in for it.
+ifeq ($(REV),847)
+HANDOFF_PERIOD_PS     := $(ECO_PERIOD_PS)
+HANDOFF_ENGINE_FINAL  ?= $(ECO_FINAL)
+HANDOFF_CLUSTER_FINAL ?= $(BUILD)/eco/$(CLUSTER)/final
+HANDOFF_ENGINE_RUNS   ?= $(sort $(wildcard $(ECO_DIR)/*/signoff))
+HANDOFF_CLUSTER_RUNS  ?= $(sort $(wildcard $(BUILD)/eco/$(CLUSTER)/*/signoff))
+HANDOFF_ECO_FILES     := $(sort $(wildcard eco/*.tcl)) $(ECO_TABLE)
+HANDOFF_MISSING_HINT  := The cluster of this revision comes from its own ECO stage in $(HANDOFF_CLUSTER_FINAL), and the 820 MHz cluster is not used in its place.
+else
+HANDOFF_PERIOD_PS     := 1220
+HANDOFF_ENGINE_FINAL  ?= $(ENGINE_FINAL)
+HANDOFF_CLUSTER_FINAL ?= $(CLUSTER_FINAL)
+HANDOFF_ENGINE_RUNS   ?= $(ENGINE_SIGNOFF)
+HANDOFF_CLUSTER_RUNS  ?= $(CLUSTER_SIGNOFF)
+HANDOFF_ECO_FILES     :=
+HANDOFF_MISSING_HINT  :=
+endif
+
+HANDOFF_DIR        := $(BUILD)/handoff/$(REV)
+HANDOFF_WORK       := $(BUILD)/handoff/work/$(REV)
+HANDOFF_THREADS    := 3
+HANDOFF_ENGINE_DB  := $(HANDOFF_ENGINE_FINAL)/$(ENGINE).odb
+HANDOFF_CLUSTER_DB := $(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).odb
+HANDOFF_INPUTS     := $(addprefix $(HANDOFF_ENGINE_FINAL)/$(ENGINE),.odb .def .v) \
+                      $(addprefix $(HANDOFF_CLUSTER_FINAL)/$(CLUSTER),.odb .def .v .gds) \
+                      $(addprefix $(HANDOFF_CLUSTER_FINAL)/,inputs.sha256 stream.sha256) \
+                      $(ENGINE_SDC) $(CLUSTER_SDC) $(HANDOFF_ECO_FILES)
+
+# Views of each level, a prefix to which _ss.lib and the like are added
+HANDOFF_ENGINE_VIEW  := $(HANDOFF_WORK)/$(ENGINE)/$(ENGINE)
+HANDOFF_CLUSTER_VIEW := $(HANDOFF_WORK)/$(CLUSTER)/$(CLUSTER)
+
+HANDOFF_ENV = FLOW_PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_COMMON_DIR=flow/common \
+              FLOW_BACKEND_HOOKS=$(BACKEND_HOOKS) PERIOD_PS=$(HANDOFF_PERIOD_PS)
+
+# 1 where a netlist holds SLVT cells, which only an ECO brings in
+handoff_slvt = $(if $(shell grep -l -m1 '_ASAP7_75t_SL ' $(1)),1,0)
+
+# What made a stage folder's outputs
+handoff_stage = $(if $(filter $(BUILD)/eco/%,$(1)),stage $(notdir $(1)) of the timing ECO,stage $(notdir $(1)) of the layout flow)
+
+# Corner names as the file names have them
+handoff_lower = $(shell echo $(1) | tr A-Z a-z)
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+# Every input must be there, and the cluster GDS must hold the engine
+# that is handed off
+.PHONY: handoff-inputs
+handoff-inputs:
+	@case "$(REV)" in 820|847) ;; *) echo "handoff: REV is '$(REV)', not 820 or 847"; exit 1;; esac
+	python3 flow/handoff/handoff.py inputs --rev $(REV) --engine-def $(HANDOFF_ENGINE_FINAL)/$(ENGINE).def \
+	  --cluster-def $(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).def --hint "$(HANDOFF_MISSING_HINT)" $(HANDOFF_INPUTS)
+
+# ----------------------------------------------------------------------
+# Views template
+# ----------------------------------------------------------------------
+
+# Each corner in a session of its own, from the SDC without port drivers,
+# with the parasitics of each corner written beside the views.
+# $(1) level, $(2) final stage folder, $(3) SDC, $(4) block view
+# prefixes, $(5) further prerequisites, $(6) allowed warnings
+define handoff_views
+$(HANDOFF_WORK)/$(1)/views.sha256: FORCE handoff-inputs $(5)
+	$$(call content_stamp,$$@,flow/handoff/block_views.tcl flow/common/views.tcl $(FLOW_COMMON) $(BACKEND_HOOKS) \
+	  $(2)/$(1).odb $(2)/$(1).v $(3) $(SDC_DIR)/sdc.tcl $(foreach view,$(4),$(view)_ss.lib $(view)_tt.lib $(view)_ff.lib),$(PNR_VERSION) $(HANDOFF_THREADS) $(HANDOFF_PERIOD_PS) $(VIEW_CORNERS) $(6))
+
+$(HANDOFF_WORK)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/views.sha256
+	rm -f $$(@D)/*.lef $$(@D)/*.lib $$(@D)/*.spef
+	for corner in $(VIEW_CORNERS); do \
+	  $(HANDOFF_ENV) FLOW_DESIGN=$(1) FLOW_OUT_DIR=$$(@D) FLOW_IN_DB=$(2)/$(1).odb FLOW_SDC=$(3) FLOW_CORNER=$$$$corner \
+	  PORT_DRIVERS=0 FLOW_WRITE_SPEF=1 FLOW_SLVT=$$(call handoff_slvt,$(2)/$(1).v) FLOW_BLOCK_VIEWS="$(4)" \
+	    $$(call pnr_views_run,$$(@D)/views_$$$$corner.run.json,$(6)) flow/handoff/block_views.tcl \
+	    > $$(@D)/views_$$$$corner.log 2>&1 \
+	    || { tail -25 $$(@D)/views_$$$$corner.log; echo "$(1) views at $$$$corner failed"; exit 1; }; \
+	done
+	@grep -h "^views:" $$(@D)/views_*.log
+endef
+
+$(eval $(call handoff_views,$(ENGINE),$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),,,))
+$(eval $(call handoff_views,$(CLUSTER),$(HANDOFF_CLUSTER_FINAL),$(CLUSTER_SDC),$(HANDOFF_ENGINE_VIEW),handoff-engine-match,$(VIEW_EXCEPTIONS_ALLOW)))
+
+# The cluster must have been built around exactly the engine views that
+# are handed off, as its final and stream stamps record them
+.PHONY: handoff-engine-match
+handoff-engine-match: $(HANDOFF_ENGINE_VIEW).lef
+	python3 flow/handoff/handoff.py abstract --views $(dir $(HANDOFF_ENGINE_VIEW)) \
+	  $(HANDOFF_CLUSTER_FINAL)/inputs.sha256 $(HANDOFF_CLUSTER_FINAL)/stream.sha256
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+# Written by a timing session of the routed level for each mode, the
+# func mode at the revision's period
+HANDOFF_SDC   := $(HANDOFF_WORK)/sdc
+HANDOFF_MODES := func shift
+
+$(HANDOFF_SDC)/inputs.sha256: FORCE handoff-inputs $(HANDOFF_ENGINE_VIEW).lef
+	$(call content_stamp,$@,flow/handoff/write_sdc.tcl $(FLOW_COMMON) $(BACKEND_HOOKS) $(HANDOFF_ENGINE_DB) \
+	  $(HANDOFF_CLUSTER_DB) $(ENGINE_SDC) $(CLUSTER_SDC) $(SDC_DIR)/sdc.tcl $(HANDOFF_ENGINE_VIEW)_ss.lib,$(PNR_VERSION) $(HANDOFF_THREADS) $(HANDOFF_PERIOD_PS) $(HANDOFF_MODES))
+
+$(HANDOFF_SDC)/$(CLUSTER)_shift.sdc: $(HANDOFF_SDC)/inputs.sha256
+	rm -f $(@D)/*.sdc
+	for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_ENV) FLOW_DESIGN=$(ENGINE) FLOW_OUT_DIR=$(@D) FLOW_IN_DB=$(HANDOFF_ENGINE_DB) FLOW_SDC=$(ENGINE_SDC) \
+	  FLOW_SLVT=$(call handoff_slvt,$(HANDOFF_ENGINE_FINAL)/$(ENGINE).v) FLOW_BLOCK_VIEWS= SIGNOFF_MODE=$$mode \
+	    $(call pnr_run,$(@D)/$(ENGINE)_$$mode.run.json) flow/handoff/write_sdc.tcl > $(@D)/$(ENGINE)_$$mode.log 2>&1 \
+	    || { tail -25 $(@D)/$(ENGINE)_$$mode.log; echo "$(ENGINE) $$mode SDC failed"; exit 1; }; \
+	  $(HANDOFF_ENV) FLOW_DESIGN=$(CLUSTER) FLOW_OUT_DIR=$(@D) FLOW_IN_DB=$(HANDOFF_CLUSTER_DB) FLOW_SDC=$(CLUSTER_SDC) \
+	  FLOW_SLVT=$(call handoff_slvt,$(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).v) FLOW_BLOCK_VIEWS=$(HANDOFF_ENGINE_VIEW) SIGNOFF_MODE=$$mode \
+	    $(call pnr_run,$(@D)/$(CLUSTER)_$$mode.run.json) flow/handoff/write_sdc.tcl > $(@D)/$(CLUSTER)_$$mode.log 2>&1 \
+	    || { tail -25 $(@D)/$(CLUSTER)_$$mode.log; echo "$(CLUSTER) $$mode SDC failed"; exit 1; }; \
+	done
+	@ls $(@D)/*.sdc
+
+# ----------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------
+
+# One line of the plan: target, source and what made it. Parasitics come
+# from a sign-off run whose report names the level's DEF, else from the
+# views sessions.
+handoff_file       = printf 'file\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)';
+handoff_views_made = views session $(1) on $(3), log $(dir $(2))views_$(1).log
+
+HANDOFF_PLAN := $(HANDOFF_WORK)/plan.tsv
+
+.PHONY: handoff
+handoff: handoff-inputs $(HANDOFF_ENGINE_VIEW).lef $(HANDOFF_CLUSTER_VIEW).lef $(HANDOFF_SDC)/$(CLUSTER)_shift.sdc
+	{ $(call handoff_file,gds/$(CLUSTER).gds,$(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).gds,$(call handoff_stage,$(HANDOFF_CLUSTER_FINAL)) with the engine GDS merged) \
+	  $(foreach level,ENGINE CLUSTER, \
+	    $(call handoff_file,lef/$($(level)).lef,$(HANDOFF_$(level)_VIEW).lef,$(call handoff_views_made,SS,$(HANDOFF_$(level)_VIEW),$(HANDOFF_$(level)_DB))) \
+	    $(foreach corner,$(VIEW_CORNERS),$(call handoff_file,lib/$($(level))_$(call handoff_lower,$(corner)).lib,$(HANDOFF_$(level)_VIEW)_$(call handoff_lower,$(corner)).lib,$(call handoff_views_made,$(corner),$(HANDOFF_$(level)_VIEW),$(HANDOFF_$(level)_DB)))) \
+	    $(call handoff_file,verilog/$($(level)).v,$(HANDOFF_$(level)_FINAL)/$($(level)).v,$(call handoff_stage,$(HANDOFF_$(level)_FINAL))) \
+	    printf 'spef\t%s\t%s\t%s\t%s\n' '$($(level))' '$(HANDOFF_$(level)_FINAL)/$($(level)).def' '$(dir $(HANDOFF_$(level)_VIEW))' '$(HANDOFF_$(level)_RUNS)'; \
+	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_file,sdc/$($(level))_$(mode).sdc,$(HANDOFF_SDC)/$($(level))_$(mode).sdc,timing session of mode $(mode)$(if $(filter func,$(mode)), at PERIOD_PS $(HANDOFF_PERIOD_PS)) on $(HANDOFF_$(level)_DB) by write_sdc (log $(HANDOFF_SDC)/$($(level))_$(mode).log)))) \
+	  $(foreach file,$(HANDOFF_ECO_FILES),$(call handoff_file,eco/$(notdir $(file)),$(file),timing ECO of $(ENGINE))) \
+	} > $(HANDOFF_PLAN)
+	python3 flow/handoff/handoff.py assemble --rev $(REV) --plan $(HANDOFF_PLAN) --sources $(HANDOFF_WORK)/sources.tsv --out $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------
+# View against flat timing
+# ----------------------------------------------------------------------
+
+# Slack at an ingress input and a verdict output, setup at SS and hold at
+# SS and FF, from flat timing on the handed-off netlists and parasitics
+# and from the cluster's view with the same SDC. They must agree within
+# the limit.
+HANDOFF_CHECK         := $(HANDOFF_WORK)/check
+HANDOFF_CHECK_PORTS   := ingress0_valid ingress2_data[13] verdict0_valid verdict3_action[7]
+HANDOFF_CHECK_LIMIT   := 5
+HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_CHECK_THREADS := 2
+
+HANDOFF_PORT_ENV = PORT_PLATFORM_DIR=$(PLATFORM_DIR) PORT_THREADS=$(HANDOFF_CHECK_THREADS) PERIOD_PS=$(HANDOFF_PERIOD_PS) \
+  PORT_TOP_NETLIST=$(HANDOFF_DIR)/verilog/$(CLUSTER).v PORT_SDC=$(CLUSTER_SDC) PORT_NAMES="$(HANDOFF_CHECK_PORTS)"
+
+# $(1) side, $(2) corner, $(3) output folder, $(4) cluster view
+define handoff_port_session
+$(HANDOFF_PORT_ENV) PORT_SIDE=$(1) PORT_CORNER=$(2) PORT_OUT=$(3)/$(1)_$(2).tsv PORT_VIEW=$(4) \
+  PORT_ENGINE_NETLIST=$(HANDOFF_DIR)/verilog/$(ENGINE).v PORT_TOP_SPEF=$(HANDOFF_DIR)/spef/$(CLUSTER)_$(call handoff_lower,$(2)).spef \
+  PORT_ENGINE_SPEF=$(HANDOFF_DIR)/spef/$(ENGINE)_$(call handoff_lower,$(2)).spef \
+  $(call pnr_script,$(HANDOFF_CHECK_THREADS)) flow/handoff/port_slack.tcl > $(3)/$(1)_$(2).log 2>&1 \
+  || { tail -12 $(3)/$(1)_$(2).log; echo "handoff: $(1) session at $(2) failed"; exit 1; }
+endef
+
+.PHONY: handoff-check handoff-check-selftest
+handoff-check: handoff
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	  $(call handoff_port_session,flat,$(corner),$(HANDOFF_CHECK),); \
+	  $(call handoff_port_session,view,$(corner),$(HANDOFF_CHECK),$(HANDOFF_DIR)/lib/$(CLUSTER)_$(call handoff_lower,$(corner)).lib);)
+	status=0; python3 flow/handoff/handoff.py compare --rev $(REV) --period $(HANDOFF_PERIOD_PS) --limit $(HANDOFF_CHECK_LIMIT) \
+	  --flat $(HANDOFF_CHECK)/flat_*.tsv --view $(HANDOFF_CHECK)/view_*.tsv --out $(HANDOFF_DIR)/view_check.txt || status=$$?; \
+	python3 flow/handoff/handoff.py manifest --rev $(REV) --sources $(HANDOFF_WORK)/sources.tsv --out $(HANDOFF_DIR) \
+	  --add view_check.txt $(HANDOFF_CHECK) "handoff-check, flat and view sessions"; \
+	exit $$status
+
+# A cluster view written from an SDC with a raised late derate must fail
+# the comparison
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+HANDOFF_BAD_SDC  := tests/cases/handoff/late_derate.sdc
+
+handoff-check-selftest: handoff
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/view
+	cat $(CLUSTER_SDC) $(HANDOFF_BAD_SDC) > $(HANDOFF_SELFTEST)/shifted.sdc
+	$(HANDOFF_ENV) FLOW_DESIGN=$(CLUSTER) FLOW_OUT_DIR=$(HANDOFF_SELFTEST)/view FLOW_IN_DB=$(HANDOFF_CLUSTER_DB) \
+	FLOW_SDC=$(HANDOFF_SELFTEST)/shifted.sdc FLOW_CORNER=SS PORT_DRIVERS=0 FLOW_WRITE_SPEF=0 \
+	FLOW_SLVT=$(call handoff_slvt,$(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).v) FLOW_BLOCK_VIEWS=$(HANDOFF_ENGINE_VIEW) \
+	  $(call pnr_views_run,$(HANDOFF_SELFTEST)/view/views_SS.run.json,$(VIEW_EXCEPTIONS_ALLOW)) flow/handoff/block_views.tcl \
+	  > $(HANDOFF_SELFTEST)/view/views_SS.log 2>&1 || { tail -25 $(HANDOFF_SELFTEST)/view/views_SS.log; exit 1; }
+	$(call handoff_port_session,flat,SS,$(HANDOFF_SELFTEST),)
+	$(call handoff_port_session,view,SS,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/view/$(CLUSTER)_ss.lib)
+	if python3 flow/handoff/handoff.py compare --rev $(REV) --period $(HANDOFF_PERIOD_PS) --limit $(HANDOFF_CHECK_LIMIT) \
+	    --flat $(HANDOFF_SELFTEST)/flat_SS.tsv --view $(HANDOFF_SELFTEST)/view_SS.tsv --out $(HANDOFF_SELFTEST)/view_check.txt \
+	    > $(HANDOFF_SELFTEST)/compare.log; then \
+	  echo "selftest: view from the shifted SDC passed handoff-check"; exit 1; fi
+	grep -q "^FAIL view_check " $(HANDOFF_SELFTEST)/view_check.txt
+	@grep " FAIL$$" $(HANDOFF_SELFTEST)/view_check.txt
+	@echo "selftest: view from the shifted SDC caught"
