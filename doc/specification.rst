@@ -511,6 +511,13 @@ every stage that the gate clocks and the gate's trigger.
 8 Floorplan
 ===========
 
+The plan estimated about 24,000 cells for each engine and 15,000 for the
+top, with 8 repetition checkers. The 48-entry packet ring of section 5.2,
+added for review DR-16, holds a flow tag and an event count for each
+entry in flip-flops and raised the engine to about 28,000 synthesized cells
+(27,938 at the RTL freeze). The checkers stay at 8, the planned count, and
+the top synthesizes to about 16,000 cells.
+
 The floorplan follows the data flow. Payload enters each engine from the west
 pins, detection sits in the west half of each engine and correlation in the
 east half, and verdicts, hits and alerts leave each engine eastwards into the
