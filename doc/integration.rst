@@ -1,0 +1,782 @@
+.. ======================================================================
+.. integration.rst
+.. Placing and connecting the cluster on the chip
+.. ======================================================================
+
+============================================
+Ocelot-RXE Match Cluster: Integration Notes
+============================================
+
+1 Outline and placement
+=======================
+
+The cluster ``rxe_cluster`` is placed on the chip as one hard block. Its
+four engines stand in a column with engine 0 at the north, and the top's
+logic and memories fill a 38 um strip along the east edge. Payload enters
+on the west edge, verdicts leave on the east edge, and the register port,
+clocks, resets and test pins are on the north edge. The south edge has no
+pins. Unless a figure names another run, the layout figures come from
+the layouts of the closing sign-off run, commit f884e42, which are E12
+for the engine and C11 for the cluster. The outline is listed below.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - size
+     - 303.2 x 483.88 um (146,712 um2)
+   * - origin
+     - south-west corner, (0, 0) of the block
+   * - orientation
+     - R0, never mirrored
+   * - signal layers
+     - M1 to M7
+   * - supply layers
+     - M8 and M9, a mesh over the whole outline
+   * - signal pins
+     - M4 on the west and east edges, M5 on the north edge
+   * - supply pins
+     - ``VDD`` and ``VSS``, 50 north-south M9 straps each, 2 um wide at a
+       6 um pitch, from y = 0.531 um to y = 483.309 um in layout C11
+
+The cluster uses every layer from M1 to M9 over its whole outline, so no
+chip wire may cross it. Its pins stand on the outline and are reached
+from outside on their own layer. A spacing between the outline and the
+chip's own cells and wires has not yet been set.
+
+The cluster's origin must stand on a VDD bump of the lattice in section 6,
+and the cluster must not be mirrored (specification, section 9.2). The
+static drop depends on where the lattice falls on the cluster, and
+sign-off judges only this registration. The drop has been analysed only
+with the cluster in R0, so a rotated cluster has no figure either.
+
+The engines are fixed inside the cluster at the origins below, on the
+48 nm pitch of M4, each in R0.
+
+.. list-table:: Engine origins
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Engine
+     - x (um)
+     - y (um)
+     - Lane
+   * - ``u_engine0``
+     - 4.032
+     - 367.920
+     - 0
+   * - ``u_engine1``
+     - 4.032
+     - 246.912
+     - 1
+   * - ``u_engine2``
+     - 4.032
+     - 125.952
+     - 2
+   * - ``u_engine3``
+     - 4.032
+     - 4.992
+     - 3
+
+2 Pins
+======
+
+The cluster has 523 signal pins. Every pin is 0.084 x 0.024 um on M4 on
+the west and east edges, and 0.024 x 0.084 um on M5 on the north edge.
+Lane ``n`` (0 to 3) of the west edge feeds engine ``n`` and lane ``n`` of
+the east edge carries its verdicts, so lane 0 is the northmost lane on
+both edges. The pins are listed below by edge, one row for each bus.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+   :widths: 26 8 7 8 13 38
+
+   * - Bus
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Order
+   * - ``ingress<n>_valid``
+     - 1
+     - in
+     - west
+     - ``clk_core``
+     - level with the engine pin that it feeds
+   * - ``ingress<n>_ready``
+     - 1
+     - out
+     - west
+     - ``clk_core``
+     - as above
+   * - ``ingress<n>_start``
+     - 1
+     - in
+     - west
+     - ``clk_core``
+     - as above
+   * - ``ingress<n>_end``
+     - 1
+     - in
+     - west
+     - ``clk_core``
+     - as above
+   * - ``ingress<n>_bytes[2:0]``
+     - 3
+     - in
+     - west
+     - ``clk_core``
+     - as above
+   * - ``ingress<n>_flow[15:0]``
+     - 16
+     - in
+     - west
+     - ``clk_core``
+     - as above
+   * - ``ingress<n>_data[31:0]``
+     - 32
+     - in
+     - west
+     - ``clk_core``
+     - as above
+   * - ``verdict<n>_valid``
+     - 1
+     - out
+     - east
+     - ``clk_core``
+     - in the order of the engine's verdict pins
+   * - ``verdict<n>_flow[15:0]``
+     - 16
+     - out
+     - east
+     - ``clk_core``
+     - as above
+   * - ``verdict<n>_action[31:0]``
+     - 32
+     - out
+     - east
+     - ``clk_core``
+     - as above
+   * - ``clk_core``
+     - 1
+     - in
+     - north
+     -
+     - over the clock pin of engine 0
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - in
+     - north
+     -
+     - over the engine 0 pins of the same name
+   * - ``scan_in[7:0]``
+     - 8
+     - in
+     - north
+     - ``clk_core``
+     - over the engine 0 pins of the same name
+   * - ``rst_core_n``, ``clk_reg``, ``rst_reg_n``
+     - 3
+     - in
+     - north
+     -
+     - strip row, first three in this order
+   * - ``reg_req``, ``reg_write``
+     - 2
+     - in
+     - north
+     - ``clk_reg``
+     - strip row, in this order
+   * - ``reg_addr[15:0]``
+     - 16
+     - in
+     - north
+     - ``clk_reg``
+     - strip row, bit 0 westmost
+   * - ``reg_wdata[31:0]``
+     - 32
+     - in
+     - north
+     - ``clk_reg``
+     - strip row, bit 0 westmost
+   * - ``reg_ack``
+     - 1
+     - out
+     - north
+     - ``clk_reg``
+     - strip row
+   * - ``reg_rdata[31:0]``
+     - 32
+     - out
+     - north
+     - ``clk_reg``
+     - strip row, bit 0 westmost
+   * - ``scan_in[8]``
+     - 1
+     - in
+     - north
+     - ``clk_reg``
+     - strip row
+   * - ``scan_out[8:0]``
+     - 9
+     - out
+     - north
+     - ``clk_core``, bit 8 ``clk_reg``
+     - strip row, bit 0 westmost, last in the row
+
+Each west pin stands level with the engine payload pin that it feeds, so
+the bits of a lane lie in the order of the engine's pins and not in bit
+order. The east pins of a lane keep the order of the engine's verdict
+pins and are moved together, where needed, into the part of the engine's
+height that no strip memory covers. In layout C11 the engine's verdict
+pins already lie in that part, so every east pin stands level with its
+engine pin. On the north edge, the pins that enter engine 0 from
+the north stand over their engine pins. All other north pins form one
+row over the east strip, 0.336 um apart, in the order of the table
+above.
+
+The engine flow places the engine's pins from the engine's netlist, so
+every cluster pin that faces an engine pin is fixed only together with
+the engine, and a rebuilt engine can move it within its window. The
+windows below follow from the floorplan. The extents give the pin
+centres in the final DEF of layout C11. The chip takes the positions from
+the hand-off's abstract rather than from this table.
+
+.. list-table:: Pin windows and extents by lane, y (um)
+   :header-rows: 1
+   :widths: 8 23 23 23 23
+
+   * - Lane
+     - West window
+     - West pins, C11
+     - East window
+     - East pins, C11
+   * - 0
+     - 367.920 to 478.890
+     - 369.948 to 434.940
+     - 402.520 to 435.848
+     - 405.852 to 424.284
+   * - 1
+     - 246.912 to 357.882
+     - 248.940 to 313.932
+     - 281.512 to 357.882
+     - 284.844 to 303.276
+   * - 2
+     - 125.952 to 236.922
+     - 127.980 to 192.972
+     - 160.552 to 236.922
+     - 163.884 to 182.316
+   * - 3
+     - 4.992 to 115.962
+     - 7.020 to 72.012
+     - 39.592 to 115.962
+     - 42.924 to 61.356
+
+The west window of a lane is the height of its engine. The east window
+leaves 1 um to the hit counter memory at the south end of each engine
+and, in lane 0, to the alert log memory at the north end. The north pins
+stand as listed below. Only the strip row is fixed by the outline alone.
+
+.. list-table:: North pins, x (um)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - Window
+     - Layout C11
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - over engine 0, 4.032 to 263.232
+     - 6.060, 197.580, 233.388 to 234.060
+   * - ``clk_core``
+     - 118.032 to 126.032, where the engine's clock pin is held
+     - 125.964
+   * - strip row, ``rst_core_n`` to ``scan_out[8]``
+     - 266.220 to 298.140, fixed
+     - 266.220 to 298.140
+
+3 Clocks, resets and test
+=========================
+
+The cluster has two clocks, which are asynchronous to each other. The
+register port crosses between them inside the cluster (interface,
+section 4), so the chip needs no phase relation between them. The clocks
+are listed below.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Clock
+     - Period, functional
+     - Period, shift
+     - Domain
+   * - ``clk_core``
+     - 1.22 ns (820 MHz), 1.18 ns (847 MHz) after the timing ECO
+     - 10 ns
+     - engines and all top logic but the register front end, scan
+       chains 0 to 7
+   * - ``clk_reg``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - register port front end, scan chain 8
+
+Every port budget in section 5 counts from the mean arrival of the port's
+clock at the cluster's registers, so the chip's clock tree is balanced
+against that arrival. The hand-off constraints (section 8) name a
+reference register at that arrival. In layout C11 the mean arrival of
+``clk_core`` at the top's registers is 579.0 ps at SS, and at each
+engine's registers 532.0 to 537.9 ps. The arrival of ``clk_reg`` has not
+yet been recorded.
+
+Each clock has a reset, asserted low, as listed below. The effect of each
+reset is given in full in the interface specification, section 8.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Reset
+     - Release
+     - Clears
+     - Leaves as they are
+   * - ``rst_core_n``
+     - two-stage synchronizer in ``clk_core``, every core flip-flop on
+       the same edge
+     - packets in flight, event queues, hit counters, the alert log
+       (``ALERT_HEAD``, ``ALERT_TAIL``, ``ALERT_DROPPED``) and ``SCRATCH``
+     - tables, checker settings and the ``TABLE_*`` registers
+   * - ``rst_reg_n``
+     - two-stage synchronizer in ``clk_reg``
+     - the register front end, with ``reg_ack`` low and no request taken
+     - the core, which completes an access it has begun without an
+       acknowledge
+
+Both resets are asserted asynchronously at the pin. Each pin must be held
+low for at least 40 ns, four ``clk_reg`` cycles, so that both domains see
+it. ``ingress<n>_ready`` falls as the core reset is asserted, and
+``verdict<n>_valid`` falls within 2 ``clk_core`` cycles. After the release
+``ingress<n>_ready`` rises within 4 ``clk_core`` cycles, and register
+requests are taken from the 32nd cycle on. The register reset drops
+``reg_ack`` and ``reg_rdata`` without waiting for a ``clk_reg`` edge, and
+the host sees them low within one ``clk_reg`` period of the pin.
+
+The test pins set the mode as listed below. Both are 0 in functional use.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - every chain shifts one bit a clock, both clocks at 100 MHz
+
+With ``test_mode`` high both reset synchronizers are bypassed and the
+reset pins act directly on the logic, so the tester controls reset. The
+tester holds the reset pins while the chains shift and changes them only
+on a clock edge of their own domain.
+
+4 Scan chains
+=============
+
+Every flip-flop but the synchronizer stages is on a scan chain. The
+engine has 8 chains. The cluster has 9, because its ``clk_reg``
+flip-flops take a chain of their own so that no chain mixes clocks. Chain ``n`` (0 to 7) of the cluster enters engine 0 from the
+north, passes chain ``n`` of engines 0 to 3 in turn, leaves engine 3 at its
+south edge and returns north through a segment of the top's ``clk_core``
+flip-flops. Chain 8 holds the top's ``clk_reg`` flip-flops alone. The
+chains are listed below.
+
+.. list-table:: Cluster scan chains
+   :header-rows: 1
+   :widths: 10 12 18 18 42
+
+   * - Chain
+     - Clock
+     - In
+     - Out
+     - Length (flip-flops)
+   * - 0, 1
+     - ``clk_core``
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - 6,744
+   * - 2, 3
+     - ``clk_core``
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - 6,740
+   * - 4 to 6
+     - ``clk_core``
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - 6,739
+   * - 7
+     - ``clk_core``
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - 6,743
+   * - 8
+     - ``clk_reg``
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 85
+
+Each ``clk_core`` chain holds four engine chains of 1,561 or 1,562
+flip-flops and a top segment of 495 or 496. The lengths come from the
+chain reports of layouts E12 (12,491 flip-flops in the engine's 8
+chains) and C11 (4,049 top flip-flops, 3,964 of them on ``clk_core``).
+Which chain takes the longer engine or top segment is decided by the
+layout, so a rebuilt layout can give each chain another length between
+6,739 and 6,744, and the length of each chain is read from the delivered
+netlist. The kit's scan flip-flop has only an inverted output,
+so the chains invert at every flip-flop, and the repair steps may add
+inverters between flip-flops. The chains shift at 100 MHz, so a full
+load of the longest chain takes 6,744 cycles, 67.4 us. The scan shift
+test (``make scan-shift``) loads and unloads two patterns through every
+chain of both levels.
+
+5 Port budgets
+==============
+
+Each budget is the share of the period that is left outside the cluster,
+counted from the mean arrival of the port's clock at the cluster's
+registers. The minimum delay outside is 0 on every port, so no input may
+change before the clock edge reaches the cluster's registers. The budgets
+are listed below for both revisions, with the driving cell and load that
+sign-off assumes (BUFx4 stands for ``BUFx4_ASAP7_75t_R``).
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 24 10 6 12 11 11 13 13
+
+   * - Ports
+     - Clock
+     - Dir
+     - Share
+     - At 1.22 ns
+     - At 1.18 ns
+     - Driver
+     - Load
+   * - ``ingress<n>_valid``, ``_start``, ``_end``, ``_bytes``, ``_flow``,
+       ``_data``
+     - ``clk_core``
+     - in
+     - 45%
+     - 549 ps
+     - 531 ps
+     - BUFx4
+     -
+   * - ``ingress<n>_ready``
+     - ``clk_core``
+     - out
+     - 45%
+     - 549 ps
+     - 531 ps
+     -
+     - 4 fF
+   * - ``verdict<n>_valid``, ``_flow``, ``_action``
+     - ``clk_core``
+     - out
+     - 50%
+     - 610 ps
+     - 590 ps
+     -
+     - 15 fF
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - in
+     - 40% of 10 ns
+     - 4.0 ns
+     - 4.0 ns
+     - BUFx4
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     - out
+     - 40% of 10 ns
+     - 4.0 ns
+     - 4.0 ns
+     -
+     - 10 fF
+   * - ``scan_in[7:0]``
+     - ``clk_core``
+     - in
+     - 40%
+     - 488 ps, 4.0 ns in shift
+     - 472 ps, 4.0 ns in shift
+     - BUFx4
+     -
+   * - ``scan_out[7:0]``
+     - ``clk_core``
+     - out
+     - 40%
+     - 488 ps, 4.0 ns in shift
+     - 472 ps, 4.0 ns in shift
+     -
+     - 10 fF
+   * - ``scan_in[8]``
+     - ``clk_reg``
+     - in
+     - 40% of 10 ns
+     - 4.0 ns
+     - 4.0 ns
+     - BUFx4
+     -
+   * - ``scan_out[8]``
+     - ``clk_reg``
+     - out
+     - 40% of 10 ns
+     - 4.0 ns
+     - 4.0 ns
+     -
+     - 10 fF
+   * - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``,
+       ``scan_en``, ``test_mode``
+     -
+     - in
+     - none
+     -
+     -
+     - BUFx4
+     -
+
+The sign-off limits lock the payload, verdict and register budgets in the
+functional mode and the scan budgets in the shift mode, and the
+sign-off configuration holds each port to the same budget in the other
+mode. From ``rst_reg_n`` to ``reg_ack`` and ``reg_rdata`` the bound is one
+``clk_reg`` period, 10 ns, of which 6 ns are inside the cluster. Only the
+budgets at 1.22 ns have been signed off (run S04).
+
+6 Bump map
+==========
+
+The cluster needs the supply bumps below from the package. The lattice
+is the coarsest regular one, no finer than 50 um, at which the top's
+static drop meets its 2.0% share at the power of the 847 MHz revision
+(specification, section 9.2). It stays regular over the whole cluster,
+with no bump added or moved to suit the engines.
+
+.. list-table:: Supply bumps
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``VDD``
+     - ``VSS``
+   * - pitch, x and y
+     - 55 um
+     - 55 um
+   * - lattice point nearest the origin
+     - (0, 0), the cluster's origin
+     - (27.5, 27.5) um
+   * - pad
+     - 16 x 16 um
+     - 16 x 16 um
+   * - pads wholly on the outline
+     - 40
+     - 45
+
+Each pad feeds every M9 strap of its net that it overlaps. A pad that
+crosses the outline is shared with the neighbour and is not counted in
+the analysis. The top's worst drop on this lattice, and the shares of
+the 3% rail budget, are listed below.
+
+.. list-table:: Static drop on the 55 um lattice
+   :header-rows: 1
+   :widths: 36 14 14 12 24
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+     - Bound
+     - Run
+   * - top, at 1.22 ns power
+     - 1.89%
+     - 1.87%
+     - 2.0%
+     - C10
+   * - top, at 1.18 ns power
+     - not yet recorded
+     - not yet recorded
+     - 2.0%
+     - ``make ir-sum``
+   * - engine
+     - 0.51%
+     - 0.50%
+     - 1.0%
+     - S03
+   * - both levels summed
+     - not yet recorded
+     - not yet recorded
+     - 3%
+     - ``make ir-sum``
+
+.. note::
+
+   A final sign-off run is in progress. The signed-off drop figures are
+   those of the status table in the project README, which take precedence
+   over the table above.
+
+At 1.18 ns each drop is at most 1.034 times its figure at 1.22 ns, and
+only the dynamic part of the power grows, so the specification estimates
+the top's drop on this lattice at 1.95% at most (section 9.2).
+``make ir-sum`` records the drop beside the signed-off figure at three
+other registrations of the lattice (moved by half a pitch in x, by half
+a pitch in y, and by a quarter pitch in both) and on the plan's 100 um
+and 150 um maps. No run record yet holds the registrations of the 55 um
+lattice. Run C10 read the same grid at 1.22 ns power on the plan's maps,
+where the top's drop was 3.99% on ``VDD`` and 2.45% on ``VSS`` at 100 um
+and 7.94% and 6.12% at 150 um, and on the 50 um lattice at the same
+three registrations, where it lay between 1.33% and 1.80% on either
+rail.
+
+7 Power
+=======
+
+The power of each level on the testbench's workload, at TT, is listed
+below.
+
+.. list-table:: Power on the workload
+   :header-rows: 1
+   :widths: 24 18 18 20 20
+
+   * - Level
+     - At 1.22 ns
+     - Memories' part
+     - Run
+     - At 1.18 ns
+   * - engine, each
+     - 83.4 mW
+     - 94%
+     - S03, S05
+     - not yet recorded
+   * - top
+     - 33.8 mW
+     - 93%
+     - C09
+     - not yet recorded
+   * - cluster
+     - 367.2 mW
+     -
+     - S04
+     - not yet recorded
+
+The cluster figure is the four engines and the top together. Memory power
+is an estimate. The sign-off analysis adds the specification's 3 mW for
+each 256x64 macro and 2 mW for each register file (61 macros, 167 mW) to
+the internal power in the memories' own timing views, so memory power is
+counted about twice (specification, section 9). The power at 1.18 ns is
+measured by ``make ir-sum``, which first takes the engine's power at that
+period.
+
+8 Views
+=======
+
+``make handoff REV=820`` collects the views and files of a revision in
+``build/handoff/820/``, with a manifest that gives the checksum, source
+and maker of every file. ``REV=847`` does the same for the 847 MHz
+revision. The files are listed below.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents and source
+   * - ``gds/rxe_cluster.gds``
+     - the cluster's layout from ``make cluster-gds``, the top streamed
+       with each engine as its abstract and the engine's own GDS then
+       merged in its place
+   * - ``lef/rxe_cluster.lef``, ``lef/rxe_engine.lef``
+     - abstracts of both levels, written in the SS session
+   * - ``lib/rxe_cluster_{ss,tt,ff}.lib``, ``lib/rxe_engine_{ss,tt,ff}.lib``
+     - timing models of the routed levels on extracted wires, one corner
+       a session and from the SDC without its driving cells. The
+       cluster's reads the engine's model of the same corner.
+   * - ``verilog/rxe_cluster.v``, ``verilog/rxe_engine.v``
+     - netlists of the final stage, or of the timing ECO for the 847 MHz
+       engine
+   * - ``spef/<level>_{ss,tt,ff}.spef``
+     - parasitics from the level's sign-off run where its report names
+       the level's DEF, else from the views session
+   * - ``sdc/<level>_{func,shift}.sdc``
+     - the constraints of each mode as the routed level reads them, the
+       functional mode at the revision's period. The port budgets count
+       from a named reference register at the mean clock arrival.
+   * - ``eco/``
+     - the timing ECO's scripts and round table, 847 MHz only
+   * - ``view_check.txt``
+     - the result of ``make handoff-check``
+
+One corner is loaded in each session that writes a Liberty view, because
+with several loaded every view would take the slow corner's
+clock-to-output and hide hold misses at the top. ``make handoff-check``
+compares the cluster view's slack at two ingress and two verdict pins,
+setup at SS and hold at SS and FF, with flat timing of both netlists and
+their parasitics. The check has so far been run only on an 820 MHz
+hand-off collected before the closing layouts, where the largest
+difference was 3.90 ps against a limit of 5 ps, over 12 checks. It has
+not yet been run on a hand-off of layouts E12 and C11.
+
+Several views rest on estimates. The memories have typical-only timing
+views, derated by 10% in each direction, so memory paths are estimates,
+and their power comes from the fixed figures of section 7. The engine
+views that the cluster flow itself reads are made by ``make
+engine-views`` in the same way, one corner a session.
+
+9 Open items
+============
+
+The items below are open or listed at the time of writing.
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Item
+     - State
+     - Check
+   * - second trigger inside a repetition run (review DR-17)
+     - listed miss. For ``user[a-z]{6,8}1234``, ``userqquservwxyzz1234`` is
+       missed, because a checker follows only the first trigger of a run
+       (specification, section 3.4).
+     - ``make known-misses``
+   * - 847 MHz revision
+     - not signed off at either level. The engine's timing ECO works on
+       the routed 820 MHz database and keeps its ports, pins, pin order,
+       outline and logic. It has so far been run only on the engine
+       database from before the RTL change of review DR-25, where its
+       first round found nothing to repair (sign-off setup +148.9 ps at
+       SS and hold +9.6 ps at FF, at 1.18 ns). It has not yet been run on
+       the closing database (layout E12), and no run record holds it
+       yet. The cluster has no ECO stage yet, so ``make handoff REV=847``
+       stops.
+     - ``make engine-eco``, sign-off of each level at
+       ``period_ps=1180``
+   * - drop at 1.18 ns power, summed drop, and the 55 um lattice at
+       other registrations
+     - not yet recorded
+     - ``make ir-sum``
+   * - view check of the hand-off of layouts E12 and C11
+     - not yet run
+     - ``make handoff REV=820``, ``make handoff-check``
+   * - memory timing and power
+     - estimates, typical-only views and fixed power figures
+     -
+   * - insertion delay of ``clk_reg``, spacing around the outline,
+       rotated placement
+     - not yet recorded
+     -
+
+The sign-off pending list has no rows at present.
