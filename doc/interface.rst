@@ -439,6 +439,10 @@ held and performed after the release. If the core reset falls on an access
 that the core has performed but not yet acknowledged, the access is performed
 again after the release. Every register access is safe to repeat: writes set
 the same value, and reads have no effect but the counter snapshot.
+A table write that the core reset cuts is either performed in full or not at
+all. In particular a checker's setting word and the node of its events change
+together, so a checker never runs new settings with its old node (review
+DR-25).
 
 8.2 Register reset
 ------------------
