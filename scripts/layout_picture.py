@@ -4,8 +4,9 @@
 # ======================================================================
 
 # Run with KLayout's Python: $PYTHON_EXE scripts/layout_picture.py GDS PNG.
-# Only the signal layers M2 to M7 are drawn, in solid colours, so that
-# the engines, the strip and the top's M7 routes stand out.
+# Only the layers M2 to M6 are drawn, in solid colours, so that the
+# engines and the strip stand out. M7 is left out because the top's
+# packed supply straps cover the engines on it.
 
 import sys
 
@@ -22,8 +23,8 @@ top = layout.cell("rxe_cluster")
 view.select_cell(top.cell_index(), index)
 view.clear_layers()
 
-# Kit layer numbers of M2 to M7
-colours = {20: 0x3060FF, 30: 0x30C060, 40: 0xE0C020, 50: 0xE06020, 60: 0xC040C0, 70: 0x40D0E0}
+# Kit layer numbers of M2 to M6
+colours = {20: 0x3060FF, 30: 0x30C060, 40: 0xE0C020, 50: 0xE06020, 60: 0xC040C0}
 
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
