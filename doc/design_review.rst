@@ -205,8 +205,8 @@ are described in the verification document.
        the package: the coarsest regular lattice, no finer than 50 um,
        at which the top's drop meets its 2.0% share at the power of the
        847 MHz revision (specification 9.2).
-     - ``make ir-sum`` (the derived lattice, judged); the ir runs at 50,
-       55, 60 and 70 um (runs C09 and C10)
+     - ``make ir-sum`` (the derived lattice, judged: 2.41% and 1.46%
+       summed in run S07); the ir runs at 50 to 70 um (runs C09 and C10)
    * - DR-21
      - serious
      - From the bump review: the drop depends on where the lattice falls
@@ -235,7 +235,7 @@ are described in the verification document.
        add buffers.
      - The lattice is derived at the 1.18 ns power of both levels.
      - ``make ir-sum`` (recorded: the derived lattice with the engines'
-       and the top's power at 1.18 ns)
+       and the top's power at 1.18 ns, 1.93% and 1.94% in run S07)
    * - DR-24
      - moderate
      - From the bump review: the summed drop took the top's drop at each

@@ -556,7 +556,7 @@ functional mode and the scan budgets in the shift mode, and the
 sign-off configuration holds each port to the same budget in the other
 mode. From ``rst_reg_n`` to ``reg_ack`` and ``reg_rdata`` the bound is one
 ``clk_reg`` period, 10 ns, of which 6 ns are inside the cluster. Only the
-budgets at 1.22 ns have been signed off (run S04).
+budgets at 1.22 ns have been signed off (run S07).
 
 6 Bump map
 ==========
@@ -602,44 +602,60 @@ the 3% rail budget, are listed below.
      - Bound
      - Run
    * - top, at 1.22 ns power
-     - 1.89%
-     - 1.87%
+     - 1.90%
+     - 1.90%
      - 2.0%
-     - C10
+     - S07
    * - top, at 1.18 ns power
-     - not yet recorded
-     - not yet recorded
+     - 1.93%
+     - 1.94%
      - 2.0%
-     - ``make ir-sum``
+     - ``make ir-sum``, S07
    * - engine
      - 0.51%
      - 0.50%
      - 1.0%
-     - S03
-   * - both levels summed
-     - not yet recorded
-     - not yet recorded
+     - S06
+   * - both levels summed, at 1.18 ns power
+     - 2.45%
+     - 1.49%
      - 3%
-     - ``make ir-sum``
+     - ``make ir-sum``, S07
 
-.. note::
+The figures at 1.22 ns are those of the closing sign-off run S07, and those
+at 1.18 ns were measured by ``make ir-sum`` in the same run, with the
+engine's power taken at 1.18 ns.
 
-   A final sign-off run is in progress. The signed-off drop figures are
-   those of the status table in the project README, which take precedence
-   over the table above.
+``make ir-sum`` records the drop beside the signed-off figure at three other
+registrations of the lattice and on the plan's 100 um and 150 um maps. In
+the closing run (record S06) the top's worst drop read as below, at 1.22 ns
+power.
 
-At 1.18 ns each drop is at most 1.034 times its figure at 1.22 ns, and
-only the dynamic part of the power grows, so the specification estimates
-the top's drop on this lattice at 1.95% at most (section 9.2).
-``make ir-sum`` records the drop beside the signed-off figure at three
-other registrations of the lattice (moved by half a pitch in x, by half
-a pitch in y, and by a quarter pitch in both) and on the plan's 100 um
-and 150 um maps. No run record yet holds the registrations of the 55 um
-lattice. Run C10 read the same grid at 1.22 ns power on the plan's maps,
-where the top's drop was 3.99% on ``VDD`` and 2.45% on ``VSS`` at 100 um
-and 7.94% and 6.12% at 150 um, and on the 50 um lattice at the same
-three registrations, where it lay between 1.33% and 1.80% on either
-rail.
+.. list-table:: Recorded drop of the top
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Bump map
+     - ``VDD``
+     - ``VSS``
+   * - 55 um, moved 27.5 um in x
+     - 1.92%
+     - 1.83%
+   * - 55 um, moved 27.5 um in y
+     - 1.79%
+     - 1.98%
+   * - 55 um, moved 13.75 um in x and y
+     - 1.36%
+     - 1.80%
+   * - 100 um
+     - 4.00%
+     - 2.45%
+   * - 150 um
+     - 7.95%
+     - 6.13%
+
+The moved lattices were not run at 1.18 ns power, where the worst of them
+may pass 2.0%, so the cluster's origin must be on a lattice point.
 
 7 Power
 =======
@@ -657,20 +673,20 @@ below.
      - Run
      - At 1.18 ns
    * - engine, each
-     - 83.4 mW
+     - 83.5 mW
      - 94%
-     - S03, S05
-     - not yet recorded
+     - S06
+     - 84.9 mW
    * - top
-     - 33.8 mW
+     - 33.7 mW
      - 93%
-     - C09
-     - not yet recorded
+     - S07
+     - 34.5 mW
    * - cluster
-     - 367.2 mW
+     - 367.7 mW
      -
-     - S04
-     - not yet recorded
+     - S07
+     - 374 mW
 
 The cluster figure is the four engines and the top together. Memory power
 is an estimate. The sign-off analysis adds the specification's 3 mW for
@@ -755,19 +771,16 @@ The items below are open or listed at the time of writing.
    * - 847 MHz revision
      - not signed off at either level. The engine's timing ECO works on
        the routed 820 MHz database and keeps its ports, pins, pin order,
-       outline and logic. It has so far been run only on the engine
-       database from before the RTL change of review DR-25, where its
-       first round found nothing to repair (sign-off setup +148.9 ps at
-       SS and hold +9.6 ps at FF, at 1.18 ns). It has not yet been run on
-       the closing database (layout E12), and no run record holds it
-       yet. The cluster has no ECO stage yet, so ``make handoff REV=847``
-       stops.
+       outline and logic. On the closing engine database (layout E12) its first round found
+       nothing to repair (run X01: sign-off setup +124.0 ps at SS and
+       hold +10.5 ps at FF, at 1.18 ns). The cluster has no ECO stage
+       yet, so ``make handoff REV=847`` stops.
      - ``make engine-eco``, sign-off of each level at
        ``period_ps=1180``
-   * - drop at 1.18 ns power, summed drop, and the 55 um lattice at
-       other registrations
-     - not yet recorded
-     - ``make ir-sum``
+   * - clock arrival across levels
+     - fails at SS: a top port register is clocked 63.7 ps from the mean
+       arrival against the 61 ps bar (run S07); flat timing passes
+     - ``make clock-tree-check``
    * - view check of the hand-off of layouts E12 and C11
      - not yet run
      - ``make handoff REV=820``, ``make handoff-check``
@@ -779,4 +792,4 @@ The items below are open or listed at the time of writing.
      - not yet recorded
      -
 
-The sign-off pending list has no rows at present.
+The sign-off pending list holds the clock arrival item above.

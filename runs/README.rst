@@ -194,6 +194,46 @@ cells, taps and memories over the core.
      - 0
      - 25,021
      - 82.7%
+   * - C09
+     - GDS
+     - ir only
+     - 0.072 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - 23,148
+     - 82.6%
+   * - C10
+     - GDS
+     - ir, DRC only
+     - 0.072 (flow)
+     - 0
+     - not run
+     - 0
+     - 0
+     - 23,038
+     - 82.6%
+   * - E12
+     - GDS, views
+     - PASS
+     - 0.164
+     - 0
+     - 0.0105
+     - 0
+     - 0
+     - 39,794
+     - 57.3%
+   * - C11
+     - GDS
+     - PASS
+     - 0.173
+     - 0
+     - 0.0130
+     - 0
+     - 0
+     - 24,535
+     - 82.7%
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -315,6 +355,19 @@ The records are listed below.
    * - C08
      - Cluster on the frozen engine: engine rows on the M4 pitch, one M7
        mesh, M5 straps clear of the engine pins, bumps as 16 um pads.
+   * - C09
+     - The top's drop broken down along its path, power and buffers
+       accounted; M6 to M7 vias at the deck's cut spacing, M7 at half
+       pitch, M9 at its spacing limit.
+   * - C10
+     - M7 pairs packed over the engines; the bump lattice derived at
+       55 um from ir runs at 50 to 70 um, other registrations and the
+       plan's maps.
+   * - E12, C11
+     - Closing layouts of both levels, with the RTL change of review
+       DR-25, built by the closing ``make signoff`` (record S06).
+   * - X01
+     - First 847 MHz ECO round of the closing engine: nothing to repair.
 
 3 Files
 =======
@@ -357,3 +410,15 @@ The runs below judged the design as a whole rather than one layout stage.
      - whole sign-off of the cluster (C08)
      - OPEN on the static drop alone (3.99% and 5.63%); 28 checks
        pass; mutants 27 of 30 and 20 of 20; figures recorded
+   * - S05
+     - whole sign-off of the engine (E11) rebuilt on a new machine
+     - PASS; the power breakdown for run C09
+   * - S06
+     - closing ``make signoff``, engine (E12)
+     - PASS; setup +0.164 ns, hold +0.0105 ns, mutants 28 of 30 and
+       20 of 20; figures recorded
+   * - S07
+     - closing ``make signoff``, cluster (C11), 55 um bump lattice
+     - PASS (29 checks); drop 1.90% and 1.90%; mutants 27 of 30 and
+       20 of 20; figures recorded; the own clock arrival check fails
+       at SS (63.7 ps against 61 ps)

@@ -5,37 +5,37 @@ rxe_cluster,bench_events_per_cycle,0.931
 rxe_cluster,bench_verdict_latency_cycles,11
 rxe_cluster,bench_workload_end_ns,25881.1
 rxe_cluster,bench_workload_start_ns,18558.6
-rxe_cluster,cell_area_um2,3502.33
+rxe_cluster,cell_area_um2,3477.18
 rxe_cluster,cluster_gbps_at_847mhz,108.213
 rxe_cluster,core_area_um2,145830
 rxe_cluster,die_area_um2,146712
 rxe_cluster,excepted_endpoints,487
 rxe_cluster,exceptions,11
-rxe_cluster,hold_slack_ns,0.012945
+rxe_cluster,hold_slack_ns,0.013034
 rxe_cluster,max_delays_ns,11.22
 rxe_cluster,period_ns,1.22
-rxe_cluster,power_mw,367.248
-rxe_cluster,setup_slack_ns,0.201226
-rxe_cluster,synth_cells,16080
+rxe_cluster,power_mw,367.702
+rxe_cluster,setup_slack_ns,0.173351
+rxe_cluster,synth_cells,16258
 rxe_cluster,timed_endpoints,18594
 rxe_cluster,verdict_latency_cycles,11
-rxe_cluster,wire_length_um,242640
+rxe_cluster,wire_length_um,235065
 rxe_engine,bench_cluster_bits_per_cycle,127.76
 rxe_engine,bench_engine_bits_per_cycle,31.927
 rxe_engine,bench_events_per_cycle,0.931
 rxe_engine,bench_verdict_latency_cycles,11
 rxe_engine,bench_workload_end_ns,25881.1
 rxe_engine,bench_workload_start_ns,18558.6
-rxe_engine,cell_area_um2,7601.79
+rxe_engine,cell_area_um2,7504.15
 rxe_engine,core_area_um2,28364.8
 rxe_engine,die_area_um2,28763.4
 rxe_engine,engine_gbps_at_847mhz,27.0422
 rxe_engine,excepted_endpoints,0
 rxe_engine,exceptions,2
-rxe_engine,hold_slack_ns,0.009557
+rxe_engine,hold_slack_ns,0.01046
 rxe_engine,period_ns,1.22
-rxe_engine,power_mw,83.3656
-rxe_engine,setup_slack_ns,0.188858
-rxe_engine,synth_cells,27938
+rxe_engine,power_mw,83.4574
+rxe_engine,setup_slack_ns,0.164023
+rxe_engine,synth_cells,27770
 rxe_engine,timed_endpoints,52944
-rxe_engine,wire_length_um,289831
+rxe_engine,wire_length_um,289386
