@@ -182,10 +182,14 @@ The clock arrival check across levels failed at SS: a top port register
 (``u_alert_log.alert_q[48]``) is clocked 63.7 ps from the mean arrival of
 all port registers, against the 61 ps bar; at FF the worst is 40.4 ps.
 The top's registers arrive at 552.4 ps on average and the engines' at
-509 to 516 ps, so the cluster's tree, balanced on the views of engine
-E12, clocks the top about 40 ps late (with engine E11 the worst was
-33.1 ps). Flat timing, which counts this skew, passes. The item is a
-row of ``signoff/pending``; the fix belongs in the cluster's tree.
+509 to 516 ps. The cluster's tree balances the engines' clock pins
+alone (313 to 319 ps at SS, as with engine E11), while the clock latency
+inside engine E12 is 219.3 ps against 250.9 ps in E11, so the engines'
+registers now arrive 41 to 47 ps before the top's mean (22 ps with E11,
+when the worst port register was 33.1 ps off). Flat timing, which counts
+this skew, passes. The item is a row of ``signoff/pending``. The fix
+belongs in the cluster's tree: delay each engine's clock pin by the
+shortfall of the view's latency after the tree is built.
 
 6 Not checked
 =============
