@@ -187,9 +187,12 @@ alone (313 to 319 ps at SS, as with engine E11), while the clock latency
 inside engine E12 is 219.3 ps against 250.9 ps in E11, so the engines'
 registers now arrive 41 to 47 ps before the top's mean (22 ps with E11,
 when the worst port register was 33.1 ps off). Flat timing, which counts
-this skew, passes. The item is a row of ``signoff/pending``. The fix
-belongs in the cluster's tree: delay each engine's clock pin by the
-shortfall of the view's latency after the tree is built.
+this skew, passes. The item is a row of ``signoff/pending``. A trial
+after the run put two buffers in series on each engine's clock pin after
+the tree, which brought the engines' registers to 7 to 13 ps from the
+top's mean, but the cluster's setup slack in the flow fell from +57.8 to
++8.3 ps and it gained 2,500 buffers, so it was not kept. The top's tree
+is to be shortened instead.
 
 6 Not checked
 =============
