@@ -258,3 +258,109 @@ proc report_engine_latency {view report} {
   close $channel
   puts "engine latency ([file tail $view]): [join $lines {, }] ps"
 }
+
+# ----------------------------------------------------------------------
+# Engine clock pins
+# ----------------------------------------------------------------------
+
+# The tree builder balances each engine's clock pin against the top's
+# registers with the latency of the engine's view, but the engines'
+# registers then arrive ahead of the top's: in layout C11 by 19 to 25 ps
+# on the tree's estimate and by 41 to 47 ps once routed and extracted,
+# since the long nets to the engine pins go onto M6 and M7 and lose more
+# delay than the top's short leaf nets. The clock arrival check across
+# the levels holds the port registers of both sides within 61 ps of their
+# common mean.
+#
+# Each engine whose registers the estimate puts more than a few ps ahead
+# of AIM gets a short chain of buffers in front of its clock pin: of the
+# chains in CHAINS (lists of masters), the one that brings the estimate
+# nearest AIM, or none if none comes nearer than the pin as built. Only
+# delay can be added here; an engine that is late stays as it is.
+proc aim_engine_clocks {view aim chains report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set latency [view_clock_latency $view]
+
+  set lines {}
+  foreach name $::engine_names {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk_core]
+    set net [$pin getNet]
+    set driver [output_iterm $net]
+    if {$driver eq "NULL"} {
+      error "engine clocks: $name/clk_core has no driver"
+    }
+    lassign [inst_centre [$driver getInst]] x y
+
+    estimate_parasitics -placement
+    set before [expr {[late_arrival $pin] + $latency - [register_mean_arrival]}]
+    set best {}
+    set best_offset $before
+    if {$before < $aim} {
+      foreach chain $chains {
+        set made [engine_clock_chain $name $pin $net $chain $x $y]
+        estimate_parasitics -placement
+        set offset [expr {[late_arrival $pin] + $latency - [register_mean_arrival]}]
+        remove_engine_clock_chain $pin $net $made
+        if {abs($offset - $aim) < abs($best_offset - $aim)} {
+          set best $chain
+          set best_offset $offset
+        }
+      }
+    }
+    if {[llength $best]} {
+      engine_clock_chain $name $pin $net $best $x $y
+    }
+    lappend lines [format "%-10s before %+7.1f ps, after %+7.1f ps, aim %+.1f ps, chain {%s}" \
+      $name $before $best_offset $aim [join $best { }]]
+  }
+  estimate_parasitics -placement
+
+  set channel [open $report w]
+  puts $channel "engine registers against the top's clk_core register mean, late arrival, view latency $latency ps:"
+  foreach line $lines {
+    puts $channel "  $line"
+  }
+  close $channel
+  foreach line $lines {
+    puts "engine clocks: $line"
+  }
+}
+
+# Puts a chain of buffers of MASTERS between NET and the engine pin PIN,
+# at X Y, and returns the buffers and nets made
+proc engine_clock_chain {name pin net masters x y} {
+  set block [ord::get_db_block]
+  set made {}
+  set feed $net
+  $pin disconnect
+  set index 0
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "engine clocks: no master $master_name"
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_clock_delay_$index]
+    set out [odb::dbNet_create $block ${name}_clock_delay_net_$index]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend made $buffer $out
+    set feed $out
+    incr index
+  }
+  $pin connect $feed
+  return $made
+}
+
+proc remove_engine_clock_chain {pin net made} {
+  $pin disconnect
+  foreach {buffer out} $made {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  $pin connect $net
+}

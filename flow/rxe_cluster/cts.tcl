@@ -54,6 +54,18 @@ aim_at_signoff
 # Memories back on the tree, timed
 attach_memory_clocks $detached BUFx12f_ASAP7_75t_L
 
+# Engine clock pins delayed toward the top's registers. The aim of 0 ps
+# on the tree's estimate leaves the routed engines about 20 ps ahead of
+# the top's mean (the estimate read 20 to 24 ps later than routing in
+# layout C11), which halves the gap at the port registers and keeps the
+# setup margin of the engine-to-top paths, the top's tightest.
+set engine_clock_chains {
+  {BUFx2_ASAP7_75t_L} {BUFx3_ASAP7_75t_L} {BUFx4_ASAP7_75t_L} {BUFx6f_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} {BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+}
+aim_engine_clocks $::env(FLOW_ENGINE_VIEW)_ss.lib 0.0 $engine_clock_chains $out_dir/engine_clocks.rpt
+
 detailed_placement
 global_connect
 
