@@ -87,6 +87,21 @@ ECO_EQUIV_LIB_LIST = $(subst $(empty) ,$(comma) ,$(strip $(foreach lib,$(ECO_EQU
 ECO_EQUIV_DIFFERS := 1
 
 # ======================================================================
+# Timing ECO of the cluster
+# ======================================================================
+
+# The cluster's netlists are proved against the frozen one by the
+# engine's ECO job, with the slow view of the ECO engine, whose four
+# copies are boxes with their inputs compared. The cluster has two
+# clocks, so both are named and the pulse rule is off, which leaves
+# glitches and crossings unjudged. The ECO leaves the clock trees as they
+# are. eqcheck refuses a path through a symbolic link, so the view is
+# named by its real path once it is written.
+CLUSTER_ECO_EQUIV_LIBS      = $(ECO_EQUIV_LIBS) $(realpath $(ECO_ENGINE_VIEW)_ss.lib)
+CLUSTER_ECO_EQUIV_LIB_LIST  = $(subst $(empty) ,$(comma) ,$(strip $(foreach lib,$(CLUSTER_ECO_EQUIV_LIBS),'$(lib)')))
+CLUSTER_ECO_EQUIV_EDITS    := -e "s|^clock: .*|clock: ['clk_core', 'clk_reg']|" -e "/^clock:/a control_rule: off"
+
+# ======================================================================
 # Hand-off views
 # ======================================================================
 
