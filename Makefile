@@ -458,9 +458,13 @@ ENGINE_SIGNOFF  ?= $(BUILD)/signoff/rxe_engine
 CLUSTER_SIGNOFF ?= $(BUILD)/signoff/rxe_cluster
 HIER_THREADS    := 4
 
-FLAT_ENV := FLAT_PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=$(HIER_THREADS) \
-  FLAT_TOP_NETLIST=$(CLUSTER_DIR)/final/$(CLUSTER).v FLAT_TOP_SPEF_DIR=$(CLUSTER_SIGNOFF)/parasitics \
-  FLAT_ENGINE_NETLIST=$(ENGINE_DIR)/final/$(ENGINE).v FLAT_ENGINE_SPEF_DIR=$(ENGINE_SIGNOFF)/parasitics \
+FLAT_TOP_NETLIST    ?= $(CLUSTER_DIR)/final/$(CLUSTER).v
+FLAT_ENGINE_NETLIST ?= $(ENGINE_DIR)/final/$(ENGINE).v
+FLAT_PERIOD_PS      ?= 1220
+
+FLAT_ENV := FLAT_PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=$(HIER_THREADS) PERIOD_PS=$(FLAT_PERIOD_PS) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF_DIR=$(CLUSTER_SIGNOFF)/parasitics \
+  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF_DIR=$(ENGINE_SIGNOFF)/parasitics \
   FLAT_SDC=$(CLUSTER_SDC)
 
 .PHONY: flat-timing clock-tree-check slvt-check utilization-check ir-sum hier-checks hier-selftest
@@ -512,9 +516,10 @@ IR_ARGS       := $(CLUSTER_DIR)/final/$(CLUSTER).def $(ENGINE_LEF)
 ENGINE_ECO_POWER := $(HIER_DIR)/engine_$(ECO_PERIOD_PS)
 ECO_POWER_VARS   := -D period_ps=$(ECO_PERIOD_PS) -D "workload=test=workload +period_ns=$(shell python3 -c 'print($(ECO_PERIOD_PS) / 1000)')"
 
-# The recorded maps need the engine's own run for its power. The run at
-# the 847 MHz period measures the engine's power at that period first.
-.PHONY: ir-records ir-eco ir-report
+# The recorded maps need the engine's own run for its power. The 847 MHz
+# revision's drop is judged by its own sign-off runs (eco-ir-sum), and
+# ir-eco only records the 820 MHz layouts at the power of 1.18 ns.
+.PHONY: ir-records ir-eco ir-eco-report ir-report
 ir-records:
 	mkdir -p $(HIER_DIR)
 	for map in $(RECORDED_MAPS); do \
@@ -533,17 +538,18 @@ ir-eco:
 	  --only ir -j 2 --out $(HIER_DIR)/ir_$(ECO_PERIOD_PS) > $(HIER_DIR)/ir_$(ECO_PERIOD_PS).log 2>&1 || true
 	test -s $(HIER_DIR)/ir_$(ECO_PERIOD_PS)/report.json
 
+ir-eco-report: ir-eco
+	scripts/ir_sum.py --record $(ENGINE_ECO_POWER) $(HIER_DIR)/ir_$(ECO_PERIOD_PS) $(IR_ARGS)
+
 ir-report:
 	{ for map in $(RECORDED_MAPS); do \
 	    echo "recorded, bump map $$map, 1.22 ns power:"; \
 	    scripts/ir_sum.py --record $(ENGINE_SIGNOFF) $(HIER_DIR)/ir_$$map $(IR_ARGS) || exit 1; \
-	  done; \
-	  echo "recorded, bump map $(BUMP_PITCH), $(ECO_PERIOD_PS) ps power:"; \
-	  scripts/ir_sum.py --record $(ENGINE_ECO_POWER) $(HIER_DIR)/ir_$(ECO_PERIOD_PS) $(IR_ARGS); } | tee $(HIER_DIR)/ir_sum_recorded.txt
+	  done; } | tee $(HIER_DIR)/ir_sum_recorded.txt
 	scripts/ir_sum.py $(ENGINE_SIGNOFF) $(CLUSTER_SIGNOFF) $(IR_ARGS) | tee $(HIER_DIR)/ir_sum.txt
 
 ir-sum:
-	$(MAKE) --no-print-directory ir-records ir-eco
+	$(MAKE) --no-print-directory ir-records
 	$(MAKE) --no-print-directory ir-report
 
 # The bump files under signoff/bumps/ are generated from the cluster
@@ -600,12 +606,16 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 # Steps of one group run side by side, and groups one after another. A
 # group's steps need only what earlier groups built: the cluster's run
 # needs the engine's own run, and flat timing both runs' parasitics.
+#
+# The 847 MHz revision follows in the same groups: the engine's ECO once
+# the frozen engine is built, the cluster's ECO on the ECO engine's views,
+# then a whole sign-off of each ECO level and the checks across both.
 SIGNOFF_GROUPS := \
   layout:engine-gds,engine-views,cluster-final,cluster-gds \
-  bumps:cluster-bumps-check \
-  engine-signoff:signoff-engine+ir-eco:ir-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+known-misses:known-misses \
-  cluster-signoff:signoff-cluster+ir-records:ir-records+slvt-share:slvt-check+utilization:utilization-check \
-  ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest
+  bumps:cluster-bumps-check+engine-eco:engine-eco,engine-eco-views \
+  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+cluster-eco:cluster-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+known-misses:known-misses+engine-eco-checks:engine-eco-equiv,engine-eco-frozen-check \
+  cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+ir-records:ir-records+slvt-share:slvt-check+utilization:utilization-check+cluster-eco-checks:cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
+  ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+eco-ir-sum:eco-ir-sum+eco-flat-timing:eco-flat-timing+eco-clock-tree:eco-clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest,engine-eco-selftest,cluster-eco-selftest
 
 .PHONY: signoff signoff-engine signoff-cluster
 signoff:
@@ -634,5 +644,52 @@ signoff-engine:
 
 signoff-cluster:
 	$(SIGNOFF) run signoff/rxe_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CLUSTER_SIGNOFF)
+
 include eco/rules.mk
+include eco/cluster.mk
 include flow/handoff.mk
+
+# ======================================================================
+# Sign-off of the 847 MHz revision
+# ======================================================================
+
+ENGINE_ECO_SIGNOFF    ?= $(BUILD)/signoff/rxe_engine_eco
+CLUSTER_ECO_SIGNOFF   ?= $(BUILD)/signoff/rxe_cluster_eco
+ENGINE_ECO_POWER_FILE := $(BUILD)/signoff/rxe_engine_eco_power.toml
+ECO_HIER_DIR          := $(BUILD)/hier_eco
+
+.PHONY: signoff-engine-eco signoff-cluster-eco
+signoff-engine-eco:
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ENGINE_ECO_SIGNOFF)
+
+# The cluster's drop takes each engine's power from the ECO engine's own
+# whole run at 1.18 ns
+signoff-cluster-eco:
+	scripts/ir_sum.py --power-file $(ENGINE_ECO_SIGNOFF) > $(ENGINE_ECO_POWER_FILE)
+	$(SIGNOFF) run $(CLUSTER_ECO_CONFIG) -D engine_power=$(ENGINE_ECO_POWER_FILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	  --out $(CLUSTER_ECO_SIGNOFF)
+
+# The checks across the hierarchy, on the ECO layouts at 1.18 ns and on
+# the parasitics of their sign-off runs. The reset check and the setting
+# test run on the RTL, which the ECO does not change.
+ECO_HIER_VARS := HIER_DIR=$(ECO_HIER_DIR) FLAT_PERIOD_PS=$(ECO_PERIOD_PS) \
+  FLAT_TOP_NETLIST=$(CLUSTER_ECO_FINAL)/$(CLUSTER).v FLAT_ENGINE_NETLIST=$(ECO_FINAL)/$(ENGINE).v \
+  CLUSTER_SIGNOFF=$(CLUSTER_ECO_SIGNOFF) ENGINE_SIGNOFF=$(ENGINE_ECO_SIGNOFF)
+
+.PHONY: eco-flat-timing eco-clock-tree-check eco-slvt-check eco-ir-sum eco-scan-shift
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing $(ECO_HIER_VARS)
+
+eco-clock-tree-check:
+	$(MAKE) --no-print-directory clock-tree-check $(ECO_HIER_VARS)
+
+eco-slvt-check:
+	scripts/slvt_share.py engine=$(ECO_FINAL)/$(ENGINE).v top=$(CLUSTER_ECO_FINAL)/$(CLUSTER).v
+
+eco-ir-sum:
+	mkdir -p $(ECO_HIER_DIR)
+	scripts/ir_sum.py $(ENGINE_ECO_SIGNOFF) $(CLUSTER_ECO_SIGNOFF) $(CLUSTER_ECO_FINAL)/$(CLUSTER).def $(ECO_ENGINE_LEF) \
+	  | tee $(ECO_HIER_DIR)/ir_sum.txt; test $${PIPESTATUS[0]} -eq 0
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(BUILD)/scan_shift_eco SCAN_ENGINE=$(ECO_LAST) SCAN_CLUSTER=$(CLUSTER_ECO_LAST)

@@ -182,8 +182,8 @@ engine-eco-frozen-check: $(ECO_FINAL)/$(ENGINE).def
 # ----------------------------------------------------------------------
 
 # A copy of the frozen DEF with a memory moved, one with a supply strap
-# cut, and a copy of the frozen netlist with the inverter that drives
-# verdict_valid made a buffer must each fail
+# cut, and a copy of the frozen netlist with the buffer that drives
+# verdict_valid made an inverter must each fail
 ECO_SELFTEST := $(ECO_DIR)/selftest
 
 .PHONY: engine-eco-selftest
@@ -200,7 +200,7 @@ engine-eco-selftest: $(ENGINE_FINAL)/$(ENGINE).def $(ECO_FROZEN_NET)
 	grep -q "^FAIL eco_frozen_supply" $(ECO_SELFTEST)/cut_strap.log
 	@echo "selftest: cut strap caught"
 	python3 scripts/netlist_copy.py $(ECO_FROZEN_NET) $(ECO_SELFTEST)/changed_gate.v --top $(ENGINE) \
-	  --swap-driver verdict_valid BUFx2_ASAP7_75t_R
+	  --swap-driver verdict_valid INVx2_ASAP7_75t_L
 	$(call eco_equivalence_inputs,$(ECO_SELFTEST)/equiv,$(ECO_SELFTEST)/changed_gate.v)
 	$(call equivalence_run,$(ECO_SELFTEST)/equiv)
 	@test "$$(cat $(ECO_SELFTEST)/equiv/exit_code)" = $(ECO_EQUIV_DIFFERS) \

@@ -13,13 +13,13 @@ def fail(message):
     sys.exit(f"spoil_def: {message}")
 
 
-# The first memory of the COMPONENTS section moves right by DISTANCE
-# database units
-def move_macro(text, distance):
-    pattern = re.compile(r"^(\s*-\s+(\S+)\s+(fakeram\S*|fakeregfile\S*)\s+\+\s*\w+\s*\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.M)
+# The first macro of the COMPONENTS section whose master matches MASTERS
+# moves right by DISTANCE database units
+def move_macro(text, distance, masters):
+    pattern = re.compile(rf"^(\s*-\s+(\S+)\s+({masters})\s+\+\s*\w+\s*\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.M)
     match = pattern.search(text)
     if not match:
-        fail("no memory in the COMPONENTS section")
+        fail(f"no macro of {masters} in the COMPONENTS section")
     moved = int(match.group(4)) + distance
     print(f"spoil_def: {match.group(2)} moved from x {match.group(4)} to {moved}")
     return text[:match.start()] + match.group(1) + str(moved) + match.group(5) + text[match.end():]
@@ -43,6 +43,8 @@ def main():
     parser.add_argument("start")
     parser.add_argument("output")
     parser.add_argument("--move-macro", type=int, metavar="DBU", help="moves the first memory right by so many units")
+    parser.add_argument("--master", default=r"fakeram\S*|fakeregfile\S*", metavar="REGEX",
+                        help="masters that --move-macro picks from, the memories by default")
     parser.add_argument("--cut-strap", action="store_true", help="drops the first M6 stripe of a supply net")
     args = parser.parse_args()
     if (args.move_macro is None) == (not args.cut_strap):
@@ -50,7 +52,7 @@ def main():
 
     with open(args.start) as channel:
         text = channel.read()
-    text = move_macro(text, args.move_macro) if args.move_macro is not None else cut_strap(text)
+    text = move_macro(text, args.move_macro, args.master) if args.move_macro is not None else cut_strap(text)
     with open(args.output, "w") as channel:
         channel.write(text)
 
