@@ -18,7 +18,8 @@ HANDOFF_ENGINE_FINAL  ?= $(ECO_FINAL)
 HANDOFF_CLUSTER_FINAL ?= $(BUILD)/eco/$(CLUSTER)/final
 HANDOFF_ENGINE_RUNS   ?= $(sort $(wildcard $(ECO_DIR)/*/signoff))
 HANDOFF_CLUSTER_RUNS  ?= $(sort $(wildcard $(BUILD)/eco/$(CLUSTER)/*/signoff))
-HANDOFF_ECO_FILES     := $(sort $(wildcard eco/*.tcl)) $(ECO_TABLE)
+HANDOFF_ECO_FILES     := $(sort $(wildcard eco/*.tcl eco/*.mk))
+HANDOFF_ECO_TABLES    := $(ECO_TABLE) $(CLUSTER_ECO_TABLE)
 HANDOFF_MISSING_HINT  := The cluster of this revision comes from its own ECO stage in $(HANDOFF_CLUSTER_FINAL), and the 820 MHz cluster is not used in its place.
 else
 HANDOFF_PERIOD_PS     := 1220
@@ -27,6 +28,7 @@ HANDOFF_CLUSTER_FINAL ?= $(CLUSTER_FINAL)
 HANDOFF_ENGINE_RUNS   ?= $(ENGINE_SIGNOFF)
 HANDOFF_CLUSTER_RUNS  ?= $(CLUSTER_SIGNOFF)
 HANDOFF_ECO_FILES     :=
+HANDOFF_ECO_TABLES    :=
 HANDOFF_MISSING_HINT  :=
 endif
 
@@ -38,7 +40,7 @@ HANDOFF_CLUSTER_DB := $(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).odb
 HANDOFF_INPUTS     := $(addprefix $(HANDOFF_ENGINE_FINAL)/$(ENGINE),.odb .def .v) \
                       $(addprefix $(HANDOFF_CLUSTER_FINAL)/$(CLUSTER),.odb .def .v .gds) \
                       $(addprefix $(HANDOFF_CLUSTER_FINAL)/,inputs.sha256 stream.sha256) \
-                      $(ENGINE_SDC) $(CLUSTER_SDC) $(HANDOFF_ECO_FILES)
+                      $(ENGINE_SDC) $(CLUSTER_SDC) $(HANDOFF_ECO_FILES) $(HANDOFF_ECO_TABLES)
 
 # Views of each level, a prefix to which _ss.lib and the like are added
 HANDOFF_ENGINE_VIEW  := $(HANDOFF_WORK)/$(ENGINE)/$(ENGINE)
@@ -151,7 +153,8 @@ handoff: handoff-inputs $(HANDOFF_ENGINE_VIEW).lef $(HANDOFF_CLUSTER_VIEW).lef $
 	    $(call handoff_file,verilog/$($(level)).v,$(HANDOFF_$(level)_FINAL)/$($(level)).v,$(call handoff_stage,$(HANDOFF_$(level)_FINAL))) \
 	    printf 'spef\t%s\t%s\t%s\t%s\n' '$($(level))' '$(HANDOFF_$(level)_FINAL)/$($(level)).def' '$(dir $(HANDOFF_$(level)_VIEW))' '$(HANDOFF_$(level)_RUNS)'; \
 	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_file,sdc/$($(level))_$(mode).sdc,$(HANDOFF_SDC)/$($(level))_$(mode).sdc,timing session of mode $(mode)$(if $(filter func,$(mode)), at PERIOD_PS $(HANDOFF_PERIOD_PS)) on $(HANDOFF_$(level)_DB) by write_sdc (log $(HANDOFF_SDC)/$($(level))_$(mode).log)))) \
-	  $(foreach file,$(HANDOFF_ECO_FILES),$(call handoff_file,eco/$(notdir $(file)),$(file),timing ECO of $(ENGINE))) \
+	  $(foreach file,$(HANDOFF_ECO_FILES),$(call handoff_file,eco/$(notdir $(file)),$(file),timing ECO of both levels)) \
+	  $(foreach file,$(HANDOFF_ECO_TABLES),$(call handoff_file,eco/$(notdir $(patsubst %/,%,$(dir $(file))))_rounds.txt,$(file),round table of the timing ECO)) \
 	} > $(HANDOFF_PLAN)
 	python3 flow/handoff/handoff.py assemble --rev $(REV) --plan $(HANDOFF_PLAN) --sources $(HANDOFF_WORK)/sources.tsv --out $(HANDOFF_DIR)
 
