@@ -606,15 +606,17 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 # Steps of one group run side by side, and groups one after another. A
 # group's steps need only what earlier groups built: the cluster's run
 # needs the engine's own run, and flat timing both runs' parasitics.
+# Within a group, at most one step may reach targets behind content
+# stamps, since two makes that renew one stamp at once collide.
 #
-# The 847 MHz revision follows in the same groups: the engine's ECO once
-# the frozen engine is built, the cluster's ECO on the ECO engine's views,
-# then a whole sign-off of each ECO level and the checks across both.
+# The 847 MHz revision follows in the same groups: the engine's ECO and
+# the cluster's on the ECO engine's views in the layout step, then a
+# whole sign-off of each ECO level and the checks across both.
 SIGNOFF_GROUPS := \
-  layout:engine-gds,engine-views,cluster-final,cluster-gds \
-  bumps:cluster-bumps-check+engine-eco:engine-eco,engine-eco-views \
-  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+cluster-eco:cluster-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+known-misses:known-misses+engine-eco-checks:engine-eco-equiv,engine-eco-frozen-check \
-  cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+ir-records:ir-records+slvt-share:slvt-check+utilization:utilization-check+cluster-eco-checks:cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
+  layout:engine-gds,engine-views,cluster-final,cluster-gds,engine-eco,engine-eco-views,cluster-eco \
+  bumps:cluster-bumps-check \
+  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+known-misses:known-misses \
+  cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+ir-records:ir-records+slvt-share:slvt-check+utilization:utilization-check+eco-checks:engine-eco-equiv,engine-eco-frozen-check,cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
   ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+eco-ir-sum:eco-ir-sum+eco-flat-timing:eco-flat-timing+eco-clock-tree:eco-clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest,engine-eco-selftest,cluster-eco-selftest
 
 .PHONY: signoff signoff-engine signoff-cluster

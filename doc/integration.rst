@@ -16,8 +16,9 @@ logic and memories fill a 38 um strip along the east edge. Payload enters
 on the west edge, verdicts leave on the east edge, and the register port,
 clocks, resets and test pins are on the north edge. The south edge has no
 pins. Unless a figure names another run, the layout figures come from
-the layouts of the closing sign-off run, commit f884e42, which are E12
-for the engine and C11 for the cluster. The outline is listed below.
+the layouts of the release sign-off run, which are E12 for the engine
+and C12 for the cluster at 820 MHz, and their ECO (run X02) at 847 MHz.
+The ECO moves no pin, strap or macro. The outline is listed below.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -39,7 +40,7 @@ for the engine and C11 for the cluster. The outline is listed below.
      - M4 on the west and east edges, M5 on the north edge
    * - supply pins
      - ``VDD`` and ``VSS``, 50 north-south M9 straps each, 2 um wide at a
-       6 um pitch, from y = 0.531 um to y = 483.309 um in layout C11
+       6 um pitch, from y = 0.531 um to y = 483.309 um in layout C12
 
 The cluster uses every layer from M1 to M9 over its whole outline, so no
 chip wire may cross it. Its pins stand on the outline and are reached
@@ -230,7 +231,7 @@ Each west pin stands level with the engine payload pin that it feeds, so
 the bits of a lane lie in the order of the engine's pins and not in bit
 order. The east pins of a lane keep the order of the engine's verdict
 pins and are moved together, where needed, into the part of the engine's
-height that no strip memory covers. In layout C11 the engine's verdict
+height that no strip memory covers. In layout C12 the engine's verdict
 pins already lie in that part, so every east pin stands level with its
 engine pin. On the north edge, the pins that enter engine 0 from
 the north stand over their engine pins. All other north pins form one
@@ -241,7 +242,7 @@ The engine flow places the engine's pins from the engine's netlist, so
 every cluster pin that faces an engine pin is fixed only together with
 the engine, and a rebuilt engine can move it within its window. The
 windows below follow from the floorplan. The extents give the pin
-centres in the final DEF of layout C11. The chip takes the positions from
+centres in the final DEF of layout C12. The chip takes the positions from
 the hand-off's abstract rather than from this table.
 
 .. list-table:: Pin windows and extents by lane, y (um)
@@ -250,9 +251,9 @@ the hand-off's abstract rather than from this table.
 
    * - Lane
      - West window
-     - West pins, C11
+     - West pins, C12
      - East window
-     - East pins, C11
+     - East pins, C12
    * - 0
      - 367.920 to 478.890
      - 369.948 to 434.940
@@ -285,7 +286,7 @@ stand as listed below. Only the strip row is fixed by the outline alone.
 
    * - Pins
      - Window
-     - Layout C11
+     - Layout C12
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
      - over engine 0, 4.032 to 263.232
      - 6.060, 197.580, 233.388 to 234.060
@@ -325,10 +326,13 @@ are listed below.
 Every port budget in section 5 counts from the mean arrival of the port's
 clock at the cluster's registers, so the chip's clock tree is balanced
 against that arrival. The hand-off constraints (section 8) name a
-reference register at that arrival. In layout C11 the mean arrival of
-``clk_core`` at the top's registers is 579.0 ps at SS, and at each
-engine's registers 532.0 to 537.9 ps. The arrival of ``clk_reg`` has not
-yet been recorded.
+reference register at that arrival. In layout C12, on the parasitics
+of its sign-off run, the mean arrival of ``clk_core`` at SS is 554.1 ps
+at the top's registers and 534.3 to 545.4 ps at each engine's registers
+(``make clock-tree-check``). Each engine's clock pin has a buffer of its
+own ahead of it, chosen by the layout flow to bring the engine's
+registers near the top's. The arrival of ``clk_reg`` at the top's
+registers is 135.1 ps at SS.
 
 Each clock has a reset, asserted low, as listed below. The effect of each
 reset is given in full in the interface specification, section 8.
@@ -435,7 +439,7 @@ chains are listed below.
 Each ``clk_core`` chain holds four engine chains of 1,561 or 1,562
 flip-flops and a top segment of 495 or 496. The lengths come from the
 chain reports of layouts E12 (12,491 flip-flops in the engine's 8
-chains) and C11 (4,049 top flip-flops, 3,964 of them on ``clk_core``).
+chains) and C12 (4,049 top flip-flops, 3,964 of them on ``clk_core``).
 Which chain takes the longer engine or top segment is decided by the
 layout, so a rebuilt layout can give each chain another length between
 6,739 and 6,744, and the length of each chain is read from the delivered
