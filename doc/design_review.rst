@@ -255,3 +255,37 @@ are described in the verification document.
        follows the setting (the one RTL change after the freeze).
      - ``make setting-reset`` (240 writes with a core reset swept across
        each) and its self-test
+   * - DR-26
+     - moderate
+     - Found while listing concurrent requests: a write of ``ALERT_TAIL``
+       that a core reset holds, or performs again after the release, lands
+       after the reset has cleared ``ALERT_HEAD``. With ``ALERT_TAIL``
+       written as 100, alerts 0 to 99 after the reset lie below
+       ``ALERT_TAIL`` and are never read, and the log reports full only at
+       ``ALERT_HEAD`` 356, so alerts 256 to 355 overwrite their entries.
+       None of them is counted in ``ALERT_DROPPED``, and
+       ``ALERT_HEAD - ALERT_TAIL`` is out of range until software writes
+       ``ALERT_TAIL`` again.
+     - Open. The outcome is stated in interface 7.7 and 8.1. The replay rule
+       of DR-14 holds for every other register, because no other written
+       value depends on state that the reset clears.
+     - Not tested.
+   * - DR-27
+     - moderate
+     - Found while listing concurrent requests: a core reset asserted in the
+       ``clk_core`` cycle after the acknowledge of an action or checker
+       setting write rises. The engines write the action, and load the
+       setting, on the third edge after the acknowledge, and the reset
+       clears both on the way. If the ``clk_reg`` edge that samples the
+       acknowledge falls in that same cycle, the register front end takes
+       it, so the write is acknowledged but never performed or repeated. For
+       a single write to an idle register bank that edge falls at least two
+       ``clk_core`` cycles after the acknowledge at both clock rates. The
+       case therefore needs a fill whose length brings the edge closer
+       (3 entries, for example), or an access that the core took late, after
+       the settle of a core reset or behind an access withdrawn by a
+       register reset.
+     - Open. The outcome is stated in interface 7.7 and 8.1.
+     - Not tested. ``make setting-reset`` sweeps the reset across single
+       setting writes, where the sampling edge always falls after the reset
+       has reached the front end, so the write is repeated.

@@ -373,8 +373,8 @@ engine at one point in its stream.
   engine holds ``payload_ready`` low for one cycle to take the write. Beats
   taken before see the old contents, beats taken after see the new.
 - Node records and rule actions: between two events. The correlation unit
-  pauses one cycle to take the write. Events retired before see the old
-  contents, events after see the new.
+  pauses one cycle to take the write. Events taken before see the old
+  contents, events taken after see the new.
 
 A checker's open and close events that are still queued when its setting
 word is written take the new checker node ``O``, because the queue stores the
@@ -382,34 +382,442 @@ checker number and not its node. A packet in flight during a write can thus be
 detected with old tables and correlated with new ones. To change rules consistently, software stops the
 traffic of the lanes and waits for their verdicts before it writes.
 
-7 Shared resources
-==================
+7 Concurrent requests
+=====================
 
-Where two requests meet on one resource, the outcome is as below.
+Where two requests meet on one address or resource, in the same cycle or in
+overlapping cycles, the outcome is as given below. Each table names the module
+that decides the outcome and the bench run that drives the case
+(*Ocelot-RXE Match Cluster: Verification*, sections 4 and 8), or "not tested"
+where no run does. "Never meet" means that the design keeps the two requests
+apart, and "order free" means that neither changes the result of the other.
 
-.. list-table::
+7.1 Register port
+-----------------
+
+The register port performs one access at a time, and the core starts an access
+only from idle. The cases below arise where an access that a register reset
+withdrew meets the next one, and where the counter reads share one snapshot.
+
+.. list-table:: Register port cases
    :header-rows: 1
-   :widths: 32 68
+   :widths: 20 13 39 14 14
 
-   * - Case
+   * - Requests
+     - Resource
      - Outcome
-   * - counter read against an increment of the same counter
-     - The read returns the exact count at one cycle between request and
-       acknowledge. No increment is lost. Increments take the counter memory
-       first, and a read waits for a cycle in which the memory is free.
-   * - log read against alert writes
-     - The register port has a reserved read slot. The read returns the entry
-       as it is at the time of the read. An entry outside ``ALERT_TAIL`` to
-       ``ALERT_HEAD - 1`` has no defined contents.
-   * - alerts from several engines in one cycle
-     - Each engine has a 4-entry alert FIFO in the top, and the log writes one
-       alert a cycle, taking the engines in turn. An alert that finds its FIFO
-       full is dropped and counted in ``ALERT_DROPPED``. The order of alerts
-       from one engine is kept. The order between engines is free.
-   * - table write against traffic
-     - As section 6. No beat and no event is lost.
+     - Decided in
+     - Check
+   * - a new access, and an access withdrawn by a register reset that the
+       core is still performing
+     - register bank
+     - The withdrawn access is completed and its effect stands, but it is not
+       acknowledged. The new request is taken once the bank is idle again,
+       and only the new access is acknowledged. The front end raises the new
+       request only after it has seen the acknowledge low.
+     - ``rxe_register_bank``, ``rxe_register_port``
+     - ``test=reset_reg`` (requests dropped in the reset, then an access in
+       the first cycle after it)
+   * - a write of ``TABLE_ADDR``, ``TABLE_DATA_LO`` or ``TABLE_DATA_HI``, and
+       a table write or fill in progress
+     - loader staging registers
+     - Never meet. The access to ``TABLE_DATA_HI`` holds the bank until the
+       loader has issued its last index, and a withdrawn fill holds it as
+       well.
+     - ``rxe_register_bank``, ``rxe_table_loader``
+     - not tested
    * - two table writes
-     - Taken in order. The register port gives one access at a time.
+     - table port of each engine
+     - Taken in the order of their accesses, because the bank performs one
+       access at a time and acknowledges a write only after the loader has
+       issued its last index.
+     - ``rxe_register_bank``, ``rxe_table_loader``
+     - every bench run (the rules are loaded as a sequence of writes)
+   * - a table write, and the traffic of the four engines
+     - table port of each engine
+     - The loader drives the write to all four engines in the same cycle.
+       Each engine takes it at its own point in its stream (sections 7.2 and
+       7.3), so all engines hold the same tables once the write has passed
+       them.
+     - ``rxe_table_loader``, ``rxe_engine_tables``
+     - ``test=tables`` (probes on every lane after each write inside lane 0
+       traffic)
+   * - ``COUNT_LO`` reads of two counters, then a read of ``COUNT_HI``
+     - counter snapshot
+     - One snapshot serves every counter of every engine. ``COUNT_HI``
+       returns the high half taken by the last ``COUNT_LO`` read, whichever
+       counter that was.
+     - ``rxe_register_bank``
+     - not tested (the bench reads ``COUNT_HI`` only straight after
+       ``COUNT_LO`` of the same counter)
+
+7.2 Detection tables and checkers
+---------------------------------
+
+A signature, class or checker setting write takes the slot of one refused beat
+(section 6). The write reaches the memories in the cycle that the refused beat
+would have used, and the checker registers as the empty slot passes them. The
+cases are listed below.
+
+.. list-table:: Detection table and checker cases
+   :header-rows: 1
+   :widths: 20 13 39 14 14
+
+   * - Requests
+     - Resource
+     - Outcome
+     - Decided in
+     - Check
+   * - a signature or class word write, and the lookups of beats, on any
+       entry including the one written
+     - signature tables and class bitmaps, 4 lane copies each, single-port
+     - Never in the same cycle. The engine holds ``payload_ready`` low for one
+       cycle for each index written, and the write takes the memories in the
+       cycle that the refused beat leaves empty. Beats taken before the
+       refused one read the old word, and beats taken after it read the new
+       word. No lookup is lost.
+     - ``rxe_engine_tables``, ``rxe_engine_ingress``
+     - ``test=tables`` (signature and class writes inside lane 0 traffic)
+   * - a checker setting write, and the trigger compare and run update of
+       that checker
+     - setting register and run state of the checker
+     - The settings load as the empty slot reaches the trigger compare, and
+       the checker returns to idle one cycle later, as the slot reaches the
+       run update. Beats taken before the write use the old settings
+       throughout, and beats taken after it start from idle with the new
+       ones. A run that the write cuts ends without a close event, also when
+       it had opened.
+     - ``rxe_engine_tables``, ``rxe_repetition_checker``
+     - ``test=tables`` (setting writes in class runs, and the setting write
+       inside lane 0 traffic)
+   * - a checker setting write, and that checker's open and close events
+       still in the event queue
+     - checker node register
+     - The queue keeps the checker number, and an event takes the checker's
+       node as it enters the queue output register. Events that enter it
+       after the checker has returned to idle take the new node ``O``, and
+       earlier ones keep the old node.
+     - ``rxe_repetition_checker``, ``rxe_event_queue``
+     - not tested
+   * - two string events with the trigger node in one beat, or a trigger
+       while the checker is armed
+     - checker run
+     - The first trigger of a beat arms an idle checker, and the others are
+       not taken. A trigger that finds the checker armed is not taken
+       (specification, section 3.4).
+     - ``rxe_repetition_checker``
+     - ``test=tables`` (checker sweep with extra trigger letters),
+       ``test=directed`` (``user[a-z]{6,8}1234``)
+
+7.3 Correlation unit
+--------------------
+
+A node record or action write holds the correlation unit for one cycle, in
+which no event is taken and no node record is read. The cases of the
+correlation pipeline are listed below.
+
+.. list-table:: Correlation unit cases
+   :header-rows: 1
+   :widths: 20 13 39 14 14
+
+   * - Requests
+     - Resource
+     - Outcome
+     - Decided in
+     - Check
+   * - a node record write, and the record read of an event or a sibling
+       visit
+     - node record memories, single-port
+     - The write takes the memory in its cycle, and no record is read then.
+       Events taken before the write use the old record, and events taken
+       after it the new one. A sibling visit due in the write cycle reads its
+       record one cycle later, so the visits of one event can fall on both
+       sides of the write (specification, section 3.5).
+     - ``rxe_correlation_unit``
+     - ``test=tables`` (writes and fills of unused nodes during traffic, no
+       event lost). A write to a node in use is not tested.
+   * - an action write, and the action read of a match
+     - action memory, single-port
+     - The write is delayed by three cycles, so that it meets the empty slot
+       that the pause leaves at the action read. Matches of events taken
+       before the pause read the old action, and later matches the new one.
+     - ``rxe_correlation_unit``
+     - ``test=tables`` (writes and fills of unused actions during traffic,
+       every verdict checked). A write to an action in use is not tested.
+   * - the last-hit write of a visit, and the read of the same node by the
+       visit behind it
+     - last-hit register files, two-port, two nodes a word
+     - A word read and written on one edge returns the old word, as the
+       register file model gives. The check then uses the anchor and limit
+       that the visit ahead has just written in place of the word read.
+       Earlier writes are already in the memory, and a write to the other
+       node of the word changes only its own half.
+     - ``rxe_correlation_unit``
+     - ``test=tables`` (checker sweep, in which an open follows the
+       activation of its node at once and is checked at an exact distance,
+       and a close string follows its close)
+   * - the clear of the active and opened bits at the first event of a
+       packet, and an activation by that event
+     - active and opened bits
+     - The clear acts first and the activation then sets its node, so the
+       first event of a packet can activate. A bit set by one visit is seen
+       by the next visit.
+     - ``rxe_correlation_unit``
+     - ``test=directed`` (review cases whose first string starts the rule)
+   * - a checker setting write after the checker's open has passed, and a
+       later close of that checker in the same packet
+     - opened bit of the checker
+     - The write does not clear the opened bit, which stays set until the
+       first event of the next packet. A close of a later run in the same
+       packet can therefore set the limit although its own open did not pass.
+     - ``rxe_correlation_unit``
+     - not tested
+   * - the history write of the newest beat, and the history read of a check
+     - history buffer, two-port, two beats a word
+     - Order free. A byte that a check may read lies within the 768-byte
+       reach, so it is never in the half being written (specification,
+       section 6). A check that reads the word being written gets the old
+       word, and the half it needs was written earlier.
+     - ``rxe_history_buffer``, ``rxe_event_queue``
+     - not tested
+   * - the first match of a packet, and the move of the previous packet's
+       best match into its ring entry
+     - verdict priority register
+     - When the previous packet completes on the edge on which the next
+       match arrives, its ring entry takes the old best match and the
+       register takes the new match. A packet that retires on the edge on
+       which it completes takes its action straight from the register. Of
+       matches with equal priority the first wins.
+     - ``rxe_correlation_unit``, ``rxe_packet_ring``
+     - ``test=latency`` (packets retired as they complete), ``test=alerts``
+       (one-beat alert flood)
+
+7.4 Event queue and packet ring
+-------------------------------
+
+The queue store and the packet ring are flip-flop arrays with at most one write
+and one read a cycle. Their cases are listed below.
+
+.. list-table:: Event queue and packet ring cases
+   :header-rows: 1
+   :widths: 20 13 39 14 14
+
+   * - Requests
+     - Resource
+     - Outcome
+     - Decided in
+     - Check
+   * - a group written to the queue store, and the head reload from the store
+     - event queue store, 47 entries beside the head register
+     - Never on one entry. The refusal level (specification, section 5.3)
+       keeps at most 46 groups in use, so a write never reaches the entry
+       being read.
+     - ``rxe_event_queue``
+     - ``test=burst`` (queue filled to its refusal level, every verdict
+       checked)
+   * - a new group, and the last event of the head group leaving on the same
+       edge
+     - queue head and output register
+     - The head moves first and the new group joins behind it. With the
+       queue empty, the group's first event goes straight to the output
+       register. Event order is kept.
+     - ``rxe_event_queue``
+     - ``test=workload``, ``test=burst``
+   * - an end-beat write, and the retire of the oldest entry
+     - packet ring entries
+     - Never on one entry. The refusal level keeps the ring at 48 entries or
+       fewer (specification, section 5.3), so a write always finds a free
+       entry.
+     - ``rxe_packet_ring``
+     - ``test=burst`` (90 one-beat packets waiting behind the ``wide``
+       burst)
+
+7.5 Hit counters
+----------------
+
+Each engine has its own 128 counters, so increments from different engines
+never meet. A counter keeps its low 3 bits in flip-flops and its high 61 bits in
+a two-port register file, which a read-modify-write updates on each carry. The
+cases are listed below.
+
+.. list-table:: Hit counter cases
+   :header-rows: 1
+   :widths: 20 13 39 14 14
+
+   * - Requests
+     - Resource
+     - Outcome
+     - Decided in
+     - Check
+   * - increments of one counter in consecutive cycles, and the carries of
+       the counters of one engine
+     - low bits and high-word register file, two-port
+     - An engine gives at most one increment a cycle, and the low bits take it
+       on the next edge. A counter carries at most once in 8 of its
+       increments, and its high word is written two cycles after its read, so
+       a carry never reads a word that an earlier carry has still to write.
+       No increment is lost.
+     - ``rxe_hit_counters``
+     - ``test=counters`` (hit flood on 8 counters of every engine, exact
+       counts at the end)
+   * - a ``COUNT_LO`` read, and increments of that counter and carries of its
+       engine
+     - register file read port and the counter's low bits
+     - The read waits for a cycle in which no carry reads the register file
+       and no carry of the same counter waits to write. It then takes the
+       low bits, the word valid flag and the high word at one edge, and
+       returns the exact count of that cycle. An increment in the hit port
+       register on that edge is counted after it. The wait is bounded,
+       because a counter carries only once in 8 of its increments.
+     - ``rxe_hit_counters``
+     - ``test=counters`` (every counter read during a hit flood, each value
+       between the counts before the request and before the acknowledge)
+
+7.6 Alert log
+-------------
+
+Each engine has a 4-entry alert FIFO in the top. An arbiter moves one alert a
+cycle from the FIFOs to a write stage, which writes the single-port log memory.
+The cases are listed below.
+
+.. list-table:: Alert log cases
+   :header-rows: 1
+   :widths: 20 13 39 14 14
+
+   * - Requests
+     - Resource
+     - Outcome
+     - Decided in
+     - Check
+   * - alerts from several engines in one cycle
+     - log write stage and memory
+     - Each alert enters the FIFO of its engine. The arbiter serves the FIFOs
+       in turn, starting after the engine served last, and the log takes one
+       alert a cycle. The order of each engine's alerts is kept. The order
+       between engines is not specified.
+     - ``rxe_alert_log``
+     - ``test=alerts`` (four lanes alerting in the same cycles)
+   * - an alert, and the pop of its engine's FIFO when the FIFO is full
+     - alert FIFO of the engine
+     - A full FIFO refuses the alert even if it pops in the same cycle, and
+       the alert is dropped and counted in ``ALERT_DROPPED``. In a FIFO that
+       is not full, a push and a pop in one cycle use different entries. An
+       alert that enters an empty FIFO leaves it on the next cycle at the
+       earliest.
+     - ``rxe_alert_log``
+     - ``test=alerts`` (flood, totals only, which alert is dropped is not
+       checked)
+   * - an alert, and a full log (``ALERT_HEAD - ALERT_TAIL`` = 256)
+     - log write stage
+     - The alert is dropped without the memory and counted in
+       ``ALERT_DROPPED``, so it never waits.
+     - ``rxe_alert_log``
+     - ``test=alerts`` (flood, totals only)
+   * - a ``LOG_LO`` or ``LOG_HI`` read, and alert writes
+     - log memory, single-port
+     - The read takes the memory in the cycle after its request. An alert
+       write due in that cycle waits one cycle in the write stage, and the
+       FIFOs fill behind it, which can drop alerts. The read returns the
+       entry with every write made before its cycle. Entries ``ALERT_TAIL``
+       to ``ALERT_HEAD - 1`` do not change until software releases them, and
+       other entries have no defined contents.
+     - ``rxe_alert_log``
+     - not tested (the bench reads the log only with the cluster quiet)
+   * - an ``ALERT_HEAD`` read, and an alert write
+     - ``ALERT_HEAD`` and log memory
+     - ``ALERT_HEAD`` and the entry change on the same edge, so every entry
+       below the value read is in the memory.
+     - ``rxe_alert_log``
+     - not tested
+   * - an ``ALERT_DROPPED`` read, and drops
+     - drop count
+     - A drop reaches ``ALERT_DROPPED`` two cycles after the alert was
+       refused, and up to five drops are counted in one cycle. A read
+       returns the drops up to two cycles before it.
+     - ``rxe_alert_log``
+     - not tested
+   * - an ``ALERT_TAIL`` write, and an alert that meets a full log in the same
+       cycle
+     - ``ALERT_TAIL``
+     - The alert is judged against the old ``ALERT_TAIL``, so it is dropped
+       although the write frees entries.
+     - ``rxe_alert_log``
+     - not tested
+
+7.7 Resets
+----------
+
+A core reset clears the core state of the top and the pipelines of the engines,
+and leaves the tables (section 8.1). The cases in which a reset meets a
+register access are listed below.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+   :widths: 20 13 39 14 14
+
+   * - Requests
+     - Resource
+     - Outcome
+     - Decided in
+     - Check
+   * - a register access, and a core reset in force when it is requested
+     - register bank
+     - The request is held and the access is performed after the release,
+       from the 32nd ``clk_core`` cycle on.
+     - ``rxe_register_port``, ``rxe_register_bank``
+     - ``test=reset_core`` (action and signature writes requested in the
+       reset, and an access in the first register cycle after a release)
+   * - a register access, and a core reset between the access and the
+       front end taking its acknowledge
+     - register bank
+     - The access is performed again after the release. A read then returns
+       the value after the reset (0 for ``SCRATCH`` and the counters), and a
+       write sets its value again. An access whose acknowledge the front end
+       has taken is not repeated.
+     - ``rxe_register_port``, ``rxe_register_bank``
+     - ``test=reset_core`` (reads of ``ID``, ``TABLE_DATA_LO`` and
+       ``SCRATCH`` and writes of ``SCRATCH`` swept across the acknowledge),
+       ``make setting-reset`` (checker setting writes)
+   * - a table fill, and a core reset before its acknowledge
+     - tables of every engine
+     - The fill stops with part of its range written, and the repeated
+       access writes the whole range again from ``TABLE_ADDR[8:0]``.
+     - ``rxe_table_loader``, ``rxe_register_bank``
+     - not tested
+   * - an action or checker setting write, and a core reset asserted in the
+       ``clk_core`` cycle after its acknowledge rises
+     - action memory and checker setting registers
+     - An action write reaches its memory, and a setting its register, on
+       the third edge after the acknowledge, and this reset clears both on
+       the way. If the ``clk_reg`` edge that samples the acknowledge falls
+       in the same cycle, the front end takes the acknowledge. The write is
+       then acknowledged but not performed, and not repeated (review DR-27).
+       Node, signature and class writes are complete by then. A single write
+       to an idle bank is acknowledged at least two ``clk_core`` cycles
+       before that edge at both clock rates, so the case needs a fill of
+       some lengths (3 entries, for example), or an access that the core
+       took late.
+     - ``rxe_engine_tables``, ``rxe_correlation_unit``,
+       ``rxe_register_port``
+     - not tested
+   * - an ``ALERT_TAIL`` write, and a core reset that holds it or makes it
+       repeat
+     - ``ALERT_HEAD`` and ``ALERT_TAIL``
+     - The write is performed after the release, so ``ALERT_TAIL`` takes the
+       old value while ``ALERT_HEAD`` restarts at 0. The log then reports
+       full only at ``ALERT_HEAD`` = ``ALERT_TAIL`` + 256, overwrites
+       entries before they can be read and counts none of them in
+       ``ALERT_DROPPED``. ``ALERT_HEAD - ALERT_TAIL`` stays out of range
+       until software writes ``ALERT_TAIL`` again (review DR-26).
+     - ``rxe_alert_log``, ``rxe_register_bank``
+     - not tested
+   * - a register access, and a register reset while the core performs it
+     - register bank
+     - The core completes the access and its effect stands, but it is not
+       acknowledged. The host may repeat it.
+     - ``rxe_register_bank``
+     - ``test=reset_reg`` (writes of ``SCRATCH``, reads of ``ID``, and action
+       writes, of which only the staging registers are read back)
 
 8 Resets
 ========
@@ -437,12 +845,17 @@ A core reset alone, with ``clk_reg`` running, does not disturb the register
 front end. A request that is waiting, or arrives, while the core is in reset is
 held and performed after the release. If the core reset falls on an access
 that the core has performed but not yet acknowledged, the access is performed
-again after the release. Every register access is safe to repeat: writes set
-the same value, and reads have no effect but the counter snapshot.
-A table write that the core reset cuts is either performed in full or not at
-all. In particular a checker's setting word and the node of its events change
-together, so a checker never runs new settings with its old node (review
-DR-25).
+again after the release. Writes set the same value again, and reads have no
+effect but the counter snapshot. ``ALERT_TAIL`` is the one exception. The
+reset clears ``ALERT_HEAD``, so a write of ``ALERT_TAIL`` performed after the
+release leaves the log out of range (section 7.7, review DR-26). Each index of
+a table write that the core reset cuts before its acknowledge is written in
+every engine or in none, and the whole write is performed again after the
+release. In particular a checker's setting word and the node of its events
+change together, so a checker never runs new settings with its old node
+(review DR-25). An action or setting write can still be lost after its
+acknowledge, when the reset is asserted in the ``clk_core`` cycle after the
+acknowledge rises (section 7.7, review DR-27).
 
 8.2 Register reset
 ------------------

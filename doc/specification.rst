@@ -24,10 +24,10 @@ confirmed by repetition checkers that count class bytes after a trigger string.
 The paper's dual-port buffers and its contents lookup, frequent repetition and
 short string modules are not implemented.
 
-The ports, the register map and every case in which two requests meet are
-given in the interface specification (``doc/interface.rst``). This document
-gives the matching function, the tables that the loader writes, the pipeline
-and the sizes.
+The ports and the register map are given in *Ocelot-RXE Match Cluster:
+Interface*, and every case in which two requests meet in its section 7. This
+document gives the matching function, the tables that the loader writes, the
+pipeline and the sizes.
 
 2 Terms
 =======
@@ -157,7 +157,8 @@ the checker with a count of 0, so that the run starts at ``x+1``. A string
 event is not taken while the checker is armed, nor in a beat in which the
 checker went idle. A checker therefore reports at most one open and one close
 event for each arming, and at most one of each in a beat, and a close always
-follows its open.
+follows its open unless a setting write returns the checker to idle first
+(interface, section 7.2).
 
 A run that is not in class at its first byte ends with no event. An open event
 at ``x`` means that bytes ``x-min+1`` to ``x`` are in class. A close event at
@@ -190,8 +191,9 @@ event. Sibling chains must not form a loop. The end of a packet is not an
 event and takes no place in this order (section 5.2).
 
 Events and sibling visits together must not exceed ``n + 32`` in any ``n``
-consecutive beats of a stream. Under that bound no beat is refused. Above it
-``payload_ready`` falls and no event is lost.
+consecutive beats of a stream. Under that bound no beat is refused, except
+the one beat that each signature, class or checker setting write takes
+(interface, section 6). Above it ``payload_ready`` falls and no event is lost.
 
 3.6 Node records
 ----------------
@@ -365,7 +367,8 @@ no packet is ahead of it in the ring.
 5 Throughput
 ============
 
-Each engine takes one beat a cycle while the burst bound of section 3.5 holds.
+Each engine takes one beat a cycle while the burst bound of section 3.5 holds,
+apart from the beat refused for each detection table write.
 At 847 MHz that is 27.1 Gb/s an engine and 108.4 Gb/s a cluster. The sustained
 workload must therefore reach at least 99.6% of the peak rate, 31.87 bits a
 cycle on every engine.
