@@ -266,10 +266,13 @@ are described in the verification document.
        None of them is counted in ``ALERT_DROPPED``, and
        ``ALERT_HEAD - ALERT_TAIL`` is out of range until software writes
        ``ALERT_TAIL`` again.
-     - Open. The outcome is stated in interface 7.7 and 8.1. The replay rule
-       of DR-14 holds for every other register, because no other written
-       value depends on state that the reset clears.
-     - Not tested.
+     - Open, confirmed in simulation and listed as a miss. The outcome is
+       stated in interface 7.7 and 8.1. The replay rule of DR-14 holds for
+       every other register, because no other written value depends on
+       state that the reset clears.
+     - ``make dr26-probe``: 32 of 50 reset positions around an
+       ``ALERT_TAIL`` write of 100 lose 100 alerts uncounted each; checked
+       by ``make known-misses``.
    * - DR-27
      - moderate
      - Found while listing concurrent requests: a core reset asserted in the
@@ -285,7 +288,10 @@ are described in the verification document.
        (3 entries, for example), or an access that the core took late, after
        the settle of a core reset or behind an access withdrawn by a
        register reset.
-     - Open. The outcome is stated in interface 7.7 and 8.1.
-     - Not tested. ``make setting-reset`` sweeps the reset across single
-       setting writes, where the sampling edge always falls after the reset
-       has reached the front end, so the write is repeated.
+     - Open, confirmed in simulation and listed as a miss. The outcome is
+       stated in interface 7.7 and 8.1.
+     - ``make dr27-probe``: of 2,476 writes each, 35 are acknowledged and
+       lost at 1.22 ns and 40 at 1.18 ns, all with the reset 0.2 or 0.7
+       ``clk_core`` cycles after the acknowledge; checked by ``make
+       known-misses``. ``make setting-reset`` sweeps only single setting
+       writes, where the write is repeated.
