@@ -234,6 +234,16 @@ cells, taps and memories over the core.
      - 0
      - 24,535
      - 82.7%
+   * - C12
+     - GDS
+     - PASS
+     - 0.152
+     - 0
+     - 0.0104
+     - 0
+     - 0
+     - 23,954
+     - 82.7%
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -368,6 +378,13 @@ The records are listed below.
        DR-25, built by the closing ``make signoff`` (record S06).
    * - X01
      - First 847 MHz ECO round of the closing engine: nothing to repair.
+   * - C12
+     - Cluster with a buffer ahead of each engine clock pin, chosen to
+       aim the engines' registers at the top's mean clock arrival; the
+       clock arrival check across the levels passes.
+   * - X02
+     - 847 MHz ECO of both levels on E12 and C12: the engine unchanged,
+       one cell of the top resized.
 
 3 Files
 =======
@@ -422,3 +439,23 @@ The runs below judged the design as a whole rather than one layout stage.
      - PASS (29 checks); drop 1.90% and 1.90%; mutants 27 of 30 and
        20 of 20; figures recorded; the own clock arrival check fails
        at SS (63.7 ps against 61 ps)
+   * - S08
+     - release ``make signoff``, engine (E12), 1.22 ns
+     - PASS (28 checks); setup +0.164 ns, hold +0.0105 ns; figures
+       recorded
+   * - S09
+     - release ``make signoff``, cluster (C12), 1.22 ns
+     - @@S09@@
+   * - S10
+     - release ``make signoff``, engine after its ECO, 1.18 ns
+     - OPEN on the frozen check's refusal of an unchanged layout (two
+       ``tool:`` rows); 27 checks pass; setup +0.124 ns, hold +0.0105 ns
+   * - S11
+     - release ``make signoff``, cluster after its ECO (X02), 1.18 ns
+     - @@S11@@
+   * - R01
+     - ``signoff run --release``, engine (E12)
+     - PASS (29 checks, the record included)
+   * - R02
+     - ``signoff run --release``, cluster (C12)
+     - @@R02@@
