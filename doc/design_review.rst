@@ -206,7 +206,8 @@ are described in the verification document.
        at which the top's drop meets its 2.0% share at the power of the
        847 MHz revision (specification 9.2).
      - ``make ir-sum`` (the derived lattice, judged: 2.41% and 1.46%
-       summed in run S07); the ir runs at 50 to 70 um (runs C09 and C10)
+       summed in release run S09); the ir runs at 50 to 70 um (runs C09
+       and C10)
    * - DR-21
      - serious
      - From the bump review: the drop depends on where the lattice falls
@@ -234,8 +235,9 @@ are described in the verification document.
        847 MHz revision draws at least 3.4% more power, and its ECO may
        add buffers.
      - The lattice is derived at the 1.18 ns power of both levels.
-     - ``make ir-sum`` (recorded: the derived lattice with the engines'
-       and the top's power at 1.18 ns, 1.93% and 1.94% in run S07)
+     - the 847 MHz revision's own sign-off run S11 (the top at 1.18 ns
+       power, 1.93% and 1.94%) and ``make eco-ir-sum`` (2.45% and 1.49%
+       summed)
    * - DR-24
      - moderate
      - From the bump review: the summed drop took the top's drop at each

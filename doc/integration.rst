@@ -559,8 +559,9 @@ The sign-off limits lock the payload, verdict and register budgets in the
 functional mode and the scan budgets in the shift mode, and the
 sign-off configuration holds each port to the same budget in the other
 mode. From ``rst_reg_n`` to ``reg_ack`` and ``reg_rdata`` the bound is one
-``clk_reg`` period, 10 ns, of which 6 ns are inside the cluster. Only the
-budgets at 1.22 ns have been signed off (run S07).
+``clk_reg`` period, 10 ns, of which 6 ns are inside the cluster. The
+budgets at 1.22 ns are signed off by run S09 and those at 1.18 ns are
+met in run S11 (section 9).
 
 6 Bump map
 ==========
@@ -605,34 +606,43 @@ the 3% rail budget, are listed below.
      - ``VSS``
      - Bound
      - Run
-   * - top, at 1.22 ns power
+   * - top, 820 MHz revision
      - 1.90%
      - 1.90%
      - 2.0%
-     - S07
-   * - top, at 1.18 ns power
+     - S09
+   * - top, 847 MHz revision
      - 1.93%
      - 1.94%
      - 2.0%
-     - ``make ir-sum``, S07
-   * - engine
+     - S11
+   * - engine, 820 MHz revision
      - 0.51%
      - 0.50%
      - 1.0%
-     - S06
-   * - both levels summed, at 1.18 ns power
+     - S08
+   * - engine, 847 MHz revision
+     - 0.52%
+     - 0.51%
+     - 1.0%
+     - S10
+   * - both levels summed, 820 MHz revision
+     - 2.41%
+     - 1.46%
+     - 3%
+     - ``make ir-sum``
+   * - both levels summed, 847 MHz revision
      - 2.45%
      - 1.49%
      - 3%
-     - ``make ir-sum``, S07
+     - ``make eco-ir-sum``
 
-The figures at 1.22 ns are those of the closing sign-off run S07, and those
-at 1.18 ns were measured by ``make ir-sum`` in the same run, with the
-engine's power taken at 1.18 ns.
+Each revision's drop is taken at its own power on the workload, from the
+release sign-off run (record S08).
 
 ``make ir-sum`` records the drop beside the signed-off figure at three other
 registrations of the lattice and on the plan's 100 um and 150 um maps. In
-the closing run (record S06) the top's worst drop read as below, at 1.22 ns
+the release run (record S08) the top's worst drop read as below, at 1.22 ns
 power.
 
 .. list-table:: Recorded drop of the top
@@ -673,32 +683,28 @@ below.
 
    * - Level
      - At 1.22 ns
-     - Memories' part
      - Run
      - At 1.18 ns
+     - Run
    * - engine, each
      - 83.5 mW
-     - 94%
-     - S06
+     - S08
      - 84.9 mW
-   * - top
-     - 33.7 mW
-     - 93%
-     - S07
-     - 34.5 mW
+     - S10
    * - cluster
      - 367.7 mW
-     -
-     - S07
-     - 374 mW
+     - S09
+     - 374.2 mW
+     - S11
 
-The cluster figure is the four engines and the top together. Memory power
-is an estimate. The sign-off analysis adds the specification's 3 mW for
-each 256x64 macro and 2 mW for each register file (61 macros, 167 mW) to
-the internal power in the memories' own timing views, so memory power is
-counted about twice (specification, section 9). The power at 1.18 ns is
-measured by ``make ir-sum``, which first takes the engine's power at that
-period.
+The cluster figure is the four engines and the top together. The
+memories draw about 94% of the engine's power and 93% of the top's.
+Memory power is an estimate. The sign-off analysis adds the
+specification's 3 mW for each 256x64 macro and 2 mW for each register
+file (61 macros, 167 mW) to the internal power in the memories' own
+timing views, so memory power is counted about twice (specification,
+section 9). The fixed estimates do not grow with the clock, so the
+847 MHz revision draws only about 2% more.
 
 8 Views
 =======
@@ -744,10 +750,14 @@ with several loaded every view would take the slow corner's
 clock-to-output and hide hold misses at the top. ``make handoff-check``
 compares the cluster view's slack at two ingress and two verdict pins,
 setup at SS and hold at SS and FF, with flat timing of both netlists and
-their parasitics. The check has so far been run only on an 820 MHz
-hand-off collected before the closing layouts, where the largest
-difference was 3.90 ps against a limit of 5 ps, over 12 checks. It has
-not yet been run on a hand-off of layouts E12 and C11.
+their parasitics. On the release layouts of both revisions it failed its 5 ps limit: the
+view's slack differed from flat timing by up to 11.53 ps, at
+``ingress0_valid`` (setup at SS, the view pessimistic), and by 5.11 ps
+on that port's hold at SS, the view optimistic. The views are written on
+their own session's extraction, while flat timing reads sign-off's
+parasitics, so a chip that times the cluster by its view should keep
+12 ps of margin at the cluster's ports until the views are written on
+sign-off's parasitics.
 
 Several views rest on estimates. The memories have typical-only timing
 views, derated by 10% in each direction, so memory paths are estimates,
@@ -772,28 +782,32 @@ The items below are open or listed at the time of writing.
        missed, because a checker follows only the first trigger of a run
        (specification, section 3.4).
      - ``make known-misses``
+   * - ``ALERT_TAIL`` write across a core reset (review DR-26)
+     - listed miss, confirmed in simulation. Software must write
+       ``ALERT_TAIL`` again after every core reset, and must not write it
+       while a core reset may be asserted.
+     - ``make dr26-probe``, ``make known-misses``
+   * - action or checker setting write acknowledged just before a core
+       reset (review DR-27)
+     - listed miss, confirmed in simulation. After a core reset, software
+       must read back or write again the last action and checker setting
+       entries that it wrote before the reset.
+     - ``make dr27-probe``, ``make known-misses``
    * - 847 MHz revision
-     - not signed off at either level. The engine's timing ECO works on
-       the routed 820 MHz database and keeps its ports, pins, pin order,
-       outline and logic. On the closing engine database (layout E12) its first round found
-       nothing to repair (run X01: sign-off setup +124.0 ps at SS and
-       hold +10.5 ps at FF, at 1.18 ns). The cluster has no ECO stage
-       yet, so ``make handoff REV=847`` stops.
-     - ``make engine-eco``, sign-off of each level at
-       ``period_ps=1180``
-   * - clock arrival across levels
-     - fails at SS: a top port register is clocked 63.7 ps from the mean
-       arrival against the 61 ps bar (run S07); flat timing passes
-     - ``make clock-tree-check``
-   * - view check of the hand-off of layouts E12 and C11
-     - not yet run
-     - ``make handoff REV=820``, ``make handoff-check``
+     - timing, drop, power and every own check are met at 1.18 ns (runs
+       S10, S11). The sign-off command's frozen check refuses the
+       engine's ECO layout, which equals its start because the engine
+       needed no change, so the engine's run and, through its levels
+       check, the cluster's are OPEN on ``tool:`` rows of the pending
+       list. The project's frozen check and the equivalence proof of
+       each round pass.
+     - ``make signoff-engine-eco``, ``make signoff-cluster-eco``
    * - memory timing and power
      - estimates, typical-only views and fixed power figures
      -
-   * - insertion delay of ``clk_reg``, spacing around the outline,
-       rotated placement
-     - not yet recorded
+   * - spacing around the outline, rotated placement
+     - not yet set or analysed
      -
 
-The sign-off pending list holds the clock arrival item above.
+The sign-off pending list holds the three ``tool:`` rows of the 847 MHz
+revision.

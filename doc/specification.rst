@@ -715,9 +715,9 @@ so at 1.18 ns each drop is at most 1.034 times its figure at 1.22 ns. Only
 the dynamic part grows, about 53% of an engine's power and 67% of the top's,
 since the memories' fixed estimates do not, so the 60 um lattice would read
 about 2.01% on VDD. The 55 um lattice is therefore the derived pitch, and the
-sign-off runs take it. The drop at 1.18 ns power is measured by ``make
-ir-sum`` and recorded with each sign-off run: 1.93% and 1.94% in the
-closing run S07, where the 1.22 ns figures were 1.90% and 1.90%. The drop does not fall steadily
+sign-off runs take it. The drop at 1.18 ns power is judged by the
+847 MHz revision's own sign-off run: 1.93% and 1.94% in release run S11,
+where the 1.22 ns figures were 1.90% and 1.90% (run S09). The drop does not fall steadily
 with the pitch, because the distance from an engine's middle or from the
 strip's south-east counter memory to the nearest bump of each rail changes
 with the pitch. With the engines' middles fed by the packed M7 straps, the
