@@ -753,11 +753,12 @@ setup at SS and hold at SS and FF, with flat timing of both netlists and
 their parasitics. On the release layouts of both revisions it failed its 5 ps limit: the
 view's slack differed from flat timing by up to 11.53 ps, at
 ``ingress0_valid`` (setup at SS, the view pessimistic), and by 5.11 ps
-on that port's hold at SS, the view optimistic. The views are written on
-their own session's extraction, while flat timing reads sign-off's
-parasitics, so a chip that times the cluster by its view should keep
-12 ps of margin at the cluster's ports until the views are written on
-sign-off's parasitics.
+on that port's hold at SS, the view optimistic. Part of the difference
+comes from the views being written on their own session's extraction
+while flat timing reads sign-off's parasitics, but with the same
+extraction on both sides the worst difference was still 7.71 ps, and the
+rest is not yet explained. A chip that times the cluster by its view
+should keep 12 ps of margin at the cluster's ports until it is.
 
 Several views rest on estimates. The memories have typical-only timing
 views, derated by 10% in each direction, so memory paths are estimates,

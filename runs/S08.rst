@@ -212,4 +212,8 @@ differs from flat timing by up to 11.53 ps at ``ingress0_valid`` (setup
 at SS, the view pessimistic) against the check's 5 ps limit, and by
 5.11 ps on that port's hold at SS, the view optimistic. The views are
 written on their own session's extraction, while flat timing reads
-sign-off's parasitics. The item is listed in ``signoff/pending``.
+sign-off's parasitics. A first 820 MHz check, made before the cluster's
+sign-off run had written its parasitics, read the session's extraction
+on both sides and still differed by up to 7.71 ps (the same port), so
+the extraction explains only part of it. The item is listed in
+``signoff/pending``.
