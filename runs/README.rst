@@ -445,17 +445,20 @@ The runs below judged the design as a whole rather than one layout stage.
        recorded
    * - S09
      - release ``make signoff``, cluster (C12), 1.22 ns
-     - @@S09@@
+     - PASS (29 checks); setup +0.152 ns, hold +0.0104 ns; drop 1.90%
+       and 1.90%; figures recorded
    * - S10
      - release ``make signoff``, engine after its ECO, 1.18 ns
      - OPEN on the frozen check's refusal of an unchanged layout (two
        ``tool:`` rows); 27 checks pass; setup +0.124 ns, hold +0.0105 ns
    * - S11
      - release ``make signoff``, cluster after its ECO (X02), 1.18 ns
-     - @@S11@@
+     - OPEN on levels, which reads S10 (a ``tool:`` row); 29 checks
+       pass; setup +0.123 ns, hold +0.0104 ns; drop 1.93% and 1.94%;
+       run again alone after the memory limit stopped it in the make run
    * - R01
      - ``signoff run --release``, engine (E12)
      - PASS (29 checks, the record included)
    * - R02
      - ``signoff run --release``, cluster (C12)
-     - @@R02@@
+     - PASS (30 checks, the record included)

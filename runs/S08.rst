@@ -200,7 +200,8 @@ review findings DR-26 and DR-27 were written after it and are part of
 follows the run above. R01, the engine's, ran at commit 516b2ad in the
 working tree on layout E12, which equals this run's engine byte for byte,
 and passed 29 checks, the record among them. R02, the cluster's, ran in
-this run's build folder after it: @@R02@@.
+this run's build folder after it, and passed 30 checks, the record
+among them. Their outputs are kept in ``runs/S08/``.
 
 6 Hand-off
 ==========
