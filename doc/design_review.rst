@@ -254,7 +254,7 @@ are described in the verification document.
        loads the checker's node, so the new trigger, class and counts run
        with the old node until the write is repeated (28 of 240 writes).
      - The clear of the setting slot takes no reset, so the node always
-       follows the setting (the one RTL change after the freeze).
+       follows the setting (an RTL change after the freeze, in the engine).
      - ``make setting-reset`` (240 writes with a core reset swept across
        each) and its self-test
    * - DR-26
@@ -265,35 +265,30 @@ are described in the verification document.
        written as 100, alerts 0 to 99 after the reset lie below
        ``ALERT_TAIL`` and are never read, and the log reports full only at
        ``ALERT_HEAD`` 356, so alerts 256 to 355 overwrite their entries.
-       None of them is counted in ``ALERT_DROPPED``, and
-       ``ALERT_HEAD - ALERT_TAIL`` is out of range until software writes
-       ``ALERT_TAIL`` again.
-     - Open, confirmed in simulation and listed as a miss. The outcome is
-       stated in interface 7.7 and 8.1. The replay rule of DR-14 holds for
-       every other register, because no other written value depends on
-       state that the reset clears.
-     - ``make dr26-probe``: 32 of 50 reset positions around an
-       ``ALERT_TAIL`` write of 100 lose 100 alerts uncounted each; checked
-       by ``make known-misses``.
+       None of them is counted in ``ALERT_DROPPED``.
+     - Fixed in the top's RTL. The register front end marks a request stale
+       when it sees the core in reset while the request is pending, and the
+       bank acknowledges a stale ``ALERT_TAIL`` write without performing it
+       (interface 7.7 and 8.1). Before the fix the probe lost 100 alerts
+       uncounted in 32 of 50 reset positions.
+     - ``make dr26-check`` (50 reset positions, every alert after the
+       release read or counted) and its self-test, which removes the stale
+       mark and must see the loss
    * - DR-27
      - moderate
      - Found while listing concurrent requests: a core reset asserted in the
        ``clk_core`` cycle after the acknowledge of an action or checker
-       setting write rises. The engines write the action, and load the
+       setting write rises. The engines wrote the action, and loaded the
        setting, on the third edge after the acknowledge, and the reset
-       clears both on the way. If the ``clk_reg`` edge that samples the
-       acknowledge falls in that same cycle, the register front end takes
-       it, so the write is acknowledged but never performed or repeated. For
-       a single write to an idle register bank that edge falls at least two
-       ``clk_core`` cycles after the acknowledge at both clock rates. The
-       case therefore needs a fill whose length brings the edge closer
-       (3 entries, for example), or an access that the core took late, after
-       the settle of a core reset or behind an access withdrawn by a
-       register reset.
-     - Open, confirmed in simulation and listed as a miss. The outcome is
-       stated in interface 7.7 and 8.1.
-     - ``make dr27-probe``: of 2,476 writes each, 35 are acknowledged and
-       lost at 1.22 ns and 40 at 1.18 ns, all with the reset 0.2 or 0.7
-       ``clk_core`` cycles after the acknowledge; checked by ``make
-       known-misses``. ``make setting-reset`` sweeps only single setting
-       writes, where the write is repeated.
+       cleared both on the way, while the register front end could take
+       the acknowledge. The write was then acknowledged but never performed
+       or repeated.
+     - Fixed in the top's RTL. The table loader stays busy until the
+       engines have written the last index, so the acknowledge rises one
+       edge after every write of the access has landed (interface 7.7 and
+       8.1). Before the fix 35 of 2,476 probe writes were acknowledged and
+       lost at 1.22 ns, and 40 at 1.18 ns.
+     - ``make dr27-check`` (2,476 writes with a core reset swept across
+       the acknowledge, at 1.22 ns and 1.18 ns, all performed) and its
+       self-test, which restores the early acknowledge and must see the
+       loss

@@ -783,17 +783,6 @@ The items below are open or listed at the time of writing.
        missed, because a checker follows only the first trigger of a run
        (specification, section 3.4).
      - ``make known-misses``
-   * - ``ALERT_TAIL`` write across a core reset (review DR-26)
-     - listed miss, confirmed in simulation. Software must write
-       ``ALERT_TAIL`` again after every core reset, and must not write it
-       while a core reset may be asserted.
-     - ``make dr26-probe``, ``make known-misses``
-   * - action or checker setting write acknowledged just before a core
-       reset (review DR-27)
-     - listed miss, confirmed in simulation. After a core reset, software
-       must read back or write again the last action and checker setting
-       entries that it wrote before the reset.
-     - ``make dr27-probe``, ``make known-misses``
    * - 847 MHz revision
      - timing, drop, power and every own check are met at 1.18 ns (runs
        S10, S11). The sign-off command's frozen check refuses the

@@ -784,33 +784,33 @@ register access are listed below.
        access writes the whole range again from ``TABLE_ADDR[8:0]``.
      - ``rxe_table_loader``, ``rxe_register_bank``
      - not tested
-   * - an action or checker setting write, and a core reset asserted in the
-       ``clk_core`` cycle after its acknowledge rises
+   * - an action or checker setting write, and a core reset asserted after
+       its acknowledge rises
      - action memory and checker setting registers
-     - An action write reaches its memory, and a setting its register, on
-       the third edge after the acknowledge, and this reset clears both on
-       the way. If the ``clk_reg`` edge that samples the acknowledge falls
-       in the same cycle, the front end takes the acknowledge. The write is
-       then acknowledged but not performed, and not repeated (review DR-27).
-       Node, signature and class writes are complete by then. A single write
-       to an idle bank is acknowledged at least two ``clk_core`` cycles
-       before that edge at both clock rates, so the case needs a fill of
-       some lengths (3 entries, for example), or an access that the core
-       took late.
-     - ``rxe_engine_tables``, ``rxe_correlation_unit``,
-       ``rxe_register_port``
-     - not tested
+     - The engines write each index on the fifth ``clk_core`` edge after the
+       table loader issues it, and the loader reports busy until the last
+       index is written, so the acknowledge rises one edge after every write
+       of the access has landed. A core reset before that edge leaves the
+       access unacknowledged, and it is performed again after the release; a
+       reset after it finds every write done (review DR-27).
+     - ``rxe_table_loader``, ``rxe_register_bank``
+     - ``make dr27-check`` (2,476 writes, fills and single writes, with a
+       core reset swept across the acknowledge, at 1.22 ns and 1.18 ns)
    * - an ``ALERT_TAIL`` write, and a core reset that holds it or makes it
        repeat
      - ``ALERT_HEAD`` and ``ALERT_TAIL``
-     - The write is performed after the release, so ``ALERT_TAIL`` takes the
-       old value while ``ALERT_HEAD`` restarts at 0. The log then reports
-       full only at ``ALERT_HEAD`` = ``ALERT_TAIL`` + 256, overwrites
-       entries before they can be read and counts none of them in
-       ``ALERT_DROPPED``. ``ALERT_HEAD - ALERT_TAIL`` stays out of range
-       until software writes ``ALERT_TAIL`` again (review DR-26).
-     - ``rxe_alert_log``, ``rxe_register_bank``
-     - not tested
+     - The register front end marks a request stale when it sees the core in
+       reset while the request is pending, from the request until it takes
+       the acknowledge. A stale ``ALERT_TAIL`` write is acknowledged and not
+       performed, because the reset has cleared the log that the written
+       index refers to: ``ALERT_HEAD`` and ``ALERT_TAIL`` both restart at 0
+       and every alert after the release is read or counted (review DR-26).
+       The front end sees the release within two ``clk_reg`` cycles, before
+       the core takes any access, so every marked write was requested before
+       software could read an alert of the new log.
+     - ``rxe_register_port``, ``rxe_register_bank``
+     - ``make dr26-check`` (50 core reset positions around an
+       ``ALERT_TAIL`` write: held, repeated and performed once)
    * - a register access, and a register reset while the core performs it
      - register bank
      - The core completes the access and its effect stands, but it is not
@@ -846,16 +846,16 @@ front end. A request that is waiting, or arrives, while the core is in reset is
 held and performed after the release. If the core reset falls on an access
 that the core has performed but not yet acknowledged, the access is performed
 again after the release. Writes set the same value again, and reads have no
-effect but the counter snapshot. ``ALERT_TAIL`` is the one exception. The
-reset clears ``ALERT_HEAD``, so a write of ``ALERT_TAIL`` performed after the
-release leaves the log out of range (section 7.7, review DR-26). Each index of
-a table write that the core reset cuts before its acknowledge is written in
-every engine or in none, and the whole write is performed again after the
-release. In particular a checker's setting word and the node of its events
-change together, so a checker never runs new settings with its old node
-(review DR-25). An action or setting write can still be lost after its
-acknowledge, when the reset is asserted in the ``clk_core`` cycle after the
-acknowledge rises (section 7.7, review DR-27).
+effect but the counter snapshot. ``ALERT_TAIL`` is the one exception: the
+reset clears ``ALERT_HEAD``, so a write of ``ALERT_TAIL`` that is pending while
+the core is in reset is acknowledged and not performed (section 7.7, review
+DR-26). Each index of a table write that the core reset cuts before its
+acknowledge is written in every engine or in none, and the whole write is
+performed again after the release. In particular a checker's setting word and
+the node of its events change together, so a checker never runs new settings
+with its old node (review DR-25). The acknowledge of a table write rises only
+after every engine has written its last index, so an acknowledged write is
+never lost to a later core reset (section 7.7, review DR-27).
 
 8.2 Register reset
 ------------------

@@ -130,6 +130,7 @@ module rxe_cluster (
   logic             port_command_write;
   logic [15:0]      port_command_address;
   logic [31:0]      port_command_data;
+  logic             port_command_stale;
   logic             bank_acknowledge;
   logic [31:0]      bank_read_data;
 
@@ -383,8 +384,9 @@ module rxe_cluster (
   //   core reset       core_reset_n                 to u_register_port.u_core_reset_sync
   //   register reset   u_reg_reset_sync             to u_register_bank.u_register_reset_sync
   // Qualified crossings, held still by the handshake and never synchronized:
-  //   command          u_register_port.command_write, command_address, command_data
-  //                    to u_register_bank.command_write, command_address, command_data
+  //   command          u_register_port.command_write, command_address, command_data,
+  //                    command_stale to u_register_bank.command_write, command_address,
+  //                    command_data, command_stale
   //   read data        u_register_bank.read_data    to u_register_port.host_read_data
 
   rxe_register_port u_register_port (
@@ -400,6 +402,7 @@ module rxe_cluster (
     .command_write   (port_command_write),
     .command_address (port_command_address),
     .command_data    (port_command_data),
+    .command_stale   (port_command_stale),
     .acknowledge     (bank_acknowledge),
     .read_data       (bank_read_data),
     .core_reset_n    (core_reset_n)
@@ -413,6 +416,7 @@ module rxe_cluster (
     .command_write_in    (port_command_write),
     .command_address_in  (port_command_address),
     .command_data_in     (port_command_data),
+    .command_stale_in    (port_command_stale),
     .acknowledge         (bank_acknowledge),
     .read_data           (bank_read_data),
     .table_address_write (table_address_write),

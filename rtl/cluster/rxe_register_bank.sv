@@ -13,6 +13,7 @@ module rxe_register_bank (
   input  logic        command_write_in,
   input  logic [15:0] command_address_in,
   input  logic [31:0] command_data_in,
+  input  logic        command_stale_in,
   output logic        acknowledge,
   output logic [31:0] read_data,
 
@@ -68,6 +69,7 @@ module rxe_register_bank (
   logic        command_write;
   logic [15:0] command_address;
   logic [31:0] command_data;
+  logic        command_stale;
   logic        address_id;
   logic        address_scratch;
   logic        address_table_address;
@@ -137,6 +139,7 @@ module rxe_register_bank (
       command_write   <= command_write_in;
       command_address <= command_address_in;
       command_data    <= command_data_in;
+      command_stale   <= command_stale_in;
     end
   end
 
@@ -292,7 +295,9 @@ module rxe_register_bank (
   assign table_high_write    = state == STATE_EXECUTE && command_write && address_table_high;
   assign table_write_data    = command_data;
 
-  assign tail_write = state == STATE_EXECUTE && command_write && address_tail;
+  // A stale write of ALERT_TAIL, held or repeated across a core reset,
+  // is acknowledged and not performed (review DR-26)
+  assign tail_write = state == STATE_EXECUTE && command_write && address_tail && !command_stale;
   assign tail_data  = command_data[15:0];
 
   assign count_request = state == STATE_COUNT;

@@ -20,6 +20,7 @@ module rxe_register_port (
   output logic        command_write,
   output logic [15:0] command_address,
   output logic [31:0] command_data,
+  output logic        command_stale,
   input  logic        acknowledge,
   input  logic [31:0] read_data,
   input  logic        core_reset_n
@@ -94,6 +95,20 @@ module rxe_register_port (
       command_write   <= reg_write;
       command_address <= reg_addr;
       command_data    <= reg_wdata;
+    end
+  end
+
+  // A request that is pending while this side sees the core in reset is
+  // marked stale, and the bank performs a stale ALERT_TAIL write as no
+  // write: the reset has cleared the log that the written index refers
+  // to. The mark is set at the latest two clk_reg edges after the core
+  // reset's release, so it is held still well before the bank takes the
+  // command, 31 clk_core cycles after the release.
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE && reg_req && !acknowledge_sync) begin
+      command_stale <= !core_alive;
+    end else if (state == STATE_REQUEST && !core_alive) begin
+      command_stale <= 1'b1;
     end
   end
 

@@ -31,6 +31,7 @@ module rxe_table_loader #(
   logic [9:0] table_size;
   logic       start_valid;
   logic [8:0] last_index;
+  logic [2:0] drain_count;
 
   // ====================================================================
   // TABLE_ADDR, TABLE_DATA_LO and TABLE_DATA_HI
@@ -102,8 +103,22 @@ module rxe_table_loader #(
     end
   end
 
+  // The engines write an index on the fifth edge after it is issued. The
+  // loader stays busy until the last index is written, so the access is
+  // acknowledged only after every write has landed, and a core reset
+  // before that edge leaves it unacknowledged and repeated (review DR-27).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+    end else if (table_valid) begin
+      drain_count <= 3'd4;
+    end else if (drain_count != '0) begin
+      drain_count <= drain_count - 3'd1;
+    end
+  end
+
   assign table_select = select;
   assign table_data   = {high_word, low_word};
-  assign busy         = table_valid;
+  assign busy         = table_valid || drain_count != '0;
 
 endmodule
