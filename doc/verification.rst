@@ -268,11 +268,15 @@ section 1, that they cover.
        release. A core reset in mid-packet with the stream idle after it.
        Core resets swept across the acknowledge of reads of ``ID``,
        ``TABLE_DATA_LO`` and ``SCRATCH`` and writes of ``SCRATCH``, with
-       pulses of 5 and 40 cycles. Table writes (rule action, signature)
+       pulses of 34 and 68 cycles, and across ``ALERT_TAIL`` writes that
+       release one alert, with the reset 0 to 15 cycles after the request.
+       Action fills of 3 and 4 entries with a core reset 12 to 19 cycles
+       after the ``TABLE_DATA_HI`` request, and the request in each eighth
+       of the core cycle (64 fills). Table writes (rule action, signature)
        requested during the reset and performed after it, with traffic
        offered from the release, then checked by traffic. An access in the
        first register cycle after a release.
-     - DR-06, DR-07
+     - DR-06, DR-07, DR-26, DR-27
    * - ``reset_reg``
      - Traffic on all lanes throughout. Register resets swept across writes
        of ``SCRATCH`` and reads of ``ID`` with the request held across the
@@ -368,6 +372,22 @@ A core reset around an access is judged by when ``reg_ack`` rose, as below.
 An acknowledge that rises more than 35 ns into the reset is an error. Reads of
 ``ID`` and ``TABLE_DATA_LO`` must return their value in every case.
 
+``ALERT_TAIL`` must read 0 after a write across a core reset, whenever
+``reg_ack`` rose. The reset clears the log, and a write that the reset held or
+made repeat is not performed (interface section 7.7). One alert is then
+raised, and it must be read from the log. After each action fill, whenever
+``reg_ack`` rose, a packet on one lane must take the new verdict, because an
+acknowledged table write is never lost to a core reset (interface section
+8.1).
+
+The bench cannot see the acknowledge inside the core, so the placing of these
+resets was traced once on the present RTL, outside the bench. Resets 0 and 5
+cycles after an ``ALERT_TAIL`` request held the write, a reset 10 cycles after
+it made the write repeat, and a reset 15 cycles after it came after the write.
+The core acknowledged the fills 15 to 18 cycles after the request, so in each
+eighth two to four resets fell after that acknowledge and the others before
+it.
+
 5 Figures
 =========
 
@@ -450,6 +470,11 @@ The points below are not checked by the bench.
 - When a held table write takes effect after a core reset is not checked.
   Packets offered from the release avoid the written entries, and the write
   is checked by traffic sent after its acknowledge.
+- A core reset around the acknowledge of a table write is swept only for
+  action fills at 1.22 ns. Checker setting writes, single writes that the
+  core takes late and the 1.18 ns period are covered by ``make dr27-check``
+  alone (section 8.4). The edge on which the acknowledge rises is not
+  checked, only that no acknowledged write is lost.
 - The scan chains are not checked, only the functional reset after a shift.
 - The cycle in which ``ready`` falls is not predicted, only that no beat is
   refused within the burst bound and that it falls above it.
@@ -520,3 +545,61 @@ now takes no reset (review DR-25). ``make setting-reset`` runs the test in
 the four-state simulator and passes with all 240 writes, and ``make
 setting-reset-selftest`` puts the reset back on the clear and must see the
 28 failures.
+
+8.4 Core reset around ``ALERT_TAIL`` and table writes
+-----------------------------------------------------
+
+``tests/cases/dr26_alert_tail/rxe_dr26_alert_tail_tb.sv`` holds
+``rxe_cluster`` alone. Each of 50 cases logs 120 alerts and releases 100 of
+them with an ``ALERT_TAIL`` write, while a core reset of 42 ns is asserted at
+one of 50 positions 2 ns apart, from 50 ns before the request to beyond the
+acknowledge. After the release 360 alerts are raised, and each must lie in an
+entry from ``ALERT_TAIL`` to ``ALERT_HEAD - 1`` or be counted in
+``ALERT_DROPPED`` (interface section 5). The run ends with ``DR26 PROBE
+CLEAN`` when no alert is lost uncounted, and with ``DR26 PROBE FAULT``
+otherwise.
+
+``tests/cases/dr27_reset_after_ack/rxe_dr27_reset_after_ack_tb.sv`` holds
+``rxe_cluster`` alone. It writes the last 1 to 4 entries of the action table
+and of the checker settings, with the fill bit for two entries or more. The
+``TABLE_DATA_HI`` request is raised in each eighth of the core cycle, and a
+core reset of 42 ns is asserted 7 to 20 cycles after it, 0.2 or 0.7 of a
+cycle after a falling edge (1,792 writes). 684 single writes follow, each
+requested in a first core reset, so that the core takes it out of step with
+``clk_reg``, and the swept reset comes 30 to 48 cycles after that release.
+Once the host has the acknowledge, a packet must take the new word. The run
+ends with ``DR27 PROBE CLEAN`` when every write of the 2,476 is in effect,
+and with ``DR27 PROBE FAULT`` otherwise.
+
+``make dr26-check`` runs the first test and ``make dr27-check`` the second,
+at 1.22 ns and at 1.18 ns, both in the four-state simulator. A check passes
+only on the ``CLEAN`` line and fails on ``FAULT`` or when the line is
+missing. Each self-test runs its test on a copy of the RTL with one change
+that brings back the design before reviews DR-26 and DR-27, and must see
+``FAULT``. The ``make dr26-check-selftest`` copy performs a stale
+``ALERT_TAIL`` write, and the ``make dr27-check-selftest`` copy acknowledges a
+table write as soon as its last index is issued. The outcomes of these four
+targets on the present RTL are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Outcome
+   * - ``make dr26-check``
+     - ``CLEAN``, 50 of 50 resets
+   * - ``make dr26-check-selftest``
+     - ``FAULT`` in 33 of 50 resets (write held 30, repeated 3), 3,300
+       alerts lost uncounted
+   * - ``make dr27-check``
+     - ``CLEAN``, 2,476 of 2,476 writes at 1.22 ns and at 1.18 ns
+   * - ``make dr27-check-selftest``
+     - ``FAULT``, 35 of 2,476 writes lost at 1.22 ns and 40 at 1.18 ns
+
+The ``reset_core`` run of the bench covers both findings in part (section 4).
+It failed on both copies, in Verilator and in the four-state simulator. On
+the DR-26 copy three ``ALERT_TAIL`` writes (held twice and repeated once) left
+``ALERT_TAIL`` at 1, and on the DR-27 copy three of the 64 action fills were
+lost in Verilator and five in the four-state simulator.
+

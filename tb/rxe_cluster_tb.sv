@@ -912,9 +912,12 @@ module rxe_cluster_tb;
     reg_read32(ADDR_ALERT_DROPPED, dropped);
     if (head[31:16] != 0 || tail[31:16] != 0)
       fail($sformatf("%s: ALERT_HEAD %h or ALERT_TAIL %h above 16 bits", what, head, tail));
-    if (16'(head - tail) > LOG_ENTRIES)
+    // A log out of range is not walked, which could take 65,536 reads.
+    if (16'(head - tail) > LOG_ENTRIES) begin
       fail($sformatf("%s: %0d entries outstanding in a %0d-entry log", what,
                      16'(head - tail), LOG_ENTRIES));
+      read_entries = 1'b0;
+    end
     for (bit [15:0] seq = tail[15:0]; read_entries && seq != head[15:0]; seq++) begin
       bit [31:0] low, high;
       int        skipped;
@@ -2086,6 +2089,86 @@ module rxe_cluster_tb;
     core_cycles(8);
   endtask
 
+  // ALERT_TAIL reads 0 after a core reset around its write: the reset
+  // clears the log, and a write that it held or made repeat is not
+  // performed. The alert after the release must be in the log.
+  task automatic tail_across_core_reset(int delay, int hold, output int window);
+    int        lane = (delay / 5) % LANES;
+    bit [31:0] head, data;
+
+    send(text_packet(lane, "..evil"));
+    wait_quiet(400, "alert before an ALERT_TAIL write");
+    reg_read32(ADDR_ALERT_HEAD, head);
+    if (head == 0) fail("no alert logged before the ALERT_TAIL write");
+    access_across_core_reset(1'b1, ADDR_ALERT_TAIL, head, delay, hold, data, window);
+    reg_expect(ADDR_ALERT_TAIL, 32'h0,
+               $sformatf("ALERT_TAIL after a write across a core reset (delay %0d, window %0d)",
+                         delay, window));
+
+    send(text_packet(lane, "..evil"));
+    wait_quiet(400, "alert after an ALERT_TAIL write");
+    check_log($sformatf("alert after an ALERT_TAIL write across a core reset (delay %0d)", delay),
+              1'b1, 1'b0);
+    if (model.unmatched_alerts() != 0)
+      fail($sformatf("%0d alerts after an ALERT_TAIL write across a core reset (delay %0d) not in the log",
+                     model.unmatched_alerts(), delay));
+  endtask
+
+  // Waits for a rising clk_reg edge such that the register host raises its
+  // next request at the falling edge after it, and the rising edge after
+  // that falls in the given eighth of the core cycle.
+  task automatic wait_register_phase(int eighth);
+    real cycles;
+    do begin
+      @(posedge clk_reg);
+      cycles = ($realtime + 10.0 - core_half_ns) / period_ns;
+    end while (int'($floor((cycles - $floor(cycles)) * 8.0)) != eighth);
+  endtask
+
+  // Fills of the last action entries with a core reset swept across the
+  // acknowledge. Once the host has the acknowledge, the new word must be
+  // in every engine, whether it landed before the reset or was written
+  // again after the release.
+  localparam int NODE_KNOT = 123;
+
+  task automatic fills_across_acknowledge();
+    int        windows [3] = '{0, 0, 0};
+    int        serial = 0;
+    bit [31:0] data;
+    load_string("knot", NODE_KNOT);
+    load_node(NODE_KNOT, ACTIONS - 1, 0, 1, 1, 0, 0);
+    flush_tables();
+
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      int length = 3 + eighth % 2;
+      int first  = ACTIONS - length;
+      reg_write32(ADDR_TABLE_ADDR, {1'b1, 12'b0, 3'(SELECT_ACTION), 7'b0, 9'(first)});
+      for (int delay = 12; delay <= 19; delay++) begin
+        int        window;
+        int        lane = serial % LANES;
+        bit [63:0] word = action_word(32'hac00_0000 + serial, 90, 42, 1'b0, 1'b0);
+        rxe_packet packet;
+
+        reg_write32(ADDR_TABLE_DATA_LO, word[31:0]);
+        wait_register_phase(eighth);
+        access_across_core_reset(1'b1, ADDR_TABLE_DATA_HI, word[63:32], delay, reset_min_cycles(),
+                                 data, window);
+        windows[window]++;
+        model.tables.fill(SELECT_ACTION, first, word);
+
+        packet = text_packet(lane, "..knot..");
+        expect_verdict(packet, word[31:0], "an action fill across a core reset");
+        send(packet);
+        wait_quiet(400, $sformatf("action fill of %0d entries across a core reset (eighth %0d, delay %0d)",
+                                  length, eighth, delay));
+        serial++;
+      end
+    end
+    table_lo_known = 1'b0;
+    $display("action fills acknowledged before the reset %0d, during it %0d, after the release %0d",
+             windows[0], windows[1], windows[2]);
+  endtask
+
   task automatic test_reset_core();
     int windows [3];
     bit [31:0] data;
@@ -2162,11 +2245,17 @@ module rxe_cluster_tb;
           (window == 1 && data !== 32'h0 && data !== 32'hcafe_0000 + delay))
         fail($sformatf("SCRATCH write across a core reset (delay %0d, window %0d) left %h", delay,
                        window, data));
+
+      if (delay <= 15) begin
+        tail_across_core_reset(delay, hold, window);
+        windows[window]++;
+      end
     end
     $display("accesses acknowledged before the reset %0d, during it %0d, after the release %0d",
              windows[0], windows[1], windows[2]);
     if (windows[0] == 0 || windows[2] == 0)
       fail("core reset sweep missed one side of the acknowledge");
+    fills_across_acknowledge();
 
     // table writes held through the reset, traffic offered from the release
     load_node(119, 29, 0, 1, 1, 0, 0);
