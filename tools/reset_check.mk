@@ -51,22 +51,10 @@ reset-check-selftest:
 # The target passes while the miss is as listed (one payload matched,
 # the other missed), and fails if the test cannot run or the outcome
 # changes, so that the list is kept true.
-#
-# The probes of review findings DR-26 and DR-27 report faults, which are
-# listed as well. Their outcome lines must match the lists below exactly.
 MISS_DIR := $(BUILD)/known_misses
 
-DR26_LISTED := DR26 PROBE FAULT 32 of 50 resets (write held 30, repeated 2, once 0), \
-  3200 alerts lost uncounted; first, case 0: reset -50.0 ns from the request and -115.0 ns \
-  from reg_ack, write held: ALERT_HEAD 0 ALERT_TAIL 100 after the release; 360 alerts: \
-  ALERT_HEAD 356 ALERT_TAIL 100 ALERT_DROPPED 4, 256 readable, 100 lost uncounted
-DR27_LISTED_820 := DR27 PROBE FAULT 35 of 2476 writes acknowledged and lost at 1.220 ns \
-  (fills: action 15, setting 16; late single writes: 4 of 684), 603 repeated after the release
-DR27_LISTED_847 := DR27 PROBE FAULT 40 of 2476 writes acknowledged and lost at 1.180 ns \
-  (fills: action 17, setting 16; late single writes: 7 of 684), 554 repeated after the release
-
 .PHONY: known-misses
-known-misses: dr26-probe dr27-probe
+known-misses:
 	mkdir -p $(MISS_DIR)
 	printf '%s\n' $(RESET_RTL) $(RESET_MODELS) tests/cases/retrigger/rxe_retrigger_tb.sv > $(MISS_DIR)/files.f
 	$(SIM) sim -f $(MISS_DIR)/files.f --top rxe_retrigger_tb --threads $(SIM_THREADS) > $(MISS_DIR)/retrigger.log 2>&1 || true
@@ -75,13 +63,6 @@ known-misses: dr26-probe dr27-probe
 	  && grep -q "^RETRIGGER FAIL userqquservwxyzz1234" $(MISS_DIR)/retrigger.log \
 	  || { echo "known misses: the retrigger outcome is not as listed, see $(MISS_DIR)/retrigger.log"; exit 1; }
 	@echo "known misses: DR-17 second trigger inside a repetition run, still missed"
-	@grep -qxF "$(DR26_LISTED)" $(DR26_DIR)/sim.log \
-	  || { echo "known misses: the DR-26 probe outcome is not as listed, see $(DR26_DIR)/sim.log"; exit 1; }
-	@echo "known misses: DR-26 ALERT_TAIL write held or repeated by a core reset, alerts still lost uncounted"
-	@grep -qxF "$(DR27_LISTED_820)" $(DR27_DIR)/sim_820.log \
-	  && grep -qxF "$(DR27_LISTED_847)" $(DR27_DIR)/sim_847.log \
-	  || { echo "known misses: the DR-27 probe outcome is not as listed, see $(DR27_DIR)"; exit 1; }
-	@echo "known misses: DR-27 action and setting writes acknowledged before a core reset, still lost"
 
 # ----------------------------------------------------------------------
 # Checker setting write cut by a core reset
@@ -158,37 +139,80 @@ clock-gate-check-selftest:
 	@echo "selftest: inverted gate clocks caught"
 
 # ----------------------------------------------------------------------
-# Core reset probes of review findings DR-26 and DR-27
+# Core reset checks of review findings DR-26 and DR-27
 # ----------------------------------------------------------------------
 
 # Each probe ends with one line, PROBE FAULT where the finding's outcome
 # occurred and PROBE CLEAN where it did not. A probe target fails only
-# when the simulator does not run or prints no such line, so either
-# outcome passes here, and known-misses judges it. The DR-27 probe runs
-# at both core clock rates, 820 MHz and 847 MHz.
-PROBE_DIR := $(BUILD)/probes
-DR26_DIR  := $(PROBE_DIR)/dr26
-DR27_DIR  := $(PROBE_DIR)/dr27
-DR26_TB   := tests/cases/dr26_alert_tail/rxe_dr26_alert_tail_tb.sv
-DR27_TB   := tests/cases/dr27_reset_after_ack/rxe_dr27_reset_after_ack_tb.sv
+# when the simulator prints no such line, and a check passes only on
+# PROBE CLEAN, for DR-27 at both core clock rates, 820 MHz and 847 MHz.
+# The self-tests bring the old behaviour back in a copy of one RTL file
+# and must see PROBE FAULT. The DR-26 copy performs a stale ALERT_TAIL
+# write, and the DR-27 copy lets a table write be acknowledged before
+# the engines have written its last index.
+PROBE_DIR    := $(BUILD)/probes
+DR26_DIR     := $(PROBE_DIR)/dr26
+DR27_DIR     := $(PROBE_DIR)/dr27
+DR26_TB      := tests/cases/dr26_alert_tail/rxe_dr26_alert_tail_tb.sv
+DR27_TB      := tests/cases/dr27_reset_after_ack/rxe_dr27_reset_after_ack_tb.sv
+DR26_SPOILED := $(DR26_DIR)/selftest/rxe_register_bank.sv
+DR27_SPOILED := $(DR27_DIR)/selftest/rxe_table_loader.sv
 
-# $(1) output folder, $(2) testbench, $(3) top, $(4) log name, $(5) plusargs
-define probe_run
+# $(1) output folder, $(2) RTL files
+define dr26_run
 	mkdir -p $(1)
-	printf '%s\n' $(RESET_RTL) $(RESET_MODELS) $(2) > $(1)/files.f
-	$(SIM) sim -f $(1)/files.f --top $(3) --threads $(SIM_THREADS) $(5) > $(1)/$(4).log 2>&1 || true
+	printf '%s\n' $(2) $(RESET_MODELS) $(DR26_TB) > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top rxe_dr26_alert_tail_tb --threads $(SIM_THREADS) > $(1)/sim.log 2>&1 || true
+	@grep -h "^DR26 PROBE \(FAULT\|CLEAN\) " $(1)/sim.log \
+	  || { echo "DR-26 probe gave no outcome, see $(1)/sim.log"; exit 1; }
 endef
 
-.PHONY: dr26-probe dr27-probe
+# $(1) output folder, $(2) RTL files
+define dr27_run
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(RESET_MODELS) $(DR27_TB) > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top rxe_dr27_reset_after_ack_tb --threads $(SIM_THREADS) > $(1)/sim_820.log 2>&1 || true
+	$(SIM) sim -f $(1)/files.f --top rxe_dr27_reset_after_ack_tb --threads $(SIM_THREADS) +core_half=0.59 \
+	  > $(1)/sim_847.log 2>&1 || true
+	@for rate in 820 847; do \
+	  grep -h "^DR27 PROBE \(FAULT\|CLEAN\) " $(1)/sim_$$rate.log | sed "s/^/$$rate MHz: /" | grep . \
+	    || { echo "DR-27 probe gave no outcome at $$rate MHz, see $(1)/sim_$$rate.log"; exit 1; }; \
+	done
+endef
+
+.PHONY: dr26-probe dr27-probe dr26-check dr27-check dr26-check-selftest dr27-check-selftest
 dr26-probe:
-	$(call probe_run,$(DR26_DIR),$(DR26_TB),rxe_dr26_alert_tail_tb,sim,)
-	@grep -h "^DR26 PROBE \(FAULT\|CLEAN\) " $(DR26_DIR)/sim.log \
-	  || { echo "DR-26 probe gave no outcome, see $(DR26_DIR)/sim.log"; exit 1; }
+	$(call dr26_run,$(DR26_DIR),$(RESET_RTL))
 
 dr27-probe:
-	$(call probe_run,$(DR27_DIR),$(DR27_TB),rxe_dr27_reset_after_ack_tb,sim_820,)
-	$(call probe_run,$(DR27_DIR),$(DR27_TB),rxe_dr27_reset_after_ack_tb,sim_847,+core_half=0.59)
+	$(call dr27_run,$(DR27_DIR),$(RESET_RTL))
+
+dr26-check: dr26-probe
+	@grep -q "^DR26 PROBE CLEAN " $(DR26_DIR)/sim.log \
+	  || { echo "DR-26 check failed, see $(DR26_DIR)/sim.log"; exit 1; }
+
+dr27-check: dr27-probe
 	@for rate in 820 847; do \
-	  grep -h "^DR27 PROBE \(FAULT\|CLEAN\) " $(DR27_DIR)/sim_$$rate.log | sed "s/^/$$rate MHz: /" | grep . \
-	    || { echo "DR-27 probe gave no outcome at $$rate MHz, see $(DR27_DIR)/sim_$$rate.log"; exit 1; }; \
+	  grep -q "^DR27 PROBE CLEAN " $(DR27_DIR)/sim_$$rate.log \
+	    || { echo "DR-27 check failed at $$rate MHz, see $(DR27_DIR)/sim_$$rate.log"; exit 1; }; \
 	done
+
+dr26-check-selftest:
+	mkdir -p $(DR26_DIR)/selftest
+	sed '/assign tail_write/s/ && !command_stale//' rtl/cluster/rxe_register_bank.sv > $(DR26_SPOILED)
+	! cmp -s $(DR26_SPOILED) rtl/cluster/rxe_register_bank.sv
+	$(call dr26_run,$(DR26_DIR)/selftest,$(filter-out rtl/cluster/rxe_register_bank.sv,$(RESET_RTL)) $(DR26_SPOILED))
+	@grep -q "^DR26 PROBE FAULT " $(DR26_DIR)/selftest/sim.log \
+	  || { echo "selftest: stale ALERT_TAIL writes passed the DR-26 check"; exit 1; }
+	@echo "selftest: stale ALERT_TAIL writes caught"
+
+dr27-check-selftest:
+	mkdir -p $(DR27_DIR)/selftest
+	sed "s/drain_count <= 3'd4;/drain_count <= 3'd0;/" rtl/cluster/rxe_table_loader.sv > $(DR27_SPOILED)
+	! cmp -s $(DR27_SPOILED) rtl/cluster/rxe_table_loader.sv
+	$(call dr27_run,$(DR27_DIR)/selftest,$(filter-out rtl/cluster/rxe_table_loader.sv,$(RESET_RTL)) $(DR27_SPOILED))
+	@for rate in 820 847; do \
+	  grep -q "^DR27 PROBE FAULT " $(DR27_DIR)/selftest/sim_$$rate.log \
+	    || { echo "selftest: table writes acknowledged before they landed passed the DR-27 check at $$rate MHz"; exit 1; }; \
+	done
+	@echo "selftest: table writes acknowledged before they landed caught at 820 and 847 MHz"
