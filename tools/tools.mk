@@ -112,3 +112,8 @@ CLUSTER_ECO_EQUIV_EDITS    := -e "s|^clock: .*|clock: ['clk_core', 'clk_reg']|" 
 # pass the warning. The engine's SDC has no such exception.
 VIEW_EXCEPTIONS_ALLOW := --allow LPN-0006
 pnr_views_run          = $(PNR) --run-record $(1) --no-guess $(2) -exit
+
+# The cluster's flat model links the routed netlists with the kit's LEF,
+# whose decap, filler and tap cells have no Liberty (ORD-2011). They
+# carry no timing, so the note passes for exactly those cells.
+FLAT_MODEL_ALLOW := --allow LPN-0006,ORD-2011:DECAP,ORD-2011:FILLER,ORD-2011:TAPCELL
