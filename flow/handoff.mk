@@ -77,11 +77,12 @@ handoff-inputs:
 # Each corner in a session of its own, from the SDC without port drivers,
 # with the parasitics of each corner written beside the views.
 # $(1) level, $(2) final stage folder, $(3) SDC, $(4) block view
-# prefixes, $(5) further prerequisites, $(6) allowed warnings
+# prefixes, $(5) further prerequisites, $(6) allowed warnings, $(7) 1
+# where the sessions' Liberty views are handed off
 define handoff_views
 $(HANDOFF_WORK)/$(1)/views.sha256: FORCE handoff-inputs $(5)
 	$$(call content_stamp,$$@,flow/handoff/block_views.tcl flow/common/views.tcl $(FLOW_COMMON) $(BACKEND_HOOKS) \
-	  $(2)/$(1).odb $(2)/$(1).v $(3) $(SDC_DIR)/sdc.tcl $(foreach view,$(4),$(view)_ss.lib $(view)_tt.lib $(view)_ff.lib),$(PNR_VERSION) $(HANDOFF_THREADS) $(HANDOFF_PERIOD_PS) $(VIEW_CORNERS) $(6))
+	  $(2)/$(1).odb $(2)/$(1).v $(3) $(SDC_DIR)/sdc.tcl $(foreach view,$(4),$(view)_ss.lib $(view)_tt.lib $(view)_ff.lib),$(PNR_VERSION) $(HANDOFF_THREADS) $(HANDOFF_PERIOD_PS) $(VIEW_CORNERS) $(6) $(7))
 
 $(HANDOFF_WORK)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/views.sha256
 	rm -f $$(@D)/*.lef $$(@D)/*.lib $$(@D)/*.spef
@@ -92,11 +93,12 @@ $(HANDOFF_WORK)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/views.sha256
 	    > $$(@D)/views_$$$$corner.log 2>&1 \
 	    || { tail -25 $$(@D)/views_$$$$corner.log; echo "$(1) views at $$$$corner failed"; exit 1; }; \
 	done
+	$(if $(filter 1,$(7)),,rm -f $$(@D)/*.lib)
 	@grep -h "^views:" $$(@D)/views_*.log
 endef
 
-$(eval $(call handoff_views,$(ENGINE),$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),,,))
-$(eval $(call handoff_views,$(CLUSTER),$(HANDOFF_CLUSTER_FINAL),$(CLUSTER_SDC),$(HANDOFF_ENGINE_VIEW),handoff-engine-match,$(VIEW_EXCEPTIONS_ALLOW)))
+$(eval $(call handoff_views,$(ENGINE),$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),,,,1))
+$(eval $(call handoff_views,$(CLUSTER),$(HANDOFF_CLUSTER_FINAL),$(CLUSTER_SDC),$(HANDOFF_ENGINE_VIEW),handoff-engine-match,$(VIEW_EXCEPTIONS_ALLOW),0))
 
 # The cluster must have been built around exactly the engine views that
 # are handed off, as its final and stream stamps record them
@@ -104,6 +106,47 @@ $(eval $(call handoff_views,$(CLUSTER),$(HANDOFF_CLUSTER_FINAL),$(CLUSTER_SDC),$
 handoff-engine-match: $(HANDOFF_ENGINE_VIEW).lef
 	python3 flow/handoff/handoff.py abstract --views $(dir $(HANDOFF_ENGINE_VIEW)) \
 	  $(HANDOFF_CLUSTER_FINAL)/inputs.sha256 $(HANDOFF_CLUSTER_FINAL)/stream.sha256
+
+# ----------------------------------------------------------------------
+# Cluster timing model
+# ----------------------------------------------------------------------
+
+# The cluster's Liberty is written from flat timing of both netlists with
+# the parasitics that the hand-off carries, one corner a session. The
+# views sessions' own Liberty rests on the engine's view and on their own
+# extraction, and both put it off flat timing at the ingress pins, so it
+# is removed once their abstract and parasitics are written.
+HANDOFF_FLAT          := $(HANDOFF_WORK)/$(CLUSTER)/flat
+HANDOFF_FLAT_NETLISTS := $(HANDOFF_ENGINE_FINAL)/$(ENGINE).v $(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).v
+HANDOFF_ENGINE_LIB    := $(HANDOFF_ENGINE_VIEW)
+HANDOFF_CLUSTER_LIB   := $(HANDOFF_FLAT)/$(CLUSTER)
+
+# The SPEF that the hand-off will carry, $(1) ENGINE or CLUSTER, $(2) corner
+handoff_spef = python3 flow/handoff/handoff.py parasitics --level $($(1)) --corner $(2) \
+  --def $(HANDOFF_$(1)_FINAL)/$($(1)).def --session $(dir $(HANDOFF_$(1)_VIEW)) $(HANDOFF_$(1)_RUNS)
+
+# Every file from which the SPEF may be taken
+handoff_spef_candidates = $(wildcard $(dir $(HANDOFF_ENGINE_VIEW))*.spef $(dir $(HANDOFF_CLUSTER_VIEW))*.spef \
+  $(addsuffix /report.json,$(HANDOFF_ENGINE_RUNS) $(HANDOFF_CLUSTER_RUNS)) \
+  $(addsuffix /parasitics/*.spef,$(HANDOFF_ENGINE_RUNS) $(HANDOFF_CLUSTER_RUNS)))
+
+$(HANDOFF_FLAT)/inputs.sha256: FORCE handoff-inputs $(HANDOFF_ENGINE_VIEW).lef $(HANDOFF_CLUSTER_VIEW).lef
+	$(call content_stamp,$@,flow/handoff/flat_model.tcl flow/handoff/handoff.py $(FLOW_COMMON) $(HANDOFF_FLAT_NETLISTS) \
+	  $(CLUSTER_SDC) $(SDC_DIR)/sdc.tcl $(HANDOFF_CLUSTER_VIEW).lef $(handoff_spef_candidates),$(PNR_VERSION) $(HANDOFF_THREADS) $(HANDOFF_PERIOD_PS) $(VIEW_CORNERS) $(FLAT_MODEL_ALLOW))
+
+$(HANDOFF_CLUSTER_LIB)_ss.lib: $(HANDOFF_FLAT)/inputs.sha256
+	rm -f $(@D)/*.lib
+	for corner in $(VIEW_CORNERS); do \
+	  engine_spef=$$($(call handoff_spef,ENGINE,$$corner)) && cluster_spef=$$($(call handoff_spef,CLUSTER,$$corner)) \
+	    || { echo "$(CLUSTER) flat model at $$corner has no parasitics"; exit 1; }; \
+	  $(HANDOFF_ENV) FLOW_DESIGN=$(CLUSTER) FLOW_OUT_DIR=$(@D) FLOW_CORNER=$$corner FLOW_SDC=$(CLUSTER_SDC) \
+	  FLOW_NETLIST=$(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).v FLOW_SPEF=$$cluster_spef FLOW_LEF=$(HANDOFF_CLUSTER_VIEW).lef \
+	  FLOW_BLOCKS="$(ENGINE) $(HANDOFF_ENGINE_FINAL)/$(ENGINE).v $$engine_spef" FLOW_SLVT=$(call handoff_slvt,$(HANDOFF_FLAT_NETLISTS)) \
+	    $(call pnr_views_run,$(@D)/model_$$corner.run.json,$(FLAT_MODEL_ALLOW)) flow/handoff/flat_model.tcl \
+	    > $(@D)/model_$$corner.log 2>&1 \
+	    || { tail -25 $(@D)/model_$$corner.log; echo "$(CLUSTER) flat model at $$corner failed"; exit 1; }; \
+	done
+	@grep -h "^flat model:" $(@D)/model_*.log
 
 # ----------------------------------------------------------------------
 # Constraints
@@ -142,14 +185,18 @@ $(HANDOFF_SDC)/$(CLUSTER)_shift.sdc: $(HANDOFF_SDC)/inputs.sha256
 handoff_file       = printf 'file\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)';
 handoff_views_made = views session $(1) on $(3), log $(dir $(2))views_$(1).log
 
+# What made each level's Liberty at corner $(1)
+handoff_ENGINE_lib_made  = $(call handoff_views_made,$(1),$(HANDOFF_ENGINE_VIEW),$(HANDOFF_ENGINE_DB))
+handoff_CLUSTER_lib_made = flat timing session $(1) on both netlists and the parasitics handed off, log $(HANDOFF_FLAT)/model_$(1).log
+
 HANDOFF_PLAN := $(HANDOFF_WORK)/plan.tsv
 
 .PHONY: handoff
-handoff: handoff-inputs $(HANDOFF_ENGINE_VIEW).lef $(HANDOFF_CLUSTER_VIEW).lef $(HANDOFF_SDC)/$(CLUSTER)_shift.sdc
+handoff: handoff-inputs $(HANDOFF_ENGINE_VIEW).lef $(HANDOFF_CLUSTER_VIEW).lef $(HANDOFF_CLUSTER_LIB)_ss.lib $(HANDOFF_SDC)/$(CLUSTER)_shift.sdc
 	{ $(call handoff_file,gds/$(CLUSTER).gds,$(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).gds,$(call handoff_stage,$(HANDOFF_CLUSTER_FINAL)) with the engine GDS merged) \
 	  $(foreach level,ENGINE CLUSTER, \
 	    $(call handoff_file,lef/$($(level)).lef,$(HANDOFF_$(level)_VIEW).lef,$(call handoff_views_made,SS,$(HANDOFF_$(level)_VIEW),$(HANDOFF_$(level)_DB))) \
-	    $(foreach corner,$(VIEW_CORNERS),$(call handoff_file,lib/$($(level))_$(call handoff_lower,$(corner)).lib,$(HANDOFF_$(level)_VIEW)_$(call handoff_lower,$(corner)).lib,$(call handoff_views_made,$(corner),$(HANDOFF_$(level)_VIEW),$(HANDOFF_$(level)_DB)))) \
+	    $(foreach corner,$(VIEW_CORNERS),$(call handoff_file,lib/$($(level))_$(call handoff_lower,$(corner)).lib,$(HANDOFF_$(level)_LIB)_$(call handoff_lower,$(corner)).lib,$(call handoff_$(level)_lib_made,$(corner)))) \
 	    $(call handoff_file,verilog/$($(level)).v,$(HANDOFF_$(level)_FINAL)/$($(level)).v,$(call handoff_stage,$(HANDOFF_$(level)_FINAL))) \
 	    printf 'spef\t%s\t%s\t%s\t%s\n' '$($(level))' '$(HANDOFF_$(level)_FINAL)/$($(level)).def' '$(dir $(HANDOFF_$(level)_VIEW))' '$(HANDOFF_$(level)_RUNS)'; \
 	    $(foreach mode,$(HANDOFF_MODES),$(call handoff_file,sdc/$($(level))_$(mode).sdc,$(HANDOFF_SDC)/$($(level))_$(mode).sdc,timing session of mode $(mode)$(if $(filter func,$(mode)), at PERIOD_PS $(HANDOFF_PERIOD_PS)) on $(HANDOFF_$(level)_DB) by write_sdc (log $(HANDOFF_SDC)/$($(level))_$(mode).log)))) \
@@ -204,11 +251,11 @@ HANDOFF_BAD_SDC  := tests/cases/handoff/late_derate.sdc
 handoff-check-selftest: handoff
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/view
 	cat $(CLUSTER_SDC) $(HANDOFF_BAD_SDC) > $(HANDOFF_SELFTEST)/shifted.sdc
-	$(HANDOFF_ENV) FLOW_DESIGN=$(CLUSTER) FLOW_OUT_DIR=$(HANDOFF_SELFTEST)/view FLOW_IN_DB=$(HANDOFF_CLUSTER_DB) \
-	FLOW_SDC=$(HANDOFF_SELFTEST)/shifted.sdc FLOW_CORNER=SS PORT_DRIVERS=0 FLOW_WRITE_SPEF=0 \
-	FLOW_SLVT=$(call handoff_slvt,$(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).v) FLOW_BLOCK_VIEWS=$(HANDOFF_ENGINE_VIEW) \
-	  $(call pnr_views_run,$(HANDOFF_SELFTEST)/view/views_SS.run.json,$(VIEW_EXCEPTIONS_ALLOW)) flow/handoff/block_views.tcl \
-	  > $(HANDOFF_SELFTEST)/view/views_SS.log 2>&1 || { tail -25 $(HANDOFF_SELFTEST)/view/views_SS.log; exit 1; }
+	$(HANDOFF_ENV) FLOW_DESIGN=$(CLUSTER) FLOW_OUT_DIR=$(HANDOFF_SELFTEST)/view FLOW_CORNER=SS FLOW_SDC=$(HANDOFF_SELFTEST)/shifted.sdc \
+	FLOW_NETLIST=$(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).v FLOW_SPEF=$(HANDOFF_DIR)/spef/$(CLUSTER)_ss.spef FLOW_LEF=$(HANDOFF_CLUSTER_VIEW).lef \
+	FLOW_BLOCKS="$(ENGINE) $(HANDOFF_ENGINE_FINAL)/$(ENGINE).v $(HANDOFF_DIR)/spef/$(ENGINE)_ss.spef" FLOW_SLVT=$(call handoff_slvt,$(HANDOFF_FLAT_NETLISTS)) \
+	  $(call pnr_views_run,$(HANDOFF_SELFTEST)/view/model_SS.run.json,$(FLAT_MODEL_ALLOW)) flow/handoff/flat_model.tcl \
+	  > $(HANDOFF_SELFTEST)/view/model_SS.log 2>&1 || { tail -25 $(HANDOFF_SELFTEST)/view/model_SS.log; exit 1; }
 	$(call handoff_port_session,flat,SS,$(HANDOFF_SELFTEST),)
 	$(call handoff_port_session,view,SS,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/view/$(CLUSTER)_ss.lib)
 	if python3 flow/handoff/handoff.py compare --rev $(REV) --period $(HANDOFF_PERIOD_PS) --limit $(HANDOFF_CHECK_LIMIT) \

@@ -119,6 +119,25 @@ def signoff_parasitics(def_file, candidates):
     return None, None
 
 
+def level_parasitics(level, def_file, session, candidates):
+    """Run and {corner: (SPEF, made_by)} of a level, from sign-off or else the views sessions"""
+    run, spefs = signoff_parasitics(def_file, candidates)
+    if run:
+        return run, {corner: (spef, f"sign-off run {run}, extracted from {def_file}")
+                     for corner, spef in zip(CORNERS, spefs)}
+    return None, {corner: (Path(session) / f"{level}_{corner.lower()}.spef",
+                           f"views session {corner}, no sign-off run names {def_file}") for corner in CORNERS}
+
+
+def parasitics(args):
+    """The SPEF of one corner that the assembly will hand off"""
+    _, chosen = level_parasitics(args.level, args.def_file, args.session, args.runs)
+    spef, _ = chosen[args.corner]
+    if not spef.is_file():
+        raise HandoffError(f"missing {spef}, the {args.corner} parasitics of {args.level}")
+    print(spef)
+
+
 def assemble(args):
     out = Path(args.out)
     sources = Path(args.sources)
@@ -131,14 +150,9 @@ def assemble(args):
             rows.append((target, Path(source), made_by))
         elif fields[0] == "spef" and len(fields) == 5:
             _, level, def_file, session, candidates = fields
-            run, spefs = signoff_parasitics(def_file, candidates.split())
-            for index, corner in enumerate(CORNERS):
-                target = f"spef/{level}_{corner.lower()}.spef"
-                if run:
-                    rows.append((target, spefs[index], f"sign-off run {run}, extracted from {def_file}"))
-                else:
-                    rows.append((target, Path(session) / f"{level}_{corner.lower()}.spef",
-                                 f"views session {corner}, no sign-off run names {def_file}"))
+            run, chosen = level_parasitics(level, def_file, session, candidates.split())
+            for corner, (spef, made_by) in chosen.items():
+                rows.append((f"spef/{level}_{corner.lower()}.spef", spef, made_by))
             print(f"handoff: {level} parasitics from " + (f"sign-off run {run}" if run else "the views sessions"))
         else:
             raise HandoffError(f"unreadable plan line: {line}")
@@ -299,6 +313,14 @@ def main():
     command.add_argument("--sources", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=assemble)
+
+    command = commands.add_parser("parasitics")
+    command.add_argument("--level", required=True)
+    command.add_argument("--corner", required=True, choices=CORNERS)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--session", required=True)
+    command.add_argument("runs", nargs="*")
+    command.set_defaults(run=parasitics)
 
     command = commands.add_parser("manifest")
     command.add_argument("--rev", required=True)
