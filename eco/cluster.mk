@@ -15,10 +15,13 @@ CLUSTER_ECO_FROZEN_NET := $(CLUSTER_ECO_DIR)/frozen/$(CLUSTER)_logic.v
 CLUSTER_ECO_CONFIG     ?= signoff/rxe_cluster_eco.toml
 CLUSTER_ECO_THREADS    := 4
 
-# A round aims at the crosstalk-aware estimate of the router with no
-# margin, as the engine's rounds do. On the frozen cluster at 1.18 ns,
-# sign-off read setup 116 ps and hold 7 ps better than that estimate.
-CLUSTER_ECO_SETUP_MARGIN_PS ?= 0
+# A round aims 10 ps above the crosstalk-aware estimate of the router for
+# setup. The repair reaches its aim on the estimate before routing, and
+# the incremental route then took 1.3 ps off the worst paths (the hit
+# counters' carry into their memories, and ingress0_ready), which left
+# the estimate at -0.8 ps with no margin. Sign-off reads setup over
+# 100 ps better than that estimate at 1.18 ns.
+CLUSTER_ECO_SETUP_MARGIN_PS ?= 10
 CLUSTER_ECO_HOLD_MARGIN_PS  ?= 0
 CLUSTER_ECO_SETTINGS        := $(ECO_PERIOD_PS) $(ECO_CHANGE_PCT) $(ECO_SLVT_PCT) \
                                $(CLUSTER_ECO_SETUP_MARGIN_PS) $(CLUSTER_ECO_HOLD_MARGIN_PS)
