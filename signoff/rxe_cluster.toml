@@ -93,11 +93,13 @@ driver = "BUFx4_ASAP7_75t_R"
 # Macros
 # ----------------------------------------------------------------------
 
+# The engine's own 820 MHz run, not the newest engine run (its ECO)
 [[macro]]
-name  = "rxe_engine"
-lef   = "build/rxe_engine/views/rxe_engine.lef"
-gds   = "build/rxe_engine/final/rxe_engine.gds"
-lib   = { slow = "build/rxe_engine/views/rxe_engine_ss.lib", typical = "build/rxe_engine/views/rxe_engine_tt.lib", fast = "build/rxe_engine/views/rxe_engine_ff.lib" }
+name   = "rxe_engine"
+lef    = "build/rxe_engine/views/rxe_engine.lef"
+gds    = "build/rxe_engine/final/rxe_engine.gds"
+report = "build/signoff/rxe_engine/report.json"
+lib    = { slow = "build/rxe_engine/views/rxe_engine_ss.lib", typical = "build/rxe_engine/views/rxe_engine_tt.lib", fast = "build/rxe_engine/views/rxe_engine_ff.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
