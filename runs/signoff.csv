@@ -1,53 +1,53 @@
 name,figure,value
-rxe_cluster,bench_cluster_bits_per_cycle,127.76
+rxe_cluster,bench_cluster_bits_per_cycle,127.728
 rxe_cluster,bench_engine_bits_per_cycle,31.927
-rxe_cluster,bench_events_per_cycle,0.931
+rxe_cluster,bench_events_per_cycle,0.916
 rxe_cluster,bench_verdict_latency_cycles,11
-rxe_cluster,bench_workload_end_ns,25881.1
-rxe_cluster,bench_workload_start_ns,18558.6
-rxe_cluster,cell_area_um2,3450.05
-rxe_cluster,cluster_gbps_at_847mhz,108.213
+rxe_cluster,bench_workload_end_ns,26750.9
+rxe_cluster,bench_workload_start_ns,19428.5
+rxe_cluster,cell_area_um2,3385.4
+rxe_cluster,cluster_gbps_at_847mhz,108.186
 rxe_cluster,core_area_um2,145830
 rxe_cluster,die_area_um2,146712
-rxe_cluster,excepted_endpoints,487
+rxe_cluster,excepted_endpoints,491
 rxe_cluster,exceptions,11
-rxe_cluster,hold_slack_ns,0.010356
+rxe_cluster,hold_slack_ns,0.009166
 rxe_cluster,max_delays_ns,11.22
 rxe_cluster,period_ns,1.22
-rxe_cluster,power_mw,367.733
-rxe_cluster,setup_slack_ns,0.151676
-rxe_cluster,synth_cells,16258
-rxe_cluster,timed_endpoints,18594
+rxe_cluster,power_mw,367.566
+rxe_cluster,setup_slack_ns,0.108415
+rxe_cluster,synth_cells,16126
+rxe_cluster,timed_endpoints,18614
 rxe_cluster,verdict_latency_cycles,11
-rxe_cluster,wire_length_um,232838
-rxe_cluster_eco,bench_cluster_bits_per_cycle,127.76
+rxe_cluster,wire_length_um,239137
+rxe_cluster_eco,bench_cluster_bits_per_cycle,127.728
 rxe_cluster_eco,bench_engine_bits_per_cycle,31.927
-rxe_cluster_eco,bench_events_per_cycle,0.931
+rxe_cluster_eco,bench_events_per_cycle,0.916
 rxe_cluster_eco,bench_verdict_latency_cycles,11
-rxe_cluster_eco,bench_workload_end_ns,25881.1
-rxe_cluster_eco,bench_workload_start_ns,18558.6
-rxe_cluster_eco,cell_area_um2,3450.02
-rxe_cluster_eco,cluster_gbps_at_847mhz,108.213
+rxe_cluster_eco,bench_workload_end_ns,26750.9
+rxe_cluster_eco,bench_workload_start_ns,19428.5
+rxe_cluster_eco,cell_area_um2,3385.3
+rxe_cluster_eco,cluster_gbps_at_847mhz,108.186
 rxe_cluster_eco,core_area_um2,145830
 rxe_cluster_eco,die_area_um2,146712
-rxe_cluster_eco,eco_changes_pct,0.00417467
-rxe_cluster_eco,excepted_endpoints,487
+rxe_cluster_eco,eco_changes_pct,0.101296
+rxe_cluster_eco,excepted_endpoints,491
 rxe_cluster_eco,exceptions,11
-rxe_cluster_eco,hold_slack_ns,0.010356
+rxe_cluster_eco,hold_slack_ns,0.009163
 rxe_cluster_eco,max_delays_ns,11.18
 rxe_cluster_eco,period_ns,1.18
-rxe_cluster_eco,power_mw,374.172
-rxe_cluster_eco,setup_slack_ns,0.123165
-rxe_cluster_eco,synth_cells,16258
-rxe_cluster_eco,timed_endpoints,18594
+rxe_cluster_eco,power_mw,374.022
+rxe_cluster_eco,setup_slack_ns,0.134999
+rxe_cluster_eco,synth_cells,16126
+rxe_cluster_eco,timed_endpoints,18614
 rxe_cluster_eco,verdict_latency_cycles,11
-rxe_cluster_eco,wire_length_um,232838
-rxe_engine,bench_cluster_bits_per_cycle,127.76
+rxe_cluster_eco,wire_length_um,239137
+rxe_engine,bench_cluster_bits_per_cycle,127.728
 rxe_engine,bench_engine_bits_per_cycle,31.927
-rxe_engine,bench_events_per_cycle,0.931
+rxe_engine,bench_events_per_cycle,0.916
 rxe_engine,bench_verdict_latency_cycles,11
-rxe_engine,bench_workload_end_ns,25881.1
-rxe_engine,bench_workload_start_ns,18558.6
+rxe_engine,bench_workload_end_ns,26750.9
+rxe_engine,bench_workload_start_ns,19428.5
 rxe_engine,cell_area_um2,7504.15
 rxe_engine,core_area_um2,28364.8
 rxe_engine,die_area_um2,28763.4
@@ -56,17 +56,17 @@ rxe_engine,excepted_endpoints,0
 rxe_engine,exceptions,2
 rxe_engine,hold_slack_ns,0.01046
 rxe_engine,period_ns,1.22
-rxe_engine,power_mw,83.4574
+rxe_engine,power_mw,83.42
 rxe_engine,setup_slack_ns,0.164023
 rxe_engine,synth_cells,27770
 rxe_engine,timed_endpoints,52944
 rxe_engine,wire_length_um,289386
-rxe_engine_eco,bench_cluster_bits_per_cycle,127.76
+rxe_engine_eco,bench_cluster_bits_per_cycle,127.728
 rxe_engine_eco,bench_engine_bits_per_cycle,31.927
-rxe_engine_eco,bench_events_per_cycle,0.931
+rxe_engine_eco,bench_events_per_cycle,0.916
 rxe_engine_eco,bench_verdict_latency_cycles,11
-rxe_engine_eco,bench_workload_end_ns,25881.1
-rxe_engine_eco,bench_workload_start_ns,18558.6
+rxe_engine_eco,bench_workload_end_ns,26750.9
+rxe_engine_eco,bench_workload_start_ns,19428.5
 rxe_engine_eco,cell_area_um2,7504.15
 rxe_engine_eco,core_area_um2,28364.8
 rxe_engine_eco,die_area_um2,28763.4
@@ -75,7 +75,7 @@ rxe_engine_eco,excepted_endpoints,0
 rxe_engine_eco,exceptions,2
 rxe_engine_eco,hold_slack_ns,0.01046
 rxe_engine_eco,period_ns,1.18
-rxe_engine_eco,power_mw,84.881
+rxe_engine_eco,power_mw,84.8466
 rxe_engine_eco,setup_slack_ns,0.124023
 rxe_engine_eco,synth_cells,27770
 rxe_engine_eco,timed_endpoints,52944
