@@ -273,7 +273,8 @@ are described in the verification document.
        uncounted in 32 of 50 reset positions.
      - ``make dr26-check`` (50 reset positions, every alert after the
        release read or counted) and its self-test, which removes the stale
-       mark and must see the loss
+       mark and must see the loss, and the bench's ``test=reset_core``
+       (``ALERT_TAIL`` written across a core reset at four positions)
    * - DR-27
      - moderate
      - Found while listing concurrent requests: a core reset asserted in the
@@ -291,4 +292,5 @@ are described in the verification document.
      - ``make dr27-check`` (2,476 writes with a core reset swept across
        the acknowledge, at 1.22 ns and 1.18 ns, all performed) and its
        self-test, which restores the early acknowledge and must see the
-       loss
+       loss, and the bench's ``test=reset_core`` (64 action fills with a
+       core reset swept across the acknowledge)

@@ -17,7 +17,7 @@ on the west edge, verdicts leave on the east edge, and the register port,
 clocks, resets and test pins are on the north edge. The south edge has no
 pins. Unless a figure names another run, the layout figures come from
 the layouts of the release sign-off run, which are E12 for the engine
-and C12 for the cluster at 820 MHz, and their ECO (run X02) at 847 MHz.
+and C13 for the cluster at 820 MHz, and their ECO (run X03) at 847 MHz.
 The ECO moves no pin, strap or macro. The outline is listed below.
 
 .. list-table:: Outline
@@ -40,7 +40,7 @@ The ECO moves no pin, strap or macro. The outline is listed below.
      - M4 on the west and east edges, M5 on the north edge
    * - supply pins
      - ``VDD`` and ``VSS``, 50 north-south M9 straps each, 2 um wide at a
-       6 um pitch, from y = 0.531 um to y = 483.309 um in layout C12
+       6 um pitch, from y = 0.531 um to y = 483.309 um in layout C13
 
 The cluster uses every layer from M1 to M9 over its whole outline, so no
 chip wire may cross it. Its pins stand on the outline and are reached
@@ -231,7 +231,7 @@ Each west pin stands level with the engine payload pin that it feeds, so
 the bits of a lane lie in the order of the engine's pins and not in bit
 order. The east pins of a lane keep the order of the engine's verdict
 pins and are moved together, where needed, into the part of the engine's
-height that no strip memory covers. In layout C12 the engine's verdict
+height that no strip memory covers. In layout C13 the engine's verdict
 pins already lie in that part, so every east pin stands level with its
 engine pin. On the north edge, the pins that enter engine 0 from
 the north stand over their engine pins. All other north pins form one
@@ -242,7 +242,7 @@ The engine flow places the engine's pins from the engine's netlist, so
 every cluster pin that faces an engine pin is fixed only together with
 the engine, and a rebuilt engine can move it within its window. The
 windows below follow from the floorplan. The extents give the pin
-centres in the final DEF of layout C12. The chip takes the positions from
+centres in the final DEF of layout C13. The chip takes the positions from
 the hand-off's abstract rather than from this table.
 
 .. list-table:: Pin windows and extents by lane, y (um)
@@ -251,9 +251,9 @@ the hand-off's abstract rather than from this table.
 
    * - Lane
      - West window
-     - West pins, C12
+     - West pins, C13
      - East window
-     - East pins, C12
+     - East pins, C13
    * - 0
      - 367.920 to 478.890
      - 369.948 to 434.940
@@ -286,7 +286,7 @@ stand as listed below. Only the strip row is fixed by the outline alone.
 
    * - Pins
      - Window
-     - Layout C12
+     - Layout C13
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
      - over engine 0, 4.032 to 263.232
      - 6.060, 197.580, 233.388 to 234.060
@@ -323,16 +323,16 @@ are listed below.
      - 10 ns
      - register port front end, scan chain 8
 
-Every port budget in section 5 counts from the mean arrival of the port's
-clock at the cluster's registers, so the chip's clock tree is balanced
-against that arrival. The hand-off constraints (section 8) name a
-reference register at that arrival. In layout C12, on the parasitics
-of its sign-off run, the mean arrival of ``clk_core`` at SS is 554.1 ps
-at the top's registers and 534.3 to 545.4 ps at each engine's registers
-(``make clock-tree-check``). Each engine's clock pin has a buffer of its
-own ahead of it, chosen by the layout flow to bring the engine's
-registers near the top's. The arrival of ``clk_reg`` at the top's
-registers is 135.1 ps at SS.
+Every port budget in section 5 counts from the mean arrival of the
+port's clock at the cluster's registers, so the chip's clock tree is
+balanced against that arrival. The hand-off constraints (section 8) name
+a reference register at that arrival. In layout C13, on the parasitics
+of its sign-off run S13, the mean arrival of ``clk_core`` at SS is
+551.2 ps at the top's registers and 530.6 to 535.8 ps at each engine's
+registers (``make clock-tree-check``). Each engine's clock pin has a
+buffer of its own ahead of it, chosen by the layout flow to bring the
+engine's registers near the top's. The arrival of ``clk_reg`` at the
+top's registers is 148.0 ps at SS.
 
 Each clock has a reset, asserted low, as listed below. The effect of each
 reset is given in full in the interface specification, section 8.
@@ -415,40 +415,36 @@ chains are listed below.
      - ``scan_in[n]``
      - ``scan_out[n]``
      - 6,744
-   * - 2, 3
+   * - 2 to 6
      - ``clk_core``
      - ``scan_in[n]``
      - ``scan_out[n]``
      - 6,740
-   * - 4 to 6
-     - ``clk_core``
-     - ``scan_in[n]``
-     - ``scan_out[n]``
-     - 6,739
    * - 7
      - ``clk_core``
      - ``scan_in[n]``
      - ``scan_out[n]``
-     - 6,743
+     - 6,744
    * - 8
      - ``clk_reg``
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 85
+     - 86
 
 Each ``clk_core`` chain holds four engine chains of 1,561 or 1,562
-flip-flops and a top segment of 495 or 496. The lengths come from the
-chain reports of layouts E12 (12,491 flip-flops in the engine's 8
-chains) and C12 (4,049 top flip-flops, 3,964 of them on ``clk_core``).
-Which chain takes the longer engine or top segment is decided by the
-layout, so a rebuilt layout can give each chain another length between
-6,739 and 6,744, and the length of each chain is read from the delivered
-netlist. The kit's scan flip-flop has only an inverted output,
-so the chains invert at every flip-flop, and the repair steps may add
-inverters between flip-flops. The chains shift at 100 MHz, so a full
-load of the longest chain takes 6,744 cycles, 67.4 us. The scan shift
-test (``make scan-shift``) loads and unloads two patterns through every
-chain of both levels.
+flip-flops and a top segment of 496. The lengths come from the chain
+reports of layouts E12 (12,491 flip-flops in the engine's 8 chains) and
+C13 (4,054 top flip-flops, 3,968 of them on ``clk_core``), and the scan
+shift test traced the same lengths in the netlists of both revisions.
+Which chain takes the longer engine segment, and how the top's
+flip-flops are shared among the chains, is decided by the layout, so a
+rebuilt layout can give each chain another length, and the length of
+each chain is read from the delivered netlist. The kit's scan flip-flop
+has only an inverted output, so the chains invert at every flip-flop,
+and the repair steps may add inverters between flip-flops. The chains
+shift at 100 MHz, so a full load of the longest chain takes 6,744
+cycles, 67.4 us. The scan shift test (``make scan-shift``) loads and
+unloads two patterns through every chain of both levels.
 
 5 Port budgets
 ==============
@@ -560,8 +556,8 @@ functional mode and the scan budgets in the shift mode, and the
 sign-off configuration holds each port to the same budget in the other
 mode. From ``rst_reg_n`` to ``reg_ack`` and ``reg_rdata`` the bound is one
 ``clk_reg`` period, 10 ns, of which 6 ns are inside the cluster. The
-budgets at 1.22 ns are signed off by run S09 and those at 1.18 ns are
-met in run S11 (section 9).
+budgets at 1.22 ns are signed off by run S13 and those at 1.18 ns are
+met in run S15 (section 9).
 
 6 Bump map
 ==========
@@ -610,24 +606,24 @@ the 3% rail budget, are listed below.
      - 1.90%
      - 1.90%
      - 2.0%
-     - S09
+     - S13
    * - top, 847 MHz revision
      - 1.93%
      - 1.94%
      - 2.0%
-     - S11
+     - S15
    * - engine, 820 MHz revision
      - 0.51%
      - 0.50%
      - 1.0%
-     - S08
+     - S12
    * - engine, 847 MHz revision
      - 0.52%
      - 0.51%
      - 1.0%
-     - S10
+     - S14
    * - both levels summed, 820 MHz revision
-     - 2.41%
+     - 2.40%
      - 1.46%
      - 3%
      - ``make ir-sum``
@@ -638,11 +634,11 @@ the 3% rail budget, are listed below.
      - ``make eco-ir-sum``
 
 Each revision's drop is taken at its own power on the workload, from the
-release sign-off run (record S08).
+release sign-off run (record S12).
 
 ``make ir-sum`` records the drop beside the signed-off figure at three other
 registrations of the lattice and on the plan's 100 um and 150 um maps. In
-the release run (record S08) the top's worst drop read as below, at 1.22 ns
+the release run (record S12) the top's worst drop read as below, at 1.22 ns
 power.
 
 .. list-table:: Recorded drop of the top
@@ -665,7 +661,7 @@ power.
      - 4.00%
      - 2.45%
    * - 150 um
-     - 7.95%
+     - 7.94%
      - 6.13%
 
 The moved lattices were not run at 1.18 ns power, where the worst of them
@@ -687,15 +683,15 @@ below.
      - At 1.18 ns
      - Run
    * - engine, each
-     - 83.5 mW
-     - S08
-     - 84.9 mW
-     - S10
+     - 83.4 mW
+     - S12
+     - 84.8 mW
+     - S14
    * - cluster
-     - 367.7 mW
-     - S09
-     - 374.2 mW
-     - S11
+     - 367.6 mW
+     - S13
+     - 374.0 mW
+     - S15
 
 The cluster figure is the four engines and the top together. The
 memories draw about 94% of the engine's power and 93% of the top's.
@@ -727,9 +723,11 @@ revision. The files are listed below.
    * - ``lef/rxe_cluster.lef``, ``lef/rxe_engine.lef``
      - abstracts of both levels, written in the SS session
    * - ``lib/rxe_cluster_{ss,tt,ff}.lib``, ``lib/rxe_engine_{ss,tt,ff}.lib``
-     - timing models of the routed levels on extracted wires, one corner
-       a session and from the SDC without its driving cells. The
-       cluster's reads the engine's model of the same corner.
+     - timing models of the routed levels, one corner a session and from
+       the SDC without its driving cells. The engine's is written on its
+       own routed database, as the cluster's build reads it. The cluster's
+       is written from flat timing of both routed netlists with the
+       parasitics in ``spef/``, not on the engine's model.
    * - ``verilog/rxe_cluster.v``, ``verilog/rxe_engine.v``
      - netlists of the final stage, or of the timing ECO for the 847 MHz
        engine
@@ -750,15 +748,17 @@ with several loaded every view would take the slow corner's
 clock-to-output and hide hold misses at the top. ``make handoff-check``
 compares the cluster view's slack at two ingress and two verdict pins,
 setup at SS and hold at SS and FF, with flat timing of both netlists and
-their parasitics. On the release layouts of both revisions it failed its 5 ps limit: the
-view's slack differed from flat timing by up to 11.53 ps, at
-``ingress0_valid`` (setup at SS, the view pessimistic), and by 5.11 ps
-on that port's hold at SS, the view optimistic. Part of the difference
-comes from the views being written on their own session's extraction
-while flat timing reads sign-off's parasitics, but with the same
-extraction on both sides the worst difference was still 7.71 ps, and the
-rest is not yet explained. A chip that times the cluster by its view
-should keep 12 ps of margin at the cluster's ports until it is.
+their parasitics. On the layouts of this release the check passes on
+both revisions. The worst difference is 3.26 ps at 820 MHz and 3.25 ps
+at 847 MHz against the check's 5 ps limit, both on the setup of
+``verdict3_action[7]`` at SS, with the view pessimistic. About 2.5 ps of
+it is the clock pin: the SDC's clock driver sees the view's clock pin as
+a plain load, but the real wire in flat timing. A cluster view written
+on the engine's view, as the first hand-off did, differed by up to
+11.53 ps at ``ingress0_valid``, because the engine view's setup arc at
+``payload_valid`` is about 10 ps pessimistic (half its own extraction,
+half the model writer). That engine view still stands in the hand-off,
+as the cluster was built on it, and is not compared with flat timing.
 
 Several views rest on estimates. The memories have typical-only timing
 views, derated by 10% in each direction, so memory paths are estimates,
@@ -785,11 +785,13 @@ The items below are open or listed at the time of writing.
      - ``make known-misses``
    * - 847 MHz revision
      - timing, drop, power and every own check are met at 1.18 ns (runs
-       S10, S11). The sign-off command's frozen check refuses the
+       S14, S15). The sign-off command's frozen check refuses the
        engine's ECO layout, which equals its start because the engine
        needed no change, so the engine's run and, through its levels
        check, the cluster's are OPEN on ``tool:`` rows of the pending
-       list. The project's frozen check and the equivalence proof of
+       list. This was tried again with sign-off 1.6d, starting from the
+       frozen layout, database and netlist in turn, with the same
+       result. The project's frozen check and the equivalence proof of
        each round pass.
      - ``make signoff-engine-eco``, ``make signoff-cluster-eco``
    * - memory timing and power

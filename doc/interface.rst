@@ -795,7 +795,8 @@ register access are listed below.
        reset after it finds every write done (review DR-27).
      - ``rxe_table_loader``, ``rxe_register_bank``
      - ``make dr27-check`` (2,476 writes, fills and single writes, with a
-       core reset swept across the acknowledge, at 1.22 ns and 1.18 ns)
+       core reset swept across the acknowledge, at 1.22 ns and 1.18 ns),
+       ``test=reset_core`` (64 action fills)
    * - an ``ALERT_TAIL`` write, and a core reset that holds it or makes it
        repeat
      - ``ALERT_HEAD`` and ``ALERT_TAIL``
@@ -810,7 +811,8 @@ register access are listed below.
        software could read an alert of the new log.
      - ``rxe_register_port``, ``rxe_register_bank``
      - ``make dr26-check`` (50 core reset positions around an
-       ``ALERT_TAIL`` write: held, repeated and performed once)
+       ``ALERT_TAIL`` write: held, repeated and performed once),
+       ``test=reset_core`` (four positions)
    * - a register access, and a register reset while the core performs it
      - register bank
      - The core completes the access and its effect stands, but it is not
