@@ -244,6 +244,16 @@ cells, taps and memories over the core.
      - 0
      - 23,954
      - 82.7%
+   * - C13
+     - GDS
+     - PASS
+     - 0.108
+     - 0
+     - 0.0092
+     - 0
+     - 0
+     - 23,693
+     - 82.6%
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -385,6 +395,13 @@ The records are listed below.
    * - X02
      - 847 MHz ECO of both levels on E12 and C12: the engine unchanged,
        one cell of the top resized.
+   * - C13
+     - Cluster rebuilt on the top's RTL with review findings DR-26 and
+       DR-27 fixed, with the flow of C12.
+   * - X03
+     - 847 MHz ECO of both levels on E12 and C13: the engine unchanged,
+       24 cells of the top resized with a 10 ps aim above the router's
+       estimate.
 
 3 Files
 =======
@@ -461,4 +478,26 @@ The runs below judged the design as a whole rather than one layout stage.
      - PASS (29 checks, the record included)
    * - R02
      - ``signoff run --release``, cluster (C12)
+     - PASS (30 checks, the record included)
+   * - S12
+     - release ``make signoff`` at 63b165d, engine (E12), 1.22 ns
+     - PASS (28 checks); setup +0.164 ns, hold +0.0105 ns; figures
+       recorded
+   * - S13
+     - release ``make signoff``, cluster (C13), 1.22 ns
+     - PASS (29 checks); setup +0.108 ns, hold +0.0092 ns; drop 1.90%
+       and 1.90%; figures recorded
+   * - S14
+     - release ``make signoff``, engine after its ECO, 1.18 ns
+     - OPEN on the frozen check's refusal of an unchanged layout (two
+       ``tool:`` rows); 27 checks pass; setup +0.124 ns, hold +0.0105 ns
+   * - S15
+     - release ``make signoff``, cluster after its ECO (X03), 1.18 ns
+     - OPEN on levels, which reads S14 (a ``tool:`` row); 29 checks
+       pass; setup +0.135 ns, hold +0.0092 ns; drop 1.93% and 1.94%
+   * - R03
+     - ``signoff run --release``, engine (E12), after S12
+     - PASS (29 checks, the record included)
+   * - R04
+     - ``signoff run --release``, cluster (C13), after S13
      - PASS (30 checks, the record included)

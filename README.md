@@ -13,53 +13,57 @@ class bitmaps in memory and repetition checkers armed by trigger strings.
 The cluster holds 61 SRAM macros and is specified at 820 MHz, then 847 MHz by
 timing ECO.
 
-![Routed cluster of the 847 MHz revision, layout C12 after its ECO (run X02): four engines stacked north to south, the top's logic, memories and routes in the east strip; M2 to M6 drawn](doc/images/rxe_cluster.png)
+![Routed cluster of the 847 MHz revision, layout C13 after its ECO (run X03): four engines stacked north to south, the top's logic, memories and routes in the east strip; M2 to M6 drawn](doc/images/rxe_cluster.png)
 
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. Its figures come
-from one `make signoff` from a clean checkout of commit 27a8383 with an
-empty build folder (record `runs/S08.rst`): both levels of both
-revisions rebuilt to GDS, a whole sign-off of each with `--record`, and
-every check of the project's own. In that run the cluster's ECO
-sign-off was stopped by the machine's memory limit, while a release run
-shared the machine, and it was repeated alone in the same build folder
-with the three checks that read it. The later commits change records,
-documents, the hand-off file list and the known-miss list only (the
-DR-26 and DR-27 probes below), and no layout input.
+from one uninterrupted `make signoff` from a clean clone of commit
+63b165d with an empty build folder (record `runs/S12.rst`): both levels
+of both revisions rebuilt from the RTL to GDS, the timing ECO of both
+levels, a whole sign-off of each level and revision with `--record`, and
+every check of the project's own. It took 168 minutes. The later
+commits add records and documents and reword the pending list's reasons;
+they change no input of a layout and no check's outcome.
 
 **820 MHz revision (1.22 ns): SIGNOFF PASS at both levels.** The engine
-(layout E12, run S08) and the cluster (layout C12, run S09) each ended in
-SIGNOFF PASS, and every own check of `make signoff` passed, the clock
-arrival across the levels included. The hand-off view check, which is
-not part of that target, fails (below).
+(layout E12, run S12) and the cluster (layout C13, run S13) each ended
+in SIGNOFF PASS, and every own check of `make signoff` passed.
 
 **847 MHz revision (1.18 ns): timing closed, not signed off.** The timing
-ECO left the engine unchanged (no repair was needed) and resized one
-cell of the top (run X02). Both ECO levels pass every check of timing,
-drop, power, equivalence, layout and function at 1.18 ns (runs S10 and
-S11), but the engine's run ends SIGNOFF OPEN (S10): the sign-off command's frozen
-check refuses an ECO layout that equals its start, and the change goal
-reads that check's figures. The cluster's ECO run (S11) reads the
-engine's run for its levels check and is OPEN on that check alone.
-These three items stand in `signoff/pending` as `tool:` rows. The project's own frozen
-check (macros and supply wires against the start) and the equivalence
-proof of each round stand in for them, and pass.
+ECO left the engine unchanged (no repair was needed) and resized 24
+cells of the top (run X03). Both ECO levels pass every check of timing,
+drop, power, equivalence, layout and function at 1.18 ns (runs S14 and
+S15), but the engine's run ends SIGNOFF OPEN (S14): the sign-off
+command's frozen check refuses an ECO layout that equals its start, and
+the change goal reads that check's figures. The cluster's ECO run (S15)
+reads the engine's run for its levels check and is OPEN on that check
+alone. These three items stand in `signoff/pending` as `tool:` rows,
+tried again with sign-off 1.6d. The project's own frozen check (macros
+and supply wires against the start) and the equivalence proof of each
+round stand in for them, and pass.
 
-`signoff run --release` passed at both levels of the 820 MHz revision:
-the engine (run R01, 29 checks) and the cluster (run R02, 30 checks),
-each with the record check against `runs/signoff.csv`. The ECO levels cannot
-pass a release run while their `tool:` rows stand, since a release
-allows nothing open.
+`signoff run --release` passed at both levels of the 820 MHz revision
+after the run, in its build folder: the engine (run R03, 29 checks) and
+the cluster (run R04, 30 checks), each with the record check against
+`runs/signoff.csv`. The ECO levels cannot pass a release run while their
+`tool:` rows stand, since a release allows nothing open.
 
-Open design findings: review DR-26 (an `ALERT_TAIL` write held across a
-core reset loses alerts uncounted) and DR-27 (a core reset one cycle
-after the acknowledge of an action or checker setting write can lose a
-write the host saw acknowledged) were found while writing the interface
-specification's table of concurrent requests, and both are confirmed in
-simulation (`make dr26-probe`, `dr27-probe`). They are listed misses in
-`make known-misses`, with the second trigger inside a repetition run
-(DR-17), and the RTL of this release does not fix them.
+Open: the 847 MHz sign-off (the three `tool:` rows above); the listed
+miss DR-17; one surviving mutant of the engine's draw with no better
+test yet (27 of 30 caught, bar 26; `runs/S12.rst`); the engine's own
+timing view, about 10 ps pessimistic at `payload_valid` setup against
+flat timing and not compared by the hand-off check; and memory power,
+which the sign-off analysis counts about twice (an estimate, see the
+integration notes, section 7).
+
+Review findings DR-26 (an `ALERT_TAIL` write held across a core reset lost
+alerts uncounted) and DR-27 (a core reset one cycle after the acknowledge
+of an action or checker setting write could lose a write the host saw
+acknowledged) are fixed in the top's RTL of this release (layout C13) and
+checked by `make dr26-check` and `dr27-check`, each with a self-test on
+the old behaviour, and by the cluster bench's `reset_core` run. The one
+listed miss left is the second trigger inside a repetition run (DR-17).
 
 The static drop is signed off at the derived bump lattice only: VDD bumps
 on a 55 um square lattice through the cluster's origin and VSS bumps
@@ -67,36 +71,37 @@ offset by half a pitch (specification 9.2). Each cluster's origin must be
 on a lattice point, and no cluster may be mirrored. At other
 registrations and at the plan's 100 um and 150 um maps the drop is
 recorded, not judged, as listed below. The RTL was frozen at commit
-bd27c1d and changed once since, for review DR-25. The outlines are those
+bd27c1d and changed since for review DR-25 (engine) and for DR-26 and
+DR-27 (top). The outlines are those
 fixed at freeze: the engine is 259.2 x 110.97 um and the cluster
 303.2 x 483.88 um.
 
 | Target (specification) | Required | 820 MHz | Run | 847 MHz | Run |
 |---|---|---|---|---|---|
-| Engine setup at SS | slack >= 0 | +0.164 ns | S08 | +0.124 ns | S10 |
-| Engine hold, SS and FF, both modes | slack >= 0 | +0.0105 ns | S08 | +0.0105 ns | S10 |
-| Cluster setup at SS | slack >= 0 | +0.152 ns | S09 | +0.123 ns | S11 |
-| Cluster hold, SS and FF, both modes | slack >= 0 | +0.0104 ns | S09 | +0.0104 ns | S11 |
-| Flat timing across both levels, SS and FF, both modes | slack >= 0 | setup +0.152 ns, hold +0.0104 ns; across an engine port +0.209 ns and +0.0234 ns | `make flat-timing` | setup +0.119 ns, hold +0.0104 ns; across an engine port +0.187 ns and +0.0234 ns | `make eco-flat-timing` |
-| Clock arrival at the port registers of both levels | within 5% of the period or 30 ps of their mean | 52.0 ps from the mean at SS, 36.4 ps at FF (bar 61 ps) | `make clock-tree-check` | 52.0 ps at SS, 36.4 ps at FF (bar 59 ps) | `make eco-clock-tree-check` |
-| Cluster throughput at 847 MHz | >= 108 Gb/s | 108.2 Gb/s (127.76 bits a cycle) | S09, bench `test=workload` | same RTL | |
-| Engine throughput at 847 MHz (lowest) | >= 27 Gb/s | 27.04 Gb/s (31.927 bits a cycle) | S08 | same RTL | |
+| Engine setup at SS | slack >= 0 | +0.164 ns | S12 | +0.124 ns | S14 |
+| Engine hold, SS and FF, both modes | slack >= 0 | +0.0105 ns | S12 | +0.0105 ns | S14 |
+| Cluster setup at SS | slack >= 0 | +0.108 ns | S13 | +0.135 ns | S15 |
+| Cluster hold, SS and FF, both modes | slack >= 0 | +0.0092 ns | S13 | +0.0092 ns | S15 |
+| Flat timing across both levels, SS and FF, both modes | slack >= 0 | setup +0.108 ns, hold +0.0092 ns; across an engine port +0.1225 ns and +0.0129 ns | `make flat-timing` | setup +0.119 ns, hold +0.0092 ns; across an engine port +0.128 ns and +0.0122 ns | `make eco-flat-timing` |
+| Clock arrival at the port registers of both levels | within 5% of the period or 30 ps of their mean | 33.8 ps from the mean at SS, 31.1 ps at FF (bar 61 ps) | `make clock-tree-check` | 33.9 ps at SS, 31.2 ps at FF (bar 59 ps) | `make eco-clock-tree-check` |
+| Cluster throughput at 847 MHz | >= 108 Gb/s | 108.2 Gb/s (127.73 bits a cycle) | S13, bench `test=workload` | same RTL | |
+| Engine throughput at 847 MHz (lowest) | >= 27 Gb/s | 27.04 Gb/s (31.927 bits a cycle) | S13 | same RTL | |
 | Verdict latency | <= 16 cycles | 11 cycles | bench `test=latency` | same RTL | |
-| Total cells (estimate about 111,000) | | 127,338 synthesized (4 x 27,770 + 16,258); 183,130 routed (4 x 39,794 + 23,954), taps and fill aside | E12, C12 | the same | X02 |
-| Engine cells (estimate about 24,000; 28,000 with the packet ring) | | 27,770 synthesized; 39,794 routed, of which 11,180 buffers | S08 | unchanged | X02 |
-| Top cells (estimate about 15,000) | | 16,258 synthesized; 23,954 routed, of which 7,296 buffers | S09 | one cell resized | X02 |
-| ECO changes, each level | <= 3% of the instances | | | engine 0 of 39,808, top 1 of 23,963 | X02 |
-| SLVT share, each level | <= 28% | 0% | `make slvt-check` | 0% | `make eco-slvt-check` |
+| Total cells (estimate about 111,000) | | 127,206 synthesized (4 x 27,770 + 16,126); 182,869 routed (4 x 39,794 + 23,693), taps and fill aside | E12, C13 | the same | X03 |
+| Engine cells (estimate about 24,000; 28,000 with the packet ring) | | 27,770 synthesized; 39,794 routed, of which 11,180 buffers | S12 | unchanged | X03 |
+| Top cells (estimate about 15,000) | | 16,126 synthesized; 23,693 routed, of which 7,300 buffers | S13 | 24 cells resized | X03 |
+| ECO changes, each level | <= 3% of the instances | | | engine 0 of 39,808, top 24 of 23,702 (0.10%) | X03 |
+| SLVT share, each level | <= 28% | 0% | `make slvt-check` | engine 0%, top 0.07% (17 cells) | `make eco-slvt-check` |
 | Engine utilization at RTL freeze | 54% | 53.94% at placement | E12 | | |
-| Channels between engines | <= 12 um | 9.99 to 10.04 um | C12 | | |
-| Cluster outline, height over width | about 1.6 | 483.88 / 303.2 um = 1.60 | C12 | | |
-| Layers | engine M1 to M6, top M1 to M7, M8 and M9 power | as required | E12, C12 | as required | X02 |
-| Static IR drop, engine share | <= 1.0% | VDD 0.51%, VSS 0.50% | S08 | VDD 0.52%, VSS 0.51% | S10 |
-| Static IR drop, top share, 55 um lattice | <= 2.0% | VDD 1.90% (engine 3), VSS 1.90% (engine 3's counter memory) | S09 | VDD 1.93%, VSS 1.94% | S11 |
-| Static IR drop, both levels summed, 55 um lattice | <= 3% | VDD 2.41%, VSS 1.46% | `make ir-sum` | VDD 2.45%, VSS 1.49% | `make eco-ir-sum` |
-| Power on the workload, engine / cluster | estimate | 83.5 mW / 367.7 mW | S08, S09 | 84.9 mW / 374.2 mW | S10, S11 |
-| Coverage, lines and branches, engine / cluster | >= 90% | 99.2% and 98.5% / 99.3% and 97.9% | S08, S09 | same RTL | |
-| Mutants caught, engine / cluster | 85% all, 70% control | 93% and 100% / 90% and 100% | S08, S09 | same RTL | |
+| Channels between engines | <= 12 um | 9.99 to 10.04 um | C13 | | |
+| Cluster outline, height over width | about 1.6 | 483.88 / 303.2 um = 1.60 | C13 | | |
+| Layers | engine M1 to M6, top M1 to M7, M8 and M9 power | as required | E12, C13 | as required | X03 |
+| Static IR drop, engine share | <= 1.0% | VDD 0.51%, VSS 0.50% | S12 | VDD 0.52%, VSS 0.51% | S14 |
+| Static IR drop, top share, 55 um lattice | <= 2.0% | VDD 1.90% (engine 3), VSS 1.90% (engine 3's counter memory) | S13 | VDD 1.93%, VSS 1.94% | S15 |
+| Static IR drop, both levels summed, 55 um lattice | <= 3% | VDD 2.40%, VSS 1.46% | `make ir-sum` | VDD 2.45%, VSS 1.49% | `make eco-ir-sum` |
+| Power on the workload, engine / cluster | estimate | 83.4 mW / 367.6 mW | S12, S13 | 84.8 mW / 374.0 mW | S14, S15 |
+| Coverage, lines and branches, engine / cluster | >= 90% | 99.2% and 98.5% / 99.3% and 97.9% | S12, S13 | same RTL | |
+| Mutants caught, engine / cluster | 85% all, 70% control | 90% and 100% / 90% and 100% | S12, S13 | same RTL | |
 
 The drop at the other bump maps, recorded by `make ir-sum` in the same
 run at 1.22 ns power, is listed below (top's worst drop; sum with the
@@ -105,10 +110,10 @@ engine's own).
 | Bump map | Top VDD | Top VSS | Summed VDD | Summed VSS |
 |---|---|---|---|---|
 | 55 um, moved 27.5 um in x | 1.92% | 1.83% | 1.30% | 2.33% |
-| 55 um, moved 27.5 um in y | 1.79% | 1.98% | 2.30% | 1.63% |
+| 55 um, moved 27.5 um in y | 1.79% | 1.98% | 2.30% | 1.62% |
 | 55 um, moved 13.75 um in x and y | 1.36% | 1.80% | 1.87% | 2.30% |
-| plan's 100 um map | 4.00% | 2.45% | 4.51% | 2.96% |
-| 150 um map | 7.95% | 6.13% | 8.46% | 6.63% |
+| plan's 100 um map | 4.00% | 2.45% | 4.51% | 2.95% |
+| 150 um map | 7.94% | 6.13% | 8.45% | 6.63% |
 
 The top's figure is its worst drop anywhere, which the 2.0% share judges;
 the summed figure adds each engine's own worst drop to the top's worst drop
@@ -120,28 +125,39 @@ gave the results below in the same run.
 
 | Check | Target | 820 MHz | 847 MHz |
 |---|---|---|---|
-| `make flat-timing`, `eco-flat-timing` | every slack >= 0, four sessions | pass: setup +151.7 ps, hold +10.4 ps, across an engine port +209.0 ps and +23.4 ps | pass: setup +118.5 ps, hold +10.4 ps, across an engine port +187.0 ps and +23.4 ps |
-| `make clock-tree-check`, `eco-clock-tree-check` | port registers of both levels within 61 ps (59 ps at 1.18 ns) of the mean arrival | pass: 52.0 ps at SS (port registers: top mean 561.7 ps, engines 532.2 ps), 36.4 ps at FF | pass: 52.0 ps at SS, 36.4 ps at FF |
-| `make ir-sum`, `eco-ir-sum` | engine plus top <= 3% a rail, 55 um lattice | pass: VDD 2.41%, VSS 1.46% | pass: VDD 2.45%, VSS 1.49% |
+| `make flat-timing`, `eco-flat-timing` | every slack >= 0, four sessions | pass: setup +108.2 ps, hold +9.2 ps, across an engine port +122.5 ps and +12.9 ps | pass: setup +118.5 ps, hold +9.2 ps, across an engine port +128.4 ps and +12.2 ps |
+| `make clock-tree-check`, `eco-clock-tree-check` | port registers of both levels within 61 ps (59 ps at 1.18 ns) of the mean arrival | pass: 33.8 ps at SS (port registers: top mean 555.1 ps, engines 526.6 ps), 31.1 ps at FF | pass: 33.9 ps at SS, 31.2 ps at FF |
+| `make ir-sum`, `eco-ir-sum` | engine plus top <= 3% a rail, 55 um lattice | pass: VDD 2.40%, VSS 1.46% | pass: VDD 2.45%, VSS 1.49% |
 | `make scan-shift`, `eco-scan-shift` | every chain loads and unloads two patterns | pass: 8 engine chains, 9 cluster chains | pass |
 | `make reset-check` | no control output unknown after reset, four-state | pass | same RTL |
 | `make setting-reset` | every checker setting loads with its node across a core reset | pass: 240 writes | same RTL |
 | `make clock-gate-check` | a gated clock rises only with its source clock | pass: `latency` and `directed` runs | same RTL |
-| `make slvt-check`, `utilization-check` | 28%, 54%, 12 um, ratio about 1.6 | pass: 0%, 53.94%, 9.99 to 10.04 um, 1.60 | SLVT 0% |
+| `make slvt-check`, `utilization-check` | 28%, 54%, 12 um, ratio about 1.6 | pass: 0%, 53.94%, 9.99 to 10.04 um, 1.60 | SLVT: engine 0%, top 0.07% |
 | `make cluster-bumps-check` | bump files match the floorplan | pass | |
 | `make engine-eco-equiv`, `cluster-eco-equiv` | each ECO round equal to the frozen netlist | | proved, both levels |
 | `make engine-eco-frozen-check`, `cluster-eco-frozen-check` | macros and supply wires equal to the start | | pass, both levels |
-| `make known-misses` | listed misses still as listed | DR-17 (in the run); DR-26 and DR-27 added after it | same RTL |
+| `make dr26-check`, `dr27-check` | no alert lost uncounted across a core reset; no acknowledged table write lost, at 1.22 and 1.18 ns | pass: DR-26 50 of 50 reset positions; DR-27 2,476 of 2,476 writes at each period | same RTL (DR-27 at 1.18 ns too) |
+| `make known-misses` | listed misses still as listed | DR-17 | same RTL |
 
 Each check has a self-test that runs it on a bad input kept in
 `tests/cases/` or made at run time and expects it to fail (`make
 hier-selftest`, `scan-shift-selftest`, `reset-check-selftest`,
 `setting-reset-selftest`, `clock-gate-check-selftest`,
-`engine-eco-selftest`, `cluster-eco-selftest`); they passed in the same run.
+`dr26-check-selftest`, `dr27-check-selftest`, `engine-eco-selftest`, `cluster-eco-selftest`); they passed in the same run.
 
 `make handoff REV=820` and `REV=847` collect each revision's views with a
 manifest, and `make handoff-check` compares the cluster view with flat
-timing: it fails its 5 ps limit on both revisions, by up to 11.53 ps at `ingress0_valid` (the view pessimistic for setup, and optimistic by 5.11 ps for that port's hold at SS), partly because the views are written on their own session's extraction while flat timing reads sign-off's parasitics (with the same extraction on both sides the worst was 7.71 ps, so the rest is not explained yet). The item is listed in `signoff/pending`.
+timing at two ingress and two verdict pins. In the release build it
+passed its 5 ps limit on both revisions: worst difference 3.26 ps at
+820 MHz and 3.25 ps at 847 MHz, and its self-test (a view written
+with a raised derate) failed as it must. The cluster's Liberty is
+written from flat timing of both routed netlists with the handed-off
+parasitics; the first hand-off wrote it on the engine's view and
+differed by up to 11.53 ps, because the engine view's setup arc at
+`payload_valid` is about 10 ps pessimistic. That engine view is still
+handed off, since the cluster was built on it, and is not compared with
+flat timing.
+
 ## Building and testing
 
 The test command, which continuous integration runs through `.ci/run`, is
@@ -152,8 +168,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
 levels, the engine flow through placement with its self-test, the
 equivalence of the placed engine against the RTL, the early sign-off runs of
 both levels, the floorplan and scan target check, the four-state reset
-check, the checker setting test across a core reset and the gated clock
-edge check, each check of the project's own with its self-test. Other
+check, the checker setting test across a core reset, the gated clock
+edge check and the DR-26 and DR-27 core reset tests, each check of the project's own with its self-test. Other
 targets:
 
 | Target | What it builds |
@@ -166,7 +182,7 @@ targets:
 | `make signoff-engine-eco`, `signoff-cluster-eco`, `eco-flat-timing`, `eco-clock-tree-check`, `eco-ir-sum`, `eco-scan-shift`, `eco-slvt-check` | the sign-off runs and own checks of the 847 MHz revision |
 | `make handoff REV=820`, `REV=847` | the hand-off views of a revision (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, manifest) in `build/handoff/REV/`, and `handoff-check` |
 | `make setting-reset`, `clock-gate-check` | the checker setting test across a core reset, and the gated clock edge check |
-| `make hier-checks`, `scan-shift`, `known-misses`, `dr26-probe`, `dr27-probe` | the project's own checks across the hierarchy, the scan shift test, the listed misses and the probes of review findings DR-26 and DR-27 |
+| `make hier-checks`, `scan-shift`, `known-misses`, `dr26-check`, `dr27-check` | the project's own checks across the hierarchy, the scan shift test, the listed misses and the core reset tests of review findings DR-26 and DR-27 |
 | `make cluster-bumps` | the bump feed points of the drop analysis, from the cluster floorplan |
 | `make engine-equiv`, `engine-equiv-routed` | equivalence of the placed or routed engine against the RTL |
 | `make ci-targets` | floorplan and scan targets of the placed layouts |
