@@ -422,15 +422,15 @@ withdrew meets the next one, and where the counter reads share one snapshot.
        a table write or fill in progress
      - loader staging registers
      - Never meet. The access to ``TABLE_DATA_HI`` holds the bank until the
-       loader has issued its last index, and a withdrawn fill holds it as
-       well.
+       engines have written its last index, and a withdrawn fill holds it
+       as well.
      - ``rxe_register_bank``, ``rxe_table_loader``
      - not tested
    * - two table writes
      - table port of each engine
      - Taken in the order of their accesses, because the bank performs one
-       access at a time and acknowledges a write only after the loader has
-       issued its last index.
+       access at a time and acknowledges a write only after the engines
+       have written its last index.
      - ``rxe_register_bank``, ``rxe_table_loader``
      - every bench run (the rules are loaded as a sequence of writes)
    * - a table write, and the traffic of the four engines
