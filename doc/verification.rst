@@ -196,7 +196,25 @@ verdict of lane 0 is then checked, and the counters of actions 70 to 72 must
 read exactly, so a lost lookup fails. The checker node is left unchanged, so
 which queued events take a new node does not arise.
 
-3.3 Node chains
+3.3 Signature address lines
+---------------------------
+
+Every byte lane of an engine has its own copy of the signature table, and an
+entry holds the whole string, so an address line of one copy held at 0 or 1
+is seen only when two loaded strings sit in buckets that differ in that bit
+alone. The ``tables`` run then loads a base string of five letters and eight
+partners, partner *b* + 1 made by flipping one bit of one of the last four
+bytes so that its bucket differs from the base's in address bit *b* alone.
+The base is drawn again until all nine buckets are free and no loaded string
+occurs in the nine texts, and the run fails if a pair differs in any other
+bit. Each string has its own final node and action. Every string is sent on
+every ingress lane four times, with its last byte on each byte lane of a
+beat, and each verdict is checked (144 packets). A copy of the RTL with lane
+0's address bit 7 held at 0 passes the bench without this case and fails it
+with it, once on each ingress lane; a copy with lane 3's bit 0 held at 1
+fails it too.
+
+3.4 Node chains
 ---------------
 
 Each random run ends with a sweep of the node numbers. A chain is 32 nodes,
@@ -290,8 +308,9 @@ section 1, that they cover.
        entries the traffic never uses, against running traffic. New rules
        after the lanes are quiet, then traffic that uses them. Then the
        repetition and limit rules of section 3.1, used by traffic as soon as
-       they are written. Last, the writes of section 3.2 inside the
-       traffic of lane 0.
+       they are written. Then the writes of section 3.2 inside the
+       traffic of lane 0, and last the signature address cases of
+       section 3.3.
      - (section 6 of the interface)
    * - ``burst``
      - Blocks of 24 beats at two visits a beat and 24 quiet beats, and 32
@@ -338,7 +357,7 @@ section 1, that they cover.
        strings and history checks over 15 symbols) and 150 random packets a
        lane with random gaps. Rule nodes step through 1 to 511 by 149, so
        that every digit of the node number varies. Then the node chains of
-       section 3.3.
+       section 3.4.
      - (model cross-check)
 
 In every run the verdicts of all packets must arrive, the counters in use

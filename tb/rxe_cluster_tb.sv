@@ -1990,6 +1990,89 @@ module rxe_cluster_tb;
                          "TRIGab..", 32'h0);
   endtask
 
+  // ====================================================================
+  // Signature address lines
+  // ====================================================================
+
+  localparam int NODE_ADDRESS   = 200;
+  localparam int ACTION_ADDRESS = 200;
+
+  function automatic string text_of(byte unsigned bytes [$]);
+    string text = "";
+    foreach (bytes[i]) text = {text, string'(bytes[i])};
+    return text;
+  endfunction
+
+  // A base string of letters a to n and eight partners, partner b + 1 in
+  // the bucket that differs from the base bucket in address bit b alone.
+  // Bit b is moved by bit b - back of the byte back places before the last,
+  // and back keeps that bit at 4 or below, so that every byte stays a
+  // printable character. A base is drawn again while one of the nine
+  // buckets is taken or a loaded string occurs in one of the nine texts.
+  task automatic address_strings(output string texts [9]);
+    byte unsigned bytes [$];
+    rxe_packet    packet;
+    bit           taken;
+    int           tries = 0;
+    do begin
+      bytes.delete();
+      repeat (5) bytes.push_back(8'h61 + 8'(random_range(0, 13)));
+      texts[0] = text_of(bytes);
+      for (int b = 0; b < 8; b++) begin
+        int back = (b > 4) ? b - 4 : 0;
+        bytes[4 - back] ^= 8'(1 << (b - back));
+        texts[b + 1] = text_of(bytes);
+        bytes[4 - back] ^= 8'(1 << (b - back));
+      end
+      taken = 1'b0;
+      foreach (texts[i]) begin
+        packet = text_packet(0, texts[i]);
+        if (model.tables.signature[string_bucket(texts[i])][51] || packet.events.size() != 0)
+          taken = 1'b1;
+      end
+      tries++;
+    end while (taken && tries < 100);
+    if (taken) fail($sformatf("no base string with nine free buckets in %0d tries", tries));
+    for (int b = 0; b < 8; b++)
+      if ((string_bucket(texts[0]) ^ string_bucket(texts[b + 1])) != (1 << b))
+        fail($sformatf("address bit %0d: \"%s\" in bucket %02h and \"%s\" in bucket %02h", b,
+                       texts[0], string_bucket(texts[0]), texts[b + 1],
+                       string_bucket(texts[b + 1])));
+  endtask
+
+  // A signature address line held at either value puts the base string and
+  // the partner of that bit in one entry of the faulty lane copy, so that
+  // one of them is missed on that byte lane.
+  task automatic address_line_cases();
+    string texts [9];
+    int    sent = 0;
+    address_strings(texts);
+    foreach (texts[s]) begin
+      load_string(texts[s], NODE_ADDRESS + s);
+      load_node(NODE_ADDRESS + s, ACTION_ADDRESS + s, 0, 1, 1, 0, 0);
+      load_action(ACTION_ADDRESS + s, 80, 0, 1'b0, 1'b0);
+    end
+    flush_tables();
+
+    // last byte on every byte lane, every string on every ingress lane
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (texts[s])
+        for (int last = 0; last < 4; last++) begin
+          byte unsigned bytes [$];
+          rxe_packet    packet;
+          repeat ((last + 1 - texts[s].len()) & 3) bytes.push_back(".");
+          append_text(bytes, texts[s]);
+          packet = make_packet(lane, bytes);
+          expect_verdict(packet, verdict_of(ACTION_ADDRESS + s),
+                         $sformatf("%s ending in byte lane %0d", texts[s], last));
+          send(packet);
+          sent++;
+        end
+    wait_quiet(2000, "signature address lines");
+    $display("signature address lines: base %s in bucket %02h, 8 partners, %0d packets", texts[0],
+             string_bucket(texts[0]), sent);
+  endtask
+
   task automatic test_tables();
     load_standard_rules(RULES_BASIC);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2039,6 +2122,7 @@ module rxe_cluster_tb;
     setting_writes_in_runs();
     opened_cases();
     writes_inside_traffic();
+    address_line_cases();
     final_checks("tables");
   endtask
 
