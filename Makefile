@@ -431,15 +431,31 @@ SIGNOFF := signoff
 CI_DIR  := $(BUILD)/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function ci-early
-ci: tools-check ci-function ci-flow engine-equiv ci-early ci-targets targets-selftest reset-check reset-check-selftest \
-    setting-reset setting-reset-selftest clock-gate-check clock-gate-check-selftest dr26-check dr26-check-selftest \
-    dr27-check dr27-check-selftest
+.PHONY: ci ci-function ci-engine-function ci-cluster-function ci-layout ci-checks ci-early
+
+# Four lanes side by side, each a sequence of its own. The layout lane
+# renews content stamps, so it is the only lane that builds the flow's
+# stages; the other three read the RTL alone.
+CI_LANES := ci-engine-function ci-cluster-function ci-layout ci-checks
+
+ci: tools-check
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target $(CI_LANES)
 
 # Lock, design description, bench, coverage and mutants at both levels
-ci-function:
+ci-function: ci-engine-function ci-cluster-function
+
+ci-engine-function:
 	$(SIGNOFF) run signoff/rxe_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/engine-function
+
+ci-cluster-function:
 	$(SIGNOFF) run signoff/rxe_cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/cluster-function
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 ci-flow engine-equiv ci-early ci-targets targets-selftest
+
+ci-checks:
+	$(MAKE) --no-print-directory -j1 reset-check reset-check-selftest setting-reset setting-reset-selftest \
+	  clock-gate-check clock-gate-check-selftest dr26-check dr26-check-selftest dr27-check dr27-check-selftest
 
 # Constraints and taps before routing: the engine on its placed DEF, the
 # cluster on its netlist, synthesized against views of the placed engine

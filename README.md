@@ -169,8 +169,10 @@ levels, the engine flow through placement with its self-test, the
 equivalence of the placed engine against the RTL, the early sign-off runs of
 both levels, the floorplan and scan target check, the four-state reset
 check, the checker setting test across a core reset, the gated clock
-edge check and the DR-26 and DR-27 core reset tests, each check of the project's own with its self-test. Other
-targets:
+edge check and the DR-26 and DR-27 core reset tests, each check of the project's own with its self-test.
+These run in four lanes side by side (the function checks of each level,
+the layout steps, and the simulation checks), about 13 minutes on 15
+cores. Other targets:
 
 | Target | What it builds |
 |---|---|
