@@ -626,6 +626,10 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 # Within a group, at most one step may reach targets behind content
 # stamps, since two makes that renew one stamp at once collide.
 #
+# The recorded drop maps run as a group of their own: five drop analyses
+# of the cluster at once beside both cluster sign-offs ran out of memory
+# on a 47 GB machine.
+#
 # The 847 MHz revision follows in the same groups: the engine's ECO and
 # the cluster's on the ECO engine's views in the layout step, then a
 # whole sign-off of each ECO level and the checks across both.
@@ -633,7 +637,8 @@ SIGNOFF_GROUPS := \
   layout:engine-gds,engine-views,cluster-final,cluster-gds,engine-eco,engine-eco-views,cluster-eco \
   bumps:cluster-bumps-check \
   engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+known-misses:known-misses \
-  cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+ir-records:ir-records+slvt-share:slvt-check+utilization:utilization-check+eco-checks:engine-eco-equiv,engine-eco-frozen-check,cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
+  cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+slvt-share:slvt-check+utilization:utilization-check+eco-checks:engine-eco-equiv,engine-eco-frozen-check,cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
+  ir-records:ir-records \
   ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+eco-ir-sum:eco-ir-sum+eco-flat-timing:eco-flat-timing+eco-clock-tree:eco-clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest,dr26-check-selftest,dr27-check-selftest,engine-eco-selftest,cluster-eco-selftest
 
 .PHONY: signoff signoff-engine signoff-cluster
