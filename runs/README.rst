@@ -501,3 +501,26 @@ The runs below judged the design as a whole rather than one layout stage.
    * - R04
      - ``signoff run --release``, cluster (C13), after S13
      - PASS (30 checks, the record included)
+   * - S16
+     - release ``make signoff`` at b33c533, engine (E12), 1.22 ns
+     - PASS (28 checks); setup +0.164 ns, hold +0.0105 ns; mutants 28
+       of 30 and 20 of 20; figures recorded
+   * - S17
+     - release ``make signoff``, cluster (C13), 1.22 ns
+     - PASS (29 checks); setup +0.108 ns, hold +0.0092 ns; drop 1.90%
+       and 1.90%; figures recorded
+   * - S18
+     - release ``make signoff``, engine after its ECO, 1.18 ns
+     - OPEN on the frozen check's refusal of an unchanged layout (two
+       ``tool:`` rows); 27 checks pass; setup +0.124 ns, hold +0.0105 ns
+   * - S19
+     - release ``make signoff``, cluster after its ECO (X03), 1.18 ns
+     - OPEN on levels, which reads S18 (a ``tool:`` row); 29 checks
+       pass; setup +0.135 ns, hold +0.0092 ns; drop 1.93% and 1.94%;
+       run again alone after the memory limit stopped it in the make run
+   * - R05
+     - ``signoff run --release``, engine (E12), after S16
+     - not ended when recorded
+   * - R06
+     - ``signoff run --release``, cluster (C13), after S17
+     - not ended when recorded
