@@ -520,7 +520,7 @@ The runs below judged the design as a whole rather than one layout stage.
        run again alone after the memory limit stopped it in the make run
    * - R05
      - ``signoff run --release``, engine (E12), after S16
-     - not ended when recorded
+     - PASS (29 checks, the record included)
    * - R06
      - ``signoff run --release``, cluster (C13), after S17
-     - not ended when recorded
+     - PASS (30 checks, the record included)

@@ -213,9 +213,10 @@ change. All self-tests passed in the last step.
 figures that S16 and S17 recorded equal those already in
 ``runs/signoff.csv``, so the release runs R05 (engine) and R06 (cluster)
 started once S17 had ended, from a clone of commit 21c73c8 on the same
-build folder, beside the second run of S19. They had not ended when
-this record was written; the release runs of the previous release on
-the same layouts, R03 and R04 (``runs/S12.rst``), passed.
+build folder, beside the second run of S19. R05 passed 29 checks and
+R06 passed 30 checks, the record among them in both. Their outputs are
+kept in ``runs/S16/engine_release_R05.txt`` and
+``cluster_release_R06.txt``.
 
 6 Hand-off
 ==========

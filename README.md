@@ -48,13 +48,11 @@ tried again with sign-off 1.6d. The project's own frozen check (macros
 and supply wires against the start) and the equivalence proof of each
 round stand in for them, and pass.
 
-`signoff run --release` was started at both levels of the 820 MHz
-revision after the run, in its build folder (runs R05 and R06), and had
-not ended when this README was written. On the same layouts, the
-previous release's runs R03 (engine, 29 checks) and R04 (cluster, 30
-checks) passed, each with the record check against `runs/signoff.csv`.
-The ECO levels cannot pass a release run while their `tool:` rows
-stand, since a release allows nothing open.
+`signoff run --release` passed at both levels of the 820 MHz revision
+after the run, in its build folder: the engine (run R05, 29 checks) and
+the cluster (run R06, 30 checks), each with the record check against
+`runs/signoff.csv`. The ECO levels cannot pass a release run while their
+`tool:` rows stand, since a release allows nothing open.
 
 Open: the 847 MHz sign-off (the three `tool:` rows above); the listed
 miss DR-17; the engine's own timing view, about 10 ps pessimistic at
