@@ -524,3 +524,26 @@ The runs below judged the design as a whole rather than one layout stage.
    * - R06
      - ``signoff run --release``, cluster (C13), after S17
      - PASS (30 checks, the record included)
+   * - S20
+     - release ``make signoff`` at 460b772, engine (E12), 1.22 ns; one
+       run, no step repeated
+     - PASS (28 checks); setup +0.164 ns, hold +0.0105 ns; mutants 28
+       of 30 and 20 of 20; figures recorded, unchanged
+   * - S21
+     - release ``make signoff``, cluster (C13), 1.22 ns
+     - PASS (29 checks); setup +0.108 ns, hold +0.0092 ns; drop 1.90%
+       and 1.90%; figures recorded, unchanged
+   * - S22
+     - release ``make signoff``, engine after its ECO, 1.18 ns
+     - OPEN on the frozen check's refusal of an unchanged layout (two
+       ``tool:`` rows); 27 checks pass; setup +0.124 ns, hold +0.0105 ns
+   * - S23
+     - release ``make signoff``, cluster after its ECO (X03), 1.18 ns
+     - OPEN on levels, which reads S22 (a ``tool:`` row); 29 checks
+       pass; setup +0.135 ns, hold +0.0092 ns; drop 1.93% and 1.94%
+   * - R07
+     - ``signoff run --release``, engine (E12), after S20
+     - PASS (29 checks, the record included)
+   * - R08
+     - ``signoff run --release``, cluster (C13), after S21
+     - PASS (30 checks, the record included)
