@@ -327,7 +327,7 @@ Every port budget in section 5 counts from the mean arrival of the
 port's clock at the cluster's registers, so the chip's clock tree is
 balanced against that arrival. The hand-off constraints (section 8) name
 a reference register at that arrival. In layout C13, on the parasitics
-of its sign-off run S17, the mean arrival of ``clk_core`` at SS is
+of its sign-off run S21, the mean arrival of ``clk_core`` at SS is
 551.2 ps at the top's registers and 530.6 to 535.8 ps at each engine's
 registers (``make clock-tree-check``). Each engine's clock pin has a
 buffer of its own ahead of it, chosen by the layout flow to bring the
@@ -556,8 +556,8 @@ functional mode and the scan budgets in the shift mode, and the
 sign-off configuration holds each port to the same budget in the other
 mode. From ``rst_reg_n`` to ``reg_ack`` and ``reg_rdata`` the bound is one
 ``clk_reg`` period, 10 ns, of which 6 ns are inside the cluster. The
-budgets at 1.22 ns are signed off by run S17 and those at 1.18 ns are
-met in run S19 (section 9).
+budgets at 1.22 ns are signed off by run S21 and those at 1.18 ns are
+met in run S23 (section 9).
 
 6 Bump map
 ==========
@@ -606,22 +606,22 @@ the 3% rail budget, are listed below.
      - 1.90%
      - 1.90%
      - 2.0%
-     - S17
+     - S21
    * - top, 847 MHz revision
      - 1.93%
      - 1.94%
      - 2.0%
-     - S19
+     - S23
    * - engine, 820 MHz revision
      - 0.51%
      - 0.50%
      - 1.0%
-     - S16
+     - S20
    * - engine, 847 MHz revision
      - 0.52%
      - 0.51%
      - 1.0%
-     - S18
+     - S22
    * - both levels summed, 820 MHz revision
      - 2.40%
      - 1.46%
@@ -634,11 +634,11 @@ the 3% rail budget, are listed below.
      - ``make eco-ir-sum``
 
 Each revision's drop is taken at its own power on the workload, from the
-release sign-off run (record S16).
+release sign-off run (record S20).
 
 ``make ir-sum`` records the drop beside the signed-off figure at three other
 registrations of the lattice and on the plan's 100 um and 150 um maps. In
-the release run (record S16) the top's worst drop read as below, at 1.22 ns
+the release run (record S20) the top's worst drop read as below, at 1.22 ns
 power.
 
 .. list-table:: Recorded drop of the top
@@ -684,14 +684,14 @@ below.
      - Run
    * - engine, each
      - 83.4 mW
-     - S16
+     - S20
      - 84.8 mW
-     - S18
+     - S22
    * - cluster
      - 367.6 mW
-     - S17
+     - S21
      - 374.0 mW
-     - S19
+     - S23
 
 The cluster figure is the four engines and the top together. The
 memories draw about 94% of the engine's power and 93% of the top's.
@@ -785,7 +785,7 @@ The items below are open or listed at the time of writing.
      - ``make known-misses``
    * - 847 MHz revision
      - timing, drop, power and every own check are met at 1.18 ns (runs
-       S18, S19). The sign-off command's frozen check refuses the
+       S22, S23). The sign-off command's frozen check refuses the
        engine's ECO layout, which equals its start because the engine
        needed no change, so the engine's run and, through its levels
        check, the cluster's are OPEN on ``tool:`` rows of the pending
@@ -794,6 +794,16 @@ The items below are open or listed at the time of writing.
        result. The project's frozen check and the equivalence proof of
        each round pass.
      - ``make signoff-engine-eco``, ``make signoff-cluster-eco``
+   * - the engine's own timing view
+     - handed off as written for the cluster's build; about 10 ps
+       pessimistic at ``payload_valid`` setup against flat timing
+       (section 8), and not compared by ``make handoff-check``
+     -
+   * - surviving mutants and other test weaknesses
+     - two of the engine's draw and three of the cluster's survive, and
+       the DR-27 check shows only a removed drain (verification, section
+       7)
+     -
    * - memory timing and power
      - estimates, typical-only views and fixed power figures
      -

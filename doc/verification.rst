@@ -508,6 +508,48 @@ The points below are not checked by the bench.
 - A signature length other than 4, 5 or 6 and a beat below 4 bytes without
   ``end`` are outside the specification and are never driven.
 
+The sign-off mutant draws of the release runs (S20 for the engine, S21 for
+the cluster, each 30 mutants) leave the survivors below. None has a test
+that catches it in the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - engine 4
+     - ``length == 3'd6`` held at 1 in the exact compare
+       (``rxe_string_detector.sv`` line 132)
+     - The term tells a 6-byte signature from longer ones, and the
+       specification allows no signature longer than 6 bytes, so no
+       permitted table shows it.
+   * - engine 5, cluster 7
+     - the clock of a clock gate inverted (``rxe_clock_gate.sv`` line 13)
+     - The gate then captures on the falling edge, which zero-delay
+       simulation cannot tell from the rising one at the design's ports.
+       ``make clock-gate-check`` (section 8.2) catches the same change
+       with a bound edge check, which the sign-off bench does not take.
+   * - cluster 8
+     - read data on a write acknowledge no longer forced to 0
+       (``rxe_register_bank.sv`` line 264)
+     - The interface gives no read data for a write, and a ``TABLE_HIGH``
+       write returns the previous access's data, so a test would assert
+       behaviour that the interface does not specify.
+   * - cluster 22
+     - one pending text-event bit of lane 0 held at 0 in the queue's
+       remaining-event mask (``rxe_event_queue.sv`` line 298)
+     - No run reaches a difference. Whether the change can be observed at
+       all has not been analysed or proved.
+
+Two other weaknesses are known. ``make dr27-check`` catches an
+acknowledge given with no drain at all (its self-test), but a drain
+shortened to one to three cycles stayed ``CLEAN`` at 1.22 ns in a probe,
+so it shows only a drain that is removed. And the bench's sign-off runs
+take 40 to 41 s in all (runs S20 and S21), just over the 40 s above which
+the sign-off command notes that gate simulation and mutants slow down.
+
 8 Separate tests
 ================
 

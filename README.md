@@ -18,50 +18,49 @@ timing ECO.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. Its figures come
-from `make signoff` from a clean clone of commit b33c533 with an empty
-build folder (record `runs/S16.rst`): both levels of both revisions
-rebuilt from the RTL to GDS, the timing ECO of both levels, a whole
-sign-off of each level and revision with `--record`, and every check of
-the project's own. It took 155 minutes. In that run the machine ran out
-of memory while both cluster sign-offs and the five recorded drop
-analyses ran at once, and the 847 MHz cluster sign-off was killed; it
-was run again alone in the same build folder at the same commit (S19),
-followed by the three checks that read it. The layouts are the same,
-byte for byte, as those of the previous release run (S12 to S15). The
-later commits put the recorded drop analyses in a group of their own
-(not yet run by a whole `make signoff`) and add records and documents.
+from `make signoff` from a clean clone of commit 460b772 with an empty
+build folder and an empty `HOME` (record `runs/S20.rst`): both levels of
+both revisions rebuilt from the RTL to GDS, the timing ECO of both
+levels, a whole sign-off of each level and revision with `--record`, and
+every check of the project's own. It ran once, without a step run again,
+and ended with every step passing in 180 minutes. The layouts are the
+same, byte for byte, as those of the previous release runs (S12 to S19).
+The later commits add records and documents only.
 
 **820 MHz revision (1.22 ns): SIGNOFF PASS at both levels.** The engine
-(layout E12, run S16) and the cluster (layout C13, run S17) each ended
+(layout E12, run S20) and the cluster (layout C13, run S21) each ended
 in SIGNOFF PASS, and every own check of `make signoff` passed.
 
 **847 MHz revision (1.18 ns): timing closed, not signed off.** The timing
 ECO left the engine unchanged (no repair was needed) and resized 24
 cells of the top (run X03). Both ECO levels pass every check of timing,
-drop, power, equivalence, layout and function at 1.18 ns (runs S18 and
-S19), but the engine's run ends SIGNOFF OPEN (S18): the sign-off
+drop, power, equivalence, layout and function at 1.18 ns (runs S22 and
+S23), but the engine's run ends SIGNOFF OPEN (S22): the sign-off
 command's frozen check refuses an ECO layout that equals its start, and
-the change goal reads that check's figures. The cluster's ECO run (S19)
+the change goal reads that check's figures. The cluster's ECO run (S23)
 reads the engine's run for its levels check and is OPEN on that check
-alone. These three items stand in `signoff/pending` as `tool:` rows,
-tried again with sign-off 1.6d. The project's own frozen check (macros
-and supply wires against the start) and the equivalence proof of each
-round stand in for them, and pass.
+alone. These three items stand in `signoff/pending` as `tool:` rows.
+With sign-off 1.6d they were tried again in this run (the DEF start,
+same refusal) and beside it (the routed database as start: its reader
+refuses the database's newer schema, 0.139 against 0.129). The project's
+own frozen check (macros and supply wires against the start) and the
+equivalence proof of each round stand in for them, and pass.
 
 `signoff run --release` passed at both levels of the 820 MHz revision
-after the run, in its build folder: the engine (run R05, 29 checks) and
-the cluster (run R06, 30 checks), each with the record check against
-`runs/signoff.csv`. The ECO levels cannot pass a release run while their
-`tool:` rows stand, since a release allows nothing open.
+after the run, in its build folder: the engine (run R07, 29
+checks) and the cluster (run R08, 30 checks), each with the
+record check against `runs/signoff.csv`. The ECO levels cannot pass a
+release run while their `tool:` rows stand, since a release allows
+nothing open.
 
 Open: the 847 MHz sign-off (the three `tool:` rows above); the listed
 miss DR-17; the engine's own timing view, about 10 ps pessimistic at
 `payload_valid` setup against flat timing and not compared by the
 hand-off check; and memory power, which the sign-off analysis counts
 about twice (an estimate, see the integration notes, section 7). The
-engine's mutant draw catches 28 of 30 (bar 26) since a bench case for
-the signature memories' address lines (verification section 3.3) caught
-the survivor of the previous release.
+mutant draws catch 28 of 30 (engine, bar 26) and 27 of 30 (cluster); the
+five survivors, which no bench test catches, and two other known test
+weaknesses are listed in the verification plan, section 7.
 
 Review findings DR-26 (an `ALERT_TAIL` write held across a core reset lost
 alerts uncounted) and DR-27 (a core reset one cycle after the acknowledge
@@ -84,30 +83,30 @@ fixed at freeze: the engine is 259.2 x 110.97 um and the cluster
 
 | Target (specification) | Required | 820 MHz | Run | 847 MHz | Run |
 |---|---|---|---|---|---|
-| Engine setup at SS | slack >= 0 | +0.164 ns | S16 | +0.124 ns | S18 |
-| Engine hold, SS and FF, both modes | slack >= 0 | +0.0105 ns | S16 | +0.0105 ns | S18 |
-| Cluster setup at SS | slack >= 0 | +0.108 ns | S17 | +0.135 ns | S19 |
-| Cluster hold, SS and FF, both modes | slack >= 0 | +0.0092 ns | S17 | +0.0092 ns | S19 |
+| Engine setup at SS | slack >= 0 | +0.164 ns | S20 | +0.124 ns | S22 |
+| Engine hold, SS and FF, both modes | slack >= 0 | +0.0105 ns | S20 | +0.0105 ns | S22 |
+| Cluster setup at SS | slack >= 0 | +0.108 ns | S21 | +0.135 ns | S23 |
+| Cluster hold, SS and FF, both modes | slack >= 0 | +0.0092 ns | S21 | +0.0092 ns | S23 |
 | Flat timing across both levels, SS and FF, both modes | slack >= 0 | setup +0.108 ns, hold +0.0092 ns; across an engine port +0.1225 ns and +0.0129 ns | `make flat-timing` | setup +0.119 ns, hold +0.0092 ns; across an engine port +0.128 ns and +0.0122 ns | `make eco-flat-timing` |
 | Clock arrival at the port registers of both levels | within 5% of the period or 30 ps of their mean | 33.8 ps from the mean at SS, 31.1 ps at FF (bar 61 ps) | `make clock-tree-check` | 33.9 ps at SS, 31.2 ps at FF (bar 59 ps) | `make eco-clock-tree-check` |
-| Cluster throughput at 847 MHz | >= 108 Gb/s | 108.2 Gb/s (127.73 bits a cycle) | S17, bench `test=workload` | same RTL | |
-| Engine throughput at 847 MHz (lowest) | >= 27 Gb/s | 27.04 Gb/s (31.927 bits a cycle) | S17 | same RTL | |
+| Cluster throughput at 847 MHz | >= 108 Gb/s | 108.2 Gb/s (127.73 bits a cycle) | S21, bench `test=workload` | same RTL | |
+| Engine throughput at 847 MHz (lowest) | >= 27 Gb/s | 27.04 Gb/s (31.927 bits a cycle) | S21 | same RTL | |
 | Verdict latency | <= 16 cycles | 11 cycles | bench `test=latency` | same RTL | |
 | Total cells (estimate about 111,000) | | 127,206 synthesized (4 x 27,770 + 16,126); 182,869 routed (4 x 39,794 + 23,693), taps and fill aside | E12, C13 | the same | X03 |
-| Engine cells (estimate about 24,000; 28,000 with the packet ring) | | 27,770 synthesized; 39,794 routed, of which 11,180 buffers | S16 | unchanged | X03 |
-| Top cells (estimate about 15,000) | | 16,126 synthesized; 23,693 routed, of which 7,300 buffers | S17 | 24 cells resized | X03 |
+| Engine cells (estimate about 24,000; 28,000 with the packet ring) | | 27,770 synthesized; 39,794 routed, of which 11,180 buffers | S20 | unchanged | X03 |
+| Top cells (estimate about 15,000) | | 16,126 synthesized; 23,693 routed, of which 7,300 buffers | S21 | 24 cells resized | X03 |
 | ECO changes, each level | <= 3% of the instances | | | engine 0 of 39,808, top 24 of 23,702 (0.10%) | X03 |
 | SLVT share, each level | <= 28% | 0% | `make slvt-check` | engine 0%, top 0.07% (17 cells) | `make eco-slvt-check` |
 | Engine utilization at RTL freeze | 54% | 53.94% at placement | E12 | | |
 | Channels between engines | <= 12 um | 9.99 to 10.04 um | C13 | | |
 | Cluster outline, height over width | about 1.6 | 483.88 / 303.2 um = 1.60 | C13 | | |
 | Layers | engine M1 to M6, top M1 to M7, M8 and M9 power | as required | E12, C13 | as required | X03 |
-| Static IR drop, engine share | <= 1.0% | VDD 0.51%, VSS 0.50% | S16 | VDD 0.52%, VSS 0.51% | S18 |
-| Static IR drop, top share, 55 um lattice | <= 2.0% | VDD 1.90% (engine 3), VSS 1.90% (engine 3's counter memory) | S17 | VDD 1.93%, VSS 1.94% | S19 |
+| Static IR drop, engine share | <= 1.0% | VDD 0.51%, VSS 0.50% | S20 | VDD 0.52%, VSS 0.51% | S22 |
+| Static IR drop, top share, 55 um lattice | <= 2.0% | VDD 1.90% (engine 3), VSS 1.90% (engine 3's counter memory) | S21 | VDD 1.93%, VSS 1.94% | S23 |
 | Static IR drop, both levels summed, 55 um lattice | <= 3% | VDD 2.40%, VSS 1.46% | `make ir-sum` | VDD 2.45%, VSS 1.49% | `make eco-ir-sum` |
-| Power on the workload, engine / cluster | estimate | 83.4 mW / 367.6 mW | S16, S17 | 84.8 mW / 374.0 mW | S18, S19 |
-| Coverage, lines and branches, engine / cluster | >= 90% | 99.2% and 98.5% / 99.3% and 97.9% | S16, S17 | same RTL | |
-| Mutants caught, engine / cluster | 85% all, 70% control | 93% and 100% / 90% and 100% | S16, S17 | same RTL | |
+| Power on the workload, engine / cluster | estimate | 83.4 mW / 367.6 mW | S20, S21 | 84.8 mW / 374.0 mW | S22, S23 |
+| Coverage, lines and branches, engine / cluster | >= 90% | 99.2% and 98.5% / 99.3% and 97.9% | S20, S21 | same RTL | |
+| Mutants caught, engine / cluster | 85% all, 70% control | 93% and 100% / 90% and 100% | S20, S21 | same RTL | |
 
 The drop at the other bump maps, recorded by `make ir-sum` in the same
 run at 1.22 ns power, is listed below (top's worst drop; sum with the
