@@ -611,6 +611,39 @@ hier-selftest:
 	@echo "selftest: every check of the hierarchy caught its bad input"
 
 # ======================================================================
+# Queue mutant proof
+# ======================================================================
+
+# Cluster mutant 22 of the sign-off draw, written as RTL, against the event
+# queue. The proof must hold, and the self-test's copy, which drops a lane 0
+# string behind a close of the previous beat, must fail it.
+QUEUE_MUTANT_DIR   := $(BUILD)/queue_mutant
+QUEUE_MUTANT_CASES := tests/cases/queue_mutant
+QUEUE_MUTANT_RTL   := rtl/common/rxe_clock_gate.sv rtl/engine/rxe_event_queue.sv
+
+# $(1) patch name
+define queue_mutant_proof
+rm -rf $(QUEUE_MUTANT_DIR)/$(1) && mkdir -p $(QUEUE_MUTANT_DIR)/$(1) \
+  && cp rtl/engine/rxe_event_queue.sv $(QUEUE_MUTANT_DIR)/$(1)/queue_mutant.sv \
+  && patch -s $(QUEUE_MUTANT_DIR)/$(1)/queue_mutant.sv $(QUEUE_MUTANT_CASES)/$(1).patch \
+  && yosys -q -l $(QUEUE_MUTANT_DIR)/$(1)/proof.log \
+       -p "read_verilog $(QUEUE_MUTANT_CASES)/icg_blackbox.v; \
+           read_slang $(QUEUE_MUTANT_RTL) $(QUEUE_MUTANT_DIR)/$(1)/queue_mutant.sv --top rxe_event_queue --top rxe_event_queue_mutant; \
+           script $(QUEUE_MUTANT_CASES)/proof.ys" > /dev/null 2>&1
+endef
+
+.PHONY: queue-mutant-proof queue-mutant-proof-selftest
+queue-mutant-proof:
+	$(call queue_mutant_proof,mutant) || { tail -5 $(QUEUE_MUTANT_DIR)/mutant/proof.log; echo "FAIL queue_mutant  not proved equal"; exit 1; }
+	@grep "are proven and" $(QUEUE_MUTANT_DIR)/mutant/proof.log | tail -1
+	@echo "PASS queue_mutant  cluster mutant 22 is equal to the event queue in every state"
+
+queue-mutant-proof-selftest:
+	! { $(call queue_mutant_proof,observable); }
+	grep -q "Found [1-9][0-9]* unproven" $(QUEUE_MUTANT_DIR)/observable/proof.log
+	@echo "selftest: dropped lane 0 string caught by the queue mutant proof"
+
+# ======================================================================
 # Sign-off of every level
 # ======================================================================
 
@@ -636,7 +669,7 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 SIGNOFF_GROUPS := \
   layout:engine-gds,engine-views,cluster-final,cluster-gds,engine-eco,engine-eco-views,cluster-eco \
   bumps:cluster-bumps-check \
-  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+known-misses:known-misses \
+  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+known-misses:known-misses+queue-proof:queue-mutant-proof,queue-mutant-proof-selftest \
   cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+slvt-share:slvt-check+utilization:utilization-check+eco-checks:engine-eco-equiv,engine-eco-frozen-check,cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
   ir-records:ir-records \
   ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+eco-ir-sum:eco-ir-sum+eco-flat-timing:eco-flat-timing+eco-clock-tree:eco-clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest,dr26-check-selftest,dr27-check-selftest,engine-eco-selftest,cluster-eco-selftest
@@ -683,7 +716,10 @@ ENGINE_ECO_POWER_FILE := $(BUILD)/signoff/rxe_engine_eco_power.toml
 ECO_HIER_DIR          := $(BUILD)/hier_eco
 
 .PHONY: signoff-engine-eco signoff-cluster-eco
+# A netlist start of the frozen check holds only while the ECO layout is the
+# frozen one, so the run stops first when it is not
 signoff-engine-eco:
+	python3 scripts/eco_frozen_check.py $(ENGINE_FINAL)/$(ENGINE).def $(ECO_FINAL)/$(ENGINE).def $(ECO_MACRO_LEFS) --config $(ECO_CONFIG)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ENGINE_ECO_SIGNOFF)
 
 # The cluster's drop takes each engine's power from the ECO engine's own

@@ -733,7 +733,10 @@ revision. The files are listed below.
        engine
    * - ``spef/<level>_{ss,tt,ff}.spef``
      - parasitics from the level's sign-off run where its report names
-       the level's DEF, else from the views session
+       the level's DEF, else from the views session. The kit has one set
+       of RC rules, so the three files of a level are one extraction
+       under three names, with the same checksum in the manifest. The
+       corners differ in their Liberty views only.
    * - ``sdc/<level>_{func,shift}.sdc``
      - the constraints of each mode as the routed level reads them, the
        functional mode at the revision's period. The port budgets count

@@ -510,7 +510,8 @@ The points below are not checked by the bench.
 
 The sign-off mutant draws of the release runs (S20 for the engine, S21 for
 the cluster, each 30 mutants) leave the survivors below. None has a test
-that catches it in the sign-off bench.
+that catches it in the sign-off bench, and one of them (cluster 22) is
+proved equal to the design.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +541,7 @@ that catches it in the sign-off bench.
    * - cluster 22
      - one pending text-event bit of lane 0 held at 0 in the queue's
        remaining-event mask (``rxe_event_queue.sv`` line 298)
-     - No run reaches a difference. Whether the change can be observed at
-       all has not been analysed or proved.
+     - The change cannot be observed, so no test can catch it (section 8.5).
 
 Two other weaknesses are known. ``make dr27-check`` catches an
 acknowledge given with no drain at all (its self-test), but a drain
@@ -664,3 +664,30 @@ the DR-26 copy three ``ALERT_TAIL`` writes (held twice and repeated once) left
 ``ALERT_TAIL`` at 1, and on the DR-27 copy three of the 64 action fills were
 lost in Verilator and five in the four-state simulator.
 
+8.5 Event queue mutant
+----------------------
+
+Cluster mutant 22 holds at 0 bit 0 (lane 0) of the text field at input A of
+the multiplexer that writes ``pick_rest.text``, as the draw's note names it
+(``source_pending[64]``, a ``$mux`` of 4 bits, pin A, bit 0). That input is selected only
+in the last branch of the remaining-event update, which releases an open or
+close event of a lane. The branch is taken only when no close of the
+previous beat is pending (``previous_any`` low) and the picked lane has no
+string pending (``pick_text`` low). The picked lane is the lowest lane with
+any pending event, so a pending lane 0 string makes lane 0 the picked lane
+and its string the event released. In that branch the lane 0 text bit is
+therefore always 0, and the mutant writes the value that the design
+writes. No state is needed to observe it, because none exists: the two
+circuits agree for every value of the pending-event record.
+
+``tests/cases/queue_mutant/mutant.patch`` writes the mutant as RTL, a
+clear of the lane 0 text bit in that branch. ``make queue-mutant-proof``
+proves the event queue and the patched copy equal in the open Yosys
+equivalence passes (``equiv_make``, ``equiv_simple``), with registers paired
+by name and taken as free inputs, so every output and every next state is
+compared in every state, reachable or not. ``make
+queue-mutant-proof-selftest`` applies ``observable.patch`` instead, which
+clears the same bit when a close of the previous beat is released and so
+drops a pending lane 0 string, and must see an unproven point. Both targets
+run in ``make signoff``. The bench has no case for the mutant, since no
+input sequence gives an output that differs.

@@ -175,14 +175,15 @@ ECO_MACRO_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fake
 
 .PHONY: engine-eco-frozen-check
 engine-eco-frozen-check: $(ECO_FINAL)/$(ENGINE).def
-	python3 scripts/eco_frozen_check.py $(ENGINE_FINAL)/$(ENGINE).def $< $(ECO_MACRO_LEFS)
+	python3 scripts/eco_frozen_check.py $(ENGINE_FINAL)/$(ENGINE).def $< $(ECO_MACRO_LEFS) --config $(ECO_CONFIG)
 
 # ----------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------
 
 # A copy of the frozen DEF with a memory moved, one with a supply strap
-# cut, and a copy of the frozen netlist with the buffer that drives
+# cut, one with a flip-flop moved while the sign-off starts from the
+# netlist, and a copy of the frozen netlist with the buffer that drives
 # verdict_valid made an inverter must each fail
 ECO_SELFTEST := $(ECO_DIR)/selftest
 
@@ -199,6 +200,13 @@ engine-eco-selftest: $(ENGINE_FINAL)/$(ENGINE).def $(ECO_FROZEN_NET)
 	  > $(ECO_SELFTEST)/cut_strap.log
 	grep -q "^FAIL eco_frozen_supply" $(ECO_SELFTEST)/cut_strap.log
 	@echo "selftest: cut strap caught"
+	python3 tests/cases/eco_frozen/spoil_def.py $(ENGINE_FINAL)/$(ENGINE).def $(ECO_SELFTEST)/moved_cell.def \
+	  --move-macro 216 --master 'SDFH\S*'
+	! python3 scripts/eco_frozen_check.py $(ENGINE_FINAL)/$(ENGINE).def $(ECO_SELFTEST)/moved_cell.def $(ECO_MACRO_LEFS) \
+	  --config $(ECO_CONFIG) > $(ECO_SELFTEST)/moved_cell.log
+	grep -q "^FAIL eco_frozen_layout" $(ECO_SELFTEST)/moved_cell.log
+	grep -q "^PASS eco_frozen_macros" $(ECO_SELFTEST)/moved_cell.log
+	@echo "selftest: moved flip-flop caught under the netlist start"
 	python3 scripts/netlist_copy.py $(ECO_FROZEN_NET) $(ECO_SELFTEST)/changed_gate.v --top $(ENGINE) \
 	  --swap-driver verdict_valid INVx2_ASAP7_75t_L
 	$(call eco_equivalence_inputs,$(ECO_SELFTEST)/equiv,$(ECO_SELFTEST)/changed_gate.v)

@@ -5,8 +5,10 @@
 # ======================================================================
 
 import argparse
+import hashlib
 import re
 import sys
+import tomllib
 from collections import Counter
 
 STATEMENT_END = re.compile(r";\s*$", re.M)
@@ -115,14 +117,39 @@ def compare_supplies(start, eco):
     return faults
 
 
+# A sign-off configuration whose frozen start is a netlist judges only the
+# logical kinds, so the layout must then be the start layout itself
+def netlist_start(config):
+    try:
+        with open(config, "rb") as channel:
+            settings = tomllib.load(channel)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise DefError(f"cannot read {config}: {error}")
+    start = settings.get("frozen", {}).get("start")
+    if not start:
+        raise DefError(f"{config} has no frozen.start")
+    return start if start.endswith(".v") else None
+
+
+def file_digest(path):
+    try:
+        with open(path, "rb") as channel:
+            return hashlib.sha256(channel.read()).hexdigest()
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error.strerror}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds macro placement and supply wires of an ECO DEF to its start DEF")
     parser.add_argument("start", help="DEF that the ECO started from")
     parser.add_argument("eco", help="DEF that the ECO wrote")
     parser.add_argument("--lef", action="append", required=True, help="LEF whose CLASS BLOCK macros are the macros")
+    parser.add_argument("--config", help="sign-off configuration of the ECO; a netlist frozen.start requires equal DEFs")
     args = parser.parse_args()
 
     try:
+        start_netlist = netlist_start(args.config) if args.config else None
+        digests = (file_digest(args.start), file_digest(args.eco)) if start_netlist else None
         blocks = block_masters(args.lef)
         start_units, start_macros, start_supplies = read_def(args.start, blocks)
         eco_units, eco_macros, eco_supplies = read_def(args.eco, blocks)
@@ -141,6 +168,12 @@ def main():
         results.append(("macros", compare_macros(start_macros, eco_macros)))
         results.append(("supply", compare_supplies(start_supplies, eco_supplies)))
 
+    if start_netlist:
+        faults = [] if digests[0] == digests[1] else [
+            f"{args.config} starts its frozen check from the netlist {start_netlist}, which leaves the physical kinds "
+            f"to this comparison, and {args.eco} (sha256 {digests[1][:16]}) is not {args.start} (sha256 {digests[0][:16]})"]
+        results.append(("layout", faults))
+
     failed = False
     for item, faults in results:
         if faults:
@@ -148,6 +181,8 @@ def main():
             print(f"FAIL eco_frozen_{item}: {len(faults)} difference(s)")
             for fault in faults[:20]:
                 print(f"  {fault}")
+        elif item == "layout":
+            print(f"PASS eco_frozen_layout: the DEF is the start DEF byte for byte (sha256 {digests[0][:16]})")
         elif item == "macros":
             print(f"PASS eco_frozen_macros: {len(start_macros)} macros keep name, master, place and orientation")
         else:

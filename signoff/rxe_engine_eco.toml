@@ -22,10 +22,18 @@ gds   = "build/eco/rxe_engine/$eco_round/rxe_engine.gds"
 # Frozen revision
 # ----------------------------------------------------------------------
 
+# The engine met 1.18 ns with no change, so its ECO layout is the frozen
+# DEF byte for byte, and a DEF start is refused as the final layout itself.
+# The start is therefore the frozen routed netlist, which judges the logical
+# kinds. The physical kinds (pins, pin order, outline, placement) rest on
+# make engine-eco-frozen-check, which requires the two DEF files to be equal
+# while this start is a netlist, and stops make signoff otherwise. The
+# outline is also held by the locked die_area_um2 goal. A round that changes
+# the engine needs the DEF start and its keep list back.
 [frozen]
-start  = "build/rxe_engine/final/rxe_engine.def"
-keep   = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "the 847 MHz revision is a timing ECO on the routed 820 MHz database, which may size, swap Vt, buffer and move cells, and keeps the function, the ports and their pins, and the outline that the cluster is built around"
+start  = "build/rxe_engine/final/rxe_engine.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the 847 MHz revision is a timing ECO on the routed 820 MHz database, and the engine met it with no change: every cell, connection and clock tree cell of the frozen routed netlist is kept, and the function and the ports with it"
 
 # The workload run at the revision's period gives the activity for power
 [power]
@@ -151,9 +159,11 @@ reason = "test_mode stays on the engine port list for the layout flow, and the c
 figure = "period_ns"
 max    = 1.18
 
-# Cells added, removed, resized and moved over all rounds, as a share of
-# the frozen database's placed cells
+# Cells added, removed and resized over all rounds, as a share of the
+# frozen database's placed cells. A netlist start gives no cells_moved:
+# moves are counted by each round's changes report and are 0 while the
+# DEF equals the frozen one (make engine-eco-frozen-check).
 [[goal]]
 figure = "eco_changes_pct"
-value  = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+value  = "100 * (cells_added + cells_removed + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max    = 3.0
