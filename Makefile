@@ -706,6 +706,9 @@ include eco/rules.mk
 include eco/cluster.mk
 include flow/handoff.mk
 
+# Router sign-off aim against sign-off on the final cluster
+include tools/aim_terms.mk
+
 # ======================================================================
 # Sign-off of the 847 MHz revision
 # ======================================================================

@@ -402,6 +402,11 @@ The records are listed below.
      - 847 MHz ECO of both levels on E12 and C13: the engine unchanged,
        24 cells of the top resized with a 10 ps aim above the router's
        estimate.
+   * - T01
+     - The router's sign-off estimate on C13 split into its terms against
+       sign-off, ten setup and ten hold paths: coupling is about half of
+       the setup difference and all of the hold difference, and takes no
+       path below zero.
 
 3 Files
 =======
