@@ -12,6 +12,12 @@ REV ?= 820
 # The 820 MHz revision is the frozen engine inside the cluster flow. The
 # 847 MHz one is the engine after its timing ECO, inside a cluster from
 # an ECO stage of its own. The 820 MHz cluster never stands in for it.
+#
+# The engine's Liberty views are timed on the sign-off parasitics that
+# the hand-off carries (HANDOFF_VIEW_RUNS). On their own extraction they
+# differed from flat timing by up to 13 ps at payload_ready. The cluster's
+# build read such views, so only the engine abstract must equal the one
+# the cluster was built around (handoff-engine-match).
 ifeq ($(REV),847)
 HANDOFF_PERIOD_PS     := $(ECO_PERIOD_PS)
 HANDOFF_ENGINE_FINAL  ?= $(ECO_FINAL)
@@ -21,6 +27,7 @@ HANDOFF_CLUSTER_RUNS  ?= $(sort $(wildcard $(BUILD)/eco/$(CLUSTER)/*/signoff))
 HANDOFF_ECO_FILES     := $(sort $(wildcard eco/*.tcl eco/*.mk))
 HANDOFF_ECO_TABLES    := $(ECO_TABLE) $(CLUSTER_ECO_TABLE)
 HANDOFF_MISSING_HINT  := The cluster of this revision comes from its own ECO stage in $(HANDOFF_CLUSTER_FINAL), and the 820 MHz cluster is not used in its place.
+HANDOFF_VIEW_RUNS     := $(HANDOFF_ENGINE_RUNS)
 else
 HANDOFF_PERIOD_PS     := 1220
 HANDOFF_ENGINE_FINAL  ?= $(ENGINE_FINAL)
@@ -30,6 +37,7 @@ HANDOFF_CLUSTER_RUNS  ?= $(CLUSTER_SIGNOFF)
 HANDOFF_ECO_FILES     :=
 HANDOFF_ECO_TABLES    :=
 HANDOFF_MISSING_HINT  :=
+HANDOFF_VIEW_RUNS     := $(HANDOFF_ENGINE_RUNS)
 endif
 
 HANDOFF_DIR        := $(BUILD)/handoff/$(REV)
@@ -75,20 +83,25 @@ handoff-inputs:
 # ----------------------------------------------------------------------
 
 # Each corner in a session of its own, from the SDC without port drivers,
-# with the parasitics of each corner written beside the views.
+# with the parasitics of each corner written beside the views, or read
+# from a sign-off run.
 # $(1) level, $(2) final stage folder, $(3) SDC, $(4) block view
 # prefixes, $(5) further prerequisites, $(6) allowed warnings, $(7) 1
-# where the sessions' Liberty views are handed off
+# where the sessions' Liberty views are handed off, $(8) sign-off runs
+# whose parasitics the sessions read
 define handoff_views
 $(HANDOFF_WORK)/$(1)/views.sha256: FORCE handoff-inputs $(5)
 	$$(call content_stamp,$$@,flow/handoff/block_views.tcl flow/common/views.tcl $(FLOW_COMMON) $(BACKEND_HOOKS) \
-	  $(2)/$(1).odb $(2)/$(1).v $(3) $(SDC_DIR)/sdc.tcl $(foreach view,$(4),$(view)_ss.lib $(view)_tt.lib $(view)_ff.lib),$(PNR_VERSION) $(HANDOFF_THREADS) $(HANDOFF_PERIOD_PS) $(VIEW_CORNERS) $(6) $(7))
+	  $(2)/$(1).odb $(2)/$(1).v $(3) $(SDC_DIR)/sdc.tcl $(foreach view,$(4),$(view)_ss.lib $(view)_tt.lib $(view)_ff.lib) \
+	  $(if $(8),flow/handoff/handoff.py $(wildcard $(addsuffix /report.json,$(8)) $(addsuffix /parasitics/*.spef,$(8)))),$(PNR_VERSION) $(HANDOFF_THREADS) $(HANDOFF_PERIOD_PS) $(VIEW_CORNERS) $(6) $(7))
 
 $(HANDOFF_WORK)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/views.sha256
 	rm -f $$(@D)/*.lef $$(@D)/*.lib $$(@D)/*.spef
 	for corner in $(VIEW_CORNERS); do \
+	  spef=$(if $(8),$$$$(python3 flow/handoff/handoff.py parasitics --signoff-only --level $(1) --corner $$$$corner \
+	    --def $(2)/$(1).def --session $$(@D) $(8))) || { echo "$(1) views at $$$$corner have no parasitics"; exit 1; }; \
 	  $(HANDOFF_ENV) FLOW_DESIGN=$(1) FLOW_OUT_DIR=$$(@D) FLOW_IN_DB=$(2)/$(1).odb FLOW_SDC=$(3) FLOW_CORNER=$$$$corner \
-	  PORT_DRIVERS=0 FLOW_WRITE_SPEF=1 FLOW_SLVT=$$(call handoff_slvt,$(2)/$(1).v) FLOW_BLOCK_VIEWS="$(4)" \
+	  PORT_DRIVERS=0 FLOW_WRITE_SPEF=1 FLOW_VIEW_SPEF=$$$$spef FLOW_SLVT=$$(call handoff_slvt,$(2)/$(1).v) FLOW_BLOCK_VIEWS="$(4)" \
 	    $$(call pnr_views_run,$$(@D)/views_$$$$corner.run.json,$(6)) flow/handoff/block_views.tcl \
 	    > $$(@D)/views_$$$$corner.log 2>&1 \
 	    || { tail -25 $$(@D)/views_$$$$corner.log; echo "$(1) views at $$$$corner failed"; exit 1; }; \
@@ -97,11 +110,11 @@ $(HANDOFF_WORK)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/views.sha256
 	@grep -h "^views:" $$(@D)/views_*.log
 endef
 
-$(eval $(call handoff_views,$(ENGINE),$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),,,,1))
+$(eval $(call handoff_views,$(ENGINE),$(HANDOFF_ENGINE_FINAL),$(ENGINE_SDC),,,,1,$(HANDOFF_VIEW_RUNS)))
 $(eval $(call handoff_views,$(CLUSTER),$(HANDOFF_CLUSTER_FINAL),$(CLUSTER_SDC),$(HANDOFF_ENGINE_VIEW),handoff-engine-match,$(VIEW_EXCEPTIONS_ALLOW),0))
 
-# The cluster must have been built around exactly the engine views that
-# are handed off, as its final and stream stamps record them
+# The cluster must have been built around exactly the engine abstract
+# that is handed off, as its final and stream stamps record it
 .PHONY: handoff-engine-match
 handoff-engine-match: $(HANDOFF_ENGINE_VIEW).lef
 	python3 flow/handoff/handoff.py abstract --views $(dir $(HANDOFF_ENGINE_VIEW)) \
@@ -209,59 +222,94 @@ handoff: handoff-inputs $(HANDOFF_ENGINE_VIEW).lef $(HANDOFF_CLUSTER_VIEW).lef $
 # View against flat timing
 # ----------------------------------------------------------------------
 
-# Slack at an ingress input and a verdict output, setup at SS and hold at
-# SS and FF, from flat timing on the handed-off netlists and parasitics
-# and from the cluster's view with the same SDC. They must agree within
-# the limit.
-HANDOFF_CHECK         := $(HANDOFF_WORK)/check
-HANDOFF_CHECK_PORTS   := ingress0_valid ingress2_data[13] verdict0_valid verdict3_action[7]
+# Slack at ports of each level from flat timing on the handed-off
+# netlists and parasitics and from the level's view with the same SDC.
+# They must agree within the limit. The cluster is checked at two
+# ingress and two verdict ports, setup at SS and hold at SS and FF. The
+# engine is checked at one port of each interface group, setup and hold
+# at both corners.
 HANDOFF_CHECK_LIMIT   := 5
 HANDOFF_CHECK_CORNERS := SS FF
 HANDOFF_CHECK_THREADS := 2
 
-HANDOFF_PORT_ENV = PORT_PLATFORM_DIR=$(PLATFORM_DIR) PORT_THREADS=$(HANDOFF_CHECK_THREADS) PERIOD_PS=$(HANDOFF_PERIOD_PS) \
-  PORT_TOP_NETLIST=$(HANDOFF_DIR)/verilog/$(CLUSTER).v PORT_SDC=$(CLUSTER_SDC) PORT_NAMES="$(HANDOFF_CHECK_PORTS)"
+HANDOFF_CLUSTER_CHECK       := $(HANDOFF_WORK)/check
+HANDOFF_CLUSTER_CHECK_PORTS := ingress0_valid ingress2_data[13] verdict0_valid verdict3_action[7]
+HANDOFF_CLUSTER_CHECK_SS    := setup hold
+HANDOFF_CLUSTER_CHECK_FF    := hold
+HANDOFF_CLUSTER_CHECK_FILE  := view_check.txt
 
-# $(1) side, $(2) corner, $(3) output folder, $(4) cluster view
+HANDOFF_ENGINE_CHECK        := $(HANDOFF_WORK)/check_$(ENGINE)
+HANDOFF_ENGINE_CHECK_PORTS  := payload_valid payload_ready table_valid verdict_valid hit_valid alert_valid rst_core_n
+HANDOFF_ENGINE_CHECK_SS     := setup hold
+HANDOFF_ENGINE_CHECK_FF     := setup hold
+HANDOFF_ENGINE_CHECK_FILE   := view_check_engine.txt
+
+HANDOFF_ENGINE_SDC  := $(ENGINE_SDC)
+HANDOFF_CLUSTER_SDC := $(CLUSTER_SDC)
+
+# $(1) level, ENGINE or CLUSTER, $(2) side, $(3) corner, $(4) output
+# folder, $(5) view of the level
 define handoff_port_session
-$(HANDOFF_PORT_ENV) PORT_SIDE=$(1) PORT_CORNER=$(2) PORT_OUT=$(3)/$(1)_$(2).tsv PORT_VIEW=$(4) \
-  PORT_ENGINE_NETLIST=$(HANDOFF_DIR)/verilog/$(ENGINE).v PORT_TOP_SPEF=$(HANDOFF_DIR)/spef/$(CLUSTER)_$(call handoff_lower,$(2)).spef \
-  PORT_ENGINE_SPEF=$(HANDOFF_DIR)/spef/$(ENGINE)_$(call handoff_lower,$(2)).spef \
-  $(call pnr_script,$(HANDOFF_CHECK_THREADS)) flow/handoff/port_slack.tcl > $(3)/$(1)_$(2).log 2>&1 \
-  || { tail -12 $(3)/$(1)_$(2).log; echo "handoff: $(1) session at $(2) failed"; exit 1; }
+PORT_PLATFORM_DIR=$(PLATFORM_DIR) PORT_THREADS=$(HANDOFF_CHECK_THREADS) PERIOD_PS=$(HANDOFF_PERIOD_PS) \
+  PORT_DESIGN=$($(1)) PORT_SDC=$(HANDOFF_$(1)_SDC) PORT_NAMES="$(HANDOFF_$(1)_CHECK_PORTS)" PORT_CHECKS="$(HANDOFF_$(1)_CHECK_$(3))" \
+  PORT_SIDE=$(2) PORT_CORNER=$(3) PORT_OUT=$(4)/$(2)_$(3).tsv PORT_VIEW=$(5) \
+  PORT_TOP_NETLIST=$(HANDOFF_DIR)/verilog/$($(1)).v PORT_TOP_SPEF=$(HANDOFF_DIR)/spef/$($(1))_$(call handoff_lower,$(3)).spef \
+  PORT_ENGINE_NETLIST=$(HANDOFF_DIR)/verilog/$(ENGINE).v PORT_ENGINE_SPEF=$(HANDOFF_DIR)/spef/$(ENGINE)_$(call handoff_lower,$(3)).spef \
+  $(call pnr_script,$(HANDOFF_CHECK_THREADS)) flow/handoff/port_slack.tcl > $(4)/$(2)_$(3).log 2>&1 \
+  || { tail -12 $(4)/$(2)_$(3).log; echo "handoff: $($(1)) $(2) session at $(3) failed"; exit 1; }
 endef
+
+# $(1) level, $(2) session folder, $(3) comparison file
+handoff_compare = python3 flow/handoff/handoff.py compare --rev $(REV) --level $($(1)) --period $(HANDOFF_PERIOD_PS) \
+  --limit $(HANDOFF_CHECK_LIMIT) --flat $(2)/flat_*.tsv --view $(2)/view_*.tsv --out $(3)
 
 .PHONY: handoff-check handoff-check-selftest
 handoff-check: handoff
-	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
-	$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
-	  $(call handoff_port_session,flat,$(corner),$(HANDOFF_CHECK),); \
-	  $(call handoff_port_session,view,$(corner),$(HANDOFF_CHECK),$(HANDOFF_DIR)/lib/$(CLUSTER)_$(call handoff_lower,$(corner)).lib);)
-	status=0; python3 flow/handoff/handoff.py compare --rev $(REV) --period $(HANDOFF_PERIOD_PS) --limit $(HANDOFF_CHECK_LIMIT) \
-	  --flat $(HANDOFF_CHECK)/flat_*.tsv --view $(HANDOFF_CHECK)/view_*.tsv --out $(HANDOFF_DIR)/view_check.txt || status=$$?; \
+	rm -rf $(HANDOFF_CLUSTER_CHECK) $(HANDOFF_ENGINE_CHECK) && mkdir -p $(HANDOFF_CLUSTER_CHECK) $(HANDOFF_ENGINE_CHECK)
+	$(foreach level,CLUSTER ENGINE,$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	  $(call handoff_port_session,$(level),flat,$(corner),$(HANDOFF_$(level)_CHECK),); \
+	  $(call handoff_port_session,$(level),view,$(corner),$(HANDOFF_$(level)_CHECK),$(HANDOFF_DIR)/lib/$($(level))_$(call handoff_lower,$(corner)).lib);))
+	status=0; \
+	$(call handoff_compare,CLUSTER,$(HANDOFF_CLUSTER_CHECK),$(HANDOFF_DIR)/$(HANDOFF_CLUSTER_CHECK_FILE)) || status=1; \
+	$(call handoff_compare,ENGINE,$(HANDOFF_ENGINE_CHECK),$(HANDOFF_DIR)/$(HANDOFF_ENGINE_CHECK_FILE)) || status=1; \
 	python3 flow/handoff/handoff.py manifest --rev $(REV) --sources $(HANDOFF_WORK)/sources.tsv --out $(HANDOFF_DIR) \
-	  --add view_check.txt $(HANDOFF_CHECK) "handoff-check, flat and view sessions"; \
+	  --add $(HANDOFF_CLUSTER_CHECK_FILE) $(HANDOFF_CLUSTER_CHECK) "handoff-check, flat and view sessions" \
+	  --add $(HANDOFF_ENGINE_CHECK_FILE) $(HANDOFF_ENGINE_CHECK) "handoff-check, flat and view sessions of the engine alone" \
+	  || status=1; \
 	exit $$status
 
-# A cluster view written from an SDC with a raised late derate must fail
-# the comparison
+# Views written from an SDC with a raised late derate must fail the
+# comparison, the cluster's from flat timing and the engine's from its
+# routed database and the parasitics handed off
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 HANDOFF_BAD_SDC  := tests/cases/handoff/late_derate.sdc
 
 handoff-check-selftest: handoff
-	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/view
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/view $(HANDOFF_SELFTEST)/$(ENGINE)/view
 	cat $(CLUSTER_SDC) $(HANDOFF_BAD_SDC) > $(HANDOFF_SELFTEST)/shifted.sdc
 	$(HANDOFF_ENV) FLOW_DESIGN=$(CLUSTER) FLOW_OUT_DIR=$(HANDOFF_SELFTEST)/view FLOW_CORNER=SS FLOW_SDC=$(HANDOFF_SELFTEST)/shifted.sdc \
 	FLOW_NETLIST=$(HANDOFF_CLUSTER_FINAL)/$(CLUSTER).v FLOW_SPEF=$(HANDOFF_DIR)/spef/$(CLUSTER)_ss.spef FLOW_LEF=$(HANDOFF_CLUSTER_VIEW).lef \
 	FLOW_BLOCKS="$(ENGINE) $(HANDOFF_ENGINE_FINAL)/$(ENGINE).v $(HANDOFF_DIR)/spef/$(ENGINE)_ss.spef" FLOW_SLVT=$(call handoff_slvt,$(HANDOFF_FLAT_NETLISTS)) \
 	  $(call pnr_views_run,$(HANDOFF_SELFTEST)/view/model_SS.run.json,$(FLAT_MODEL_ALLOW)) flow/handoff/flat_model.tcl \
 	  > $(HANDOFF_SELFTEST)/view/model_SS.log 2>&1 || { tail -25 $(HANDOFF_SELFTEST)/view/model_SS.log; exit 1; }
-	$(call handoff_port_session,flat,SS,$(HANDOFF_SELFTEST),)
-	$(call handoff_port_session,view,SS,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/view/$(CLUSTER)_ss.lib)
-	if python3 flow/handoff/handoff.py compare --rev $(REV) --period $(HANDOFF_PERIOD_PS) --limit $(HANDOFF_CHECK_LIMIT) \
-	    --flat $(HANDOFF_SELFTEST)/flat_SS.tsv --view $(HANDOFF_SELFTEST)/view_SS.tsv --out $(HANDOFF_SELFTEST)/view_check.txt \
-	    > $(HANDOFF_SELFTEST)/compare.log; then \
+	$(call handoff_port_session,CLUSTER,flat,SS,$(HANDOFF_SELFTEST),)
+	$(call handoff_port_session,CLUSTER,view,SS,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/view/$(CLUSTER)_ss.lib)
+	if $(call handoff_compare,CLUSTER,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/view_check.txt) > $(HANDOFF_SELFTEST)/compare.log; then \
 	  echo "selftest: view from the shifted SDC passed handoff-check"; exit 1; fi
 	grep -q "^FAIL view_check " $(HANDOFF_SELFTEST)/view_check.txt
 	@grep " FAIL$$" $(HANDOFF_SELFTEST)/view_check.txt
 	@echo "selftest: view from the shifted SDC caught"
+	cat $(ENGINE_SDC) $(HANDOFF_BAD_SDC) > $(HANDOFF_SELFTEST)/$(ENGINE)/shifted.sdc
+	$(HANDOFF_ENV) FLOW_DESIGN=$(ENGINE) FLOW_OUT_DIR=$(HANDOFF_SELFTEST)/$(ENGINE)/view FLOW_IN_DB=$(HANDOFF_ENGINE_DB) \
+	FLOW_SDC=$(HANDOFF_SELFTEST)/$(ENGINE)/shifted.sdc FLOW_CORNER=SS PORT_DRIVERS=0 FLOW_WRITE_SPEF=0 FLOW_VIEW_SPEF=$(HANDOFF_DIR)/spef/$(ENGINE)_ss.spef \
+	FLOW_SLVT=$(call handoff_slvt,$(HANDOFF_ENGINE_FINAL)/$(ENGINE).v) FLOW_BLOCK_VIEWS= \
+	  $(call pnr_views_run,$(HANDOFF_SELFTEST)/$(ENGINE)/view/views_SS.run.json,) flow/handoff/block_views.tcl \
+	  > $(HANDOFF_SELFTEST)/$(ENGINE)/view/views_SS.log 2>&1 || { tail -25 $(HANDOFF_SELFTEST)/$(ENGINE)/view/views_SS.log; exit 1; }
+	$(call handoff_port_session,ENGINE,flat,SS,$(HANDOFF_SELFTEST)/$(ENGINE),)
+	$(call handoff_port_session,ENGINE,view,SS,$(HANDOFF_SELFTEST)/$(ENGINE),$(HANDOFF_SELFTEST)/$(ENGINE)/view/$(ENGINE)_ss.lib)
+	if $(call handoff_compare,ENGINE,$(HANDOFF_SELFTEST)/$(ENGINE),$(HANDOFF_SELFTEST)/$(HANDOFF_ENGINE_CHECK_FILE)) \
+	    > $(HANDOFF_SELFTEST)/$(ENGINE)/compare.log; then \
+	  echo "selftest: engine view from the shifted SDC passed handoff-check"; exit 1; fi
+	grep -q "^FAIL $(basename $(HANDOFF_ENGINE_CHECK_FILE)) " $(HANDOFF_SELFTEST)/$(HANDOFF_ENGINE_CHECK_FILE)
+	@grep " FAIL$$" $(HANDOFF_SELFTEST)/$(HANDOFF_ENGINE_CHECK_FILE)
+	@echo "selftest: engine view from the shifted SDC caught"

@@ -41,17 +41,42 @@ if {!$::env(PORT_DRIVERS)} {
 }
 
 # ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# With FLOW_VIEW_SPEF set, the view is timed on the sign-off extraction
+# that the hand-off carries, in place of the extraction that views.tcl
+# runs. The latter puts about 30% more capacitance on some port nets,
+# enough to move the engine's view more than 5 ps off flat timing.
+set handoff_spef [expr {[info exists ::env(FLOW_VIEW_SPEF)] ? $::env(FLOW_VIEW_SPEF) : ""}]
+set spef_read 0
+if {$handoff_spef ne ""} {
+  rename ::extract_parasitics ::handoff_extract_parasitics
+  proc ::extract_parasitics {args} {
+    read_spef $::handoff_spef
+    set ::spef_read 1
+  }
+}
+
+# ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_COMMON_DIR)/views.tcl
+
+if {$handoff_spef ne ""} {
+  if {!$spef_read} {
+    error "views: $design is not routed, so $handoff_spef was not read"
+  }
+  puts "views: timed on $handoff_spef"
+}
 
 if {!$::env(PORT_DRIVERS)} {
   puts "views: $::muted_drivers set_driving_cell commands left out"
 }
 
 # Parasitics of this corner, where no sign-off extraction fits the layout
-if {$::env(FLOW_WRITE_SPEF)} {
+if {$::env(FLOW_WRITE_SPEF) && $handoff_spef eq ""} {
   if {!$routed} {
     error "views: $design is not routed, so it has no parasitics to write"
   }

@@ -15,6 +15,12 @@ from pathlib import Path
 CORNERS = ("SS", "TT", "FF")
 MANIFEST = "manifest.tsv"
 
+# Name and flat timing inputs of each level in the view check
+LEVELS = {
+    "rxe_cluster": ("Cluster", "both netlists and their parasitics"),
+    "rxe_engine": ("Engine", "the engine netlist and its parasitics"),
+}
+
 
 class HandoffError(Exception):
     pass
@@ -81,22 +87,33 @@ def check_inputs(args):
 
 
 def check_abstract(args):
-    """The cluster was built around exactly the engine views handed off"""
+    """The cluster was built around exactly the engine abstract handed off"""
     views = Path(args.views)
     compared = set()
+    timing = set()
     for stamp_file in args.stamps:
         for name, sha in read_stamp(stamp_file).items():
             ours = views / Path(name).name
             if not ours.name.startswith(args.engine) or not ours.is_file():
+                continue
+            # The Liberty views handed off are timed on the sign-off
+            # parasitics, and the cluster's build read views timed on
+            # their own extraction, so only the abstract must be the same
+            if ours.suffix == ".lib":
+                if sha256(ours) != sha:
+                    timing.add(ours.name)
                 continue
             if sha256(ours) != sha:
                 raise HandoffError(
                     f"{stamp_file} names {ours.name} {sha[:12]}, the hand-off's is {sha256(ours)[:12]}, "
                     f"so the cluster was built around another engine")
             compared.add(ours.name)
-    if not compared:
-        raise HandoffError(f"{' '.join(args.stamps)} name no engine view to compare")
+    if not any(name.endswith(".lef") for name in compared):
+        raise HandoffError(f"{' '.join(args.stamps)} name no engine abstract to compare")
     print(f"handoff: {', '.join(sorted(compared))} equal the views the cluster was built with")
+    if timing:
+        print(f"handoff: {', '.join(sorted(timing))} differ from the views the cluster was built with "
+              f"(timed on other parasitics)")
 
 
 # ----------------------------------------------------------------------
@@ -131,7 +148,9 @@ def level_parasitics(level, def_file, session, candidates):
 
 def parasitics(args):
     """The SPEF of one corner that the assembly will hand off"""
-    _, chosen = level_parasitics(args.level, args.def_file, args.session, args.runs)
+    run, chosen = level_parasitics(args.level, args.def_file, args.session, args.runs)
+    if args.signoff_only and not run:
+        return
     spef, _ = chosen[args.corner]
     if not spef.is_file():
         raise HandoffError(f"missing {spef}, the {args.corner} parasitics of {args.level}")
@@ -264,11 +283,12 @@ def compare(args):
 
     worst = max(abs(row[5]) for row in rows)
     verdict = "PASS" if worst <= args.limit else "FAIL"
+    level, inputs = LEVELS[args.level]
     text = [
-        f"Cluster timing view against flat timing, func mode at {args.period} ps, revision {args.rev}",
+        f"{level} timing view against flat timing, func mode at {args.period} ps, revision {args.rev}",
         "",
-        "Flat timing reads both netlists and their parasitics. The view session reads the",
-        "cluster's Liberty view as its only cell, with the same SDC. The port budgets count",
+        f"Flat timing reads {inputs}. The view session reads the",
+        f"{level.lower()}'s Liberty view as its only cell, with the same SDC. The port budgets count",
         "from the reference register of the flat session (anchor), which the view lacks, so",
         "the view's slack is taken at that anchor.",
         "",
@@ -277,7 +297,7 @@ def compare(args):
     for port, check, corner, flat_slack, anchored, difference, anchor in rows:
         mark = "PASS" if abs(difference) <= args.limit else "FAIL"
         text.append(f"{port:<22} {check:<6} {corner:<6} {flat_slack:>9.2f} {anchored:>9.2f} {difference:>+8.2f} {anchor:>10.2f}  {mark}")
-    text += ["", f"{verdict} view_check  worst difference {worst:.2f} ps, limit {args.limit:g} ps, {len(rows)} checks"]
+    text += ["", f"{verdict} {Path(args.out).stem}  worst difference {worst:.2f} ps, limit {args.limit:g} ps, {len(rows)} checks"]
     Path(args.out).write_text("\n".join(text) + "\n")
     print("\n".join(text))
     return 0 if verdict == "PASS" else 1
@@ -319,6 +339,7 @@ def main():
     command.add_argument("--corner", required=True, choices=CORNERS)
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--session", required=True)
+    command.add_argument("--signoff-only", action="store_true", help="print nothing where no sign-off run names the DEF")
     command.add_argument("runs", nargs="*")
     command.set_defaults(run=parasitics)
 
@@ -331,6 +352,7 @@ def main():
 
     command = commands.add_parser("compare")
     command.add_argument("--rev", required=True)
+    command.add_argument("--level", required=True, choices=sorted(LEVELS))
     command.add_argument("--period", required=True)
     command.add_argument("--limit", type=float, required=True)
     command.add_argument("--flat", nargs="+", required=True)

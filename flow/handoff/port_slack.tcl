@@ -1,6 +1,6 @@
 # ======================================================================
 # port_slack.tcl
-# Cluster port slack, flat or from the view
+# Port slack of either level, flat or from its view
 # ======================================================================
 
 proc setting {name} {
@@ -18,12 +18,19 @@ set top_netlist  [setting PORT_TOP_NETLIST]
 set sdc          [setting PORT_SDC]
 set ports        [setting PORT_NAMES]
 set out_file     [setting PORT_OUT]
-set top_module   rxe_cluster
+set top_module   [setting PORT_DESIGN]
+set checks       [setting PORT_CHECKS]
 set_thread_count [setting PORT_THREADS]
 
-if {$side ni {flat view} || $corner ni {SS TT FF}} {
-  puts "port_slack: side '$side' or corner '$corner' unknown"
+if {$side ni {flat view} || $corner ni {SS TT FF} || $top_module ni {rxe_cluster rxe_engine}} {
+  puts "port_slack: side '$side', corner '$corner' or design '$top_module' unknown"
   exit 1
+}
+foreach check $checks {
+  if {$check ni {setup hold}} {
+    puts "port_slack: check '$check' unknown"
+    exit 1
+  }
 }
 set lib_dir $platform_dir/lib/NLDM
 
@@ -53,22 +60,25 @@ if {$side eq "flat"} {
                asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef} {
     read_lef $platform_dir/lef/$lef
   }
-  read_verilog [setting PORT_ENGINE_NETLIST]
+  if {$top_module eq "rxe_cluster"} {
+    read_verilog [setting PORT_ENGINE_NETLIST]
+  }
   read_verilog $top_netlist
   link_design -hier $top_module
+  read_spef [setting PORT_TOP_SPEF]
 
   # Engine copies from the netlist text, as in flat timing
-  set channel [open $top_netlist]
-  set engines [lmap {line name} [regexp -all -line -inline {^\s*rxe_engine\s+(\S+)\s*\(} [read $channel]] { set name }]
-  close $channel
-  if {![llength $engines]} {
-    puts "port_slack: no engine in $top_netlist"
-    exit 1
-  }
-
-  read_spef [setting PORT_TOP_SPEF]
-  foreach engine $engines {
-    read_spef -path $engine [setting PORT_ENGINE_SPEF]
+  if {$top_module eq "rxe_cluster"} {
+    set channel [open $top_netlist]
+    set engines [lmap {line name} [regexp -all -line -inline {^\s*rxe_engine\s+(\S+)\s*\(} [read $channel]] { set name }]
+    close $channel
+    if {![llength $engines]} {
+      puts "port_slack: no engine in $top_netlist"
+      exit 1
+    }
+    foreach engine $engines {
+      read_spef -path $engine [setting PORT_ENGINE_SPEF]
+    }
   }
 } else {
   read_liberty [setting PORT_VIEW]
@@ -154,9 +164,6 @@ if {$side eq "flat"} {
 
 # One line a port and check: side, corner, port, direction, check, and
 # slack and anchor in ps
-set checks {hold min}
-if {$corner eq "SS"} { set checks {setup max hold min} }
-
 set channel [open $out_file w]
 foreach name $ports {
   set port [get_ports -quiet $name]
@@ -165,7 +172,8 @@ foreach name $ports {
     exit 1
   }
   set direction [get_property $port direction]
-  foreach {check delay} $checks {
+  foreach check $checks {
+    set delay [dict get {setup max hold min} $check]
     if {$direction eq "input"} {
       set ends [find_timing_paths -from $port -path_delay $delay]
     } else {
@@ -200,4 +208,4 @@ foreach name $ports {
   }
 }
 close $channel
-puts "port_slack: [llength $ports] ports, $side, $corner"
+puts "port_slack: [llength $ports] ports of $top_module, $side, $corner, $checks"
