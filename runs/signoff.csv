@@ -70,6 +70,7 @@ rxe_engine_eco,bench_workload_start_ns,19428.5
 rxe_engine_eco,cell_area_um2,7504.15
 rxe_engine_eco,core_area_um2,28364.8
 rxe_engine_eco,die_area_um2,28763.4
+rxe_engine_eco,eco_changes_pct,0
 rxe_engine_eco,engine_gbps_at_847mhz,27.0422
 rxe_engine_eco,excepted_endpoints,0
 rxe_engine_eco,exceptions,2
