@@ -327,7 +327,7 @@ Every port budget in section 5 counts from the mean arrival of the
 port's clock at the cluster's registers, so the chip's clock tree is
 balanced against that arrival. The hand-off constraints (section 8) name
 a reference register at that arrival. In layout C13, on the parasitics
-of its sign-off run S21, the mean arrival of ``clk_core`` at SS is
+of its sign-off run S25, the mean arrival of ``clk_core`` at SS is
 551.2 ps at the top's registers and 530.6 to 535.8 ps at each engine's
 registers (``make clock-tree-check``). Each engine's clock pin has a
 buffer of its own ahead of it, chosen by the layout flow to bring the
@@ -556,8 +556,8 @@ functional mode and the scan budgets in the shift mode, and the
 sign-off configuration holds each port to the same budget in the other
 mode. From ``rst_reg_n`` to ``reg_ack`` and ``reg_rdata`` the bound is one
 ``clk_reg`` period, 10 ns, of which 6 ns are inside the cluster. The
-budgets at 1.22 ns are signed off by run S21 and those at 1.18 ns are
-met in run S23 (section 9).
+budgets at 1.22 ns are signed off by run S25 and those at 1.18 ns by
+run S27.
 
 6 Bump map
 ==========
@@ -606,22 +606,22 @@ the 3% rail budget, are listed below.
      - 1.90%
      - 1.90%
      - 2.0%
-     - S21
+     - S25
    * - top, 847 MHz revision
      - 1.93%
      - 1.94%
      - 2.0%
-     - S23
+     - S27
    * - engine, 820 MHz revision
      - 0.51%
      - 0.50%
      - 1.0%
-     - S20
+     - S24
    * - engine, 847 MHz revision
      - 0.52%
      - 0.51%
      - 1.0%
-     - S22
+     - S26
    * - both levels summed, 820 MHz revision
      - 2.40%
      - 1.46%
@@ -634,11 +634,11 @@ the 3% rail budget, are listed below.
      - ``make eco-ir-sum``
 
 Each revision's drop is taken at its own power on the workload, from the
-release sign-off run (record S20).
+release sign-off run (record S24).
 
 ``make ir-sum`` records the drop beside the signed-off figure at three other
 registrations of the lattice and on the plan's 100 um and 150 um maps. In
-the release run (record S20) the top's worst drop read as below, at 1.22 ns
+the release run (record S24) the top's worst drop read as below, at 1.22 ns
 power.
 
 .. list-table:: Recorded drop of the top
@@ -684,14 +684,14 @@ below.
      - Run
    * - engine, each
      - 83.4 mW
-     - S20
+     - S24
      - 84.8 mW
-     - S22
+     - S26
    * - cluster
      - 367.6 mW
-     - S21
+     - S25
      - 374.0 mW
-     - S23
+     - S27
 
 The cluster figure is the four engines and the top together. The
 memories draw about 94% of the engine's power and 93% of the top's.
@@ -725,9 +725,9 @@ revision. The files are listed below.
    * - ``lib/rxe_cluster_{ss,tt,ff}.lib``, ``lib/rxe_engine_{ss,tt,ff}.lib``
      - timing models of the routed levels, one corner a session and from
        the SDC without its driving cells. The engine's is written on its
-       own routed database, as the cluster's build reads it. The cluster's
-       is written from flat timing of both routed netlists with the
-       parasitics in ``spef/``, not on the engine's model.
+       own routed database and timed on the parasitics in ``spef/``. The
+       cluster's is written from flat timing of both routed netlists with
+       the parasitics in ``spef/``, not on the engine's model.
    * - ``verilog/rxe_cluster.v``, ``verilog/rxe_engine.v``
      - netlists of the final stage, or of the timing ECO for the 847 MHz
        engine
@@ -743,31 +743,63 @@ revision. The files are listed below.
        from a named reference register at the mean clock arrival.
    * - ``eco/``
      - the timing ECO's scripts and round table, 847 MHz only
-   * - ``view_check.txt``
-     - the result of ``make handoff-check``
+   * - ``view_check.txt``, ``view_check_engine.txt``
+     - the results of ``make handoff-check`` for the cluster's view and the
+       engine's
 
 One corner is loaded in each session that writes a Liberty view, because
 with several loaded every view would take the slow corner's
-clock-to-output and hide hold misses at the top. ``make handoff-check``
-compares the cluster view's slack at two ingress and two verdict pins,
-setup at SS and hold at SS and FF, with flat timing of both netlists and
-their parasitics. On the layouts of this release the check passes on
-both revisions. The worst difference is 3.26 ps at 820 MHz and 3.25 ps
-at 847 MHz against the check's 5 ps limit, both on the setup of
-``verdict3_action[7]`` at SS, with the view pessimistic. About 2.5 ps of
-it is the clock pin: the SDC's clock driver sees the view's clock pin as
-a plain load, but the real wire in flat timing. A cluster view written
-on the engine's view, as the first hand-off did, differed by up to
-11.53 ps at ``ingress0_valid``, because the engine view's setup arc at
-``payload_valid`` is about 10 ps pessimistic (half its own extraction,
-half the model writer). That engine view still stands in the hand-off,
-as the cluster was built on it, and is not compared with flat timing.
+clock-to-output and hide hold misses at the top. The engine's view is
+timed on the sign-off parasitics that the hand-off carries. Timed on the
+layout flow's own extraction, as the cluster's build reads it, it
+differed from flat timing by up to 13.1 ps (``payload_ready`` setup at SS,
+pessimistic) and 9.5 ps (``payload_ready`` hold at SS, optimistic),
+because that extraction puts about 30% more capacitance on some port
+nets (4.04 fF against 3.12 fF on ``payload_ready``). The abstract is the
+same in both, and ``make handoff`` requires it to equal the one that the
+cluster was built around.
+
+``make handoff-check`` compares each level's view with flat timing on the
+handed-off netlists and parasitics, with the same SDC, within 5 ps. The
+cluster is compared at two ingress and two verdict pins, setup at SS and
+hold at SS and FF. The engine is compared at one port of each interface
+group (``payload_valid``, ``payload_ready``, ``table_valid``,
+``verdict_valid``, ``hit_valid``, ``alert_valid``, ``rst_core_n``), setup
+and hold at SS and FF. The results of the release build (record S24)
+are listed below.
+
+.. list-table:: View check, worst difference against flat timing
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - View
+     - 820 MHz
+     - 847 MHz
+     - Where
+   * - cluster
+     - 3.26 ps
+     - 3.25 ps
+     - ``verdict3_action[7]`` setup at SS, view pessimistic
+   * - engine
+     - 3.65 ps
+     - 3.65 ps
+     - ``payload_valid`` setup at SS, view pessimistic
+
+About 2.5 ps of most differences is the clock pin: the SDC's clock
+driver sees the view's clock pin as a plain load, but the real wire in
+flat timing (17.4 ps against 14.9 ps on the engine). At the engine's
+``payload_valid`` setup the view's setup arc is about 6 ps pessimistic,
+and the clock pin takes 2.5 ps of that back. The self-test writes each
+level's view from an SDC with a raised late derate and must see the check
+fail. The raised derate moves the input arcs only, so the engine's
+self-test does not exercise its outputs.
 
 Several views rest on estimates. The memories have typical-only timing
 views, derated by 10% in each direction, so memory paths are estimates,
 and their power comes from the fixed figures of section 7. The engine
 views that the cluster flow itself reads are made by ``make
-engine-views`` in the same way, one corner a session.
+engine-views`` one corner a session, on the layout flow's own
+extraction.
 
 9 Open items
 ============
@@ -786,27 +818,30 @@ The items below are open or listed at the time of writing.
        missed, because a checker follows only the first trigger of a run
        (specification, section 3.4).
      - ``make known-misses``
-   * - 847 MHz revision
-     - timing, drop, power and every own check are met at 1.18 ns (runs
-       S22, S23). The sign-off command's frozen check refuses the
-       engine's ECO layout, which equals its start because the engine
-       needed no change, so the engine's run and, through its levels
-       check, the cluster's are OPEN on ``tool:`` rows of the pending
-       list. This was tried again with sign-off 1.6d, starting from the
-       frozen layout, database and netlist in turn, with the same
-       result. The project's frozen check and the equivalence proof of
-       each round pass.
-     - ``make signoff-engine-eco``, ``make signoff-cluster-eco``
-   * - the engine's own timing view
-     - handed off as written for the cluster's build; about 10 ps
-       pessimistic at ``payload_valid`` setup against flat timing
-       (section 8), and not compared by ``make handoff-check``
-     -
+   * - router's estimate against sign-off, 820 MHz
+     - The router's sign-off estimate reads 118 to 177 ps below
+       sign-off on the ten worst setup paths of the cluster, and coupling
+       is about half of that. Sign-off models no crosstalk. With the
+       router's coupling term taken off sign-off's slack, setup keeps
+       +39.4 ps and hold only +0.4 ps (run T01), so no path goes below
+       zero. The ten worst hold paths, scan inputs of the hit counters'
+       registers, keep 0.4 to 2.8 ps after that term, which no check
+       here measures.
+     - ``make study-aim-terms``
+   * - engine views of the cluster's build and sign-off
+     - The cluster was built and signed off on engine views timed on the
+       layout flow's own extraction, which differ from flat timing by up
+       to 13.1 ps (pessimistic, setup) and 9.5 ps (optimistic, hold at
+       SS) at ``payload_ready`` (section 8). The paths across the engine
+       ports are judged by flat timing across both levels, which passes.
+       The handed-off engine views are timed on the sign-off parasitics.
+     - ``make flat-timing``, ``make handoff-check``
    * - surviving mutants and other test weaknesses
-     - two of the engine's draw and three of the cluster's survive, and
-       the DR-27 check shows only a removed drain (verification, section
-       7)
-     -
+     - two of the engine's draw and three of the cluster's survive; one
+       of the cluster's (22) is proved equal to the design. The DR-27
+       check shows only a removed drain (verification, sections 7 and
+       8.5).
+     - ``make queue-mutant-proof``
    * - memory timing and power
      - estimates, typical-only views and fixed power figures
      -
@@ -814,5 +849,4 @@ The items below are open or listed at the time of writing.
      - not yet set or analysed
      -
 
-The sign-off pending list holds the three ``tool:`` rows of the 847 MHz
-revision.
+The sign-off pending list is empty.

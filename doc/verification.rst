@@ -508,7 +508,7 @@ The points below are not checked by the bench.
 - A signature length other than 4, 5 or 6 and a beat below 4 bytes without
   ``end`` are outside the specification and are never driven.
 
-The sign-off mutant draws of the release runs (S20 for the engine, S21 for
+The sign-off mutant draws of the release runs (S24 for the engine, S25 for
 the cluster, each 30 mutants) leave the survivors below. None has a test
 that catches it in the sign-off bench, and one of them (cluster 22) is
 proved equal to the design.
@@ -547,7 +547,7 @@ Two other weaknesses are known. ``make dr27-check`` catches an
 acknowledge given with no drain at all (its self-test), but a drain
 shortened to one to three cycles stayed ``CLEAN`` at 1.22 ns in a probe,
 so it shows only a drain that is removed. And the bench's sign-off runs
-take 40 to 41 s in all (runs S20 and S21), just over the 40 s above which
+take 41 to 44 s in all at the cluster (runs S25 and S27), just over the 40 s above which
 the sign-off command notes that gate simulation and mutants slow down.
 
 8 Separate tests

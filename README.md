@@ -15,52 +15,55 @@ timing ECO.
 
 ![Routed cluster of the 847 MHz revision, layout C13 after its ECO (run X03): four engines stacked north to south, the top's logic, memories and routes in the east strip; M2 to M6 drawn](doc/images/rxe_cluster.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this README. Its figures come
-from `make signoff` from a clean clone of commit 460b772 with an empty
-build folder and an empty `HOME` (record `runs/S20.rst`): both levels of
+Release 1.1 is the commit that carries this README. Its figures come
+from `make signoff` from a clean clone of commit 7919605 with an empty
+build folder and an empty `HOME` (record `runs/S24.rst`): both levels of
 both revisions rebuilt from the RTL to GDS, the timing ECO of both
 levels, a whole sign-off of each level and revision with `--record`, and
 every check of the project's own. It ran once, without a step run again,
-and ended with every step passing in 180 minutes. The layouts are the
-same, byte for byte, as those of the previous release runs (S12 to S19).
-The later commits add records and documents only.
+and ended with every step passing in 178 minutes. The layouts are the
+same, byte for byte, as those of release 1.0 (runs S20 to S23). The
+later commits add records, documents, the sign-off estimate study (run
+T01) and the engine view's hand-off check, with which the hand-offs were
+built and checked (commit f624263, record S24, section 6).
 
 **820 MHz revision (1.22 ns): SIGNOFF PASS at both levels.** The engine
-(layout E12, run S20) and the cluster (layout C13, run S21) each ended
-in SIGNOFF PASS, and every own check of `make signoff` passed.
+(layout E12, run S24) and the cluster (layout C13, run S25) each ended
+in SIGNOFF PASS.
 
-**847 MHz revision (1.18 ns): timing closed, not signed off.** The timing
+**847 MHz revision (1.18 ns): SIGNOFF PASS at both levels.** The timing
 ECO left the engine unchanged (no repair was needed) and resized 24
-cells of the top (run X03). Both ECO levels pass every check of timing,
-drop, power, equivalence, layout and function at 1.18 ns (runs S22 and
-S23), but the engine's run ends SIGNOFF OPEN (S22): the sign-off
-command's frozen check refuses an ECO layout that equals its start, and
-the change goal reads that check's figures. The cluster's ECO run (S23)
-reads the engine's run for its levels check and is OPEN on that check
-alone. These three items stand in `signoff/pending` as `tool:` rows.
-With sign-off 1.6d they were tried again in this run (the DEF start,
-same refusal) and beside it (the routed database as start: its reader
-refuses the database's newer schema, 0.139 against 0.129). The project's
-own frozen check (macros and supply wires against the start) and the
-equivalence proof of each round stand in for them, and pass.
+cells of the top (run X03). The engine's ECO run (S26) and the
+cluster's (S27) each ended in SIGNOFF PASS. The engine's frozen check
+starts from the frozen routed netlist, since its ECO layout is the
+frozen layout byte for byte and a DEF start is refused as the final
+layout itself. It judged ports, netlist, clock tree and logic (0 cells
+added, removed or resized). The physical kinds rest on `make
+engine-eco-frozen-check`, which requires the ECO DEF to equal the frozen
+DEF while the start is a netlist (it does, sha256 b507bb8c...) and stops
+`make signoff-engine-eco` otherwise. The cluster's frozen check starts
+from the frozen routed DEF and judged ports, pins, pin order, outline
+and logic. `signoff/pending` is empty.
 
-`signoff run --release` passed at both levels of the 820 MHz revision
-after the run, in its build folder: the engine (run R07, 29
-checks) and the cluster (run R08, 30 checks), each with the
-record check against `runs/signoff.csv`. The ECO levels cannot pass a
-release run while their `tool:` rows stand, since a release allows
-nothing open.
+`signoff run --release` passed at all four levels after the run, in its
+build folder, each with the record check against `runs/signoff.csv`:
+the 820 MHz engine (run R09) and cluster (R10), and the 847 MHz engine
+(R11) and cluster (R12).
 
-Open: the 847 MHz sign-off (the three `tool:` rows above); the listed
-miss DR-17; the engine's own timing view, about 10 ps pessimistic at
-`payload_valid` setup against flat timing and not compared by the
-hand-off check; and memory power, which the sign-off analysis counts
-about twice (an estimate, see the integration notes, section 7). The
-mutant draws catch 28 of 30 (engine, bar 26) and 27 of 30 (cluster); the
-five survivors, which no bench test catches, and two other known test
-weaknesses are listed in the verification plan, section 7.
+Open: the listed miss DR-17; the engine views on which the cluster was
+built and signed off, which differ from flat timing by up to 13.1 ps at
+`payload_ready` (flat timing across both levels judges those paths, and
+passes); the hold margin of the 820 MHz cluster once the router's
+coupling term is counted, +0.4 ps on its worst path (run T01, since
+sign-off models no crosstalk); and memory power, which the sign-off
+analysis counts about twice (an estimate, see the integration notes,
+section 7). The mutant draws catch 28 of 30 (engine, bar 26) and 27 of
+30 (cluster). Of the five survivors, cluster mutant 22 is proved equal
+to the design (`make queue-mutant-proof`); the other four, which no
+bench test catches, and two other known test weaknesses are listed in
+the verification plan, section 7.
 
 Review findings DR-26 (an `ALERT_TAIL` write held across a core reset lost
 alerts uncounted) and DR-27 (a core reset one cycle after the acknowledge
@@ -83,30 +86,30 @@ fixed at freeze: the engine is 259.2 x 110.97 um and the cluster
 
 | Target (specification) | Required | 820 MHz | Run | 847 MHz | Run |
 |---|---|---|---|---|---|
-| Engine setup at SS | slack >= 0 | +0.164 ns | S20 | +0.124 ns | S22 |
-| Engine hold, SS and FF, both modes | slack >= 0 | +0.0105 ns | S20 | +0.0105 ns | S22 |
-| Cluster setup at SS | slack >= 0 | +0.108 ns | S21 | +0.135 ns | S23 |
-| Cluster hold, SS and FF, both modes | slack >= 0 | +0.0092 ns | S21 | +0.0092 ns | S23 |
+| Engine setup at SS | slack >= 0 | +0.164 ns | S24 | +0.124 ns | S26 |
+| Engine hold, SS and FF, both modes | slack >= 0 | +0.0105 ns | S24 | +0.0105 ns | S26 |
+| Cluster setup at SS | slack >= 0 | +0.108 ns | S25 | +0.135 ns | S27 |
+| Cluster hold, SS and FF, both modes | slack >= 0 | +0.0092 ns | S25 | +0.0092 ns | S27 |
 | Flat timing across both levels, SS and FF, both modes | slack >= 0 | setup +0.108 ns, hold +0.0092 ns; across an engine port +0.1225 ns and +0.0129 ns | `make flat-timing` | setup +0.119 ns, hold +0.0092 ns; across an engine port +0.128 ns and +0.0122 ns | `make eco-flat-timing` |
 | Clock arrival at the port registers of both levels | within 5% of the period or 30 ps of their mean | 33.8 ps from the mean at SS, 31.1 ps at FF (bar 61 ps) | `make clock-tree-check` | 33.9 ps at SS, 31.2 ps at FF (bar 59 ps) | `make eco-clock-tree-check` |
-| Cluster throughput at 847 MHz | >= 108 Gb/s | 108.2 Gb/s (127.73 bits a cycle) | S21, bench `test=workload` | same RTL | |
-| Engine throughput at 847 MHz (lowest) | >= 27 Gb/s | 27.04 Gb/s (31.927 bits a cycle) | S21 | same RTL | |
+| Cluster throughput at 847 MHz | >= 108 Gb/s | 108.2 Gb/s (127.73 bits a cycle) | S25, bench `test=workload` | same RTL | |
+| Engine throughput at 847 MHz (lowest) | >= 27 Gb/s | 27.04 Gb/s (31.927 bits a cycle) | S25 | same RTL | |
 | Verdict latency | <= 16 cycles | 11 cycles | bench `test=latency` | same RTL | |
 | Total cells (estimate about 111,000) | | 127,206 synthesized (4 x 27,770 + 16,126); 182,869 routed (4 x 39,794 + 23,693), taps and fill aside | E12, C13 | the same | X03 |
-| Engine cells (estimate about 24,000; 28,000 with the packet ring) | | 27,770 synthesized; 39,794 routed, of which 11,180 buffers | S20 | unchanged | X03 |
-| Top cells (estimate about 15,000) | | 16,126 synthesized; 23,693 routed, of which 7,300 buffers | S21 | 24 cells resized | X03 |
+| Engine cells (estimate about 24,000; 28,000 with the packet ring) | | 27,770 synthesized; 39,794 routed, of which 11,180 buffers | S24 | unchanged | X03 |
+| Top cells (estimate about 15,000) | | 16,126 synthesized; 23,693 routed, of which 7,300 buffers | S25 | 24 cells resized | X03 |
 | ECO changes, each level | <= 3% of the instances | | | engine 0 of 39,808, top 24 of 23,702 (0.10%) | X03 |
 | SLVT share, each level | <= 28% | 0% | `make slvt-check` | engine 0%, top 0.07% (17 cells) | `make eco-slvt-check` |
 | Engine utilization at RTL freeze | 54% | 53.94% at placement | E12 | | |
 | Channels between engines | <= 12 um | 9.99 to 10.04 um | C13 | | |
 | Cluster outline, height over width | about 1.6 | 483.88 / 303.2 um = 1.60 | C13 | | |
 | Layers | engine M1 to M6, top M1 to M7, M8 and M9 power | as required | E12, C13 | as required | X03 |
-| Static IR drop, engine share | <= 1.0% | VDD 0.51%, VSS 0.50% | S20 | VDD 0.52%, VSS 0.51% | S22 |
-| Static IR drop, top share, 55 um lattice | <= 2.0% | VDD 1.90% (engine 3), VSS 1.90% (engine 3's counter memory) | S21 | VDD 1.93%, VSS 1.94% | S23 |
+| Static IR drop, engine share | <= 1.0% | VDD 0.51%, VSS 0.50% | S24 | VDD 0.52%, VSS 0.51% | S26 |
+| Static IR drop, top share, 55 um lattice | <= 2.0% | VDD 1.90% (engine 3), VSS 1.90% (engine 3's counter memory) | S25 | VDD 1.93%, VSS 1.94% | S27 |
 | Static IR drop, both levels summed, 55 um lattice | <= 3% | VDD 2.40%, VSS 1.46% | `make ir-sum` | VDD 2.45%, VSS 1.49% | `make eco-ir-sum` |
-| Power on the workload, engine / cluster | estimate | 83.4 mW / 367.6 mW | S20, S21 | 84.8 mW / 374.0 mW | S22, S23 |
-| Coverage, lines and branches, engine / cluster | >= 90% | 99.2% and 98.5% / 99.3% and 97.9% | S20, S21 | same RTL | |
-| Mutants caught, engine / cluster | 85% all, 70% control | 93% and 100% / 90% and 100% | S20, S21 | same RTL | |
+| Power on the workload, engine / cluster | estimate | 83.4 mW / 367.6 mW | S24, S25 | 84.8 mW / 374.0 mW | S26, S27 |
+| Coverage, lines and branches, engine / cluster | >= 90% | 99.2% and 98.5% / 99.3% and 97.9% | S24, S25 | same RTL | |
+| Mutants caught, engine / cluster | 85% all, 70% control | 93% and 100% / 90% and 100% | S24, S25 | same RTL | |
 
 The drop at the other bump maps, recorded by `make ir-sum` in the same
 run at 1.22 ns power, is listed below (top's worst drop; sum with the
@@ -140,7 +143,8 @@ gave the results below in the same run.
 | `make slvt-check`, `utilization-check` | 28%, 54%, 12 um, ratio about 1.6 | pass: 0%, 53.94%, 9.99 to 10.04 um, 1.60 | SLVT: engine 0%, top 0.07% |
 | `make cluster-bumps-check` | bump files match the floorplan | pass | |
 | `make engine-eco-equiv`, `cluster-eco-equiv` | each ECO round equal to the frozen netlist | | proved, both levels |
-| `make engine-eco-frozen-check`, `cluster-eco-frozen-check` | macros and supply wires equal to the start | | pass, both levels |
+| `make engine-eco-frozen-check`, `cluster-eco-frozen-check` | macros and supply wires equal to the start; the engine's DEF equal to the frozen DEF while its sign-off starts from the netlist | | pass, both levels; engine DEF equal byte for byte |
+| `make queue-mutant-proof` | cluster mutant 22 equal to the event queue in every state | pass: 14,489 points proved, 0 unproven | same RTL |
 | `make dr26-check`, `dr27-check` | no alert lost uncounted across a core reset; no acknowledged table write lost, at 1.22 and 1.18 ns | pass: DR-26 50 of 50 reset positions; DR-27 2,476 of 2,476 writes at each period | same RTL (DR-27 at 1.18 ns too) |
 | `make known-misses` | listed misses still as listed | DR-17 | same RTL |
 
@@ -148,20 +152,18 @@ Each check has a self-test that runs it on a bad input kept in
 `tests/cases/` or made at run time and expects it to fail (`make
 hier-selftest`, `scan-shift-selftest`, `reset-check-selftest`,
 `setting-reset-selftest`, `clock-gate-check-selftest`,
-`dr26-check-selftest`, `dr27-check-selftest`, `engine-eco-selftest`, `cluster-eco-selftest`); they passed in the same run.
+`dr26-check-selftest`, `dr27-check-selftest`, `engine-eco-selftest`, `cluster-eco-selftest`, `queue-mutant-proof-selftest`); they passed in the same run.
 
 `make handoff REV=820` and `REV=847` collect each revision's views with a
-manifest, and `make handoff-check` compares the cluster view with flat
-timing at two ingress and two verdict pins. In the release build it
-passed its 5 ps limit on both revisions: worst difference 3.26 ps at
-820 MHz and 3.25 ps at 847 MHz, and its self-test (a view written
-with a raised derate) failed as it must. The cluster's Liberty is
-written from flat timing of both routed netlists with the handed-off
-parasitics; the first hand-off wrote it on the engine's view and
-differed by up to 11.53 ps, because the engine view's setup arc at
-`payload_valid` is about 10 ps pessimistic. That engine view is still
-handed off, since the cluster was built on it, and is not compared with
-flat timing.
+manifest, and `make handoff-check` compares each level's view with flat
+timing on the handed-off netlists and parasitics within 5 ps: the
+cluster's at two ingress and two verdict pins, the engine's at one port
+of each interface group, setup and hold at SS and FF. At commit
+f624263, on a copy of the release build, it passed on both revisions: worst difference 3.26 ps (820 MHz) and 3.25 ps (847 MHz) for the cluster view and 3.65 ps at both for the engine view. Its self-test writes each
+level's view with a raised derate and must see the check fail; it did.
+The engine's views are timed on the sign-off parasitics. Timed on the
+layout flow's own extraction, as the cluster's build read them, they
+were up to 13.1 ps off at `payload_ready` (integration notes, section 8).
 
 ## Building and testing
 
@@ -191,6 +193,8 @@ cores. Other targets:
 | `make setting-reset`, `clock-gate-check` | the checker setting test across a core reset, and the gated clock edge check |
 | `make hier-checks`, `scan-shift`, `known-misses`, `dr26-check`, `dr27-check` | the project's own checks across the hierarchy, the scan shift test, the listed misses and the core reset tests of review findings DR-26 and DR-27 |
 | `make cluster-bumps` | the bump feed points of the drop analysis, from the cluster floorplan |
+| `make queue-mutant-proof` | the proof that cluster mutant 22 cannot be observed |
+| `make study-aim-terms` | the router's sign-off estimate on the final cluster split into its terms against sign-off, path by path (run T01) |
 | `make engine-equiv`, `engine-equiv-routed` | equivalence of the placed or routed engine against the RTL |
 | `make ci-targets` | floorplan and scan targets of the placed layouts |
 
