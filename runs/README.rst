@@ -552,3 +552,33 @@ The runs below judged the design as a whole rather than one layout stage.
    * - R08
      - ``signoff run --release``, cluster (C13), after S21
      - PASS (30 checks, the record included)
+   * - S24
+     - release 1.1 ``make signoff`` at 7919605, engine (E12), 1.22 ns;
+       one run, no step repeated
+     - PASS (28 checks); setup +0.164 ns, hold +0.0105 ns; figures
+       recorded, unchanged
+   * - S25
+     - release 1.1 ``make signoff``, cluster (C13), 1.22 ns
+     - PASS (29 checks); setup +0.108 ns, hold +0.0092 ns; drop 1.90%
+       and 1.90%
+   * - S26
+     - release 1.1 ``make signoff``, engine after its ECO, 1.18 ns,
+       frozen check from the frozen routed netlist
+     - PASS (29 checks); setup +0.124 ns, hold +0.0105 ns; 0 cells
+       changed; ``eco_changes_pct`` recorded
+   * - S27
+     - release 1.1 ``make signoff``, cluster after its ECO (X03), 1.18 ns
+     - PASS (30 checks, levels included); setup +0.135 ns, hold
+       +0.0092 ns; drop 1.93% and 1.94%
+   * - R09
+     - ``signoff run --release``, engine (E12), after S24
+     - PASS (29 checks, the record included)
+   * - R10
+     - ``signoff run --release``, cluster (C13), after S25
+     - PASS (30 checks, the record included)
+   * - R11
+     - ``signoff run --release``, engine after its ECO, after S26
+     - PASS (30 checks, the record and the frozen check from the netlist included)
+   * - R12
+     - ``signoff run --release``, cluster after its ECO, after S27
+     - PASS (31 checks, the record and levels included)

@@ -227,7 +227,51 @@ from the netlist: ``eco_frozen_layout`` FAIL, macros and supply PASS).
 ``signoff run --release`` ran at all four levels in the make run's clone
 (commit 7919605) and build folder, each with its own output folder and
 the record check against ``runs/signoff.csv`` as the make run renewed it.
-@RELEASE@
+The engine runs used four threads each, R09 (820 MHz) from 18:28,
+beside the end of the cluster's ECO sign-off, and R11 (847 MHz) from
+18:36, beside the drop analyses. The cluster runs used eight threads,
+R10 (820 MHz) from the end of the make run and R12 (847 MHz) from the
+end of R09. Three release runs therefore ran at once from 19:04 to
+20:08 (two engine runs and one cluster run), and two cluster runs never
+did. Free memory stayed above 15.6 GB. The results are listed below, and each run's output is
+kept in ``runs/S24/`` under its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 16 18
+
+   * - Run
+     - Level
+     - Verdict
+     - Record check
+     - Time
+   * - R09
+     - engine, 1.22 ns
+     - PASS, 29 checks
+     - 21 of 21
+     - 5,338 s
+   * - R10
+     - cluster, 1.22 ns
+     - PASS, 30 checks
+     - 23 of 23
+     - 4,391 s
+   * - R11
+     - engine after its ECO, 1.18 ns
+     - PASS, 30 checks
+     - 22 of 22
+     - 5,471 s
+   * - R12
+     - cluster after its ECO, 1.18 ns
+     - PASS, 31 checks
+     - 24 of 24
+     - 4,087 s
+
+The engine's ECO release run judged the frozen check from the frozen
+routed netlist (4 of 4 items) and the change goal (0%), as S26 did. A
+netlist start gives no count of moved cells. The engine's moves are
+counted by the ECO round's changes report (0 moved, in
+``runs/S24/engine_eco_rounds.txt``) and by the comparison of the ECO DEF
+with the frozen DEF, which are equal byte for byte.
 
 6 Hand-off
 ==========
