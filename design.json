@@ -16,6 +16,7 @@
     "rtl/engine/rxe_packet_ring.sv",
     "rtl/engine/rxe_repetition_checker.sv",
     "rtl/engine/rxe_string_detector.sv",
+    "rtl/engine/rxe_trigger_record.sv",
     "rtl/cluster/rxe_alert_log.sv",
     "rtl/cluster/rxe_cluster.sv",
     "rtl/cluster/rxe_hit_counters.sv",

@@ -13,7 +13,8 @@
     "rtl/engine/rxe_history_buffer.sv",
     "rtl/engine/rxe_packet_ring.sv",
     "rtl/engine/rxe_repetition_checker.sv",
-    "rtl/engine/rxe_string_detector.sv"
+    "rtl/engine/rxe_string_detector.sv",
+    "rtl/engine/rxe_trigger_record.sv"
   ],
   "inc": [],
   "clocks": [

@@ -46,8 +46,9 @@ set east  [ports_named {verdict_* hit_* alert_* table_* rst_core_n}]
 set north [ports_named {scan_in* scan_en test_mode}]
 set south [ports_named {scan_out*}]
 
-# The clock enters in the middle of the north edge, in the gap between the
-# detection and correlation macros, so the tree starts central.
+# The clock enters the north edge at 114 to 122 um, west of its middle, in
+# the gap between the detection and correlation macros of the north row,
+# so that its root drops into the logic strip without crossing a memory.
 set clock [ports_named {clk_core}]
 
 set_io_pin_constraint -pin_names $west  -region left:*

@@ -14,8 +14,9 @@ module rxe_correlation_unit #(
   input  logic             event_valid,
   input  logic [1:0]       event_kind,
   input  logic [8:0]       event_node,
-  input  logic [2:0]       event_length,
   input  logic [15:0]      event_offset,
+  input  logic             event_far,
+  input  logic [CHECKERS-1:0] event_window,
   input  logic [9:0]       event_stream,
   input  logic [3:0]       event_checker,
   input  logic [15:0]      event_flow,
@@ -54,8 +55,6 @@ module rxe_correlation_unit #(
   localparam logic [2:0]  SELECT_ACTION = 3'd3;
   localparam logic [1:0]  KIND_STRING   = 2'd0;
   localparam logic [1:0]  KIND_OPEN     = 2'd1;
-  localparam logic [1:0]  KIND_CLOSE    = 2'd2;
-  localparam logic [15:0] LIMIT_OPEN    = 16'hFFFF;
   localparam logic [9:0]  HISTORY_REACH = 10'd768;
   localparam logic [8:0]  DISTANCE_ANY  = 9'd511;
   localparam int          ACTION_DELAY  = 3;
@@ -67,7 +66,8 @@ module rxe_correlation_unit #(
     logic [1:0]       kind;
     logic [8:0]       node;
     logic [15:0]      offset;
-    logic [15:0]      start;         // first byte of a string
+    logic             far;           // group far after the one before
+    logic [CHECKERS-1:0] window;
     logic [9:0]       stream;
     logic [3:0]       checker_index;
     logic [15:0]      flow;
@@ -90,19 +90,24 @@ module rxe_correlation_unit #(
     logic [15:0]      window_high;
     logic             window_wrap;
     logic             window_empty;
+    logic             open_ended;
+    logic             age_all;       // anchors of earlier epochs age
+    logic             age_one;
+    logic             epoch_parity;
+    logic [CHECKERS-1:0] window;
     logic [7:0]       low;
     logic [7:0]       high;
     logic             history_check;
     logic             history_reach;
     logic [2:0]       byte_select;
     logic [15:0]      offset;
-    logic [15:0]      start;
     logic [3:0]       checker_index;
     logic [15:0]      flow;
     logic             clear;
     logic             forward_match;
     logic             forward_distance_ok;
-    logic             forward_limit_ok;
+    logic             forward_open;
+    logic [3:0]       forward_checker;
     logic             done;          // last visit of its event
     logic [INDEX-1:0] packet;
   } check_t;
@@ -251,6 +256,7 @@ module rxe_correlation_unit #(
       visit_next.node    = record_sibling;
       visit_next.fetched = !table_pause;
       visit_next.clear   = 1'b0;
+      visit_next.far     = 1'b0;
     end else if (refetch) begin
       visit_next         = visit;
       visit_next.fetched = !table_pause;
@@ -260,7 +266,8 @@ module rxe_correlation_unit #(
       visit_next.kind          = event_kind;
       visit_next.node          = event_node;
       visit_next.offset        = event_offset;
-      visit_next.start         = event_offset - 16'(event_length) + 16'd1;
+      visit_next.far           = event_far;
+      visit_next.window        = event_window;
       visit_next.stream        = event_stream;
       visit_next.checker_index = event_checker;
       visit_next.flow          = event_flow;
@@ -286,27 +293,44 @@ module rxe_correlation_unit #(
   logic [15:0] window_low;
   logic [15:0] window_high;
   logic [15:0] forward_distance;
-  logic [15:0] check_limit;
+  logic        beyond;
+  logic        beyond_now;
+  logic [1:0]  epoch;
+  logic [1:0]  epoch_step;
   check_t      check_next;
 
   assign history_position = visit.stream - record_history;
-  assign needs_order      = fetched & (visit.kind != KIND_CLOSE) & !record_first;
+  assign needs_order      = fetched & !record_first;
 
-  assign history_read    = fetched & (visit.kind != KIND_CLOSE) & (record_history != '0);
+  assign history_read    = fetched & (record_history != '0);
   assign history_address = history_position[9:3];
 
   // Distance check as a range of anchors, so that the check needs no
   // subtraction after the last-hit read: dmin <= e - anchor <= dmax holds
   // for anchor in e - dmax .. e - dmin, and dmin <= e - anchor alone for
-  // anchor in e + 1 .. e - dmin, both taken around the 16-bit circle.
+  // anchor in e + 1 .. e - dmin, both taken around the 16-bit circle. That
+  // is exact for an anchor of this epoch or the one before.
   assign open_ended  = (record_distance_max == DISTANCE_ANY);
   assign window_low  = open_ended ? visit.offset + 16'd1 : visit.offset - {7'd0, record_distance_max};
   assign window_high = visit.offset - {7'd0, record_distance_min};
 
-  // Candidates for a last-hit record written by the slot now at the check:
-  // it writes anchor = its offset and limit = OPEN, or limit = its offset + 1.
+  // Distance to a last-hit record written by the slot now at the check
   assign forward_distance = visit.offset - check.offset;
-  assign check_limit      = check.offset + 16'd1;
+
+  // True offsets
+  // Offsets arrive modulo 65,536. An event is 1,024 bytes or more into its
+  // packet when its offset is, when its group is marked far, or when an
+  // earlier event of the packet was. Epochs of 16,384 bytes are counted
+  // from event to event; a far mark spans at least two.
+  assign beyond_now = (!visit.clear & beyond) | visit.far | (visit.offset[15:10] != '0);
+  assign epoch_step = visit.offset[15:14] - epoch;
+
+  always_ff @(posedge pipe_clk) begin
+    if (fetched) begin
+      beyond <= beyond_now;
+      epoch  <= visit.offset[15:14];
+    end
+  end
 
   always_comb begin
     check_next.valid               = fetched;
@@ -322,20 +346,26 @@ module rxe_correlation_unit #(
     check_next.window_high         = window_high;
     check_next.window_wrap         = (window_low > window_high);
     check_next.window_empty        = !open_ended & (record_distance_max < record_distance_min);
+    check_next.open_ended          = open_ended;
+    check_next.age_all             = visit.far | epoch_step[1];
+    check_next.age_one             = (epoch_step == 2'd1);
+    check_next.epoch_parity        = visit.offset[14];
+    check_next.window              = visit.window;
     check_next.low                 = record_low;
     check_next.high                = record_high;
     check_next.history_check       = (record_history != '0);
-    check_next.history_reach       = (record_history <= HISTORY_REACH) & ({6'd0, record_history} <= visit.offset);
+    check_next.history_reach       = (record_history <= HISTORY_REACH) &
+                                     (beyond_now | ({6'd0, record_history} <= visit.offset));
     check_next.byte_select         = history_position[2:0];
     check_next.offset              = visit.offset;
-    check_next.start               = visit.start;
     check_next.checker_index       = visit.checker_index;
     check_next.flow                = visit.flow;
     check_next.clear               = fetched & visit.clear;
     check_next.forward_match       = check.valid & (check.next == visit.node);
     check_next.forward_distance_ok = (forward_distance >= {7'd0, record_distance_min}) &
                                      (open_ended | (forward_distance <= {7'd0, record_distance_max}));
-    check_next.forward_limit_ok    = (visit.start <= check_limit);
+    check_next.forward_open        = (check.kind == KIND_OPEN);
+    check_next.forward_checker     = check.checker_index;
     check_next.done                = fetched & !sibling;
     check_next.packet              = visit.packet;
   end
@@ -347,12 +377,12 @@ module rxe_correlation_unit #(
     end
   end
 
-  // Last-hit records, node n in memory n[8] at word n[7:1], half n[0],
-  // {limit, anchor} in each half
+  // Last-hit records, node n in memory n[8] at word n[7:1], half n[0]. A
+  // half holds the anchor in 15:0, and in 20:16 the flag and number of the
+  // checker whose open activated the node.
   logic [63:0] last_hit_data [2];
   logic        last_hit_write;
   logic [31:0] last_hit_record;
-  logic [31:0] last_hit_half_mask;
 
   for (genvar m = 0; m < 2; m++) begin : g_last_hit
     rxe_regfile_128x64 u_last_hit (
@@ -360,7 +390,7 @@ module rxe_correlation_unit #(
       .write         (last_hit_write & (check.next[8] == 1'(m))),
       .write_address (check.next[7:1]),
       .write_data    ({last_hit_record, last_hit_record}),
-      .write_mask    (check.next[0] ? {last_hit_half_mask, 32'd0} : {32'd0, last_hit_half_mask}),
+      .write_mask    (check.next[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF}),
       .read          (needs_order & (visit.node[8] == 1'(m))),
       .read_address  (visit.node[7:1]),
       .read_data     (last_hit_data[m])
@@ -368,64 +398,72 @@ module rxe_correlation_unit #(
   end
 
   // ====================================================================
-  // Edge 8: checks, active set, last-hit write
+  // Edge 8: checks, node states, last-hit write
   // ====================================================================
 
-  // Active and opened bits
-  logic [511:0]        active;
-  logic [CHECKERS-1:0] opened;
+  // Node states
+  // Each node is inactive, active with a far anchor, or active with an
+  // anchor young in the epoch of parity state_low. Crossing into an epoch
+  // ages the young anchors of the other parity's epoch before it.
+  logic [511:0]        state_young;
+  logic [511:0]        state_low;
+  logic [511:0]        aged_young;
+  logic [511:0]        aged_low;
   logic [511:0]        node_onehot;
   logic [511:0]        next_onehot;
   logic                active_bit;
-  logic                opened_bit;
+  logic                young_bit;
 
   assign node_onehot = decode(check.node_select);
   assign next_onehot = decode(check.next_select);
-  assign active_bit  = !check.clear & (|(active & node_onehot));
 
   always_comb begin
-    opened_bit = 1'b0;
-    for (int c = 0; c < CHECKERS; c++) begin
-      opened_bit = opened_bit | (opened[c] & (check.checker_index == 4'(c)));
+    for (int n = 0; n < 512; n++) begin
+      logic ages;
+      ages          = state_young[n] & (check.age_all | (check.age_one & (state_low[n] == check.epoch_parity)));
+      aged_young[n] = state_young[n] & !ages;
+      aged_low[n]   = state_low[n] | ages;
     end
-    opened_bit = opened_bit & !check.clear;
   end
+
+  assign active_bit = !check.clear & (|((aged_young | aged_low) & node_onehot));
+  assign young_bit  = |(aged_young & node_onehot);
 
   // Last-hit record of the node, or the one written on the edge of its read
   logic [63:0] last_hit_word;
   logic [31:0] last_hit_half;
   logic [15:0] anchor;
-  logic [15:0] limit;
   logic        above_low;
   logic        below_high;
   logic        forward_anchor;
-  logic        forward_limit;
   logic        forward_activate;
-  logic        forward_close;
+  logic        by_checker;
+  logic [3:0]  owner;
   logic        distance_ok;
-  logic        limit_ok;
+  logic        window_ok;
 
   assign last_hit_word = check.node_memory ? last_hit_data[1] : last_hit_data[0];
   assign last_hit_half = check.node_half ? last_hit_word[63:32] : last_hit_word[31:0];
   assign anchor        = last_hit_half[15:0];
-  assign limit         = last_hit_half[31:16];
   assign above_low     = (anchor >= check.window_low);
   assign below_high    = (anchor <= check.window_high);
 
   assign forward_anchor = forward_activate & check.forward_match;
-  assign forward_limit  = (forward_activate | forward_close) & check.forward_match;
+  assign by_checker     = forward_anchor ? check.forward_open : last_hit_half[16];
+  assign owner          = forward_anchor ? check.forward_checker : last_hit_half[20:17];
 
   always_comb begin
     if (forward_anchor) begin
-      distance_ok = check.forward_distance_ok;
-    end else begin
+      distance_ok = check.age_all ? check.open_ended : check.forward_distance_ok;
+    end else if (young_bit) begin
       distance_ok = !check.window_empty &
                     (check.window_wrap ? (above_low | below_high) : (above_low & below_high));
-    end
-    if (forward_limit) begin
-      limit_ok = forward_activate | check.forward_limit_ok;
     end else begin
-      limit_ok = (check.start <= limit);
+      distance_ok = check.open_ended;
+    end
+    window_ok = 1'b0;
+    for (int c = 0; c < CHECKERS; c++) begin
+      window_ok = window_ok | (check.window[c] & (owner == 4'(c)));
     end
   end
 
@@ -438,47 +476,35 @@ module rxe_correlation_unit #(
                         (check.history_reach & (history_byte >= check.low) & (history_byte <= check.high));
 
   // Decision
+  // A string at a node that a checker's open activated follows that
+  // checker's window, and the other events keep to the distance.
+  logic follows;
   logic order_ok;
-  logic string_ok;
   logic pass;
   logic match;
   logic activate;
-  logic open_hit;
-  logic close_hit;
 
-  assign order_ok  = check.first_node | (active_bit & distance_ok);
-  assign string_ok = (check.kind != KIND_STRING) | check.first_node | limit_ok;
-  assign pass      = check.valid & (check.kind != KIND_CLOSE) & order_ok & string_ok & history_ok;
-  assign match     = pass & check.final_node;
-  assign activate  = pass & !check.final_node;
-  assign open_hit  = pass & (check.kind == KIND_OPEN);
-  assign close_hit = check.valid & (check.kind == KIND_CLOSE) & opened_bit;
+  assign follows  = (check.kind == KIND_STRING) & by_checker;
+  assign order_ok = check.first_node | (active_bit & (follows ? window_ok : distance_ok));
+  assign pass     = check.valid & order_ok & history_ok;
+  assign match    = pass & check.final_node;
+  assign activate = pass & !check.final_node;
 
-  // Last-hit write: anchor and limit on activation, limit alone on a close
-  assign last_hit_write     = activate | close_hit;
-  assign last_hit_record    = (check.kind == KIND_CLOSE) ? {check_limit, check.offset} : {LIMIT_OPEN, check.offset};
-  assign last_hit_half_mask = (check.kind == KIND_CLOSE) ? 32'hFFFF_0000 : 32'hFFFF_FFFF;
+  // Last-hit write on activation
+  assign last_hit_write  = activate;
+  assign last_hit_record = {11'd0, check.checker_index, check.kind == KIND_OPEN, check.offset};
 
   always_ff @(posedge pipe_clk) begin
-    if (check.valid & check.clear) begin
-      active <= activate ? next_onehot : '0;
-    end else if (activate) begin
-      active <= active | next_onehot;
-    end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    for (int c = 0; c < CHECKERS; c++) begin
-      if (check.checker_index == 4'(c)) begin
-        if (open_hit) begin
-          opened[c] <= 1'b1;
-        end else if (close_hit) begin
-          opened[c] <= 1'b0;
-        end else if (check.valid & check.clear) begin
-          opened[c] <= 1'b0;
-        end
-      end else if (check.valid & check.clear) begin
-        opened[c] <= 1'b0;
+    for (int n = 0; n < 512; n++) begin
+      if (check.valid & check.clear) begin
+        state_young[n] <= activate & next_onehot[n];
+        state_low[n]   <= activate & next_onehot[n] & check.epoch_parity;
+      end else if (activate & next_onehot[n]) begin
+        state_young[n] <= 1'b1;
+        state_low[n]   <= check.epoch_parity;
+      end else if (check.valid) begin
+        state_young[n] <= aged_young[n];
+        state_low[n]   <= aged_low[n];
       end
     end
   end
@@ -486,10 +512,8 @@ module rxe_correlation_unit #(
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       forward_activate <= 1'b0;
-      forward_close    <= 1'b0;
     end else begin
       forward_activate <= activate;
-      forward_close    <= close_hit;
     end
   end
 

@@ -73,7 +73,8 @@ module rxe_engine #(
   logic                  hit_beat_valid;
   logic                  hit_beat_start;
   logic [3:0]            hit_lane_valid;
-  logic [3:0]            hit_last_lane;
+  logic [5:0]            hit_word;
+  logic [11:0]           hit_length;
 
   logic                  group_valid;
   logic                  group_start;
@@ -83,24 +84,26 @@ module rxe_engine #(
   logic [7:0]            group_beat;
   logic [3:0]            string_valid;
   logic [35:0]           string_node;
-  logic [11:0]           string_length;
   logic [INDEX-1:0]      group_packet;
 
   logic                  datapath_enable;
   logic                  datapath_clk;
   logic [255:0]          class_vector;
 
+  logic [4*CHECKERS-1:0] trigger;
+  logic [6*CHECKERS-1:0] record_group;
+  logic [4*CHECKERS-1:0] record_data;
   logic [CHECKERS-1:0]   open_valid;
   logic [2*CHECKERS-1:0] open_lane;
-  logic [CHECKERS-1:0]   close_valid;
-  logic [3*CHECKERS-1:0] close_position;
+  logic [4*CHECKERS-1:0] string_window;
   logic [9*CHECKERS-1:0] checker_node;
 
   logic                  event_valid;
   logic [1:0]            event_kind;
   logic [8:0]            event_node;
-  logic [2:0]            event_length;
   logic [15:0]           event_offset;
+  logic                  event_far;
+  logic [CHECKERS-1:0]   event_window;
   logic [9:0]            event_stream;
   logic [3:0]            event_checker;
   logic [15:0]           event_flow;
@@ -203,7 +206,8 @@ module rxe_engine #(
     .hit_beat_valid (hit_beat_valid),
     .hit_beat_start (hit_beat_start),
     .hit_lane_valid (hit_lane_valid),
-    .hit_last_lane  (hit_last_lane),
+    .hit_word       (hit_word),
+    .hit_length     (hit_length),
     .group_valid    (group_valid),
     .group_start    (group_start),
     .group_end      (group_end),
@@ -211,8 +215,7 @@ module rxe_engine #(
     .group_offset   (group_offset),
     .group_beat     (group_beat),
     .string_valid   (string_valid),
-    .string_node    (string_node),
-    .string_length  (string_length)
+    .string_node    (string_node)
   );
 
   // Class and checker datapath clock
@@ -253,16 +256,33 @@ module rxe_engine #(
       .lookup_node    (lookup_node),
       .beat_valid     (hit_beat_valid),
       .beat_start     (hit_beat_start),
+      .beat_word      (hit_word),
       .lane_valid     (hit_lane_valid),
-      .last_lane      (hit_last_lane),
       .class_vector   (class_vector),
+      .string_length  (hit_length),
+      .trigger        (trigger[4*c +: 4]),
+      .record_group   (record_group[6*c +: 6]),
+      .record_data    (record_data[4*c +: 4]),
       .open_valid     (open_valid[c]),
       .open_lane      (open_lane[2*c +: 2]),
-      .close_valid    (close_valid[c]),
-      .close_position (close_position[3*c +: 3]),
+      .string_window  (string_window[4*c +: 4]),
       .checker_node   (checker_node[9*c +: 9])
     );
   end
+
+  // Trigger record of the checkers
+  rxe_trigger_record #(
+    .CHECKERS (CHECKERS)
+  ) u_record (
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .beat_valid (hit_beat_valid),
+    .beat_word  (hit_word),
+    .trigger    (trigger),
+    .read_group (record_group),
+    .read_data  (record_data)
+  );
 
   // History buffer
   rxe_history_buffer u_history (
@@ -289,7 +309,6 @@ module rxe_engine #(
     .group_flow     (group_flow),
     .string_valid   (string_valid),
     .open_valid     (open_valid),
-    .close_valid    (close_valid),
     .group_packet   (group_packet),
     .ring_full      (ring_full),
     .done_count     (done_count),
@@ -321,18 +340,17 @@ module rxe_engine #(
     .group_packet   (group_packet),
     .string_valid   (string_valid),
     .string_node    (string_node),
-    .string_length  (string_length),
     .open_valid     (open_valid),
     .open_lane      (open_lane),
-    .close_valid    (close_valid),
-    .close_position (close_position),
+    .string_window  (string_window),
     .checker_node   (checker_node),
     .queue_full     (queue_full),
     .event_valid    (event_valid),
     .event_kind     (event_kind),
     .event_node     (event_node),
-    .event_length   (event_length),
     .event_offset   (event_offset),
+    .event_far      (event_far),
+    .event_window   (event_window),
     .event_stream   (event_stream),
     .event_checker  (event_checker),
     .event_flow     (event_flow),
@@ -352,8 +370,9 @@ module rxe_engine #(
     .event_valid     (event_valid),
     .event_kind      (event_kind),
     .event_node      (event_node),
-    .event_length    (event_length),
     .event_offset    (event_offset),
+    .event_far       (event_far),
+    .event_window    (event_window),
     .event_stream    (event_stream),
     .event_checker   (event_checker),
     .event_flow      (event_flow),

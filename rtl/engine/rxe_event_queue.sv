@@ -22,19 +22,18 @@ module rxe_event_queue #(
   input  logic [INDEX-1:0]      group_packet,
   input  logic [3:0]            string_valid,
   input  logic [4*9-1:0]        string_node,
-  input  logic [4*3-1:0]        string_length,
   input  logic [CHECKERS-1:0]   open_valid,
   input  logic [2*CHECKERS-1:0] open_lane,
-  input  logic [CHECKERS-1:0]   close_valid,
-  input  logic [3*CHECKERS-1:0] close_position,
+  input  logic [4*CHECKERS-1:0] string_window,
   input  logic [9*CHECKERS-1:0] checker_node,
   output logic                  queue_full,
 
   output logic                  event_valid,
   output logic [1:0]            event_kind,
   output logic [8:0]            event_node,
-  output logic [2:0]            event_length,
   output logic [15:0]           event_offset,
+  output logic                  event_far,
+  output logic [CHECKERS-1:0]   event_window,
   output logic [9:0]            event_stream,
   output logic [3:0]            event_checker,
   output logic [15:0]           event_flow,
@@ -53,35 +52,33 @@ module rxe_event_queue #(
   localparam int COUNT        = $clog2(DEPTH + 1);
   localparam int FULL_LEVEL   = DEPTH - RESERVE;
   localparam int AGE_LIMIT    = 48;
-  localparam int LANE_EVENTS  = 2 * CHECKERS;
-  localparam int CHECKER_BITS = $clog2(CHECKERS);
-  localparam int LANE_BITS    = $clog2(LANE_EVENTS);
+  localparam int LANE_BITS    = $clog2(CHECKERS);
+  localparam int FAR_BEATS    = 8193;
+  localparam int GAP          = $clog2(FAR_BEATS + 1);
 
   localparam logic [1:0] KIND_STRING = 2'd0;
   localparam logic [1:0] KIND_OPEN   = 2'd1;
-  localparam logic [1:0] KIND_CLOSE  = 2'd2;
 
   // Stored group. The lane 0 offset of a beat is a multiple of 4, so only
   // its word number is kept. Event codes are 0 for none.
   typedef struct packed {
-    logic                     first;        // first group of its packet
-    logic [INDEX-1:0]         packet;
-    logic [15:0]              flow;
-    logic [13:0]              word;         // group_offset[15:2]
-    logic [7:0]               beat;
-    logic [3:0][1:0]          string_code;  // length - 3
-    logic [3:0][8:0]          string_node;
-    logic [CHECKERS-1:0][2:0] open_code;    // lane + 1
-    logic [CHECKERS-1:0][2:0] close_code;   // position + 1
+    logic                         first;        // first group of its packet
+    logic                         far;          // FAR_BEATS or more after the group before
+    logic [INDEX-1:0]             packet;
+    logic [15:0]                  flow;
+    logic [13:0]                  word;         // group_offset[15:2]
+    logic [7:0]                   beat;
+    logic [3:0]                   string_text;
+    logic [3:0][8:0]              string_node;
+    logic [3:0][CHECKERS-1:0]     string_window;
+    logic [CHECKERS-1:0][2:0]     open_code;    // lane + 1
   } group_t;
 
-  // Events still to release, in release order: closes on the last byte of
-  // the previous beat, then for each lane the string and each checker's open
-  // and close.
+  // Events still to release, in release order: for each lane the string,
+  // then each checker's open.
   typedef struct packed {
-    logic [CHECKERS-1:0]           previous;
-    logic [3:0]                    text;
-    logic [3:0][LANE_EVENTS-1:0]   lane;
+    logic [3:0]                   text;
+    logic [3:0][CHECKERS-1:0]     lane;
   } pending_t;
 
   // Output register
@@ -89,8 +86,9 @@ module rxe_event_queue #(
     logic             valid;
     logic [1:0]       kind;
     logic [8:0]       node;
-    logic [2:0]       length;
     logic [15:0]      offset;
+    logic             far;
+    logic [CHECKERS-1:0] window;
     logic [9:0]       stream;
     logic [3:0]       checker_index;
     logic [15:0]      flow;
@@ -100,31 +98,28 @@ module rxe_event_queue #(
 
   // Head group with its pending events
   typedef struct packed {
-    logic             valid;
-    logic             first;
-    logic [INDEX-1:0] packet;
-    logic [15:0]      flow;
-    logic [13:0]      word;
-    logic [7:0]       beat;
-    logic [3:0][1:0]  string_code;
-    logic [3:0][8:0]  string_node;
-    pending_t         pending;
+    logic                     valid;
+    logic                     first;
+    logic                     far;
+    logic [INDEX-1:0]         packet;
+    logic [15:0]              flow;
+    logic [13:0]              word;
+    logic [7:0]               beat;
+    logic [3:0]               string_text;
+    logic [3:0][8:0]          string_node;
+    logic [3:0][CHECKERS-1:0] string_window;
+    pending_t                 pending;
   } head_t;
 
   // Pending events of a group
-  function automatic pending_t expand(input logic [3:0][1:0]          string_code,
-                                      input logic [CHECKERS-1:0][2:0] open_code,
-                                      input logic [CHECKERS-1:0][2:0] close_code);
+  function automatic pending_t expand(input logic [3:0]               string_text,
+                                      input logic [CHECKERS-1:0][2:0] open_code);
     pending_t pending;
     pending = '0;
-    for (int c = 0; c < CHECKERS; c++) begin
-      pending.previous[c] = (close_code[c] == 3'd1);
-    end
     for (int k = 0; k < 4; k++) begin
-      pending.text[k] = (string_code[k] != 2'd0);
+      pending.text[k] = string_text[k];
       for (int c = 0; c < CHECKERS; c++) begin
-        pending.lane[k][2*c]     = (open_code[c] == 3'(k + 1));
-        pending.lane[k][2*c + 1] = (close_code[c] == 3'(k + 2));
+        pending.lane[k][c] = (open_code[c] == 3'(k + 1));
       end
     end
     return pending;
@@ -135,13 +130,15 @@ module rxe_event_queue #(
     head_t head;
     head.valid       = 1'b1;
     head.first       = group.first;
+    head.far         = group.far;
     head.packet      = group.packet;
     head.flow        = group.flow;
     head.word        = group.word;
     head.beat        = group.beat;
-    head.string_code = group.string_code;
+    head.string_text = group.string_text;
     head.string_node = group.string_node;
-    head.pending     = expand(group.string_code, group.open_code, group.close_code);
+    head.string_window = group.string_window;
+    head.pending     = expand(group.string_text, group.open_code);
     return head;
   endfunction
 
@@ -169,26 +166,44 @@ module rxe_event_queue #(
   logic     incoming_events;
   logic     incoming_group;
 
+  // Beats of the packet since its last group, or since its first beat
+  logic [GAP-1:0] gap;
+
   always_comb begin
     incoming        = '0;
     incoming.first  = group_start | !packet_grouped;
+    incoming.far    = !group_start & (gap >= GAP'(FAR_BEATS));
     incoming.packet = group_packet;
     incoming.flow   = group_flow;
     incoming.word   = group_offset[15:2];
     incoming.beat   = group_beat;
     for (int k = 0; k < 4; k++) begin
-      incoming.string_code[k] = string_valid[k] ? 2'(string_length[3*k +: 3] - 3'd3) : 2'd0;
+      incoming.string_text[k] = string_valid[k];
       incoming.string_node[k] = string_node[9*k +: 9];
+      for (int c = 0; c < CHECKERS; c++) begin
+        incoming.string_window[k][c] = string_window[4*c + k];
+      end
     end
     for (int c = 0; c < CHECKERS; c++) begin
-      incoming.open_code[c]  = open_valid[c] ? {1'b0, open_lane[2*c +: 2]} + 3'd1 : 3'd0;
-      incoming.close_code[c] = close_valid[c] ? close_position[3*c +: 3] + 3'd1 : 3'd0;
+      incoming.open_code[c] = open_valid[c] ? {1'b0, open_lane[2*c +: 2]} + 3'd1 : 3'd0;
     end
   end
 
-  assign incoming_pending = expand(incoming.string_code, incoming.open_code, incoming.close_code);
-  assign incoming_events  = (|string_valid) | (|open_valid) | (|close_valid);
+  assign incoming_pending = expand(incoming.string_text, incoming.open_code);
+  assign incoming_events  = (|string_valid) | (|open_valid);
   assign incoming_group   = group_valid & incoming_events;
+
+  // The count saturates, so a long gap marks the group for the epoch count
+  // of the correlation unit.
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      if (incoming_events | group_start) begin
+        gap <= GAP'(1);
+      end else if (gap < GAP'(FAR_BEATS)) begin
+        gap <= gap + GAP'(1);
+      end
+    end
+  end
 
   // Set once a beat of the packet has taken a group
   always_ff @(posedge clk) begin
@@ -206,57 +221,51 @@ module rxe_event_queue #(
   // The source is the head group, or the incoming group when the queue is
   // empty, so a lone event reaches the output register on the edge that
   // would have written it.
-  pending_t         source_pending;
-  logic             source_first;
-  logic [INDEX-1:0] source_packet;
-  logic [15:0]      source_flow;
-  logic [13:0]      source_word;
-  logic [7:0]       source_beat;
-  logic [3:0][1:0]  source_string_code;
-  logic [3:0][8:0]  source_string_node;
+  pending_t                 source_pending;
+  logic                     source_first;
+  logic                     source_far;
+  logic [INDEX-1:0]         source_packet;
+  logic [15:0]              source_flow;
+  logic [13:0]              source_word;
+  logic [7:0]               source_beat;
+  logic [3:0][8:0]          source_string_node;
+  logic [3:0][CHECKERS-1:0] source_string_window;
 
   always_comb begin
     if (head.valid) begin
-      source_pending     = head.pending;
-      source_first       = head.first;
-      source_packet      = head.packet;
-      source_flow        = head.flow;
-      source_word        = head.word;
-      source_beat        = head.beat;
-      source_string_code = head.string_code;
-      source_string_node = head.string_node;
+      source_pending       = head.pending;
+      source_first         = head.first;
+      source_far           = head.far;
+      source_packet        = head.packet;
+      source_flow          = head.flow;
+      source_word          = head.word;
+      source_beat          = head.beat;
+      source_string_node   = head.string_node;
+      source_string_window = head.string_window;
     end else begin
-      source_pending     = incoming_pending;
-      source_first       = incoming.first;
-      source_packet      = incoming.packet;
-      source_flow        = incoming.flow;
-      source_word        = incoming.word;
-      source_beat        = incoming.beat;
-      source_string_code = incoming.string_code;
-      source_string_node = incoming.string_node;
+      source_pending       = incoming_pending;
+      source_first         = incoming.first;
+      source_far           = incoming.far;
+      source_packet        = incoming.packet;
+      source_flow          = incoming.flow;
+      source_word          = incoming.word;
+      source_beat          = incoming.beat;
+      source_string_node   = incoming.string_node;
+      source_string_window = incoming.string_window;
     end
   end
 
-  // First event of each region
-  logic                      previous_any;
+  // First event of each lane
   logic [3:0]                checker_any;
   logic [3:0]                lane_any;
-  logic [CHECKER_BITS-1:0]   previous_index;
   logic [3:0][LANE_BITS-1:0] lane_index;
 
   always_comb begin
-    previous_any   = |source_pending.previous;
-    previous_index = '0;
-    for (int c = CHECKERS - 1; c >= 0; c--) begin
-      if (source_pending.previous[c]) begin
-        previous_index = CHECKER_BITS'(c);
-      end
-    end
     for (int k = 0; k < 4; k++) begin
       checker_any[k] = |source_pending.lane[k];
       lane_any[k]    = source_pending.text[k] | checker_any[k];
       lane_index[k]  = '0;
-      for (int j = LANE_EVENTS - 1; j >= 0; j--) begin
+      for (int j = CHECKERS - 1; j >= 0; j--) begin
         if (source_pending.lane[k][j]) begin
           lane_index[k] = LANE_BITS'(j);
         end
@@ -266,35 +275,27 @@ module rxe_event_queue #(
 
   // Selected event
   logic        pick_valid;
-  logic        pick_previous;
   logic [1:0]  pick_lane;
   logic        pick_text;
   logic [3:0]  pick_checker;
-  logic        pick_close;
   pending_t    pick_rest;
   logic        pick_last;
   output_t     pick_slot;
-  logic [13:0] previous_word;
-  logic [7:0]  previous_beat;
 
   always_comb begin
-    pick_valid    = previous_any | (|lane_any);
-    pick_previous = previous_any;
-    pick_lane     = 2'd3;
+    pick_valid = |lane_any;
+    pick_lane  = 2'd3;
     for (int k = 3; k >= 0; k--) begin
       if (lane_any[k]) begin
         pick_lane = 2'(k);
       end
     end
-    pick_text    = !previous_any & source_pending.text[pick_lane];
-    pick_checker = previous_any ? 4'(previous_index) : 4'(lane_index[pick_lane] >> 1);
-    pick_close   = previous_any | lane_index[pick_lane][0];
+    pick_text    = source_pending.text[pick_lane];
+    pick_checker = 4'(lane_index[pick_lane]);
 
     // Remaining events
     pick_rest = source_pending;
-    if (previous_any) begin
-      pick_rest.previous[previous_index] = 1'b0;
-    end else if (pick_text) begin
+    if (pick_text) begin
       pick_rest.text[pick_lane] = 1'b0;
     end else begin
       pick_rest.lane[pick_lane][lane_index[pick_lane]] = 1'b0;
@@ -302,31 +303,24 @@ module rxe_event_queue #(
     pick_last = (pick_rest == '0);
   end
 
-  assign previous_word = source_word - 14'd1;
-  assign previous_beat = source_beat - 8'd1;
-
   // Event fields
   always_comb begin
-    pick_slot       = '0;
+    pick_slot        = '0;
     pick_slot.valid  = pick_valid;
     pick_slot.flow   = source_flow;
     pick_slot.first  = source_first;
+    pick_slot.far    = source_far;
     pick_slot.packet = source_packet;
+    pick_slot.offset = {source_word, pick_lane};
+    pick_slot.stream = {source_beat, pick_lane};
     if (pick_text) begin
       pick_slot.kind   = KIND_STRING;
       pick_slot.node   = source_string_node[pick_lane];
-      pick_slot.length = {1'b0, source_string_code[pick_lane]} + 3'd3;
+      pick_slot.window = source_string_window[pick_lane];
     end else begin
-      pick_slot.kind          = pick_close ? KIND_CLOSE : KIND_OPEN;
+      pick_slot.kind          = KIND_OPEN;
       pick_slot.node          = checker_node[9*pick_checker +: 9];
       pick_slot.checker_index = pick_checker;
-    end
-    if (pick_previous) begin
-      pick_slot.offset = {previous_word, 2'd3};
-      pick_slot.stream = {previous_beat, 2'd3};
-    end else begin
-      pick_slot.offset = {source_word, pick_lane};
-      pick_slot.stream = {source_beat, pick_lane};
     end
   end
 
@@ -378,6 +372,7 @@ module rxe_event_queue #(
         end else begin
           head_next.pending = pick_rest;
           head_next.first   = 1'b0;
+          head_next.far     = 1'b0;
         end
       end
     end
@@ -402,6 +397,7 @@ module rxe_event_queue #(
           head_next         = load_head(incoming);
           head_next.pending = pick_rest;
           head_next.first   = 1'b0;
+          head_next.far     = 1'b0;
         end
       end else if (!head_next.valid) begin
         head_next = load_head(incoming);
@@ -442,7 +438,7 @@ module rxe_event_queue #(
 
   // Array entries
   // Each entry has its own clock gate, opened by a write of the entry, so
-  // the 6,400 array bits need no hold multiplexers.
+  // the 6,674 array bits need no hold multiplexers.
   for (genvar i = 0; i < STORE; i++) begin : g_entry
     logic   entry_write;
     logic   entry_clk;
@@ -557,8 +553,9 @@ module rxe_event_queue #(
   assign event_valid   = out.valid;
   assign event_kind    = out.kind;
   assign event_node    = out.node;
-  assign event_length  = out.length;
   assign event_offset  = out.offset;
+  assign event_far     = out.far;
+  assign event_window  = out.window;
   assign event_stream  = out.stream;
   assign event_checker = out.checker_index;
   assign event_flow    = out.flow;

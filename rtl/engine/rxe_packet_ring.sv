@@ -18,7 +18,6 @@ module rxe_packet_ring #(
   input  logic [15:0]         group_flow,
   input  logic [3:0]          string_valid,
   input  logic [CHECKERS-1:0] open_valid,
-  input  logic [CHECKERS-1:0] close_valid,
   output logic [INDEX-1:0]    group_packet,
   output logic                ring_full,
 
@@ -49,7 +48,7 @@ module rxe_packet_ring #(
       group_events = group_events + 5'(string_valid[k]);
     end
     for (int c = 0; c < CHECKERS; c++) begin
-      group_events = group_events + 5'(open_valid[c]) + 5'(close_valid[c]);
+      group_events = group_events + 5'(open_valid[c]);
     end
   end
 

@@ -1,6 +1,6 @@
 // ======================================================================
 // rxe_repetition_checker.sv
-// Bounded class run after a trigger string
+// Class windows after every trigger string
 // ======================================================================
 
 module rxe_repetition_checker (
@@ -18,14 +18,18 @@ module rxe_repetition_checker (
 
   input  logic         beat_valid,
   input  logic         beat_start,
+  input  logic [5:0]   beat_word,
   input  logic [3:0]   lane_valid,
-  input  logic [3:0]   last_lane,
   input  logic [255:0] class_vector,
+  input  logic [11:0]  string_length,
+
+  output logic [3:0]   trigger,
+  output logic [5:0]   record_group,
+  input  logic [3:0]   record_data,
 
   output logic         open_valid,
   output logic [1:0]   open_lane,
-  output logic         close_valid,
-  output logic [2:0]   close_position,
+  output logic [3:0]   string_window,
   output logic [8:0]   checker_node
 );
 
@@ -34,34 +38,26 @@ module rxe_repetition_checker (
   logic [8:0] node_setting;
   logic [5:0] class_index;
   logic [7:0] minimum;
-  logic [7:0] maximum;
   logic       enabled;
 
-  logic       armed;
-  logic       opened;
-  logic [7:0] open_left;
-  logic [7:0] close_left;
+  // Setting constants
+  // The trigger x - min of lane 0 is bit skew of the group at word + offset,
+  // where {offset, skew} = 256 - min. They are registered with the setting,
+  // so that no subtraction lies on a beat path.
+  logic [7:0] back;
+  logic [7:0] span;
+  logic       near;
+  logic [3:1] minimum_fits;
+  logic [3:0] span_covers;
+  logic [7:0] setting_minimum;
+  logic [7:0] setting_span;
 
-  logic [3:0] in_class;
-  logic [3:0] trigger;
-  logic       carried;
-  logic [3:0] arm;
-  logic [4:1] open_left_hit;
-  logic [4:1] close_left_hit;
-  logic [4:1] minimum_hit;
-  logic [4:1] maximum_hit;
-  logic [3:0] open_due;
-  logic [3:0] close_due;
-  logic [4:0] alive;
-  logic [4:0] opened_by;
-  logic [3:0] counted;
-  logic [3:0] open_at;
-  logic [3:0] maximum_at;
-  logic [3:0] break_at;
-  logic [3:0] end_at;
-  logic [4:0] close_at;
-  logic [7:0] open_left_next;
-  logic [7:0] close_left_next;
+  logic       restart;
+  logic       window_open;
+  logic [7:0] window_left;
+  logic [7:0] reach_left;
+  logic [3:0] held;
+  logic [7:0] history;
 
   logic [22:0] unused_setting;
 
@@ -75,14 +71,25 @@ module rxe_repetition_checker (
     .gated_clk   (setting_clk)
   );
 
+  assign setting_minimum = setting_data[31:24];
+  assign setting_span    = setting_data[39:32] - setting_data[31:24];
+
   // Settings survive a core reset, so the gate enable leaves reset out.
   always_ff @(posedge setting_clk) begin
     trigger_node <= setting_data[8:0];
     node_setting <= setting_data[17:9];
     class_index  <= setting_data[23:18];
-    minimum      <= setting_data[31:24];
-    maximum      <= setting_data[39:32];
+    minimum      <= setting_minimum;
     enabled      <= setting_data[63];
+    back         <= 8'd0 - setting_minimum;
+    span         <= setting_span;
+    near         <= (setting_minimum <= 8'd4);
+    for (int n = 1; n <= 3; n++) begin
+      minimum_fits[n] <= (setting_minimum <= 8'(n));
+    end
+    for (int n = 0; n <= 3; n++) begin
+      span_covers[n] <= (setting_span >= 8'(n));
+    end
   end
 
   // Trigger compare, at the string hit register
@@ -92,81 +99,96 @@ module rxe_repetition_checker (
     end
   end
 
-  // Class select
+  // Trigger record read
+  // The held group is the one read a beat earlier. With min up to 4 the
+  // later group is the present beat's, so its triggers bypass the record.
+  logic [7:0] candidates;
+  logic [3:0] recorded;
+
+  assign record_group = beat_word + back[7:2] + 6'd1;
+  assign candidates   = {(near ? trigger : record_data), held};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      recorded[i] = candidates[3'(back[1:0]) + 3'(i)];
+    end
+  end
+
+  // Lanes
+  logic       fresh;
+  logic [3:0] in_class;
+  logic [3:0] breaks;
+  logic [3:0] reach_ok;
+  logic [3:0] opens;
+  logic [3:0] window;
+
+  assign fresh = beat_start | restart;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       in_class[k] = class_vector[64*k + int'(class_index)];
+      breaks[k]   = lane_valid[k] & !in_class[k];
     end
+    breaks[0] = breaks[0] | fresh;
   end
 
-  // Arming
-  // Only an idle checker arms, and only on the first trigger of the beat: a
-  // later trigger finds it armed or gone idle in the same beat.
-  assign carried = armed & !beat_start;
-
-  always_comb begin
-    arm[0] = enabled & !carried & trigger[0];
-    arm[1] = enabled & !carried & trigger[1] & !trigger[0];
-    arm[2] = enabled & !carried & trigger[2] & !(|trigger[1:0]);
-    arm[3] = enabled & !carried & trigger[3] & !(|trigger[2:0]);
-  end
-
-  // Count targets
-  // The counters hold the bytes still needed for the open and the close, so
-  // each lane compares against a small constant.
-  always_comb begin
-    for (int n = 1; n <= 4; n++) begin
-      open_left_hit[n]  = (open_left == 8'(n));
-      close_left_hit[n] = (close_left == 8'(n));
-      minimum_hit[n]    = (minimum == 8'(n));
-      maximum_hit[n]    = (maximum == 8'(n));
-    end
-  end
-
+  // A trigger at x - min counts when no break lies after it up to x. The
+  // byte at a packet start or after a setting write counts as a break, so
+  // triggers from before it never count.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      open_due[i]  = carried & !opened & open_left_hit[i + 1];
-      close_due[i] = carried & close_left_hit[i + 1];
-      for (int k = 0; k < 3; k++) begin
-        if (k < i) begin
-          open_due[i]  = open_due[i] | (arm[k] & minimum_hit[i - k]);
-          close_due[i] = close_due[i] | (arm[k] & maximum_hit[i - k]);
+      reach_ok[i] = (reach_left <= 8'(i + 1));
+      for (int j = 0; j < i; j++) begin
+        if (breaks[j]) begin
+          reach_ok[i] = minimum_fits[i - j];
         end
       end
+      if (breaks[i]) begin
+        reach_ok[i] = 1'b0;
+      end
+      opens[i] = enabled & lane_valid[i] & in_class[i] & recorded[i] & reach_ok[i];
     end
   end
 
-  // Run update, then arming, lane by lane
-  assign alive[0]     = carried;
-  assign opened_by[0] = carried & opened;
-
-  for (genvar i = 0; i < 4; i++) begin : g_lane
-    assign counted[i]       = alive[i] & lane_valid[i] & in_class[i];
-    assign open_at[i]       = counted[i] & open_due[i];
-    assign maximum_at[i]    = counted[i] & close_due[i];
-    assign break_at[i]      = alive[i] & lane_valid[i] & !in_class[i];
-    assign end_at[i]        = counted[i] & !close_due[i] & last_lane[i];
-    assign alive[i + 1]     = (counted[i] & !close_due[i] & !last_lane[i]) | arm[i];
-    assign opened_by[i + 1] = opened_by[i] | open_at[i];
-  end
-
-  // Close position p is lane p-1, and 0 is the last byte of the previous beat.
+  // Window bytes
+  // The latest open covers the most bytes, so each lane looks back to the
+  // last open or break ahead of it, else to the window carried in.
   always_comb begin
-    close_at = '0;
     for (int i = 0; i < 4; i++) begin
-      close_at[i]     = close_at[i] | (break_at[i] & opened_by[i]);
-      close_at[i + 1] = maximum_at[i] | (end_at[i] & opened_by[i + 1]);
+      window[i] = window_open & !fresh & (window_left >= 8'(i + 1));
+      for (int j = 0; j <= i; j++) begin
+        if (opens[j]) begin
+          window[i] = span_covers[i - j];
+        end else if (breaks[j]) begin
+          window[i] = 1'b0;
+        end
+      end
+      window[i] = window[i] & lane_valid[i] & in_class[i];
     end
   end
 
-  // Counters for the next beat
+  // State for the next beat
+  logic       window_open_next;
+  logic [7:0] window_left_next;
+  logic [7:0] reach_left_next;
+
   always_comb begin
-    open_left_next  = open_left - 8'd4;
-    close_left_next = close_left - 8'd4;
-    for (int k = 0; k < 4; k++) begin
-      if (arm[k]) begin
-        open_left_next  = minimum - 8'(3 - k);
-        close_left_next = maximum - 8'(3 - k);
+    window_open_next = window_open & !fresh & !(|breaks) & (window_left > 8'd4);
+    window_left_next = window_left - 8'd4;
+    for (int j = 0; j < 4; j++) begin
+      if (opens[j]) begin
+        window_open_next = ({1'b0, span} + 9'(j) > 9'd3);
+        window_left_next = span + 8'(j) - 8'd3;
+      end else if (breaks[j]) begin
+        window_open_next = 1'b0;
+      end
+    end
+    window_open_next = window_open_next & window[3];
+
+    reach_left_next = (reach_left > 8'd4) ? reach_left - 8'd4 : 8'd0;
+    for (int j = 0; j < 4; j++) begin
+      if (breaks[j]) begin
+        reach_left_next = (minimum > 8'(3 - j)) ? minimum - 8'(3 - j) : 8'd0;
       end
     end
   end
@@ -175,11 +197,25 @@ module rxe_repetition_checker (
   // The clear of a setting write lands in an empty slot of the beat pipeline.
   always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
-      armed <= 1'b0;
+      restart     <= 1'b1;
+      window_open <= 1'b0;
+      history     <= '0;
     end else if (setting_clear) begin
-      armed <= 1'b0;
+      restart     <= 1'b1;
+      window_open <= 1'b0;
+      history     <= '0;
     end else if (beat_valid) begin
-      armed <= alive[4];
+      restart     <= 1'b0;
+      window_open <= window_open_next;
+      history     <= {window, beat_start ? 4'd0 : history[7:4]};
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (beat_valid) begin
+      window_left <= window_left_next;
+      reach_left  <= reach_left_next;
+      held        <= near ? trigger : record_data;
     end
   end
 
@@ -191,36 +227,40 @@ module rxe_repetition_checker (
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (beat_valid) begin
-      opened     <= opened_by[4];
-      open_left  <= open_left_next;
-      close_left <= close_left_next;
+  // Window bit of each lane's string
+  // A string of L bytes ending at lane k follows a window byte when byte
+  // k - L of the beat is one, which lies in one of the two beats before.
+  logic [7:0] window_history;
+  logic [3:0] string_window_next;
+
+  assign window_history = beat_start ? 8'd0 : history;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      case (string_length[3*k +: 3])
+        3'd4:    string_window_next[k] = window_history[k + 4];
+        3'd5:    string_window_next[k] = window_history[k + 3];
+        3'd6:    string_window_next[k] = window_history[k + 2];
+        default: string_window_next[k] = 1'b0;
+      endcase
     end
   end
 
   // Events
   always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
-      open_valid  <= 1'b0;
-      close_valid <= 1'b0;
+      open_valid <= 1'b0;
     end else begin
-      open_valid  <= beat_valid & (|open_at);
-      close_valid <= beat_valid & (|close_at);
+      open_valid <= beat_valid & (|opens);
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    open_lane      <= '0;
-    close_position <= '0;
-    for (int i = 0; i < 4; i++) begin
-      if (open_at[i]) begin
+    string_window <= string_window_next;
+    open_lane     <= '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (opens[i]) begin
         open_lane <= 2'(i);
-      end
-    end
-    for (int p = 0; p < 5; p++) begin
-      if (close_at[p]) begin
-        close_position <= 3'(p);
       end
     end
   end

@@ -29,7 +29,8 @@ module rxe_string_detector (
   output logic        hit_beat_valid,
   output logic        hit_beat_start,
   output logic [3:0]  hit_lane_valid,
-  output logic [3:0]  hit_last_lane,
+  output logic [5:0]  hit_word,
+  output logic [11:0] hit_length,
 
   output logic        group_valid,
   output logic        group_start,
@@ -38,8 +39,7 @@ module rxe_string_detector (
   output logic [15:0] group_offset,
   output logic [7:0]  group_beat,
   output logic [3:0]  string_valid,
-  output logic [35:0] string_node,
-  output logic [11:0] string_length
+  output logic [35:0] string_node
 );
 
   logic [71:0] stream;
@@ -51,10 +51,8 @@ module rxe_string_detector (
   logic [15:0] lookup_offset;
   logic [7:0]  lookup_beat;
   logic [3:0]  lookup_lane_valid;
-  logic [3:0]  lookup_last_lane;
 
   logic [3:0]  lane_valid;
-  logic [3:0]  last_lane;
   logic [3:0]  match;
   logic [11:0] entry_length;
 
@@ -65,7 +63,6 @@ module rxe_string_detector (
   logic [15:0] hit_flow;
   logic [15:0] hit_offset;
   logic [7:0]  hit_beat;
-  logic [11:0] hit_length;
 
   logic [11:0] unused_entry;
 
@@ -96,7 +93,6 @@ module rxe_string_detector (
 
     // Lane qualifiers
     assign lane_valid[k] = !beat_end | (3'(k) < beat_bytes);
-    assign last_lane[k]  = beat_end & (3'(k + 1) == beat_bytes);
 
     // room_ok[j] allows a string of 4+j bytes to end at this lane without
     // reaching back past the first byte of the packet.
@@ -152,7 +148,6 @@ module rxe_string_detector (
     lookup_offset     <= beat_offset;
     lookup_beat       <= beat_number;
     lookup_lane_valid <= lane_valid;
-    lookup_last_lane  <= last_lane;
     lookup_stream     <= stream;
   end
 
@@ -176,10 +171,11 @@ module rxe_string_detector (
     hit_offset     <= lookup_offset;
     hit_beat       <= lookup_beat;
     hit_lane_valid <= lookup_lane_valid;
-    hit_last_lane  <= lookup_last_lane;
     hit_node       <= lookup_node;
     hit_length     <= entry_length;
   end
+
+  assign hit_word = hit_offset[7:2];
 
   // Group stage, aligned with the checker events
   always_ff @(posedge clk) begin
@@ -199,7 +195,6 @@ module rxe_string_detector (
     group_offset  <= hit_offset;
     group_beat    <= hit_beat;
     string_node   <= hit_node;
-    string_length <= hit_length;
   end
 
 endmodule
