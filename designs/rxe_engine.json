@@ -59,7 +59,8 @@
       "+test=alerts",
       "+test=scan",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=long"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,13 +61,25 @@ the start, when the asserted resets have acted. A watchdog ends every run.
 
 The model takes the bytes of a packet and the tables and gives the ordered
 event list, the correlation result, the matches and the verdict, as in
-specification sections 3.2 to 3.8. Beat ``k`` of a packet holds bytes ``4k`` to
-``4k+3``, which fixes the beat in which a checker goes idle. A close event found
-at byte ``x`` for byte ``x-1`` belongs to the beat of ``x``. Events are ordered
-by end offset, then string event, then checker events in checker order with
-open before close. A string event visits its node and then each node of its
-sibling chain. The history check fails for ``h`` above 768 and for a byte
-before the packet start.
+specification sections 3.2 to 3.8. It works on true packet offsets and has no
+length limit. Beat ``k`` of a packet holds bytes ``4k`` to ``4k+3``, which
+fixes the beat of each open event.
+
+For each checker the model keeps, byte by byte, the last trigger at or before
+that byte and the last byte out of class. Byte ``x`` is a window byte when the
+last trigger at or before ``x - min`` lies no more than ``max`` bytes back and
+after the last byte out of class. An open event is reported at the first byte
+of a beat that has a trigger exactly ``min`` bytes back with no byte out of
+class since. Each string event carries one window bit a checker, the state of
+the byte before its first byte. Events are ordered by end offset, then string
+event, then open events in checker order. A string event visits its node and
+then each node of its sibling chain with the same window bits.
+
+Each node keeps its anchor and the checker of the open that last activated
+it, or none after a string activation. A string event at a node with such a
+checker passes on that checker's window bit, and every other event of a node
+that is not first passes on the distance from the anchor. The history check
+fails for ``h`` above 768 and for a byte before the packet start.
 
 The cluster part of the model keeps, for each lane, the packets taken and not
 yet retired, and for each engine the counter increments of the packets taken
@@ -77,8 +89,8 @@ it clears the design.
 3 Rule set
 ==========
 
-Strings must be 4 to 6 bytes (specification section 3.9), and a checker is
-armed only by a string. The review cases that use shorter literals or a bare
+Strings must be 4 to 6 bytes (specification section 3.9), and a checker's
+trigger is a string. The review cases that use shorter literals or a bare
 repetition are therefore carried by rules that give the same result on the
 payloads of the cases, as listed below.
 
@@ -99,30 +111,31 @@ payloads of the cases, as listed below.
    * - ``login.*passwd``, ``login.*shadow``
      - ``login`` at node 20 for ``passwd``, the later rule at sibling node 50
 
-The checker of ``login[a-z]{3,5}token`` is armed by the same ``login`` node.
-Its checker node is a first node, because node 20 already activates the
-``passwd`` node. The checker node of ``num=[0-9]{2,4}`` is final. All rules
-are written as node records in the bench (``build_*_rules``).
+The checker of ``login[a-z]{3,5}token`` takes its triggers from the same
+``login`` node. Its checker node is a first node, because node 20 already
+activates the ``passwd`` node. The checker node of ``num=[0-9]{2,4}`` is
+final. Every checker node has ``dmin`` 0, no upper bound and no history
+check (specification section 3.9). All rules are written as node records in
+the bench (``build_*_rules``).
 
-3.1 Repetition and limit rules
-------------------------------
+3.1 Repetition rules
+--------------------
 
 The ``tables`` run ends with three rule sets that are aimed at the checkers
-and at the limits of section 3.7 of the specification. All use a class map
-in which every lower-case letter is in all 64 classes and every other byte is
-in none, so each checker can be given its own class index.
+and at the window rule of section 3.7 of the specification. All use a class
+map in which every lower-case letter is in all 64 classes and every other
+byte is in none, so each checker can be given its own class index.
 
 In the checker sweep, checker ``c`` has the trigger string of four equal
 capital letters at node ``73c xor 4``, its checker node at ``73c xor 2`` and
-a close string (``ENDA`` to ``ENDH``) at ``73c xor 1``, so that the nodes take
-every value of each octal digit. The checker node has ``dmin = dmax = min``
-and activates the close string, which is final with ``dmin`` 4 and no upper
-bound. A match of the close string therefore needs the open at its exact
-offset, and a start no later than the limit set by the close. Four rounds
-give the checkers the (min, max) pairs below, class indices 0 to 31 and a
-checker node that is first in every other round. Every checker meets a
-maximum of 1, 2 and 3, so that a close falls in the arming beat for the
-trigger in each lane that allows it, and one run that crosses beats. The checkers of one row
+a follow string (``ENDA`` to ``ENDH``) at ``73c xor 1``, so that the nodes
+take every value of each octal digit. The checker node activates the follow
+string, which is final with ``dmin`` 4 and no upper bound, so a match of the
+follow string needs the byte before it to be a window byte. Four rounds give
+the checkers the (min, max) pairs below, class indices 0 to 31 and a checker
+node that is first in every other round. Every checker meets a maximum of 1,
+2 and 3, so that a window ends in the trigger's beat for the trigger in each
+lane that allows it, and one run that crosses beats. The checkers of one row
 take the pairs in a different order.
 
 .. list-table::
@@ -140,26 +153,32 @@ take the pairs in a different order.
 
 Each checker gets packets with the trigger after 0 to 3 gap bytes, a run of
 0, ``min - 1`` to ``min + 1`` and ``max - 1`` to ``max + 1`` class bytes, and
-one of these endings: the close string at once, a gap byte and the close
-string, ``wxy.`` (a string whose last byte ends the run) and the close
-string, or the packet end. Further packets carry one or two more trigger
-letters, whose string hits in the arming beat must not arm the checker
-again. ``wxyz`` is placed inside some runs as a
-string event between open and close. A packet that ends with the trigger is
-followed on the same lane by one that opens with class bytes, which must not
-count. Every packet is sent on all four lanes.
+one of these endings: the follow string at once, a gap byte and the follow
+string, ``wxy.`` (a string whose last byte ends the run) and the follow
+string, or the packet end. With the follow string at once the verdict must be
+the rule's action exactly when the run is ``min`` to ``max`` bytes, which the
+bench checks besides the model. Further packets carry one or two more trigger
+letters, each a trigger of its own, and a second trigger after a run of
+``min`` or ``max + 1`` class bytes, followed by ``max``, ``min`` or
+``min - 1`` class bytes and the follow string. ``wxyz`` is placed inside some
+runs as a string event between open and follow string. A packet that ends
+with the trigger is followed on the same lane by one that opens with class
+bytes, which must not count. Every packet is sent on all four lanes.
 
 Setting writes are then made while every lane carries 200-byte class runs
-with no trigger, with the checker nodes first and final. A checker that a
-write left armed would match.
+with no trigger, with the checker nodes first and final. A checker that kept
+or made a trigger at the write would match.
 
-The opened-bit cases take each checker ``c`` in turn. ``ROOT`` activates
-``TAIL`` (no upper bound) and arms checker ``c`` (min 2, max 6, checker node
-151, which activates ``TAIL``) and checker ``c + 3`` (min 3, max 3), whose
-open and close fall inside the run of ``c``. With node 151 not first its open
-never passes, so no close may set the limit of ``TAIL``. With node 151 first
-the close sets it, also when a string event or the other checker's events
-fall between open and close. A last packet of 66,001 bytes places ``TAIL``
+The open-record cases take each checker ``c`` in turn. ``ROOT`` activates
+``TAIL`` (no upper bound) and is the trigger of checker ``c`` (min 2, max 6,
+checker node 151, which activates ``TAIL``) and of checker ``c + 3`` (min 3,
+max 3, checker node final), whose opens fall inside the runs of ``c``. With
+node 151 not first no open passes, and ``TAIL`` keeps the distance rule from
+``ROOT``. With node 151 first ``TAIL`` is judged by the window bit of ``c``,
+also when a string event or an open of the other checker falls between the
+open and ``TAIL``. In ``ROOTabcdTAIL`` only the window of ``c`` holds, and in
+``ROOTab.ROOT.TAIL`` the second ``ROOT`` takes the record of ``c`` away, so
+``TAIL`` matches by distance. A last packet of 66,001 bytes places ``TAIL``
 62,000 bytes after ``ROOT``, past the wrap of the offset at 65,536.
 
 3.2 Table writes inside traffic
@@ -191,7 +210,7 @@ across the two beats. The writes are listed below.
 Lane 0 must refuse exactly one beat for each write (interface section 3). The
 refused beat marks the place of the write: the model evaluates the beats
 taken before it with the old tables and the rest with the new, and a packet
-cut by a setting write has its checker returned to idle at that beat. Every
+cut by a setting write loses the triggers of that checker at that beat. Every
 verdict of lane 0 is then checked, and the counters of actions 70 to 72 must
 read exactly, so a lost lookup fails. The checker node is left unchanged, so
 which queued events take a new node does not arise.
@@ -232,6 +251,103 @@ second packet no member of the second chain may pass, so a node of the first
 chain that is seen in place of another, or a member that an unrelated
 activation set, makes the second chain match.
 
+3.5 Repetitions after every trigger
+-----------------------------------
+
+The ``directed`` run then loads the rules below one at a time, each in a
+cleared table set, and sends every text on every lane after 0 to 3 dots, so
+that the bytes take every place in the beat. Each verdict is checked against
+the written outcome and against the model. The first and the last rule are
+loaded as literal table words (``9abc`` and ``XYZ1`` in buckets ``0xEB`` and
+``0x22``, ``start``, ``end!`` and ``ABC#`` in ``0xB6``, ``0x7B`` and
+``0xA6``). In the others the trigger's own bytes are in the class, so that a
+later trigger falls inside the run of an earlier one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Rule
+     - Texts that match
+     - Texts that must not match
+   * - ``9abc[a-z]{2,8}XYZ1``, action ``0x4242``
+     - ``9abcdefg9abcqqXYZ1``, ``9abcdefgXYZ1``
+     - ``9abcdefg9abcqXYZ1``, ``9abcdefghijklXYZ1``
+   * - ``user[a-z]{6,8}1234``
+     - ``userqquservwxyzz1234``, ``userxuseryz1234``, ``useruseruser1234``
+     - ``useruservwxyz1234``, ``userxyzuserab1234``, ``userabcde1234``
+   * - ``user[a-z]{1,5}abcd``
+     - ``userxuserabcd``, ``useruserabcd``, ``useruseruserabcd``
+     - ``userabcd``, ``userxxxxxxabcd``
+   * - ``user[a-z]{2,3}WXYZ12``, whose first byte lies up to two beats
+       before its last
+     - ``userabWXYZ12``, ``userabcWXYZ12``, ``useruserabWXYZ12``
+     - ``useraWXYZ12``, ``userabcdWXYZ12``
+   * - ``qaze[a-z]{250,255}Z1Z1``
+     - 250 and 255 letters, 10 letters with ``qaze`` and 252 letters, 2
+       letters with ``qaze`` and 245 letters
+     - 249 and 256 letters
+   * - ``start`` then ``end!`` (action ``0x99``, priority 5), beside
+       ``ABC#[a-z]{2,}`` with a final checker node (action ``0x77``, whose
+       index 7 is ``end!``'s node)
+     - ``start..ABC#xyz....end!``, ``start..ABC#x..end!`` and
+       ``ABC#xy..start..end!`` give ``0x99``, ``ABC#xy..end!`` gives
+       ``0x77``
+     -
+
+3.6 Long packets
+----------------
+
+The ``directed`` run ends with eight packets of more than 65,536 bytes, two
+on each lane, made of dots with the texts below at the offsets given. Node 12
+matches ``H3CC`` (bucket ``0x4B``) when the byte 10 back is ``k``, with
+action ``0x9002``. ``TTT#[a-z]{1,255}S2S!`` uses checker 1, and
+``D1D1.{0,10}D2D2`` gives ``D2D2`` ``dmin`` 4 and ``dmax`` 14. Every beat is
+full and taken on consecutive edges, and no beat may be refused. The matches
+of ``S2S!`` and ``D2D2`` raise alerts, whose end offsets the log check reads
+modulo 65,536.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Bytes
+     - Texts at offsets
+     - Outcome
+   * - 65,600
+     - ``k`` at 65,527, ``H3CC`` at 65,534
+     - ``0x9002``
+   * - 65,600
+     - ``D1D1`` at 40,000, ``k`` at 65,527, ``H3CC`` at 65,534
+     - ``0x9002``
+   * - 65,600
+     - ``TTT#`` at 65,517, ``q`` from 65,521 to 65,534, ``S2S!`` at 65,540
+     - no match
+   * - 65,600
+     - ``TTT#`` at 65,513, ``q`` from 65,517 to 65,530, ``S2S!`` at 65,536
+     - no match
+   * - 65,600
+     - ``TTT#`` at 65,517, ``q`` from 65,521 to 65,539, ``S2S!`` at 65,540
+     - ``S2S!``
+   * - 65,700
+     - ``D1D1`` at 100, ``D2D2`` at 65,640
+     - no match
+   * - 65,700
+     - ``D1D1`` at 100, ``TTT#`` at 30,000 and 60,000, ``j`` at 65,527,
+       ``H3CC`` at 65,534, ``D2D2`` at 65,640
+     - no match
+   * - 65,700
+     - ``D1D1`` at 65,530, ``D2D2`` at 65,537
+     - ``D2D2``
+
+The first two packets check the history of an event at 65,537, which lies
+in its packet although its offset modulo 65,536 is 1. In the first the event
+carries the far mark of the queue, and in the second the event at 40,003
+before it does. ``D2D2`` at 65,643 is 4 bytes from ``D1D1`` modulo 65,536,
+and 65,540 bytes in truth. In the seventh packet the events at 30,003 and
+60,003 lie less than 8,193 beats apart, so no group carries the far mark and
+the anchor's age must come from the offsets.
+
 4 Runs
 ======
 
@@ -248,8 +364,9 @@ section 1, that they cover.
      - Findings
    * - ``workload``
      - Every lane offers a beat every cycle for a window of 6,000 cycles.
-       Packets are 64 to 1,500 bytes of text or numbers with armed checkers,
-       and about 1 packet in 10 is event-free. The generator keeps the model's
+       Packets are 64 to 1,500 bytes of text or numbers with checker rules,
+       some with a second trigger inside or after the run of the first, and
+       about 1 packet in 10 is event-free. The generator keeps the model's
        node visits near 0.97 a beat in each packet and aims at most 24 above
        the beat count in any window. Checks: the stimulus within the burst
        bound, every verdict, no source idle and no beat refused in the
@@ -271,16 +388,13 @@ section 1, that they cover.
        end in, none of which may match. History at exactly
        768 bytes and at 769 on four lanes of 1,500-byte packets with the
        queue held full (back-pressure must occur). Eight back-to-back
-       40-byte packets a lane with history checks on bytes 0 to 19. The
-       close of ``login`` at the byte before a lane-0 ``=`` that ends
-       ``host=`` or ``num=`` (specification section 3.5): the model must
-       put the close and the string in one beat, and the rule armed by the
-       string must match. Then ``user[a-z]{6,8}1234`` (checker 7, checker
-       node first): ``userxuseryz1234`` matches and
-       ``userqquservwxyzz1234`` does not, because the second ``user`` falls
-       while the checker is armed (specification section 3.4). All logged
-       alerts are read.
-     - DR-01, DR-02, DR-04, DR-05
+       40-byte packets a lane with history checks on bytes 0 to 19. An open
+       of ``login`` in the beat before a lane-0 ``=`` that ends ``host=`` or
+       ``num=``, whose own checker opens in the string's beat: the model must
+       place the events so, and the rule of the string must match. Then the
+       repetition rules of section 3.5 and the long packets of section 3.6.
+       All logged alerts are read.
+     - DR-01, DR-02, DR-04, DR-05, DR-12, DR-17
    * - ``reset_core``
      - Three core resets in mid-traffic with traffic offered through the
        release. A core reset in mid-packet with the stream idle after it.
@@ -307,7 +421,7 @@ section 1, that they cover.
        actions, checker settings, select 5 and indexes past a table, all on
        entries the traffic never uses, against running traffic. New rules
        after the lanes are quiet, then traffic that uses them. Then the
-       repetition and limit rules of section 3.1, used by traffic as soon as
+       repetition rules of section 3.1, used by traffic as soon as
        they are written. Then the writes of section 3.2 inside the
        traffic of lane 0, and last the signature address cases of
        section 3.3.
@@ -503,8 +617,18 @@ The points below are not checked by the bench.
 - The beat in which a setting write takes effect is predicted only for the
   writes of section 3.2, from the refused beat of lane 0. Elsewhere events
   of a checker in the beats around its write are not checked.
-- Which queued open and close events take a new checker node (interface
-  section 6) is not checked.
+- Which queued open events take a new checker node (interface section 6)
+  is not checked.
+- The window bit of a string whose first byte follows a setting write of its
+  checker while the byte before it precedes the write is not checked. The
+  model gives 0, as the write shuts the window (specification section 3.4).
+- The far mark and the epoch count of specification section 3.7 are checked
+  only on the packets of section 3.6 and the 66,001-byte packet of section
+  3.1. No packet of the bench is longer than 66,001 bytes.
+- The stimulus is held to the burst bound over every window of beats, which
+  contains the windows counted from an empty engine (specification section
+  3.5). Node and action writes, which count as events in the bound, are made
+  only in runs that do not require every beat to be taken.
 - A signature length other than 4, 5 or 6 and a beat below 4 bytes without
   ``end`` are outside the specification and are never driven.
 
@@ -556,18 +680,22 @@ the sign-off command notes that gate simulation and mutants slow down.
 8.1 Retrigger
 -------------
 
-The regular-expression outcome of ``user[a-z]{6,8}1234`` is checked by its
-own testbench outside the sign-off runs,
+The regular-expression outcome of two rules whose trigger repeats inside
+the run is checked by a testbench of its own,
 ``tests/cases/retrigger/rxe_retrigger_tb.sv``. It holds ``rxe_cluster``
-alone, loads the rule of the ``directed`` run through the register port and
-sends ``userxuseryz1234`` and ``userqquservwxyzz1234`` on lane 0. Both must
-give the rule's action, as the expression matches both. A passing run ends
-with ``RETRIGGER PASS``, and each miss prints a ``RETRIGGER FAIL`` line.
+alone, loads ``user[a-z]{6,8}1234`` and then ``user[a-z]{1,5}abcd`` through
+the register port, and sends each text on lane 0 after 0 to 3 dots.
+``userxuseryz1234``, ``userqquservwxyzz1234``, ``userxuserabcd``,
+``useruserabcd`` and ``useruseruserabcd`` must give the rule's action, and
+``userabcd`` must give 0 (24 packets). A passing run ends with ``RETRIGGER
+PASS 24 packets``, and each miss prints a ``RETRIGGER FAIL`` line. ``make
+retrigger-check`` runs it in the four-state simulator and passes only on
+that line with no miss.
 
-The second payload fails on the present design, because section 3.4 of the
-specification takes no string event while the checker is armed, so the
-second ``user`` cannot start a run. The test stays in as a known miss, and
-the ``directed`` run checks the outcome that the specification gives.
+The design before the checkers followed every trigger (review DR-17) failed
+8 of the 24 packets, ``userqquservwxyzz1234`` and ``useruseruserabcd`` at
+every placement, because a trigger inside an armed run was not taken. The
+present design gives all 24, and DR-17 is no longer a listed miss.
 
 8.2 Clock gate edges
 --------------------

@@ -733,7 +733,7 @@ module rxe_cluster_tb;
     load_string("abcx", 10);
     load_string("xxop", 12);
     load_node(10, 11, 0, 1, 0, 0, 0);
-    load_node(11, 12, 0, 0, 0, 1, 1);
+    load_node(11, 12, 0, 0, 0, 0, DISTANCE_ANY);
     load_node(12, ACTION_ABC, 0, 0, 1, 4, 5);
     load_checker(0, 10, 11, CLASS_LOWER, 1, 2);
     load_action(ACTION_ABC, 10, 1, 1, 0);
@@ -751,7 +751,7 @@ module rxe_cluster_tb;
 
     // login[a-z]{3,5}token, checker node first because login activates passwd
     load_string("token", 22);
-    load_node(21, 22, 0, 1, 0, 0, 0);
+    load_node(21, 22, 0, 1, 0, 0, DISTANCE_ANY);
     load_node(22, ACTION_LOGIN, 0, 0, 1, 5, 7);
     load_checker(1, 20, 21, CLASS_LOWER, 3, 5);
     load_action(ACTION_LOGIN, 20, 2, 1, 1);
@@ -761,10 +761,10 @@ module rxe_cluster_tb;
     load_string("FGHIJ", 32);
     load_string("obar", 35);
     load_node(30, 31, 33, 1, 0, 0, 0);
-    load_node(31, 32, 0, 0, 0, 3, 3);
+    load_node(31, 32, 0, 0, 0, 0, DISTANCE_ANY);
     load_node(32, ACTION_FGHIJ, 0, 0, 1, 5, 5);
     load_node(33, 34, 0, 1, 0, 0, 0);
-    load_node(34, 35, 0, 0, 0, 2, 2);
+    load_node(34, 35, 0, 0, 0, 0, DISTANCE_ANY);
     load_node(35, ACTION_OBAR, 0, 0, 1, 4, 4);
     load_checker(2, 30, 31, CLASS_LOWER, 3, 3);
     load_checker(3, 30, 34, CLASS_LOWER, 2, 2);
@@ -775,7 +775,7 @@ module rxe_cluster_tb;
     load_string("addr", 40);
     load_string(".1.2", 42);
     load_node(40, 41, 0, 1, 0, 0, 0);
-    load_node(41, 42, 0, 0, 0, 1, 1);
+    load_node(41, 42, 0, 0, 0, 0, DISTANCE_ANY);
     load_node(42, ACTION_ADDR, 0, 0, 1, 4, 6);
     load_checker(4, 40, 41, CLASS_DIGIT, 1, 3);
     load_action(ACTION_ADDR, 5, 5, 1, 1);
@@ -786,7 +786,7 @@ module rxe_cluster_tb;
     // num=[0-9]{2,4}, the checker node is final
     load_string("num=", 70);
     load_node(70, 71, 0, 1, 0, 0, 0);
-    load_node(71, ACTION_NUM, 0, 0, 1, 2, 2);
+    load_node(71, ACTION_NUM, 0, 0, 1, 0, DISTANCE_ANY);
     load_checker(5, 70, 71, CLASS_DIGIT, 2, 4);
     load_action(ACTION_NUM, 6, 12, 1, 0);
 
@@ -805,7 +805,7 @@ module rxe_cluster_tb;
     load_string("host=", 90);
     load_string(".com", 92);
     load_node(90, 91, 0, 1, 0, 0, 0);
-    load_node(91, 92, 0, 0, 0, 2, 2);
+    load_node(91, 92, 0, 0, 0, 0, DISTANCE_ANY);
     load_node(92, ACTION_HOST, 0, 0, 1, 4, 12);
     load_checker(6, 90, 91, CLASS_LOWER, 2, 10);
     load_action(ACTION_HOST, 15, 16, 1, 0);
@@ -814,7 +814,7 @@ module rxe_cluster_tb;
     load_string("seq=", 95);
     load_string("&ack", 97);
     load_node(95, 96, 0, 1, 0, 0, 0);
-    load_node(96, 97, 0, 0, 0, 2, 2);
+    load_node(96, 97, 0, 0, 0, 0, DISTANCE_ANY);
     load_node(97, ACTION_SEQ, 0, 0, 1, 4, 8);
     load_checker(7, 95, 96, CLASS_DIGIT, 2, 6);
     load_action(ACTION_SEQ, 16, 17, 1, 0);
@@ -1144,7 +1144,7 @@ module rxe_cluster_tb;
     reg_expect(ADDR_TABLE_DATA_LO, table_lo_cache, "TABLE_DATA_LO read back");
     reg_expect(ADDR_TABLE_DATA_HI, table_hi_last, "TABLE_DATA_HI read back");
 
-    // checker arming and repetition bounds
+    // repetition bounds and a trigger after a broken run
     cases.push_back('{"abcxxxxop", -1, ACTION_ABC});
     cases.push_back('{"abcxxxxxxop", -1, 0});
     cases.push_back('{"abcxxxxxop", -1, ACTION_ABC});
@@ -1157,8 +1157,8 @@ module rxe_cluster_tb;
     cases.push_back('{"ABCDExyFGHIJ", -1, 0});
     cases.push_back('{"addr10.1.2.3", -1, ACTION_ADDR});
     cases.push_back('{"addr1234.1.2", -1, 0});
-    cases.push_back('{"addraddr7.1.2", 0, 0});
-    cases.push_back('{"addraddr7.1.2", 1, ACTION_ADDR});
+    cases.push_back('{"addraddr7.1.2", 0, ACTION_ADDR});
+    cases.push_back('{"addraddr7.1.2", -1, ACTION_ADDR});
     cases.push_back('{"num=12", -1, ACTION_NUM});
     cases.push_back('{"num=1", -1, 0});
     cases.push_back('{"num=12345", -1, ACTION_NUM});
@@ -1243,8 +1243,9 @@ module rxe_cluster_tb;
       end
     wait_quiet(4000, "history near the start");
 
-    lane0_string_after_close();
-    retrigger_cases();
+    lane0_string_after_open();
+    repetition_cases();
+    long_packet_cases();
     final_checks("directed", 1'b1);
   endtask
 
@@ -1273,70 +1274,181 @@ module rxe_cluster_tb;
     $display("strings past the end of a short end beat: %0d packets", sent);
   endtask
 
-  // True when a checker closes at x - 1 for a byte x in lane 0 and a string
-  // ends at x, so that the close of the previous beat and the string share
-  // one group of the queue.
-  function automatic bit close_beside_string(rxe_packet packet);
+  // True when a string ends in lane 0 of a beat that follows an open, and an
+  // open of another checker falls in the string's own beat.
+  function automatic bit opens_around_lane0_string(rxe_packet packet);
     foreach (packet.events[i])
-      if (packet.events[i].kind == EVENT_CLOSE && packet.events[i].offset % 4 == 3 &&
-          packet.events[i].beat == (packet.events[i].offset + 1) / 4)
+      if (packet.events[i].kind == EVENT_STRING && packet.events[i].offset % 4 == 0)
         foreach (packet.events[j])
-          if (packet.events[j].kind == EVENT_STRING &&
-              packet.events[j].offset == packet.events[i].offset + 1)
-            return 1'b1;
+          if (packet.events[j].kind == EVENT_OPEN &&
+              packet.events[j].beat == packet.events[i].beat - 1)
+            foreach (packet.events[m])
+              if (packet.events[m].kind == EVENT_OPEN &&
+                  packet.events[m].beat == packet.events[i].beat &&
+                  packet.events[m].checker_index != packet.events[j].checker_index)
+                return 1'b1;
     return 1'b0;
   endfunction
 
-  // login closes at the byte before = of host= or num=, which lands in lane
-  // 0, and the string that = ends arms the checker of the rule that matches.
-  task automatic lane0_string_after_close();
+  // login opens at the byte before = of host= or num=, which lands in lane
+  // 0, and the trigger that = ends opens its own checker in the same beat.
+  task automatic lane0_string_after_open();
     string     texts [2] = '{"...loginhost=ab.com", "....loginnum=12"};
     int        actions [2] = '{ACTION_HOST, ACTION_NUM};
     rxe_packet packet;
     foreach (texts[i])
       for (int lane = 0; lane < LANES; lane++) begin
         packet = text_packet(lane, texts[i]);
-        if (!close_beside_string(packet))
-          fail($sformatf("model: \"%s\" has no close beside a lane 0 string", texts[i]));
-        expect_verdict(packet, verdict_of(actions[i]), "lane 0 string after a close");
+        if (!opens_around_lane0_string(packet))
+          fail($sformatf("model: \"%s\" has no open on either side of a lane 0 string", texts[i]));
+        expect_verdict(packet, verdict_of(actions[i]), "lane 0 trigger after an open");
         send(packet);
       end
-    wait_quiet(2000, "lane 0 string after a close");
-    $display("lane 0 string after a previous-byte close: %0d packets a lane sent", 2);
+    wait_quiet(2000, "lane 0 trigger after an open");
+    $display("lane 0 trigger after an open: %0d packets a lane sent", 2);
   endtask
 
-  // user[a-z]{6,8}1234. A string event is not taken while the checker is
-  // armed, so the second user in a run does not start a new one.
+  // ====================================================================
+  // Repetitions after every trigger
+  // ====================================================================
+
+  // Each text on every lane with 0 to 3 leading bytes, so that the bytes
+  // take every place in the beat.
+  task automatic send_placements(string texts [$], bit [31:0] verdicts [$], string what);
+    foreach (texts[i])
+      for (int lane = 0; lane < LANES; lane++)
+        for (int lead = 0; lead < 4; lead++) begin
+          byte unsigned bytes [$];
+          rxe_packet    packet;
+          repeat (lead) bytes.push_back(".");
+          append_text(bytes, texts[i]);
+          packet = make_packet(lane, bytes);
+          expect_verdict(packet, verdicts[i], $sformatf("%s after %0d bytes", texts[i], lead));
+          send(packet);
+        end
+    wait_quiet(4000, what);
+    $display("%s: %0d texts at 4 placements on every lane", what, texts.size());
+  endtask
+
+  // 9abc[a-z]{2,8}XYZ1 in the words of the specification. The run of the
+  // first 9abc opens and breaks before the second 9abc, whose own run
+  // gives the window before XYZ1.
+  task automatic trigger_after_broken_run();
+    clear_tables();
+    load_classes();
+    table_write(SELECT_SIGNATURE, 8'heb, 64'h001C_0000_3961_6263);
+    table_write(SELECT_SIGNATURE, 8'h22, 64'h003C_0000_5859_5A31);
+    table_write(SELECT_NODE, 1, 64'h0000_0000_0004_0002);
+    table_write(SELECT_NODE, 2, 64'h0000_003F_E000_0003);
+    table_write(SELECT_NODE, 3, 64'h0000_0001_4048_0000);
+    table_write(SELECT_CHECKER, 0, 64'h8000_0008_0200_0401);
+    table_write(SELECT_ACTION, 0, 64'h0000_0101_0000_4242);
+    flush_tables();
+    send_placements('{"9abcdefg9abcqqXYZ1", "9abcdefgXYZ1", "9abcdefg9abcqXYZ1",
+                      "9abcdefghijklXYZ1"},
+                    '{32'h4242, 32'h4242, 32'h0, 32'h0}, "trigger after a broken run");
+  endtask
+
+  // user[a-z]{6,8}1234, user[a-z]{1,5}abcd and user[a-z]{2,3}WXYZ12, whose
+  // trigger bytes are in the class, so that a later user falls inside the
+  // run of an earlier one.
   localparam int NODE_USER      = 140;
   localparam int NODE_USER_RUN  = 141;
   localparam int NODE_DIGITS    = 142;
+  localparam int NODE_LETTERS   = 143;
   localparam int ACTION_RETRIGGER = 12;
 
-  task automatic retrigger_cases();
-    string     texts [2] = '{"userxuseryz1234", "userqquservwxyzz1234"};
-    bit [31:0] verdicts [2];
-    rxe_packet packet;
+  function automatic void user_rule(string final_text, int final_node, int minimum,
+                                    int maximum);
+    clear_tables();
+    load_classes();
     load_string("user", NODE_USER);
-    load_string("1234", NODE_DIGITS);
+    load_string(final_text, final_node);
     load_node(NODE_USER, NODE_USER_RUN, 0, 1, 0, 0, 0);
-    load_node(NODE_USER_RUN, NODE_DIGITS, 0, 1, 0, 0, 0);
-    load_node(NODE_DIGITS, ACTION_RETRIGGER, 0, 0, 1, 4, 6);
-    load_checker(7, NODE_USER, NODE_USER_RUN, CLASS_LOWER, 6, 8);
+    load_node(NODE_USER_RUN, final_node, 0, 0, 0, 0, DISTANCE_ANY);
+    load_node(final_node, ACTION_RETRIGGER, 0, 0, 1, final_text.len(),
+              final_text.len() + maximum - minimum);
+    load_checker(7, NODE_USER, NODE_USER_RUN, CLASS_LOWER, minimum, maximum);
+    load_action(ACTION_RETRIGGER, 90, 120, 1'b1, 1'b0);
+  endfunction
+
+  task automatic triggers_inside_runs();
+    bit [31:0] hit = verdict_of(ACTION_RETRIGGER);
+
+    user_rule("1234", NODE_DIGITS, 6, 8);
+    flush_tables();
+    send_placements('{"userqquservwxyzz1234", "userxuseryz1234", "useruseruser1234",
+                      "useruservwxyz1234", "userxyzuserab1234", "userabcde1234"},
+                    '{hit, hit, hit, 32'h0, 32'h0, 32'h0}, "user[a-z]{6,8}1234");
+
+    user_rule("abcd", NODE_LETTERS, 1, 5);
+    flush_tables();
+    send_placements('{"userxuserabcd", "useruserabcd", "useruseruserabcd", "userabcd",
+                      "userxxxxxxabcd"},
+                    '{hit, hit, hit, 32'h0, 32'h0}, "user[a-z]{1,5}abcd");
+
+    // the byte before a six-byte string lies up to two beats back
+    user_rule("WXYZ12", NODE_DIGITS, 2, 3);
+    flush_tables();
+    send_placements('{"userabWXYZ12", "userabcWXYZ12", "useraWXYZ12", "userabcdWXYZ12",
+                      "useruserabWXYZ12"},
+                    '{hit, hit, 32'h0, 32'h0, hit}, "user[a-z]{2,3}WXYZ12");
+  endtask
+
+  // start then end! anywhere later, beside ABC#[a-z]{2,} whose checker
+  // node is final with action 7 in its next field, in the words of the
+  // specification. The open must leave node 7 as start set it.
+  task automatic final_checker_beside_rule();
+    clear_tables();
+    load_classes();
+    table_write(SELECT_SIGNATURE, 8'hb6, 64'h014D_0073_7461_7274);
+    table_write(SELECT_SIGNATURE, 8'h7b, 64'h007C_0000_656E_6421);
+    table_write(SELECT_SIGNATURE, 8'ha6, 64'h01EC_0000_4142_4323);
+    table_write(SELECT_NODE, 20, 64'h0000_0000_0004_0007);
+    table_write(SELECT_NODE, 7, 64'h0000_003F_E048_0009);
+    table_write(SELECT_NODE, 30, 64'h0000_0000_0004_001F);
+    table_write(SELECT_NODE, 31, 64'h0000_003F_E008_0007);
+    table_write(SELECT_CHECKER, 0, 64'h8000_00FF_0200_3E1E);
+    table_write(SELECT_ACTION, 9, 64'h0000_0905_0000_0099);
+    table_write(SELECT_ACTION, 7, 64'h0000_0701_0000_0077);
+    flush_tables();
+    send_placements('{"start..ABC#xyz....end!", "start..ABC#x..end!", "ABC#xy..end!",
+                      "ABC#xy..start..end!"},
+                    '{32'h99, 32'h99, 32'h77, 32'h99}, "repetition rule beside another rule");
+  endtask
+
+  function automatic string letters(int count);
+    string text = "";
+    for (int i = 0; i < count; i++) text = {text, string'(8'h62 + 8'(i % 25))};
+    return text;
+  endfunction
+
+  // qaze[a-z]{250,255}Z1Z1, whose counts reach the far end of the trigger
+  // record, with a second qaze inside the run of the first
+  task automatic deep_runs();
+    bit [31:0] hit = verdict_of(ACTION_RETRIGGER);
+    clear_tables();
+    load_classes();
+    load_string("qaze", NODE_USER);
+    load_string("Z1Z1", NODE_DIGITS);
+    load_node(NODE_USER, NODE_USER_RUN, 0, 1, 0, 0, 0);
+    load_node(NODE_USER_RUN, NODE_DIGITS, 0, 0, 0, 0, DISTANCE_ANY);
+    load_node(NODE_DIGITS, ACTION_RETRIGGER, 0, 0, 1, 4, 9);
+    load_checker(3, NODE_USER, NODE_USER_RUN, CLASS_LOWER, 250, 255);
     load_action(ACTION_RETRIGGER, 90, 120, 1'b1, 1'b0);
     flush_tables();
-    verdicts = '{verdict_of(ACTION_RETRIGGER), 32'h0};
-    foreach (texts[i])
-      for (int lane = 0; lane < LANES; lane++) begin
-        byte unsigned bytes [$];
-        repeat (lane) bytes.push_back(".");
-        append_text(bytes, texts[i]);
-        packet = make_packet(lane, bytes);
-        expect_verdict(packet, verdicts[i], texts[i]);
-        send(packet);
-      end
-    wait_quiet(2000, "second trigger in a run");
-    $display("second trigger in a run: %s expects %h, %s expects %h", texts[0], verdicts[0],
-             texts[1], verdicts[1]);
+    send_placements('{{"qaze", letters(249), "Z1Z1"}, {"qaze", letters(250), "Z1Z1"},
+                      {"qaze", letters(255), "Z1Z1"}, {"qaze", letters(256), "Z1Z1"},
+                      {"qaze", letters(10), "qaze", letters(252), "Z1Z1"},
+                      {"qaze", letters(2), "qaze", letters(245), "Z1Z1"}},
+                    '{32'h0, hit, hit, 32'h0, hit, hit}, "qaze[a-z]{250,255}Z1Z1");
+  endtask
+
+  task automatic repetition_cases();
+    trigger_after_broken_run();
+    triggers_inside_runs();
+    deep_runs();
+    final_checker_beside_rule();
   endtask
 
   // ====================================================================
@@ -1681,16 +1793,16 @@ module rxe_cluster_tb;
   endtask
 
   // ====================================================================
-  // Repetition and limit rules
+  // Repetition rules
   // ====================================================================
 
   // (min, max) pairs, three apart per round, so that every checker meets a
-  // maximum of 1, of 2 and of 3, each reachable in its arming beat, and a
-  // run that crosses beats
+  // maximum of 1, of 2 and of 3, each reachable in the trigger's beat, and
+  // a run that crosses beats
   int sweep_minimum [12] = '{1, 1, 1, 1, 3, 2, 2, 1, 2, 4, 7, 5};
   int sweep_maximum [12] = '{1, 1, 1, 3, 3, 3, 2, 2, 6, 6, 9, 5};
   string sweep_trigger [8] = '{"QQQQ", "RRRR", "SSSS", "TTTT", "UUUU", "VVVV", "GGGG", "HHHH"};
-  string sweep_close [8] = '{"ENDA", "ENDB", "ENDC", "ENDD", "ENDE", "ENDF", "ENDG", "ENDH"};
+  string sweep_follow [8] = '{"ENDA", "ENDB", "ENDC", "ENDD", "ENDE", "ENDF", "ENDG", "ENDH"};
 
   localparam int ACTION_SWEEP = 40;
   localparam int ACTION_INNER = 60;
@@ -1721,7 +1833,7 @@ module rxe_cluster_tb;
     load_action(ACTION_INNER, 1, ACTION_INNER, 1, 0);
     for (int c = 0; c < CHECKERS; c++) begin
       load_string(sweep_trigger[c], sweep_node(c, 2));
-      load_string(sweep_close[c], sweep_node(c, 0));
+      load_string(sweep_follow[c], sweep_node(c, 0));
       load_node(sweep_node(c, 2), sweep_node(c, 1), 0, 1, 0, 0, 0);
       load_node(sweep_node(c, 0), ACTION_SWEEP + c, 0, 0, 1, 4, DISTANCE_ANY);
       load_action(ACTION_SWEEP + c, 10 + c, ACTION_SWEEP + c, 1, 0);
@@ -1733,8 +1845,7 @@ module rxe_cluster_tb;
     for (int c = 0; c < CHECKERS; c++) begin
       int pair = (c + 3 * round) % 12;
       bit open_first = (c + round) % 2;
-      load_node(sweep_node(c, 1), sweep_node(c, 0), 0, open_first, 0, sweep_minimum[pair],
-                sweep_minimum[pair]);
+      load_node(sweep_node(c, 1), sweep_node(c, 0), 0, open_first, 0, 0, DISTANCE_ANY);
       load_checker(c, sweep_node(c, 2), sweep_node(c, 1), c + 8 * round, sweep_minimum[pair],
                    sweep_maximum[pair]);
     end
@@ -1744,14 +1855,22 @@ module rxe_cluster_tb;
     for (int lane = 0; lane < LANES; lane++) send(make_packet(lane, bytes));
   endfunction
 
-  // Trigger after 0 to 3 fillers, a run of r class bytes, then the close
+  // Trigger after 0 to 3 fillers, a run of r class bytes, then the follow
   // string at once, after a gap byte, after a string whose last byte ends
-  // the run, or the packet end. Then one or two extra trigger letters, whose
-  // string hits in the arming beat must not arm again.
-  function automatic void sweep_packet(int c, int filler, int extra, int run, int ending);
+  // the run, or the packet end. Extra trigger letters record one or two
+  // more triggers, and an earlier run of some class bytes ends at a second
+  // trigger. A follow string at once must match exactly when r is within
+  // min and max of the last trigger, which the model must agree with.
+  function automatic void sweep_packet(int c, int filler, int extra, int run, int ending,
+                                       int earlier_run = -1, int minimum = 0, int maximum = 0);
     byte unsigned bytes [$];
+    bit [31:0]    follows;
     repeat (filler) bytes.push_back(".");
     append_text(bytes, sweep_trigger[c]);
+    if (earlier_run >= 0) begin
+      repeat (earlier_run) bytes.push_back(8'h61 + random_range(0, 15));
+      append_text(bytes, sweep_trigger[c]);
+    end
     repeat (extra) bytes.push_back(sweep_trigger[c][0]);
     for (int k = 0; k < run; k++) begin
       if (ending == 1 && run >= 6 && k == 1) begin
@@ -1763,8 +1882,13 @@ module rxe_cluster_tb;
     end
     if (ending == 1) bytes.push_back(".");
     if (ending == 3) append_text(bytes, "wxy.");
-    if (ending != 2) append_text(bytes, sweep_close[c]);
-    send_all_lanes(bytes);
+    if (ending != 2) append_text(bytes, sweep_follow[c]);
+    follows = (run >= minimum && run <= maximum) ? verdict_of(ACTION_SWEEP + c) : 32'h0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rxe_packet packet = make_packet(lane, bytes);
+      if (ending == 0) expect_verdict(packet, follows, "sweep follow string after a run");
+      send(packet);
+    end
   endfunction
 
   function automatic void sweep_packets(int c, int round);
@@ -1785,10 +1909,16 @@ module rxe_cluster_tb;
         for (int ending = 0; ending < 4; ending++) begin
           if (ending == 2 && (filler + i) % 4 != 0) continue;
           if (ending == 3 && (filler + i) % 2 != 0) continue;
-          sweep_packet(c, filler, 0, runs[i], ending);
+          sweep_packet(c, filler, 0, runs[i], ending, -1, minimum, maximum);
         end
       for (int extra = 1; extra < 3; extra++)
-        sweep_packet(c, filler, extra, (extra == 1) ? minimum : maximum + 1, 0);
+        sweep_packet(c, filler, extra, (extra == 1) ? minimum : maximum + 1, 0, -1, minimum,
+                     maximum);
+
+      // a second trigger after a run that opened or passed max
+      sweep_packet(c, filler, 0, maximum, 0, minimum, minimum, maximum);
+      sweep_packet(c, filler, 0, minimum, 0, maximum + 1, minimum, maximum);
+      sweep_packet(c, filler, 0, minimum - 1, 0, minimum, minimum, maximum);
 
       // trigger as the last bytes of a packet, class bytes opening the next
       begin
@@ -1798,7 +1928,7 @@ module rxe_cluster_tb;
         send_all_lanes(bytes);
         bytes.delete();
         repeat (filler + 3) bytes.push_back(8'h61 + random_range(0, 15));
-        append_text(bytes, sweep_close[c]);
+        append_text(bytes, sweep_follow[c]);
         send_all_lanes(bytes);
       end
     end
@@ -1814,12 +1944,12 @@ module rxe_cluster_tb;
     end
   endtask
 
-  // A setting write returns its checker to idle. The open nodes are first
-  // and final here, so a checker left armed by the write would match in the
-  // class run of packets that carry no trigger.
+  // A setting write drops the triggers of its checker. The open nodes are
+  // first and final here, so a checker that kept or made a trigger at the
+  // write would match in the class run of packets that carry no trigger.
   task automatic setting_writes_in_runs();
     for (int c = 0; c < CHECKERS; c++) begin
-      load_node(sweep_node(c, 1), ACTION_SWEEP + c, 0, 1, 1, 0, 0);
+      load_node(sweep_node(c, 1), ACTION_SWEEP + c, 0, 1, 1, 0, DISTANCE_ANY);
       load_checker(c, sweep_node(c, 2), sweep_node(c, 1), c, 2, 255);
     end
     flush_tables();
@@ -1837,13 +1967,14 @@ module rxe_cluster_tb;
     wait_quiet(20000, "setting writes in class runs");
   endtask
 
-  // A close acts only for its own checker when that checker's open passed.
-  // ROOT activates TAIL and arms checker c (node 151) and checker d (node
-  // 155), whose open and close fall inside the run of c.
+  // TAIL takes the window bit of the checker whose open activated it last,
+  // and the distance rule after a string activation. ROOT activates TAIL
+  // and triggers checker c (node 151, which activates TAIL) and checker d
+  // (node 155, final), whose opens fall inside the runs of c.
   localparam int ACTION_TAIL = 61;
   localparam int ACTION_SIDE = 62;
 
-  task automatic opened_cases();
+  task automatic open_record_cases();
     clear_tables();
     all_class_letters();
     load_string("ROOT", 150);
@@ -1851,7 +1982,7 @@ module rxe_cluster_tb;
     load_string("wxyz", NODE_INNER);
     load_node(150, 152, 0, 1, 0, 0, 0);
     load_node(152, ACTION_TAIL, 0, 0, 1, 4, DISTANCE_ANY);
-    load_node(155, ACTION_SIDE, 0, 1, 1, 0, 0);
+    load_node(155, ACTION_SIDE, 0, 1, 1, 0, DISTANCE_ANY);
     load_node(NODE_INNER, ACTION_INNER, 0, 1, 1, 0, 0);
     load_action(ACTION_TAIL, 20, ACTION_TAIL, 1, 0);
     load_action(ACTION_SIDE, 2, ACTION_SIDE, 1, 0);
@@ -1863,17 +1994,20 @@ module rxe_cluster_tb;
       for (int first = 0; first < 2; first++) begin
         string texts [$];
         bit    tail [$];
-        bit    unopened;
-        load_node(151, 152, 0, first, 0, 0, 0);
+        bit    from_root;
+        load_node(151, 152, 0, first, 0, 0, DISTANCE_ANY);
         load_checker(c, 150, 151, 32 + 2 * c + first, 2, 6);
         load_checker(d, 150, 155, 48 + 2 * c + first, 3, 3);
         flush_tables();
         texts = '{"ROOTabc.TAIL", "ROOTabcTAIL", "ROOTabcdefTAIL", "ROOTabcdefgTAIL",
                   "ROOTabwxyzTAIL", "ROOTabwxyz.TAIL", "ROOTa.TAIL", ".ROOTab.TAIL",
-                  "..ROOTabcd.TAIL", "...ROOTabcdeTAIL"};
-        // expected TAIL match: with no open passed, no close sets the limit
-        unopened = (first == 0);
-        tail  = '{unopened, 1'b1, 1'b1, unopened, 1'b1, unopened, 1'b1, unopened, unopened, 1'b1};
+                  "..ROOTabcd.TAIL", "...ROOTabcdeTAIL", "ROOTab.ROOT.TAIL",
+                  "ROOTabcdTAIL"};
+        // With node 151 not first no open passes, and TAIL keeps the
+        // distance rule of the ROOT that activated it.
+        from_root = (first == 0);
+        tail = '{from_root, 1'b1, 1'b1, from_root, 1'b1, from_root, 1'b1, from_root, from_root,
+                 1'b1, 1'b1, 1'b1};
         foreach (texts[i])
           for (int lane = 0; lane < LANES; lane++) begin
             rxe_packet packet = text_packet(lane, texts[i]);
@@ -1882,15 +2016,15 @@ module rxe_cluster_tb;
                              packet.verdict, texts[i], c, first));
             send(packet);
           end
-        wait_quiet(4000, $sformatf("opened bits, checker %0d", c));
+        wait_quiet(4000, $sformatf("open records, checker %0d", c));
       end
       table_write(SELECT_CHECKER, c, '0);
       table_write(SELECT_CHECKER, d, '0);
     end
     flush_tables();
 
-    // Offsets wrap at 65,536: ROOT ends at 4,000 and TAIL at 66,000, which
-    // is offset 464, 62,000 bytes on with no upper bound.
+    // ROOT ends at 4,000 and TAIL at 66,000, which is offset 464 modulo
+    // 65,536, 62,000 bytes on with no upper bound.
     begin
       byte unsigned bytes [$];
       repeat (3997) bytes.push_back(".");
@@ -1939,7 +2073,7 @@ module rxe_cluster_tb;
     load_node(NODE_KIWI, ACTION_KIWI, 0, 1, 1, 0, 0);
     load_node(NODE_PEAR, ACTION_PEAR, 0, 1, 1, 0, 0);
     load_node(NODE_TRIGGER, NODE_RUN, 0, 1, 0, 0, 0);
-    load_node(NODE_RUN, ACTION_RUN, 0, 1, 1, 0, 0);
+    load_node(NODE_RUN, ACTION_RUN, 0, 1, 1, 0, DISTANCE_ANY);
     load_checker(0, NODE_TRIGGER, NODE_RUN, CLASS_WRITTEN, 2, 4);
     for (int a = ACTION_KIWI; a <= ACTION_RUN; a++) load_action(a, a - 60, a, 1'b1, 1'b0);
   endfunction
@@ -2092,7 +2226,7 @@ module rxe_cluster_tb;
     load_node(120, 30, 0, 1, 1, 0, 0);
     load_action(30, 90, 40, 1, 1);
     load_checker(7, 95, 96, CLASS_DIGIT, 3, 6);
-    load_node(96, 97, 0, 0, 0, 3, 3);
+    load_node(96, 97, 0, 0, 0, 0, DISTANCE_ANY);
     load_node(97, ACTION_SEQ, 0, 0, 1, 4, 7);
     load_action(ACTION_EVIL, 95, 13, 1, 0);
     flush_tables();
@@ -2120,7 +2254,7 @@ module rxe_cluster_tb;
     for (int lane = 0; lane < LANES; lane++) gap_percent[lane] = 0;
     checker_sweep(4);
     setting_writes_in_runs();
-    opened_cases();
+    open_record_cases();
     writes_inside_traffic();
     address_line_cases();
     final_checks("tables");
@@ -2651,14 +2785,14 @@ module rxe_cluster_tb;
           load_node(head, onode, 0, 1, 0, 0, 0, history, low, high);
           load_checker(checker_index, entry, onode, random_range(0, 5), minimum, maximum);
           if (kind == 3) begin
-            load_node(onode, 200 + checker_index, 0, onode_first, 1, minimum, minimum);
+            load_node(onode, 200 + checker_index, 0, onode_first, 1, 0, DISTANCE_ANY);
             load_action(200 + checker_index, random_range(0, 15), random_range(0, 127),
                         random_range(0, 3) != 0, random_range(0, 2) == 0);
           end else begin
             int    pick = fresh_string();
             int    to = spread_node(node_count++);
             int    slack = random_range(0, 3);
-            load_node(onode, to, 0, onode_first, 0, minimum, minimum);
+            load_node(onode, to, 0, onode_first, 0, 0, DISTANCE_ANY);
             if (pick >= 0) begin
               int length = stimulus.random_strings[pick].len();
               stimulus.random_string_node[pick] = to;
@@ -2795,6 +2929,126 @@ module rxe_cluster_tb;
   endtask
 
   // ====================================================================
+  // Test: long packets
+  // ====================================================================
+
+  localparam int NODE_HISTORY   = 12;
+  localparam int NODE_TTT       = 44;
+  localparam int NODE_TTT_RUN   = 45;
+  localparam int NODE_S2S       = 46;
+  localparam int NODE_D1        = 48;
+  localparam int NODE_D2        = 49;
+  localparam int NODE_D1_RUN    = 50;
+  localparam int ACTION_S2S     = 3;
+  localparam int ACTION_D2      = 4;
+  localparam int ACTION_D1_RUN  = 5;
+
+  // H3CC with a history check 10 bytes back, TTT#[a-z]{1,255}S2S! and
+  // D1D1.{0,10}D2D2. H3CC is the specification's own pair of words.
+  function automatic void long_rules();
+    clear_tables();
+    load_classes();
+    table_write(SELECT_SIGNATURE, 8'h4b, 64'h00CC_0000_4833_4343);
+    table_write(SELECT_NODE, NODE_HISTORY, 64'h6B6B_0280_000C_0002);
+    table_write(SELECT_ACTION, 2, 64'h0000_0202_0000_9002);
+    load_string("TTT#", NODE_TTT);
+    load_string("S2S!", NODE_S2S);
+    load_node(NODE_TTT, NODE_TTT_RUN, 0, 1, 0, 0, 0);
+    load_node(NODE_TTT_RUN, NODE_S2S, 0, 0, 0, 0, DISTANCE_ANY);
+    load_node(NODE_S2S, ACTION_S2S, 0, 0, 1, 4, 258);
+    load_checker(1, NODE_TTT, NODE_TTT_RUN, CLASS_LOWER, 1, 255);
+    load_action(ACTION_S2S, 3, 3, 1'b1, 1'b1);
+    load_string("D1D1", NODE_D1);
+    load_string("D2D2", NODE_D2);
+    load_node(NODE_D1, NODE_D2, 0, 1, 0, 0, 0);
+    load_node(NODE_D2, ACTION_D2, 0, 0, 1, 4, 14);
+    load_action(ACTION_D2, 4, 4, 1'b1, 1'b1);
+
+    // D1D1[a-z]{9,12} on checker 2, whose count reads the trigger record
+    load_node(NODE_D1_RUN, ACTION_D1_RUN, 0, 1, 1, 0, DISTANCE_ANY);
+    load_checker(2, NODE_D1, NODE_D1_RUN, CLASS_LOWER, 9, 12);
+    load_action(ACTION_D1_RUN, 5, 5, 1'b1, 1'b0);
+  endfunction
+
+  function automatic void place(ref byte unsigned bytes [$], input int offset, input string text);
+    for (int i = 0; i < text.len(); i++) bytes[offset + i] = text[i];
+  endfunction
+
+  // A packet of dots with texts at given offsets
+  task automatic send_long(int lane, int length, string texts [$], int offsets [$],
+                           bit [31:0] verdict, string what);
+    byte unsigned bytes [$];
+    rxe_packet    packet;
+    repeat (length) bytes.push_back(".");
+    foreach (texts[i]) place(bytes, offsets[i], texts[i]);
+    packet = make_packet(lane, bytes);
+    expect_verdict(packet, verdict, what);
+    send(packet);
+  endtask
+
+  function automatic string run_of(int count);
+    string text = "";
+    repeat (count) text = {text, "q"};
+    return text;
+  endfunction
+
+  // Two packets a lane, full beats on consecutive edges, none refused.
+  task automatic long_packet_cases();
+    long_rules();
+    flush_tables();
+    clear_statistics();
+
+    send_long(0, 65600, '{"k", "H3CC"}, '{65527, 65534}, 32'h9002, "history at 65,537");
+    send_long(1, 65600, '{"TTT#", run_of(14), "S2S!"}, '{65517, 65521, 65540}, 32'h0,
+              "S2S! five bytes after a run near 65,536");
+    send_long(2, 65600, '{"TTT#", run_of(14), "S2S!"}, '{65513, 65517, 65536}, 32'h0,
+              "S2S! at 65,536 five bytes after a run");
+    send_long(3, 65700, '{"D1D1", "D2D2"}, '{100, 65640}, 32'h0, "D2D2 65,540 bytes after D1D1");
+
+    send_long(0, 65700, '{"D1D1", "D2D2"}, '{65530, 65537}, verdict_of(ACTION_D2),
+              "D2D2 7 bytes after D1D1 across 65,536");
+    send_long(1, 65600, '{"D1D1", "k", "H3CC"}, '{40000, 65527, 65534}, 32'h9002,
+              "history at 65,537 after an event at 40,003");
+    send_long(2, 65600, '{"TTT#", run_of(19), "S2S!"}, '{65517, 65521, 65540},
+              verdict_of(ACTION_S2S), "S2S! after a run across 65,536");
+    send_long(3, 65700, '{"D1D1", "TTT#", "TTT#", "j", "H3CC", "D2D2"},
+              '{100, 30000, 60000, 65527, 65534, 65640}, 32'h0,
+              "history out of range, D2D2 65,540 bytes after D1D1 with events between");
+
+    // Epoch ages: an anchor of the epoch before stays young across one
+    // crossing, from an even and from an odd epoch, and ages out over
+    // several single crossings.
+    send_long(0, 16500, '{"D1D1", "D2D2"}, '{16377, 16387}, verdict_of(ACTION_D2),
+              "D2D2 10 bytes after D1D1 across 16,384");
+    send_long(1, 32900, '{"D1D1", "D2D2"}, '{32757, 32767}, verdict_of(ACTION_D2),
+              "D2D2 10 bytes after D1D1 across 32,768");
+    send_long(2, 65700, '{"D1D1", "TTT#", "TTT#", "TTT#", "TTT#", "TTT#", "TTT#", "D2D2"},
+              '{100, 10000, 20000, 30000, 40000, 50000, 60000, 65640}, 32'h0,
+              "D2D2 65,540 bytes after D1D1 with an event every 10,000 bytes");
+
+    // Trigger record at every lane placement: 9 letters match, 8 do not
+    for (int lead = 0; lead < 4; lead++) begin
+      send_long(lead, lead + 16, '{"D1D1", "abcdefghi"}, '{lead, lead + 4}, verdict_of(ACTION_D1_RUN),
+                $sformatf("D1D1 and 9 letters after %0d bytes", lead));
+      send_long(lead, lead + 16, '{"D1D1", "abcdefgh"}, '{lead, lead + 4}, 32'h0,
+                $sformatf("D1D1 and 8 letters after %0d bytes", lead));
+      send_long(lead, lead + 300, '{"D1D1", "abcdefghijkl"}, '{lead + 200, lead + 204}, verdict_of(ACTION_D1_RUN),
+                $sformatf("D1D1 and 12 letters at %0d", lead + 200));
+    end
+
+    wait_quiet(100000, "long packets");
+    for (int lane = 0; lane < LANES; lane++)
+      if (refused_total[lane] != 0)
+        fail($sformatf("long packets: lane %0d refused %0d beats", lane, refused_total[lane]));
+    $display("long packets: 8 packets of 65,600 or 65,700 bytes, two a lane");
+  endtask
+
+  task automatic test_long();
+    long_packet_cases();
+    final_checks("long", 1'b1);
+  endtask
+
+  // ====================================================================
   // Test selection
   // ====================================================================
 
@@ -2803,7 +3057,7 @@ module rxe_cluster_tb;
     case (name)
       "workload":   return 100;
       "latency":    return 60;
-      "directed":   return 130;
+      "directed":   return 330;
       "reset_core": return 80;
       "reset_reg":  return 60;
       "tables":     return 300;
@@ -2812,6 +3066,7 @@ module rxe_cluster_tb;
       "alerts":     return 100;
       "scan":       return 60;
       "random":     return 280;
+      "long":       return 150;
       default:      return 300;
     endcase
   endfunction
@@ -2829,6 +3084,7 @@ module rxe_cluster_tb;
       "alerts":     test_alerts();
       "scan":       test_scan();
       "random":     test_random();
+      "long":       test_long();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask

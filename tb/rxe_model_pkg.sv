@@ -20,7 +20,6 @@ package rxe_model_pkg;
   localparam int COUNTERS      = 128;
   localparam int LOG_ENTRIES   = 256;
   localparam int HISTORY_REACH = 768;
-  localparam int LIMIT_OPEN    = 65535;
   localparam int DISTANCE_ANY  = 511;
   localparam int BURST_ALLOWANCE = 32;
 
@@ -36,18 +35,18 @@ package rxe_model_pkg;
 
   typedef enum int {
     EVENT_STRING = 0,
-    EVENT_OPEN   = 1,
-    EVENT_CLOSE  = 2
+    EVENT_OPEN   = 1
   } event_kind_e;
 
   typedef struct {
-    event_kind_e kind;
-    int          node;
-    int          offset;
-    int          length;
-    int          checker_index;
-    int          beat;
-    int          rank;
+    event_kind_e         kind;
+    int                  node;
+    int                  offset;
+    int                  length;
+    bit [CHECKERS-1:0]   window;
+    int                  checker_index;
+    int                  beat;
+    int                  rank;
   } event_t;
 
   typedef struct {
@@ -244,15 +243,15 @@ package rxe_model_pkg;
   class rxe_engine_model;
     rxe_tables tables;
 
-    // per-packet correlation state, valid when the epoch matches
+    // Per-packet correlation state, valid when the epoch matches. opener
+    // holds the checker whose open last activated the node, or -1.
     int active_epoch [NODES];
     int anchor       [NODES];
-    int limit        [NODES];
-    bit opened       [CHECKERS];
+    int opener       [NODES];
     int epoch;
 
     // Detection tables of the beats before switch_beat, when set. Checkers
-    // in switch_idle return to idle at that beat, as after a setting write.
+    // in switch_idle drop their triggers at that beat, as after a setting write.
     rxe_tables earlier = null;
     int        switch_beat = 0;
     bit [CHECKERS-1:0] switch_idle = '0;
@@ -261,7 +260,7 @@ package rxe_model_pkg;
       this.tables = tables;
       epoch = 0;
       foreach (active_epoch[i]) active_epoch[i] = -1;
-      foreach (limit[i]) limit[i] = LIMIT_OPEN;
+      foreach (opener[i]) opener[i] = -1;
     endfunction
 
     function rxe_tables detection_tables(int beat);
@@ -276,29 +275,35 @@ package rxe_model_pkg;
     // String detector and repetition checkers
     // ------------------------------------------------------------------
 
+    // Offsets are true packet offsets. For checker k and byte x, latest
+    // holds the last trigger at or before x and window whether x is a
+    // window byte, both at index k * n + x.
     function void detect(rxe_packet packet);
-      int n = packet.data.size();
-      bit armed [CHECKERS];
-      int count [CHECKERS];
-      bit reported_open [CHECKERS];
-      int idle_beat [CHECKERS];
+      int     n = packet.data.size();
+      int     latest [];
+      bit     window [];
+      int     broken [CHECKERS];
+      int     floor [CHECKERS];
+      int     open_beat [CHECKERS];
       event_t found [$];
 
-      foreach (armed[k]) begin
-        armed[k]         = 1'b0;
-        count[k]         = 0;
-        reported_open[k] = 1'b0;
-        idle_beat[k]     = -1;
+      latest = new[CHECKERS * n];
+      window = new[CHECKERS * n];
+      foreach (broken[k]) begin
+        broken[k]    = -1;
+        floor[k]     = 0;
+        open_beat[k] = -1;
       end
 
       for (int x = 0; x < n; x++) begin
         int        beat = x / 4;
         bit        hit = 1'b0;
         int        hit_node = 0;
+        event_t    hit_event;
         rxe_tables view = detection_tables(beat);
 
         if (earlier != null && x == 4 * switch_beat)
-          foreach (armed[k]) if (switch_idle[k]) armed[k] = 1'b0;
+          foreach (floor[k]) if (switch_idle[k]) floor[k] = x;
 
         // string hit ending at x
         if (x >= 3) begin
@@ -314,22 +319,29 @@ package rxe_model_pkg;
             for (int i = 0; i < length; i++)
               if (entry[8*i +: 8] != packet.data[x-i]) same = 1'b0;
             if (same) begin
-              event_t e;
               hit      = 1'b1;
               hit_node = int'(entry[60:52]);
-              e.kind    = EVENT_STRING;
-              e.node    = hit_node;
-              e.offset  = x;
-              e.length  = length;
-              e.checker_index = -1;
-              e.beat    = beat;
-              e.rank    = 0;
-              found.push_back(e);
+              hit_event.kind   = EVENT_STRING;
+              hit_event.node   = hit_node;
+              hit_event.offset = x;
+              hit_event.length = length;
+              hit_event.window = '0;
+              hit_event.checker_index = -1;
+              hit_event.beat   = beat;
+              hit_event.rank   = 0;
             end
           end
         end
 
-        // checkers in order, run update first and arming after
+        // window bits: the byte before the string's first byte
+        if (hit)
+          for (int k = 0; k < CHECKERS; k++) begin
+            int previous = x - hit_event.length;
+            if (previous >= 0 && previous >= floor[k]) hit_event.window[k] = window[k * n + previous];
+          end
+        if (hit) found.push_back(hit_event);
+
+        // triggers, runs, window bytes and opens of each checker
         for (int k = 0; k < CHECKERS; k++) begin
           bit [63:0] setting = view.setting[k];
           int        trigger = int'(setting[8:0]);
@@ -337,42 +349,34 @@ package rxe_model_pkg;
           int        cls     = int'(setting[23:18]);
           int        minimum = int'(setting[31:24]);
           int        maximum = int'(setting[39:32]);
+          int        start   = x - minimum;
+          int        t;
+          bit        member;
+
+          latest[k * n + x] = (x > 0) ? latest[k * n + x - 1] : -1;
+          window[k * n + x] = 1'b0;
           if (!setting[63]) continue;
 
-          if (armed[k]) begin
-            if (in_class(packet.data[x], cls, beat)) begin
-              count[k]++;
-              if (count[k] == minimum) begin
-                found.push_back(make_checker_event(EVENT_OPEN, onode, x, k, beat));
-                reported_open[k] = 1'b1;
-              end
-              if (count[k] == maximum) begin
-                if (reported_open[k])
-                  found.push_back(make_checker_event(EVENT_CLOSE, onode, x, k, beat));
-                armed[k]     = 1'b0;
-                idle_beat[k] = beat;
-              end
-            end else begin
-              if (reported_open[k])
-                found.push_back(make_checker_event(EVENT_CLOSE, onode, x - 1, k, beat));
-              armed[k]     = 1'b0;
-              idle_beat[k] = beat;
-            end
-            if (armed[k] && x == n - 1) begin
-              if (reported_open[k])
-                found.push_back(make_checker_event(EVENT_CLOSE, onode, x, k, beat));
-              armed[k]     = 1'b0;
-              idle_beat[k] = beat;
-            end
-          end else if (hit && hit_node == trigger && idle_beat[k] != beat) begin
-            armed[k]         = 1'b1;
-            count[k]         = 0;
-            reported_open[k] = 1'b0;
+          if (hit && hit_node == trigger) latest[k * n + x] = x;
+          member = in_class(packet.data[x], cls, beat);
+          if (!member) begin
+            broken[k] = x;
+            continue;
+          end
+          if (start < 0) continue;
+
+          // the last trigger that is min or more back decides the window
+          t = latest[k * n + start];
+          if (t >= floor[k] && t >= broken[k] && x - t <= maximum)
+            window[k * n + x] = 1'b1;
+          if (t == start && t >= floor[k] && t >= broken[k] && open_beat[k] != beat) begin
+            found.push_back(make_open_event(onode, x, k, beat));
+            open_beat[k] = beat;
           end
         end
       end
 
-      // order by end offset, then string, then checker events in checker order
+      // order by end offset, then string, then opens in checker order
       for (int i = 1; i < found.size(); i++) begin
         event_t e = found[i];
         int     j = i - 1;
@@ -385,16 +389,16 @@ package rxe_model_pkg;
       packet.events = found;
     endfunction
 
-    static function event_t make_checker_event(event_kind_e kind, int onode, int offset,
-                                               int checker_index, int beat);
+    static function event_t make_open_event(int onode, int offset, int checker_index, int beat);
       event_t e;
-      e.kind    = kind;
-      e.node    = onode;
-      e.offset  = offset;
-      e.length  = 0;
+      e.kind   = EVENT_OPEN;
+      e.node   = onode;
+      e.offset = offset;
+      e.length = 0;
+      e.window = '0;
       e.checker_index = checker_index;
-      e.beat    = beat;
-      e.rank    = 1 + 2 * checker_index + ((kind == EVENT_CLOSE) ? 1 : 0);
+      e.beat   = beat;
+      e.rank   = 1 + checker_index;
       return e;
     endfunction
 
@@ -416,13 +420,14 @@ package rxe_model_pkg;
       int        high    = int'(record[63:56]);
 
       if (!first) begin
-        int distance;
         if (active_epoch[node_index] != epoch) return 1'b0;
-        distance = (e.offset - anchor[node_index]) & 16'hffff;
-        if (distance < dmin) return 1'b0;
-        if (dmax != DISTANCE_ANY && distance > dmax) return 1'b0;
-        if (e.kind == EVENT_STRING && limit[node_index] != LIMIT_OPEN &&
-            e.offset - e.length + 1 > limit[node_index]) return 1'b0;
+        if (e.kind == EVENT_STRING && opener[node_index] >= 0) begin
+          if (!e.window[opener[node_index]]) return 1'b0;
+        end else begin
+          int distance = e.offset - anchor[node_index];
+          if (distance < dmin) return 1'b0;
+          if (dmax != DISTANCE_ANY && distance > dmax) return 1'b0;
+        end
       end
       if (history != 0) begin
         int position = e.offset - history;
@@ -442,14 +447,7 @@ package rxe_model_pkg;
       v.sibling = sibling;
       v.passed  = 1'b0;
 
-      if (e.kind == EVENT_CLOSE) begin
-        if (opened[e.checker_index]) begin
-          int target = int'(tables.node[node_index][8:0]);
-          limit[target]      = e.offset + 1;
-          opened[e.checker_index]  = 1'b0;
-          v.passed           = 1'b1;
-        end
-      end else if (judge(packet, e, node_index)) begin
+      if (judge(packet, e, node_index)) begin
         v.passed = 1'b1;
         if (record[19]) begin
           match_t m;
@@ -461,16 +459,14 @@ package rxe_model_pkg;
           int target = int'(record[8:0]);
           active_epoch[target] = epoch;
           anchor[target]       = e.offset;
-          limit[target]        = LIMIT_OPEN;
+          opener[target]       = (e.kind == EVENT_OPEN) ? e.checker_index : -1;
         end
-        if (e.kind == EVENT_OPEN) opened[e.checker_index] = 1'b1;
       end
       packet.visits.push_back(v);
     endfunction
 
     function void correlate(rxe_packet packet);
       epoch++;
-      foreach (opened[k]) opened[k] = 1'b0;
       packet.visits.delete();
       packet.found_matches.delete();
       foreach (packet.events[i]) begin
@@ -818,9 +814,11 @@ package rxe_model_pkg;
       end
     endfunction
 
+    // Checker tokens carry a second trigger now and then, inside or after
+    // the run of the first.
     function void append_token(ref byte unsigned bytes [$], input bit numeric);
       if (numeric) begin
-        case (random_range(0, 4))
+        case (random_range(0, 7))
           0, 4: begin
             append_text(bytes, "seq=");
             append_digits(bytes, random_range(1, 7));
@@ -830,10 +828,23 @@ package rxe_model_pkg;
             append_text(bytes, "num=");
             append_digits(bytes, random_range(1, 5));
           end
+          5, 6: begin
+            append_text(bytes, "num=");
+            append_digits(bytes, random_range(0, 3));
+            append_text(bytes, "num=");
+            append_digits(bytes, random_range(1, 4));
+          end
           2: begin
             append_text(bytes, "addr");
             append_digits(bytes, random_range(1, 4));
             append_text(bytes, ".1.2.3");
+          end
+          7: begin
+            append_text(bytes, "addr");
+            append_digits(bytes, random_range(0, 2));
+            append_text(bytes, "addr");
+            append_digits(bytes, random_range(1, 3));
+            append_text(bytes, ".1.2");
           end
           default: begin
             append_text(bytes, " user=");
@@ -841,10 +852,17 @@ package rxe_model_pkg;
           end
         endcase
       end else begin
-        case (random_range(0, 10))
-          0, 1: begin
+        case (random_range(0, 14))
+          0: begin
             append_text(bytes, "host=");
             append_letters(bytes, random_range(1, 11));
+            append_text(bytes, ".com");
+          end
+          1, 13: begin
+            append_text(bytes, "host=");
+            append_letters(bytes, random_range(0, 6));
+            append_text(bytes, "host=");
+            append_letters(bytes, random_range(1, 8));
             append_text(bytes, ".com");
           end
           2: begin
@@ -852,12 +870,12 @@ package rxe_model_pkg;
             append_letters(bytes, random_range(2, 6));
             append_text(bytes, "token");
           end
-          3: begin
+          3, 14: begin
             append_text(bytes, "abcx");
             repeat (random_range(0, 3)) bytes.push_back("x");
             append_text(bytes, "xxop");
           end
-          4: begin
+          4, 11, 12: begin
             append_text(bytes, "ABCDE");
             append_letters(bytes, random_range(2, 4));
             append_text(bytes, random_range(0, 1) ? "FGHIJ" : "obar");
@@ -868,7 +886,7 @@ package rxe_model_pkg;
           end
           6: begin
             append_text(bytes, "GET /");
-            append_letters(bytes, random_range(0, 30));
+            append_letters(bytes, random_range(0, 12));
             append_text(bytes, " HTTP/1.1");
           end
           7: append_text(bytes, "evil");

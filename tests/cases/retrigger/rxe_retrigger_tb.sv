@@ -1,6 +1,6 @@
 // ======================================================================
 // rxe_retrigger_tb.sv
-// Second trigger inside a repetition run, regular-expression outcome
+// Triggers inside repetition runs, regular-expression outcome
 // ======================================================================
 
 `timescale 1ns/1ps
@@ -146,26 +146,29 @@ module rxe_retrigger_tb;
   endfunction
 
   // ====================================================================
-  // Rule user[a-z]{6,8}1234
+  // Rules user[a-z]{6,8}1234 and user[a-z]{1,5}abcd
   // ====================================================================
 
-  localparam int        NODE_USER   = 140;
-  localparam int        NODE_RUN    = 141;
-  localparam int        NODE_DIGITS = 142;
-  localparam int        ACTION      = 12;
-  localparam bit [31:0] VERDICT     = 32'hA500_C055;
+  localparam int        NODE_USER  = 140;
+  localparam int        NODE_RUN   = 141;
+  localparam int        NODE_FINAL = 142;
+  localparam int        ACTION     = 12;
+  localparam bit [31:0] VERDICT    = 32'hA500_C055;
 
-  task automatic load_rule();
+  // The checker node has dmin 0 and no upper bound, and the final string
+  // takes its window bit.
+  task automatic load_rule(string final_text, int minimum, int maximum);
     for (int select = 0; select < 5; select++) table_write(select, 0, '0, 1'b1);
     table_write(1, 8'h61, 64'h1, 1'b1);
     table_write(1, 8'h7b, '0, 1'b1);
     table_write(0, bucket("user"), string_word("user", NODE_USER));
-    table_write(0, bucket("1234"), string_word("1234", NODE_DIGITS));
+    table_write(0, bucket(final_text), string_word(final_text, NODE_FINAL));
     table_write(2, NODE_USER, node_word(NODE_RUN, 1'b1, 1'b0, 0, 0));
-    table_write(2, NODE_RUN, node_word(NODE_DIGITS, 1'b1, 1'b0, 0, 0));
-    table_write(2, NODE_DIGITS, node_word(ACTION, 1'b0, 1'b1, 4, 6));
+    table_write(2, NODE_RUN, node_word(NODE_FINAL, 1'b0, 1'b0, 0, 511));
+    table_write(2, NODE_FINAL, node_word(ACTION, 1'b0, 1'b1, 4, 4 + maximum - minimum));
     table_write(3, ACTION, {15'd0, 1'b0, 1'b0, 7'd0, 8'd1, VERDICT});
-    table_write(4, 0, {1'b1, 23'd0, 8'd8, 8'd6, 6'd0, 9'(NODE_RUN), 9'(NODE_USER)});
+    table_write(4, 0, {1'b1, 23'd0, 8'(maximum), 8'(minimum), 6'd0, 9'(NODE_RUN),
+                       9'(NODE_USER)});
   endtask
 
   // ====================================================================
@@ -189,12 +192,44 @@ module rxe_retrigger_tb;
     in_valid = 1'b0;
   endtask
 
-  string     texts   [2] = '{"userxuseryz1234", "userqquservwxyzz1234"};
   bit [31:0] actions [$];
   int        failures = 0;
+  int        checked = 0;
 
   always @(negedge clk_core)
     if (rst_core_n && out_valid === 1'b1) actions.push_back(out_action);
+
+  // Each text after 0 to 3 leading dots, so that it takes every place in
+  // the beat, against the regular expression's outcome.
+  task automatic check_texts(string texts [$], bit outcomes [$]);
+    string sent [$];
+    bit    wanted [$];
+    actions.delete();
+    foreach (texts[i])
+      for (int lead = 0; lead < 4; lead++) begin
+        string text = texts[i];
+        repeat (lead) text = {".", text};
+        sent.push_back(text);
+        wanted.push_back(outcomes[i]);
+        send_packet(text, 16'(sent.size()));
+      end
+    repeat (200) @(negedge clk_core);
+    foreach (sent[i]) begin
+      logic [31:0] seen   = (i < actions.size()) ? actions[i] : 'x;
+      bit [31:0]   want = wanted[i] ? VERDICT : 32'h0;
+      checked++;
+      if (seen === want) begin
+        $display("RETRIGGER PASS %s: action %h", sent[i], seen);
+      end else begin
+        $display("RETRIGGER FAIL %s: action %h, expected %h", sent[i], seen, want);
+        failures++;
+      end
+    end
+    if (actions.size() != sent.size()) begin
+      $display("RETRIGGER FAIL %0d verdicts for %0d packets", actions.size(), sent.size());
+      failures++;
+    end
+  endtask
 
   initial begin
     repeat (8) @(negedge clk_reg);
@@ -202,32 +237,22 @@ module rxe_retrigger_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     repeat (40) @(negedge clk_core);
-    load_rule();
-    foreach (texts[i]) send_packet(texts[i], 16'(i + 1));
-    repeat (200) @(negedge clk_core);
 
-    // user[a-z]{6,8}1234 matches both payloads as a regular expression
-    foreach (texts[i]) begin
-      logic [31:0] seen;
-      seen = (i < actions.size()) ? actions[i] : 'x;
-      if (seen === VERDICT) begin
-        $display("RETRIGGER PASS %s: action %h", texts[i], seen);
-      end else begin
-        $display("RETRIGGER FAIL %s: action %h, expected %h", texts[i], seen, VERDICT);
-        failures++;
-      end
-    end
-    if (actions.size() != 2) begin
-      $display("RETRIGGER FAIL %0d verdicts for 2 packets", actions.size());
-      failures++;
-    end
-    if (failures == 0) $display("RETRIGGER PASS");
+    load_rule("1234", 6, 8);
+    check_texts('{"userxuseryz1234", "userqquservwxyzz1234"}, '{1'b1, 1'b1});
+
+    // the final string's own bytes are in the class
+    load_rule("abcd", 1, 5);
+    check_texts('{"userxuserabcd", "useruserabcd", "useruseruserabcd", "userabcd"},
+                '{1'b1, 1'b1, 1'b1, 1'b0});
+
+    if (failures == 0) $display("RETRIGGER PASS %0d packets", checked);
     else $error("RETRIGGER FAIL");
     $finish;
   end
 
   initial begin
-    #200000;
+    #400000;
     $display("RETRIGGER FAIL watchdog");
     $finish;
   end
