@@ -43,26 +43,23 @@ reset-check-selftest:
 	@echo "selftest: unknown control outputs caught"
 
 # ----------------------------------------------------------------------
-# Known misses
+# Triggers inside a repetition run
 # ----------------------------------------------------------------------
 
-# The second trigger inside a repetition run is a listed miss: the test
-# checks the regular-expression outcome, which the design does not give.
-# The target passes while the miss is as listed (one payload matched,
-# the other missed), and fails if the test cannot run or the outcome
-# changes, so that the list is kept true.
-MISS_DIR := $(BUILD)/known_misses
+# Regular-expression outcomes of repetition rules whose trigger repeats
+# inside the run, at every lane placement. The target fails unless the
+# test runs to its summary line with no failed packet.
+RETRIGGER_DIR := $(BUILD)/retrigger
 
-.PHONY: known-misses
-known-misses:
-	mkdir -p $(MISS_DIR)
-	printf '%s\n' $(RESET_RTL) $(RESET_MODELS) tests/cases/retrigger/rxe_retrigger_tb.sv > $(MISS_DIR)/files.f
-	$(SIM) sim -f $(MISS_DIR)/files.f --top rxe_retrigger_tb --threads $(SIM_THREADS) > $(MISS_DIR)/retrigger.log 2>&1 || true
-	@grep -h "^RETRIGGER" $(MISS_DIR)/retrigger.log
-	@grep -q "^RETRIGGER PASS userxuseryz1234" $(MISS_DIR)/retrigger.log \
-	  && grep -q "^RETRIGGER FAIL userqquservwxyzz1234" $(MISS_DIR)/retrigger.log \
-	  || { echo "known misses: the retrigger outcome is not as listed, see $(MISS_DIR)/retrigger.log"; exit 1; }
-	@echo "known misses: DR-17 second trigger inside a repetition run, still missed"
+.PHONY: retrigger-check
+retrigger-check:
+	mkdir -p $(RETRIGGER_DIR)
+	printf '%s\n' $(RESET_RTL) $(RESET_MODELS) tests/cases/retrigger/rxe_retrigger_tb.sv > $(RETRIGGER_DIR)/files.f
+	$(SIM) sim -f $(RETRIGGER_DIR)/files.f --top rxe_retrigger_tb --threads $(SIM_THREADS) > $(RETRIGGER_DIR)/retrigger.log 2>&1 || true
+	@grep -h "^RETRIGGER" $(RETRIGGER_DIR)/retrigger.log | tail -3
+	@if grep -q "^RETRIGGER FAIL" $(RETRIGGER_DIR)/retrigger.log || ! grep -q "^RETRIGGER PASS [0-9]* packets" $(RETRIGGER_DIR)/retrigger.log; then \
+	  echo "FAIL retrigger  see $(RETRIGGER_DIR)/retrigger.log"; exit 1; fi
+	@echo "PASS retrigger  $$(grep -h '^RETRIGGER PASS [0-9]* packets' $(RETRIGGER_DIR)/retrigger.log)"
 
 # ----------------------------------------------------------------------
 # Checker setting write cut by a core reset
