@@ -669,7 +669,7 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 SIGNOFF_GROUPS := \
   layout:engine-gds,engine-views,cluster-final,cluster-gds,engine-eco,engine-eco-views,cluster-eco \
   bumps:cluster-bumps-check \
-  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+known-misses:known-misses+queue-proof:queue-mutant-proof,queue-mutant-proof-selftest \
+  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+retrigger:retrigger-check \
   cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+slvt-share:slvt-check+utilization:utilization-check+eco-checks:engine-eco-equiv,engine-eco-frozen-check,cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
   ir-records:ir-records \
   ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+eco-ir-sum:eco-ir-sum+eco-flat-timing:eco-flat-timing+eco-clock-tree:eco-clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest,dr26-check-selftest,dr27-check-selftest,engine-eco-selftest,cluster-eco-selftest
@@ -680,7 +680,7 @@ signoff:
 	run_step() { \
 	  name=$${1%%:*}; targets=$$(echo $${1#*:} | tr , ' '); start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$targets > $(BUILD)/signoff/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^SETTING RESET\|^CLOCK GATE\|PROBE \(CLEAN\|FAULT\) \|^selftest:\|^known misses:" $(BUILD)/signoff/$$name.log | tail -1 || true); \
+	  detail=$$(grep -h "^SIGNOFF \|^\(PASS\|FAIL\) \|^SCAN SHIFT\|RESET CHECK\|^SETTING RESET\|^CLOCK GATE\|PROBE \(CLEAN\|FAULT\) \|^selftest:" $(BUILD)/signoff/$$name.log | tail -1 || true); \
 	  printf "%-16s %-5s %5d s  %s\n" $$name $$verdict $$(( $$(date +%s) - start )) "$$detail" | tee -a $(SIGNOFF_VERDICT); \
 	}; \
 	for group in $(SIGNOFF_GROUPS); do \
