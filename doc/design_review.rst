@@ -31,17 +31,17 @@ are described in the verification document.
        "loginbobtoken" sees one 13-byte letter run and misses.
        ``abc[a-z]{3,5}op`` on "abcxxxxop" misses, and ``ABCDE12xyzFGHIJ``
        gives a false match.
-     - A checker is armed by a hit of its trigger string and counts from the
-       next byte, with open and close events in end-offset order
-       (specification 3.4).
+     - A checker follows each hit of its trigger string and counts from the
+       next byte, with its open events in end-offset order (specification
+       3.4).
      - ``test=directed``
    * - DR-02
      - serious
      - Checker reports on plain text reach 1.64 events a beat with no string
        hit, and ``[0-9]{1,3}`` on "10.1.2.3" gives two reports from one
        checker in one beat.
-     - Checkers report only after arming, at most one open and one close an
-       arming, counted in the event bound.
+     - Checkers report only after a trigger, at most one open event a beat,
+       counted in the event bound.
      - ``test=workload``, ``test=directed``
    * - DR-03
      - serious
@@ -89,7 +89,7 @@ are described in the verification document.
      - serious
      - One retire a cycle with 1.0 events a beat and a 16-group queue gives
        95.9% on random traffic and 85.7% on a 24-on, 24-off burst.
-     - The event bound of ``n + 32`` in any ``n`` beats, a 48-group queue with
+     - The event bound of ``n + 32`` in ``n`` beats, a 48-group queue with
        8 groups of reserve, and no space for empty beats.
      - ``test=workload``, ``test=burst``
    * - DR-09
@@ -121,8 +121,9 @@ are described in the verification document.
      - Found while specifying: a checker close that clears the next string's
        active bit misses ``abc[x]{3,5}op`` on "abcxxxop", because the close
        at the out-of-class "o" retires before the event of "op".
-     - A close sets a limit on the next node's start instead, checked when
-       the string's event retires (specification 3.7).
+     - Each string event carries a window bit of each checker, taken as its
+       beat passes the checker, and the string after a repetition is judged
+       by that bit when its event retires (specification 3.4 and 3.7).
      - ``test=directed``
    * - DR-13
      - serious
@@ -165,13 +166,10 @@ are described in the verification document.
        ``user[a-z]{6,8}1234``, ``userqquservwxyzz1234`` is missed, because
        the checker follows only the first trigger and closes at 8 letters.
        Restarting at each trigger would miss ``userxuseryz1234`` instead.
-     - Open. Following every trigger needs a record of trigger positions as
-       long as the maximum count (255 bits a checker), and the correlation
-       unit keeps one anchor and one limit for each node, which cannot
-       express gapped windows. The rule is stated in specification 3.4.
-     - ``test=directed`` (the specified outcome), and
-       ``tests/cases/retrigger/`` (the regular-expression outcome, a listed
-       miss)
+     - A checker records every trigger of the last 256 bytes and reports
+       window bits with each string event, so a string that follows any
+       trigger's run within min..max passes (specification 3.4 and 3.7).
+     - ``test=directed``, ``tests/cases/retrigger/``
    * - DR-18
      - serious
      - From a second review: a table write while engine 0 takes a beat

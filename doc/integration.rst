@@ -813,11 +813,6 @@ The items below are open or listed at the time of writing.
    * - Item
      - State
      - Check
-   * - second trigger inside a repetition run (review DR-17)
-     - listed miss. For ``user[a-z]{6,8}1234``, ``userqquservwxyzz1234`` is
-       missed, because a checker follows only the first trigger of a run
-       (specification, section 3.4).
-     - ``make known-misses``
    * - router's estimate against sign-off, 820 MHz
      - The router's sign-off estimate reads 118 to 177 ps below
        sign-off on the ten worst setup paths of the cluster, and coupling

@@ -156,7 +156,8 @@ register stage on the east side and none on the west side.
    * - ``alert_valid``, ``alert_rule[7:0]``, ``alert_flow[15:0]``,
        ``alert_offset[15:0]``
      - out
-     - alert: action index, flow tag and end offset of the match
+     - alert: action index, flow tag and end offset of the match, modulo
+       65,536
    * - ``table_valid``, ``table_select[2:0]``, ``table_index[8:0]``,
        ``table_data[63:0]``
      - in
@@ -179,8 +180,9 @@ sender may leave gaps between beats at any point.
 engine takes a detection table write (section 6), while the event queue of
 engine ``n`` has fewer than 8 free groups or its packet ring fewer than 6 free
 entries, and while its oldest waiting beat is 48 beats old (specification,
-section 5.3). Within the burst bound of the specification (section 3.5) only
-the first two cases occur.
+section 5.3). Within the burst bound of the specification (section 3.5), in
+which each node or action write counts as one event, only the first two cases
+occur.
 
 4 Register port
 ===============
@@ -229,7 +231,7 @@ The registers are listed below. Writes to read-only registers are ignored.
      - ``TABLE_ADDR``
      - RW
      - none
-     - 31 fill, 18:16 table select, 8:0 index
+     - 31 fill, 18:16 table select, 8:0 index, other bits read 0
    * - 0x0014
      - ``TABLE_DATA_LO``
      - RW
@@ -249,7 +251,8 @@ The registers are listed below. Writes to read-only registers are ignored.
      - ``ALERT_TAIL``
      - RW
      - 0
-     - alerts released by software, modulo 65,536
+     - alerts released by software, modulo 65,536 (bits 31:16 read 0 and
+       are ignored)
    * - 0x0028
      - ``ALERT_DROPPED``
      - RO
@@ -315,9 +318,9 @@ specification, sections 3.2 to 3.8.
      - checker, 0 to 7
      - every engine
 
-Selects 5 to 7 and indexes beyond a table are ignored (the checker table has
-8 entries). With the fill bit set,
-the write of ``TABLE_DATA_HI`` writes the same word to every index from
+Selects 5 to 7 and indexes beyond a table are ignored and refuse no beat (the
+checker table has 8 entries). With the fill bit set, the write of
+``TABLE_DATA_HI`` writes the same word to every index from
 ``TABLE_ADDR[8:0]`` to the end of the table, one index a cycle, and is
 acknowledged after the last. Software uses it to clear a table at start-up,
 because the memories have no reset.
@@ -351,7 +354,8 @@ The alert log holds 256 entries of 64 bits, laid out as below.
    * - 31:16
      - flow tag
    * - 47:32
-     - end offset of the match in its packet
+     - end offset of the match in its packet, modulo 65,536 (a packet has no
+       length limit)
    * - 63:48
      - sequence number, the value of ``ALERT_HEAD`` before the write
 
@@ -373,14 +377,19 @@ engine at one point in its stream.
   engine holds ``payload_ready`` low for one cycle to take the write. Beats
   taken before see the old contents, beats taken after see the new.
 - Node records and rule actions: between two events. The correlation unit
-  pauses one cycle to take the write. Events taken before see the old
-  contents, events taken after see the new.
+  pauses one cycle to take the write, and the pause counts as one event in
+  the burst bound (specification, section 3.5). A lane whose events alone
+  reach the bound can therefore be refused beats, and no event or verdict is
+  lost. Events taken before see the old contents, events taken after see the
+  new.
 
-A checker's open and close events that are still queued when its setting
-word is written take the new checker node ``O``, because the queue stores the
-checker number and not its node. A packet in flight during a write can thus be
-detected with old tables and correlated with new ones. To change rules consistently, software stops the
-traffic of the lanes and waits for their verdicts before it writes.
+A checker's open events that are still queued when its setting word is
+written take the new checker node ``O``, because the queue stores the checker
+number and not its node. String events carry the window bits computed with
+the settings in force when their beat passed the checker. A packet in flight
+during a write can thus be detected with old tables and correlated with new
+ones. To change rules consistently, software stops the traffic of the lanes
+and waits for their verdicts before it writes.
 
 7 Concurrent requests
 =====================
@@ -485,29 +494,30 @@ cases are listed below.
        the checker returns to idle one cycle later, as the slot reaches the
        run update. Beats taken before the write use the old settings
        throughout, and beats taken after it start from idle with the new
-       ones. A run that the write cuts ends without a close event, also when
-       it had opened.
+       ones. The write drops the checker's recorded triggers and shuts its
+       window, so no trigger from before the write gives an open event or a
+       window bit.
      - ``rxe_engine_tables``, ``rxe_repetition_checker``
      - ``test=tables`` (setting writes in class runs, and the setting write
        inside lane 0 traffic)
-   * - a checker setting write, and that checker's open and close events
-       still in the event queue
+   * - a checker setting write, and that checker's open events still in the
+       event queue
      - checker node register
-     - The queue keeps the checker number, and an event takes the checker's
-       node as it enters the queue output register. Events that enter it
-       after the checker has returned to idle take the new node ``O``, and
-       earlier ones keep the old node.
+     - The queue keeps the checker number, and an open event takes the
+       checker's node as it enters the queue output register. Events that
+       enter it after the checker has returned to idle take the new node
+       ``O``, and earlier ones keep the old node.
      - ``rxe_repetition_checker``, ``rxe_event_queue``
      - not tested
    * - two string events with the trigger node in one beat, or a trigger
-       while the checker is armed
-     - checker run
-     - The first trigger of a beat arms an idle checker, and the others are
-       not taken. A trigger that finds the checker armed is not taken
-       (specification, section 3.4).
+       while a run of the checker goes on
+     - trigger record of the checker
+     - Every trigger is recorded and followed, at any lane of the beat and
+       also inside an earlier trigger's run. The checker reports at most one
+       open event a beat, and the window bit of each string event covers
+       every recorded trigger (specification, section 3.4).
      - ``rxe_repetition_checker``
-     - ``test=tables`` (checker sweep with extra trigger letters),
-       ``test=directed`` (``user[a-z]{6,8}1234``)
+     - TODO-CHECK ``test=directed``, ``test=tables``
 
 7.3 Correlation unit
 --------------------
@@ -548,30 +558,20 @@ correlation pipeline are listed below.
        visit behind it
      - last-hit register files, two-port, two nodes a word
      - A word read and written on one edge returns the old word, as the
-       register file model gives. The check then uses the anchor and limit
-       that the visit ahead has just written in place of the word read.
-       Earlier writes are already in the memory, and a write to the other
-       node of the word changes only its own half.
+       register file model gives. The check then uses the anchor and
+       checker number that the visit ahead has just written in place of the
+       word read. Earlier writes are already in the memory, and a write to
+       the other node of the word changes only its own half.
      - ``rxe_correlation_unit``
-     - ``test=tables`` (checker sweep, in which an open follows the
-       activation of its node at once and is checked at an exact distance,
-       and a close string follows its close)
-   * - the clear of the active and opened bits at the first event of a
-       packet, and an activation by that event
-     - active and opened bits
+     - TODO-CHECK ``test=tables`` (checker sweep)
+   * - the clear of the active bits at the first event of a packet, and an
+       activation by that event
+     - active bits
      - The clear acts first and the activation then sets its node, so the
        first event of a packet can activate. A bit set by one visit is seen
        by the next visit.
      - ``rxe_correlation_unit``
      - ``test=directed`` (review cases whose first string starts the rule)
-   * - a checker setting write after the checker's open has passed, and a
-       later close of that checker in the same packet
-     - opened bit of the checker
-     - The write does not clear the opened bit, which stays set until the
-       first event of the next packet. A close of a later run in the same
-       packet can therefore set the limit although its own open did not pass.
-     - ``rxe_correlation_unit``
-     - not tested
    * - the history write of the newest beat, and the history read of a check
      - history buffer, two-port, two beats a word
      - Order free. A byte that a check may read lies within the 768-byte

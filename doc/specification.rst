@@ -44,17 +44,24 @@ The terms below are used throughout.
      - One accepted transfer on a payload port: up to 4 bytes, lane 0 (bits
        7:0) first in stream order.
    * - packet offset
-     - Position of a byte in its packet, from 0. Held modulo 65,536.
+     - Position of a byte in its packet, from 0. A packet has no length
+       limit, and every check of section 3.7 is made on true packet offsets.
+       Events carry the offset modulo 65,536 (section 3.7 says how the checks
+       stay exact).
    * - event
      - One node visit in the correlation unit: a string hit, a checker open,
-       a checker close, or the repeated visit of a sibling node.
+       or the repeated visit of a sibling node.
    * - node
      - One of 512 correlation records, numbered 0 to 511.
    * - anchor
      - The end offset of the hit that last activated a node.
-   * - limit
-     - The last packet offset at which the string of a node may start, set by
-       a checker close. ``OPEN`` (65,535) when no close has been seen.
+   * - trigger
+     - A string event at the trigger node of a checker. Its run starts at the
+       byte after it.
+   * - window
+     - The bytes that a checker's runs cover between ``min`` and ``max``
+       (section 3.4). A string that starts right after a window byte follows
+       the repetition.
 
 3 Engine function
 =================
@@ -126,9 +133,9 @@ number as index.
    * - Bits
      - Field
    * - 8:0
-     - Trigger node: a string event with this node arms the checker.
+     - Trigger node: a string event with this node records a trigger.
    * - 17:9
-     - Checker node ``O``: the node of the checker's open and close events.
+     - Checker node ``O``: the node of the checker's open events.
    * - 23:18
      - Class ``c``.
    * - 31:24
@@ -140,60 +147,59 @@ number as index.
    * - 63
      - Enable.
 
-A write of the setting word also returns the checker to idle. An enabled
-checker works on the bytes of a packet in order, and is idle at the first byte
-of every packet. At each byte ``x`` the run is updated first and arming
-follows.
+A write of the setting word also returns the checker to idle: it drops every
+recorded trigger and shuts its window. An enabled checker works on the bytes
+of a packet in order and starts every packet idle.
 
-Run update, when armed. If byte ``x`` is in class ``c``, the count rises by 1.
-When the count reaches ``min``, the checker reports an open event at ``x``.
-When the count reaches ``max``, it reports a close event at ``x`` and goes idle.
-If byte ``x`` is not in class ``c``, the checker goes idle, and reports a close
-event at ``x-1`` if it had opened. At the last byte of the packet an armed
-checker goes idle, after a close event at that byte if it had opened.
+Triggers. A string event at ``x`` whose node is the trigger node records a
+trigger at ``x``, whose run starts at ``x+1``. The checker follows every
+recorded trigger, at any lane of any beat, also while a run of an earlier
+trigger goes on and also where the trigger's own bytes are in class ``c``.
+A trigger's run is broken by the first byte after it that is not in class
+``c``; a trigger recorded before a setting write, or in an earlier packet,
+has no run.
 
-Arming, when idle. A string event at ``x`` whose node is the trigger node arms
-the checker with a count of 0, so that the run starts at ``x+1``. A string
-event is not taken while the checker is armed, nor in a beat in which the
-checker went idle. A checker therefore reports at most one open and one close
-event for each arming, and at most one of each in a beat, and a close always
-follows its open unless a setting write returns the checker to idle first
-(interface, section 7.2).
+Window. Byte ``x`` is a window byte when it is in class ``c`` and some
+trigger ``t`` has ``min <= x - t <= max`` with every byte from ``t+1`` to
+``x`` in class ``c``. A string that starts at ``s`` follows the repetition
+exactly when byte ``s-1`` is a window byte, that is, when ``t [c]{min,max}``
+ends at ``s-1`` for some recorded trigger ``t``. This is the regular
+expression's rule for every trigger, wherever the bytes fall in the beat.
 
-A run that is not in class at its first byte ends with no event. An open event
-at ``x`` means that bytes ``x-min+1`` to ``x`` are in class. A close event at
-``y`` means that the run covers its start to ``y``, and no further where it
-ended below ``max``.
+Open events. When byte ``x`` is in class and the run of a trigger at
+``x - min`` reaches ``x``, that trigger's run has met its count. The checker
+reports an open event at node ``O`` and offset ``x`` for the first such byte
+of each beat, so at most one open event a beat. The open activates the node
+after ``O`` for the window rule of section 3.7, and is the match of a rule
+that ends with the repetition (``O`` final). Such a rule therefore gives one
+match for each beat in which a run of its checker meets its count; its
+verdict does not depend on where the bytes fall in the beat.
 
-A trigger string inside a run does not start a second count, so each checker
-follows only the first trigger of a run. Where the trigger's own bytes are in
-the class, a later trigger can therefore hide a match. For
-``user[a-z]{6,8}1234``, ``userxuseryz1234`` matches, because the first
-trigger's run covers 7 letters, but ``userqquservwxyzz1234`` does not: the
-first run closes at 8 letters, and the 6 letters after the second trigger are
-not counted. A checker that followed every trigger would need a record of
-trigger positions as long as ``max`` (255 bits for each checker), and the
-correlation unit, which keeps one anchor and one limit for each node, could
-not express the gaps between the windows of far-apart triggers. This case is
-open (review finding DR-17).
+The checker keeps the triggers of the last 256 bytes (one bit a byte) and
+counts the length of the current in-class stretch, so that a trigger at
+``x - min`` is seen at ``x`` for any ``min`` up to 255. For each string event
+the checker gives one window bit: whether byte ``s-1`` before the string's
+first byte is a window byte. The string event carries the window bits of all
+checkers (section 3.7).
 
 3.5 Event order and the burst bound
 -----------------------------------
 
 Events reach the correlation unit in order of end offset. Events with the same
-end offset are taken in this order: the string event, then the checker events
-in checker order, each checker's open before its close. One exception follows
-from the beat groups of the queue: a close at ``x-1`` that a checker reports
-for an out-of-class byte ``x`` in lane 0 follows every event of the previous
-beat. A node with a sibling is visited again, with the same event, straight
-after it. A node or action table write can fall between two visits of one
-event. Sibling chains must not form a loop. The end of a packet is not an
+end offset are taken in this order: the string event, then the open events
+in checker order. A node with a sibling is visited again, with the same event,
+straight after it. A node or action table write can fall between two visits of
+one event. Sibling chains must not form a loop. The end of a packet is not an
 event and takes no place in this order (section 5.2).
 
-Events and sibling visits together must not exceed ``n + 32`` in any ``n``
-consecutive beats of a stream. Under that bound no beat is refused, except
-the one beat that each signature, class or checker setting write takes
-(interface, section 6). Above it ``payload_ready`` falls and no event is lost.
+The burst bound is counted from the last cycle at which the engine held no
+event and no packet. In the ``n`` beats of a stream taken after that cycle,
+events and sibling visits together must not exceed ``n + 32``, for every
+``n``. Each node or action write pauses the correlation unit for one cycle
+and counts as one event in the bound. Under that bound no beat is refused,
+except the one beat that each signature, class or checker setting write
+takes (interface, section 6). Above it ``payload_ready`` falls and no event
+is lost.
 
 3.6 Node records
 ----------------
@@ -225,40 +231,53 @@ The correlation unit has 512 node records of 64 bits, written with select 2.
    * - 63:56
      - History high byte ``hi``.
 
-A checker node ``O`` has no sibling, and its sibling field is ignored.
+A checker node ``O`` has no sibling, and its sibling field is ignored. It has
+``dmin`` 0, ``dmax`` 511 and no history check (section 3.9).
 
 3.7 Correlation
 ---------------
 
-The unit holds, for each packet, an active bit and a last-hit record (anchor and
-limit) for each node, and an opened bit for each checker. All active bits and
-opened bits are clear at the first event of each packet.
+The unit holds, for each packet, an active bit and a last-hit record for each
+node. The record holds the anchor and, when the node was last activated by an
+open event, the number ``k`` of that open's checker. All active bits are clear
+at the first event of each packet.
 
 A string event or an open event at node ``n`` with end offset ``e`` passes when
-all of the conditions below hold.
+both of the conditions below hold.
 
-1. Node ``n`` is first, or it is active and ``dmin <= e - anchor(n)`` and
-   (``dmax = 511`` or ``e - anchor(n) <= dmax``), with the difference taken
-   modulo 65,536.
-2. For a string event of length ``L`` at a node that is not first, the limit
-   of ``n`` is ``OPEN`` or ``e - L + 1 <= limit(n)``.
-3. If ``h`` is not 0, the byte at packet offset ``e - h`` lies in the packet,
+1. Node ``n`` is first, or it is active and
+
+   - for a string event at a node last activated by an open of checker ``k``:
+     the event's window bit of checker ``k`` is set, that is, the string
+     starts right after a window byte of ``k`` (section 3.4);
+   - otherwise: ``dmin <= e - anchor(n)`` and (``dmax = 511`` or
+     ``e - anchor(n) <= dmax``).
+
+2. If ``h`` is not 0, the byte at packet offset ``e - h`` lies in the packet,
    ``h`` is at most the history reach of 768 bytes, and ``lo <= byte <= hi``.
 
 When the event passes:
 
 - a final node gives a match with action index ``next[7:0]``;
-- any other node activates node ``next``: its active bit is set, its anchor
-  becomes ``e`` and its limit becomes ``OPEN``;
-- for an open event, the opened bit of its checker is set.
+- any other node activates node ``next``: its active bit is set and its anchor
+  becomes ``e``. An open event of checker ``k`` also records ``k``, and a
+  string event clears it.
 
-A close event at node ``O`` with end offset ``y`` does nothing unless its
-checker's opened bit is set. Then the limit of node ``next`` of ``O`` becomes
-``y + 1``, and the opened bit is cleared. A close event never matches and never
-activates.
+Both conditions are judged on true packet offsets, whatever the length of the
+packet. Events carry offsets modulo 65,536, and the unit keeps the checks
+exact as follows. The queue marks an event group that comes at least 8,193
+beats after the previous group of its packet, or after the packet's first
+byte. The unit counts 16,384-byte epochs between events from the offsets and
+those marks, and ages each anchor: an anchor written two or more epochs before
+the event lies more than 16,384 bytes back, so it fails every bounded
+distance (``dmax`` up to 510) and meets every unbounded one. A younger anchor
+lies less than 32,768 bytes back, where the difference modulo 65,536 is the
+true one. For condition 2, an event lies 1,024 bytes or more into its packet
+when its offset modulo 65,536 does, when it carries the mark, or when an
+earlier event of the packet did.
 
-A sibling visit is an event of the same kind, end offset and length at the
-sibling node, and is judged by the same rules.
+A sibling visit is an event of the same kind, end offset, length and window
+bits at the sibling node, and is judged by the same rules.
 
 3.8 Rule actions and verdicts
 -----------------------------
@@ -310,6 +329,8 @@ The limits below follow from the tables and are for the rule compiler to keep.
      - 256
    * - repetition components
      - one for each checker, with a count of 1 to 255
+   * - checker nodes
+     - ``dmin`` 0, ``dmax`` 511, no history check
    * - distance between components
      - end to end, up to 510 bytes, or unbounded
    * - history checks
@@ -338,7 +359,8 @@ below.
    * - 3
      - signature compare to string hit, class vectors registered
    * - 4
-     - checker select and run update, armed by the string hits of edge 3
+     - checker select, window update and trigger record, from the string hits
+       of edge 3
    * - 5
      - events written to the queue, or passed straight through when it is
        empty
@@ -378,8 +400,9 @@ cycle on every engine.
 
 The event queue holds 48 beat groups and releases one event a cycle. Only a
 beat with events takes a group. Each group carries the packet ring entry of its
-packet and a flag for the first group of the packet, which clears the active
-and opened bits at the first event (section 3.7). Each queue entry has its own
+packet, a flag for the first group of the packet, which clears the active bits
+at the first event (section 3.7), and a far mark for a group that comes at
+least 8,193 beats after the group before it. Each queue entry has its own
 clock gate, opened only by a write to that entry or by the reset.
 
 5.2 Packet ring
@@ -393,7 +416,7 @@ correlation unit counts each event once at edge 10, after its last sibling
 visit. A packet is complete when that count has reached the count of its entry.
 Both counts are 11 bits wide and are compared modulo 2,048 by the sign of
 their difference. This holds because fewer than 1,024 events lie between the
-queue input and edge 10 (at most 46 groups of at most 20 events).
+queue input and edge 10 (at most 46 groups of at most 12 events).
 
 The best match of the packet whose events pass edge 10 is kept with its entry
 number. When the packet is complete, the match is written into its entry and
@@ -415,10 +438,11 @@ retires one entry and writes at most one, so the ring holds at most 38 entries
 within the burst bound.
 
 The ring is 48 entries deep. The 38 entries and the reserve of 6 in section 5.3
-need 44. The 4 spare entries cover the pause of a single node or action table
-write, up to two cycles, because single writes are at least 8 ``clk_reg``
-cycles apart. A table fill (interface, section 4) holds the correlation unit
-for longer and is meant for start-up.
+need 44, and 4 are spare. The pause of a node or action write counts as an
+event in the burst bound, so it takes the place of one of the 32 visits that
+can wait ahead, and the depth holds with writes during traffic. A table fill
+(interface, section 4) pauses the correlation unit for one cycle an index and
+is meant for start-up.
 
 5.3 Refusal
 -----------
