@@ -59,8 +59,7 @@
       "+test=alerts",
       "+test=scan",
       "+test=random",
-      "+test=random +seed=2",
-      "+test=long"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

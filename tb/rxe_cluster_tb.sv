@@ -1097,6 +1097,11 @@ module rxe_cluster_tb;
       wait_quiet(200, "latency");
     end
     final_checks("latency");
+
+    // The long packets share this run, since the bench takes at most
+    // twelve runs.
+    long_packet_cases();
+    final_checks("long", 1'b1);
   endtask
 
   // ====================================================================
@@ -1803,6 +1808,9 @@ module rxe_cluster_tb;
   int sweep_maximum [12] = '{1, 1, 1, 3, 3, 3, 2, 2, 6, 6, 9, 5};
   string sweep_trigger [8] = '{"QQQQ", "RRRR", "SSSS", "TTTT", "UUUU", "VVVV", "GGGG", "HHHH"};
   string sweep_follow [8] = '{"ENDA", "ENDB", "ENDC", "ENDD", "ENDE", "ENDF", "ENDG", "ENDH"};
+  string sweep_six [8] = '{"SIXTHA", "SIXTHB", "SIXTHC", "SIXTHD", "SIXTHE", "SIXTHF", "SIXTHG",
+                           "SIXTHH"};
+  int    record_count [8] = '{252, 200, 131, 66, 35, 18, 9, 248};
 
   localparam int ACTION_SWEEP = 40;
   localparam int ACTION_INNER = 60;
@@ -1834,6 +1842,7 @@ module rxe_cluster_tb;
     for (int c = 0; c < CHECKERS; c++) begin
       load_string(sweep_trigger[c], sweep_node(c, 2));
       load_string(sweep_follow[c], sweep_node(c, 0));
+      load_string(sweep_six[c], sweep_node(c, 0));
       load_node(sweep_node(c, 2), sweep_node(c, 1), 0, 1, 0, 0, 0);
       load_node(sweep_node(c, 0), ACTION_SWEEP + c, 0, 0, 1, 4, DISTANCE_ANY);
       load_action(ACTION_SWEEP + c, 10 + c, ACTION_SWEEP + c, 1, 0);
@@ -1944,6 +1953,59 @@ module rxe_cluster_tb;
     end
   endtask
 
+  // Each checker with a count of 9 to 252, and 64 triggers in one packet
+  // 260 bytes apart, so that they fall in every group of the 256-byte
+  // trigger record. Every trigger must give its match.
+  task automatic record_sweep();
+    for (int c = 0; c < CHECKERS; c++) begin
+      load_node(sweep_node(c, 1), sweep_node(c, 0), 0, 0, 0, 0, DISTANCE_ANY);
+      load_checker(c, sweep_node(c, 2), sweep_node(c, 1), c, record_count[c], record_count[c]);
+    end
+    flush_tables();
+    for (int c = 0; c < CHECKERS; c++) begin
+      byte unsigned bytes [$];
+      rxe_packet    packet;
+      repeat (c) bytes.push_back(".");
+      repeat (64) begin
+        append_text(bytes, sweep_trigger[c]);
+        repeat (record_count[c]) bytes.push_back(8'h61 + random_range(0, 25));
+        append_text(bytes, sweep_follow[c]);
+        repeat (252 - record_count[c]) bytes.push_back(".");
+      end
+      packet = make_packet(c % LANES, bytes);
+      expect_verdict(packet, verdict_of(ACTION_SWEEP + c), "record sweep");
+      if (stimulus.count_matches(packet, ACTION_SWEEP + c) != 64)
+        fail($sformatf("model: record sweep of checker %0d gives %0d matches, 64 intended", c,
+                       stimulus.count_matches(packet, ACTION_SWEEP + c)));
+      send(packet);
+    end
+    wait_quiet(40000, "trigger record sweep");
+  endtask
+
+  // Six-byte follow strings after runs of 1 to 3 bytes (min 1, max 2) at
+  // every placement, so that the byte before the string lies up to two
+  // beats back, for every checker.
+  task automatic six_byte_follows();
+    for (int c = 0; c < CHECKERS; c++)
+      load_checker(c, sweep_node(c, 2), sweep_node(c, 1), c, 1, 2);
+    flush_tables();
+    for (int c = 0; c < CHECKERS; c++)
+      for (int run = 1; run <= 3; run++)
+        for (int lead = 0; lead < 4; lead++) begin
+          byte unsigned bytes [$];
+          rxe_packet    packet;
+          repeat (lead) bytes.push_back(".");
+          append_text(bytes, sweep_trigger[c]);
+          repeat (run) bytes.push_back(8'h61 + random_range(0, 15));
+          append_text(bytes, sweep_six[c]);
+          packet = make_packet((c + lead) % LANES, bytes);
+          expect_verdict(packet, (run <= 2) ? verdict_of(ACTION_SWEEP + c) : 32'h0,
+                         "six-byte follow string");
+          send(packet);
+        end
+    wait_quiet(4000, "six-byte follow strings");
+  endtask
+
   // A setting write drops the triggers of its checker. The open nodes are
   // first and final here, so a checker that kept or made a trigger at the
   // write would match in the class run of packets that carry no trigger.
@@ -1970,7 +2032,8 @@ module rxe_cluster_tb;
   // TAIL takes the window bit of the checker whose open activated it last,
   // and the distance rule after a string activation. ROOT activates TAIL
   // and triggers checker c (node 151, which activates TAIL) and checker d
-  // (node 155, final), whose opens fall inside the runs of c.
+  // (node 155, final), whose opens fall inside the runs of c and whose
+  // window reaches past that of c.
   localparam int ACTION_TAIL = 61;
   localparam int ACTION_SIDE = 62;
 
@@ -1997,7 +2060,7 @@ module rxe_cluster_tb;
         bit    from_root;
         load_node(151, 152, 0, first, 0, 0, DISTANCE_ANY);
         load_checker(c, 150, 151, 32 + 2 * c + first, 2, 6);
-        load_checker(d, 150, 155, 48 + 2 * c + first, 3, 3);
+        load_checker(d, 150, 155, 48 + 2 * c + first, 3, 9);
         flush_tables();
         texts = '{"ROOTabc.TAIL", "ROOTabcTAIL", "ROOTabcdefTAIL", "ROOTabcdefgTAIL",
                   "ROOTabwxyzTAIL", "ROOTabwxyz.TAIL", "ROOTa.TAIL", ".ROOTab.TAIL",
@@ -2253,6 +2316,8 @@ module rxe_cluster_tb;
 
     for (int lane = 0; lane < LANES; lane++) gap_percent[lane] = 0;
     checker_sweep(4);
+    record_sweep();
+    six_byte_follows();
     setting_writes_in_runs();
     open_record_cases();
     writes_inside_traffic();
@@ -3040,7 +3105,7 @@ module rxe_cluster_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (refused_total[lane] != 0)
         fail($sformatf("long packets: lane %0d refused %0d beats", lane, refused_total[lane]));
-    $display("long packets: 8 packets of 65,600 or 65,700 bytes, two a lane");
+    $display("long packets: 9 packets of 65,600 or 65,700 bytes, 2 of 16,500 and 32,900, 12 short ones");
   endtask
 
   task automatic test_long();
@@ -3056,7 +3121,7 @@ module rxe_cluster_tb;
   function automatic int watchdog_default(string name);
     case (name)
       "workload":   return 100;
-      "latency":    return 60;
+      "latency":    return 210;
       "directed":   return 330;
       "reset_core": return 80;
       "reset_reg":  return 60;

@@ -15,6 +15,24 @@ timing ECO.
 
 ![Routed cluster of the 847 MHz revision, layout C13 after its ECO (run X03): four engines stacked north to south, the top's logic, memories and routes in the east strip; M2 to M6 drawn](doc/images/rxe_cluster.png)
 
+## Present state (commit after c69af65): not signed off
+
+The engine RTL changed after release 1.1: repetition checkers follow every
+trigger, each string event carries a window bit for each checker, and every
+check is made on true offsets in packets of any length (specification 3.4
+and 3.7). Both levels and both revisions were laid out again (runs E13,
+C14, X04) and `make signoff` ran once at commit 7d74392 on those layouts
+(record `runs/S28/verdicts.txt`). Its own checks passed except the engine
+utilization (60.79% against 54%, listed in `signoff/pending`) and one
+self-test (`selftest: changed gate MISSED`, not yet examined). All four
+sign-off runs ended SIGNOFF FAIL on two items: design (the bench had 13
+runs, at most 12 are allowed; the long-packet cases were moved into the
+latency run afterwards, not re-run through sign-off) and mutants (not yet
+examined on that run). Slack, electrical, DRC, LVS, IR and the other items
+passed; flat timing +106.0/+10.1 ps (820 MHz) and +116.2/+10.1 ps (847 MHz).
+The figures of release 1.1 below belong to commit 9d3e706 and its RTL.
+DR-17 is no longer a listed miss (`make retrigger-check`).
+
 ## Release 1.1
 
 Release 1.1 is the commit that carries this README. Its figures come
