@@ -233,8 +233,8 @@ cluster-eco-frozen-check: $(CLUSTER_ECO_FINAL)/$(CLUSTER).def $(ECO_ENGINE_LEF)
 # ----------------------------------------------------------------------
 
 # A copy of the frozen DEF with an engine moved must fail the frozen
-# check, and a copy of the frozen netlist with the buffer that drives
-# verdict0_valid made an inverter must fail the proof
+# check, and a copy of the frozen netlist whose buffer or inverter that
+# drives verdict0_valid becomes the opposite must fail the proof
 CLUSTER_ECO_SELFTEST := $(CLUSTER_ECO_DIR)/selftest
 
 .PHONY: cluster-eco-selftest
@@ -248,7 +248,7 @@ cluster-eco-selftest: $(CLUSTER_FINAL)/$(CLUSTER).def $(ECO_ENGINE_LEF) $(ECO_EN
 	grep -q "^  u_engine0 was $(ENGINE) " $(CLUSTER_ECO_SELFTEST)/moved_engine.log
 	@echo "selftest: moved engine caught"
 	python3 scripts/netlist_copy.py $(CLUSTER_ECO_FROZEN_NET) $(CLUSTER_ECO_SELFTEST)/changed_gate.v --top $(CLUSTER) \
-	  --swap-driver verdict0_valid INVx2_ASAP7_75t_L
+	  --swap-driver verdict0_valid opposite
 	$(call cluster_eco_equivalence_inputs,$(CLUSTER_ECO_SELFTEST)/equiv,$(CLUSTER_ECO_SELFTEST)/changed_gate.v)
 	$(call equivalence_run,$(CLUSTER_ECO_SELFTEST)/equiv)
 	@test "$$(cat $(CLUSTER_ECO_SELFTEST)/equiv/exit_code)" = $(ECO_EQUIV_DIFFERS) \

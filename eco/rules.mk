@@ -183,8 +183,8 @@ engine-eco-frozen-check: $(ECO_FINAL)/$(ENGINE).def
 
 # A copy of the frozen DEF with a memory moved, one with a supply strap
 # cut, one with a flip-flop moved while the sign-off starts from the
-# netlist, and a copy of the frozen netlist with the buffer that drives
-# verdict_valid made an inverter must each fail
+# netlist, and a copy of the frozen netlist whose buffer or inverter that
+# drives verdict_valid becomes the opposite must each fail
 ECO_SELFTEST := $(ECO_DIR)/selftest
 
 .PHONY: engine-eco-selftest
@@ -208,7 +208,7 @@ engine-eco-selftest: $(ENGINE_FINAL)/$(ENGINE).def $(ECO_FROZEN_NET)
 	grep -q "^PASS eco_frozen_macros" $(ECO_SELFTEST)/moved_cell.log
 	@echo "selftest: moved flip-flop caught under the netlist start"
 	python3 scripts/netlist_copy.py $(ECO_FROZEN_NET) $(ECO_SELFTEST)/changed_gate.v --top $(ENGINE) \
-	  --swap-driver verdict_valid INVx2_ASAP7_75t_L
+	  --swap-driver verdict_valid opposite
 	$(call eco_equivalence_inputs,$(ECO_SELFTEST)/equiv,$(ECO_SELFTEST)/changed_gate.v)
 	$(call equivalence_run,$(ECO_SELFTEST)/equiv)
 	@test "$$(cat $(ECO_SELFTEST)/equiv/exit_code)" = $(ECO_EQUIV_DIFFERS) \

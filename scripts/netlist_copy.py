@@ -26,6 +26,17 @@ def remove_output(body, ports, port):
     return body
 
 
+# The opposite of a buffer is an inverter of the same threshold voltage,
+# and the other way round, so that the copy differs in function; x2 is a
+# strength that both kinds have
+def opposite(old):
+    match = re.match(r"^(INV|BUF)x\w+(_ASAP7_75t_\w+)$", old)
+    if not match:
+        fail(f"{old} is neither a buffer nor an inverter")
+    kind = "BUF" if match.group(1) == "INV" else "INV"
+    return kind + "x2" + match.group(2)
+
+
 def swap_driver(body, net, master):
     statements = body.split(";")
     pin = re.compile(r"\.Y\(\s*" + re.escape(net) + r"\s*\)")
@@ -33,8 +44,10 @@ def swap_driver(body, net, master):
     if len(found) != 1:
         fail(f"{len(found)} cells drive {net} from a Y pin")
     index = found[0]
-    statement, count = re.subn(r"^(\s*)(\S+)(\s+)", r"\g<1>" + master + r"\g<3>", statements[index], count=1)
     old = re.match(r"\s*(\S+)", statements[index]).group(1)
+    if master == "opposite":
+        master = opposite(old)
+    statement, count = re.subn(r"^(\s*)(\S+)(\s+)", r"\g<1>" + master + r"\g<3>", statements[index], count=1)
     if count != 1 or old == master:
         fail(f"the driver of {net} was not swapped")
     statements[index] = statement
@@ -48,7 +61,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-output", action="append", default=[])
-    parser.add_argument("--swap-driver", nargs=2, metavar=("NET", "MASTER"))
+    parser.add_argument("--swap-driver", nargs=2, metavar=("NET", "MASTER"),
+                        help="MASTER 'opposite' makes a buffer an inverter and an inverter a buffer")
     args = parser.parse_args()
 
     with open(args.netlist) as channel:
