@@ -106,14 +106,14 @@ engine-equiv-routed: $(ENGINE_ROUTED_NET) $(EQUIV_STAGES)/stages/hints.lec
 # Self-test
 # ----------------------------------------------------------------------
 
-# The inverter that drives verdict_valid becomes a buffer in a copy of
-# the netlist. Only a found difference (exit 1) passes, because a time-out
+# The buffer or inverter that drives verdict_valid becomes the opposite in
+# a copy of the netlist. Only a found difference (exit 1) passes, because a time-out
 # or no answer would not show that the job can fail.
 EQUIV_SELFTEST_DIR := $(ENGINE_DIR)/equiv_selftest
 
 .PHONY: equiv-selftest
 equiv-selftest: $(ENGINE_PLACED_NET) $(EQUIV_STAGES)/stages/hints.lec
-	$(call equivalence_inputs,$(EQUIV_SELFTEST_DIR),$(ENGINE_PLACED_NET),--swap-driver verdict_valid BUFx2_ASAP7_75t_R)
+	$(call equivalence_inputs,$(EQUIV_SELFTEST_DIR),$(ENGINE_PLACED_NET),--swap-driver verdict_valid opposite)
 	$(call equivalence_run,$(EQUIV_SELFTEST_DIR))
 	@echo "equiv-selftest: exit $$(cat $(EQUIV_SELFTEST_DIR)/exit_code) after $$(cat $(EQUIV_SELFTEST_DIR)/wall_s) s"
 	@test "$$(cat $(EQUIV_SELFTEST_DIR)/exit_code)" = 1 \
