@@ -517,7 +517,9 @@ cases are listed below.
        open event a beat, and the window bit of each string event covers
        every recorded trigger (specification, section 3.4).
      - ``rxe_repetition_checker``
-     - TODO-CHECK ``test=directed``, ``test=tables``
+     - ``test=directed`` (repetition rules whose trigger repeats inside the
+       run, at every lane placement), ``test=latency`` (a trigger at every
+       lane) and ``make retrigger-check``
 
 7.3 Correlation unit
 --------------------
@@ -563,7 +565,8 @@ correlation pipeline are listed below.
        word read. Earlier writes are already in the memory, and a write to
        the other node of the word changes only its own half.
      - ``rxe_correlation_unit``
-     - TODO-CHECK ``test=tables`` (checker sweep)
+     - ``test=directed``, ``test=tables`` and ``test=random`` (events right
+       behind the visit that activated their node)
    * - the clear of the active bits at the first event of a packet, and an
        activation by that event
      - active bits
