@@ -1101,6 +1101,7 @@ module rxe_cluster_tb;
     // The long packets share this run, since the bench takes at most
     // twelve runs.
     long_packet_cases();
+    node_age_cases();
     final_checks("long", 1'b1);
   endtask
 
@@ -1250,7 +1251,6 @@ module rxe_cluster_tb;
 
     lane0_string_after_open();
     repetition_cases();
-    long_packet_cases();
     final_checks("directed", 1'b1);
   endtask
 
@@ -3108,6 +3108,66 @@ module rxe_cluster_tb;
     $display("long packets: 9 packets of 65,600 or 65,700 bytes, 2 of 16,500 and 32,900, 12 short ones");
   endtask
 
+  // Anchor ages at every node. Each node in turn is activated a few hundred
+  // bytes before an epoch edge and checked after it, at 16,384 (from an even
+  // epoch) and at 32,768 (from an odd one), by events that are not the first
+  // of their packet. Strings Aga# to Agh# visit chains of 32 first nodes,
+  // each of which activates one node of the chains of Bg0# to Bg7#; those
+  // nodes are final with one counted action, so that every node that fails
+  // its check is missing from the hit counter. The second rule set swaps the
+  // halves of the node table.
+  localparam int ACTION_AGE  = 100;
+  localparam int AGE_CHAINS  = 8;
+  localparam int AGE_SPAN    = 32;
+  localparam int AGE_DMAX    = 500;
+
+  task automatic node_age_cases();
+    string activate [AGE_CHAINS];
+    string check    [AGE_CHAINS];
+    for (int j = 0; j < AGE_CHAINS; j++) begin
+      activate[j] = $sformatf("Ag%c#", 8'h61 + j);
+      check[j]    = $sformatf("Bg%c#", 8'h30 + j);
+    end
+    for (int half = 0; half < 2; half++) begin
+      int tested = half ? 256 : 0;
+      int first  = half ? 0 : 256;
+      clear_tables();
+      for (int j = 0; j < AGE_CHAINS; j++) begin
+        load_string(activate[j], first + AGE_SPAN * j);
+        load_string(check[j], tested + AGE_SPAN * j);
+        for (int k = 0; k < AGE_SPAN; k++) begin
+          int last = (k == AGE_SPAN - 1);
+          int a    = first + AGE_SPAN * j + k;
+          int t    = tested + AGE_SPAN * j + k;
+          load_node(a, t, last ? 0 : a + 1, 1'b1, 1'b0, 0, 0);
+          load_node(t, ACTION_AGE, last ? 0 : t + 1, 1'b0, 1'b1, 4, AGE_DMAX);
+        end
+      end
+      load_action(ACTION_AGE, 6, ACTION_AGE, 1'b1, 1'b0);
+      flush_tables();
+      for (int lane = 0; lane < LANES; lane++) begin
+        string texts [$];
+        int    offsets [$];
+        // the packet's first event visits inactive nodes only
+        texts.push_back(check[0]);
+        offsets.push_back(200);
+        foreach (activate[j]) begin
+          for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+            int edge_offset = 16384 * edge_index;
+            texts.push_back(activate[j]);
+            offsets.push_back(edge_offset - 400 + 12 * j);
+            texts.push_back(check[j]);
+            offsets.push_back(edge_offset + 8 + 12 * j);
+          end
+        end
+        send_long(lane, 32900, texts, offsets, verdict_of(ACTION_AGE),
+                  $sformatf("anchors of nodes %0d to %0d across 16,384 and 32,768", tested, tested + 255));
+      end
+      wait_quiet(100000, "node ages");
+    end
+    $display("node ages: 512 nodes checked across two epoch edges on every lane");
+  endtask
+
   task automatic test_long();
     long_packet_cases();
     final_checks("long", 1'b1);
@@ -3121,7 +3181,7 @@ module rxe_cluster_tb;
   function automatic int watchdog_default(string name);
     case (name)
       "workload":   return 100;
-      "latency":    return 210;
+      "latency":    return 950;
       "directed":   return 330;
       "reset_core": return 80;
       "reset_reg":  return 60;
