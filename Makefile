@@ -614,9 +614,9 @@ hier-selftest:
 # Queue mutant proof
 # ======================================================================
 
-# Cluster mutant 22 of the sign-off draw, written as RTL, against the event
-# queue. The proof must hold, and the self-test's copy, which drops a lane 0
-# string behind a close of the previous beat, must fail it.
+# Cluster mutant 23 of the sign-off draw, written as RTL, against the event
+# queue. The proof must hold, and the self-test's copy, which drops a lane 3
+# string when a string of a lower lane is picked, must fail it.
 QUEUE_MUTANT_DIR   := $(BUILD)/queue_mutant
 QUEUE_MUTANT_CASES := tests/cases/queue_mutant
 QUEUE_MUTANT_RTL   := rtl/common/rxe_clock_gate.sv rtl/engine/rxe_event_queue.sv
@@ -636,12 +636,12 @@ endef
 queue-mutant-proof:
 	$(call queue_mutant_proof,mutant) || { tail -5 $(QUEUE_MUTANT_DIR)/mutant/proof.log; echo "FAIL queue_mutant  not proved equal"; exit 1; }
 	@grep "are proven and" $(QUEUE_MUTANT_DIR)/mutant/proof.log | tail -1
-	@echo "PASS queue_mutant  cluster mutant 22 is equal to the event queue in every state"
+	@echo "PASS queue_mutant  cluster mutant 23 is equal to the event queue in every state"
 
 queue-mutant-proof-selftest:
 	! { $(call queue_mutant_proof,observable); }
 	grep -q "Found [1-9][0-9]* unproven" $(QUEUE_MUTANT_DIR)/observable/proof.log
-	@echo "selftest: dropped lane 0 string caught by the queue mutant proof"
+	@echo "selftest: dropped lane 3 string caught by the queue mutant proof"
 
 # ======================================================================
 # Sign-off of every level
@@ -669,7 +669,7 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 SIGNOFF_GROUPS := \
   layout:engine-gds,engine-views,cluster-final,cluster-gds,engine-eco,engine-eco-views,cluster-eco \
   bumps:cluster-bumps-check \
-  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+retrigger:retrigger-check \
+  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+retrigger:retrigger-check+queue-proof:queue-mutant-proof,queue-mutant-proof-selftest \
   cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+slvt-share:slvt-check+utilization:utilization-check+eco-checks:engine-eco-equiv,engine-eco-frozen-check,cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
   ir-records:ir-records \
   ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+eco-ir-sum:eco-ir-sum+eco-flat-timing:eco-flat-timing+eco-clock-tree:eco-clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest,dr26-check-selftest,dr27-check-selftest,engine-eco-selftest,cluster-eco-selftest
