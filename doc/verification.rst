@@ -298,7 +298,7 @@ later trigger falls inside the run of an earlier one.
 3.6 Long packets
 ----------------
 
-The ``directed`` run ends with eight packets of more than 65,536 bytes, two
+The ``latency`` run then sends eight packets of more than 65,536 bytes, two
 on each lane, made of dots with the texts below at the offsets given. Node 12
 matches ``H3CC`` (bucket ``0x4B``) when the byte 10 back is ``k``, with
 action ``0x9002``. ``TTT#[a-z]{1,255}S2S!`` uses checker 1, and
@@ -348,6 +348,29 @@ and 65,540 bytes in truth. In the seventh packet the events at 30,003 and
 60,003 lie less than 8,193 beats apart, so no group carries the far mark and
 the anchor's age must come from the offsets.
 
+3.7 Anchor ages at every node
+-----------------------------
+
+The anchor age of section 3.7 of the specification is held for each of the
+512 nodes, so the ``latency`` run ends by checking it at every node. Each
+of two rule sets has strings ``Aga#`` to ``Agh#``, each visiting a chain of
+32 first nodes (a node and its 31 siblings), and strings ``Bg0#`` to
+``Bg7#``, each visiting a chain of 32 final nodes with ``dmin`` 4, ``dmax``
+500 and one counted action (index 100, priority 6). Node ``k`` of the
+chain of ``Ag`` string ``j`` activates node ``k`` of the chain of ``Bg``
+string ``j``. The first set puts the final chains on nodes 0 to 255 and the
+first chains on 256 to 511, and the second set swaps them.
+
+Every lane then takes one packet of 32,900 bytes of dots for each set. Its
+first event is ``Bg0#`` at 200, which visits inactive nodes only. ``Ag``
+string ``j`` stands at 16,384 - 400 + 12j and ``Bg`` string ``j`` at 16,384 +
+8 + 12j, and the same again around 32,768, so that every final node is
+activated a few hundred bytes before an epoch edge, from an even and from
+an odd epoch, by an event that is not the first of its packet, and checked
+408 bytes later across the edge. Every final node must match at both edges:
+the counter of action 100 must read 512 more on every engine for each
+packet, and a node that fails its check leaves a hit out.
+
 4 Runs
 ======
 
@@ -376,7 +399,8 @@ section 1, that they cover.
      - On each lane alone, eight packets whose only event is ``evil`` in the
        end beat (end beats of 1 to 4 bytes), stream idle after each. Latency
        must be 16 cycles or less on every lane. Then packets whose last events
-       come from checkers in the end beat, and an event-free packet.
+       come from checkers in the end beat, and an event-free packet. Then the
+       long packets of section 3.6 and the node ages of section 3.7.
      - DR-06
    * - ``directed``
      - Register basics (``ID``, ``SCRATCH``, read-only and unmapped
@@ -392,8 +416,7 @@ section 1, that they cover.
        of ``login`` in the beat before a lane-0 ``=`` that ends ``host=`` or
        ``num=``, whose own checker opens in the string's beat: the model must
        place the events so, and the rule of the string must match. Then the
-       repetition rules of section 3.5 and the long packets of section 3.6.
-       All logged alerts are read.
+       repetition rules of section 3.5. All logged alerts are read.
      - DR-01, DR-02, DR-04, DR-05, DR-12, DR-17
    * - ``reset_core``
      - Three core resets in mid-traffic with traffic offered through the
@@ -580,7 +603,7 @@ The plusargs of the bench are listed below.
      - shift cycles of the scan run (400)
    * - ``+watchdog_us=N``
      - watchdog, about three times the simulated time of a passing run
-       (50 to 300 us)
+       (50 to 950 us)
    * - ``+max_errors=N``
      - errors before the run stops (20)
    * - ``+verbose``
@@ -623,8 +646,12 @@ The points below are not checked by the bench.
   checker while the byte before it precedes the write is not checked. The
   model gives 0, as the write shuts the window (specification section 3.4).
 - The far mark and the epoch count of specification section 3.7 are checked
-  only on the packets of section 3.6 and the 66,001-byte packet of section
-  3.1. No packet of the bench is longer than 66,001 bytes.
+  only on the packets of sections 3.6 and 3.7 and the 66,001-byte packet of
+  section 3.1. No packet of the bench is longer than 66,001 bytes. An
+  anchor that must age out over two or more epoch edges is checked at node
+  49 (``D2D2``) only, because a wrong age there shows only against an
+  anchor about 65,536 bytes back, which takes a packet of that length for
+  each node.
 - The stimulus is held to the burst bound over every window of beats, which
   contains the windows counted from an empty engine (specification section
   3.5). Node and action writes, which count as events in the bound, are made
@@ -632,10 +659,11 @@ The points below are not checked by the bench.
 - A signature length other than 4, 5 or 6 and a beat below 4 bytes without
   ``end`` are outside the specification and are never driven.
 
-The sign-off mutant draws of the release runs (S24 for the engine, S25 for
-the cluster, each 30 mutants) leave the survivors below. None has a test
-that catches it in the sign-off bench, and one of them (cluster 22) is
-proved equal to the design.
+The sign-off mutant draws of the present RTL (30 mutants at each level,
+as drawn by the function lanes of CI and by make signoff run S29) leave the
+survivors below; each level catches 26 of 30, the bar. None has a test that
+catches it in the sign-off bench, and one of them (cluster 23) is proved
+equal to the design.
 
 .. list-table::
    :header-rows: 1
@@ -644,35 +672,59 @@ proved equal to the design.
    * - Mutant
      - Change
      - Why it survives
-   * - engine 4
-     - ``length == 3'd6`` held at 1 in the exact compare
-       (``rxe_string_detector.sv`` line 132)
-     - The term tells a 6-byte signature from longer ones, and the
-       specification allows no signature longer than 6 bytes, so no
-       permitted table shows it.
-   * - engine 5, cluster 7
+   * - engine 2
+     - the reset term of the clock gate of packet ring entry 46's action
+       held off (``rxe_packet_ring.sv`` line 121)
+     - An entry's action is read only when its matched bit is set, and the
+       write that sets that bit also loads the action, so the reset value
+       never reaches a verdict.
+   * - engine 5
+     - ``length == 3'd6`` held at 1 in the exact compare of one lane
+       (``rxe_string_detector.sv`` line 128)
+     - The term then adds matches only for an entry whose length is not 4,
+       5 or 6, or whose bytes beyond its length are not 0, and the
+       specification (section 3.2) permits neither, so no permitted table
+       shows it.
+   * - engine 6, cluster 8
      - the clock of a clock gate inverted (``rxe_clock_gate.sv`` line 13)
      - The gate then captures on the falling edge, which zero-delay
        simulation cannot tell from the rising one at the design's ports.
        ``make clock-gate-check`` (section 8.2) catches the same change
        with a bound edge check, which the sign-off bench does not take.
-   * - cluster 8
-     - read data on a write acknowledge no longer forced to 0
+   * - engine 22
+     - bit 12 of the low end of the unbounded distance window held at 1
+       (``rxe_correlation_unit.sv`` line 314)
+     - It removes from the window only anchors 61,440 to 65,535 bytes
+       before the event on the 16-bit circle, where no young anchor lies
+       (specification section 3.7), and it leaves the wrap of the window
+       unchanged.
+   * - cluster 9
+     - read data of the register bank no longer forced to 0 for a write
        (``rxe_register_bank.sv`` line 264)
-     - The interface gives no read data for a write, and a ``TABLE_HIGH``
-       write returns the previous access's data, so a test would assert
-       behaviour that the interface does not specify.
-   * - cluster 22
-     - one pending text-event bit of lane 0 held at 0 in the queue's
-       remaining-event mask (``rxe_event_queue.sv`` line 298)
+     - The register port forces the read data of a write to 0 again where
+       it crosses to ``clk_reg`` (``rxe_register_port.sv`` line 118), so
+       ``reg_rdata`` is the same. The bench checks that ``reg_rdata`` is 0
+       outside a read acknowledge.
+   * - cluster 23
+     - the lane 0 text bit held at 0 in the remaining-event mask when a
+       string event is released (``rxe_event_queue.sv`` line 299)
      - The change cannot be observed, so no test can catch it (section 8.5).
+   * - cluster 26
+     - the age compare of one node of engine 2 held at 0, so that the
+       node's anchor never ages over single epoch edges
+       (``rxe_correlation_unit.sv`` line 423)
+     - A young anchor that should have aged lies 16,384 bytes or more back
+       and fails a bounded distance anyway, unless it lies about 65,536
+       bytes back. The bench has such a packet for node 49 alone (section
+       7, far mark and epoch count).
 
 Two other weaknesses are known. ``make dr27-check`` catches an
 acknowledge given with no drain at all (its self-test), but a drain
 shortened to one to three cycles stayed ``CLEAN`` at 1.22 ns in a probe,
 so it shows only a drain that is removed. And the bench's sign-off runs
-take 41 to 44 s in all at the cluster (runs S25 and S27), just over the 40 s above which
-the sign-off command notes that gate simulation and mutants slow down.
+take 56 to 59 s in all (function lanes of CI on this RTL), over the 40 s
+above which the sign-off command notes that gate simulation and mutants
+slow down; the node ages of section 3.7 take about a third of it.
 
 8 Separate tests
 ================
@@ -795,16 +847,14 @@ lost in Verilator and five in the four-state simulator.
 8.5 Event queue mutant
 ----------------------
 
-Cluster mutant 22 holds at 0 bit 0 (lane 0) of the text field at input A of
-the multiplexer that writes ``pick_rest.text``, as the draw's note names it
-(``source_pending[64]``, a ``$mux`` of 4 bits, pin A, bit 0). That input is selected only
-in the last branch of the remaining-event update, which releases an open or
-close event of a lane. The branch is taken only when no close of the
-previous beat is pending (``previous_any`` low) and the picked lane has no
-string pending (``pick_text`` low). The picked lane is the lowest lane with
-any pending event, so a pending lane 0 string makes lane 0 the picked lane
-and its string the event released. In that branch the lane 0 text bit is
-therefore always 0, and the mutant writes the value that the design
+Cluster mutant 23 holds at 0 bit 0 (lane 0) of the text field at input A of
+the multiplexer that writes ``pick_rest.text[pick_lane]``, as the draw's
+note names it (``source_pending[32]``, a ``$mux`` of 4 bits, pin A, bit 0).
+That input is the value kept for lane 0 when a string event of another lane
+is released, that is, in the branch taken when ``pick_text`` is high and
+``pick_lane`` is not 0. The picked lane is the lowest lane with any pending
+event, so when it is not lane 0, lane 0 has no pending event and its text
+bit is already 0. The mutant therefore writes the value that the design
 writes. No state is needed to observe it, because none exists: the two
 circuits agree for every value of the pending-event record.
 
@@ -815,7 +865,7 @@ equivalence passes (``equiv_make``, ``equiv_simple``), with registers paired
 by name and taken as free inputs, so every output and every next state is
 compared in every state, reachable or not. ``make
 queue-mutant-proof-selftest`` applies ``observable.patch`` instead, which
-clears the same bit when a close of the previous beat is released and so
-drops a pending lane 0 string, and must see an unproven point. Both targets
-run in ``make signoff``. The bench has no case for the mutant, since no
-input sequence gives an output that differs.
+clears lane 3's text bit in the same branch and so drops a pending lane 3
+string whenever a lower lane's string is released first, and must see an
+unproven point. Both targets run in ``make signoff``. The bench has no case
+for the mutant, since no input sequence gives an output that differs.
