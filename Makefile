@@ -455,7 +455,8 @@ ci-layout:
 
 ci-checks:
 	$(MAKE) --no-print-directory -j1 reset-check reset-check-selftest setting-reset setting-reset-selftest \
-	  clock-gate-check clock-gate-check-selftest dr26-check dr26-check-selftest dr27-check dr27-check-selftest
+	  clock-gate-check clock-gate-check-selftest dr26-check dr26-check-selftest dr27-check dr27-check-selftest \
+	  retrigger-check
 
 # Constraints and taps before routing: the engine on its placed DEF, the
 # cluster on its netlist, synthesized against views of the placed engine
