@@ -16,9 +16,9 @@ logic and memories fill a 38 um strip along the east edge. Payload enters
 on the west edge, verdicts leave on the east edge, and the register port,
 clocks, resets and test pins are on the north edge. The south edge has no
 pins. Unless a figure names another run, the layout figures come from
-the layouts of the release sign-off run, which are E12 for the engine
-and C13 for the cluster at 820 MHz, and their ECO (run X03) at 847 MHz.
-The ECO moves no pin, strap or macro. The outline is listed below.
+the layouts of the release sign-off (record S29), which are E13 for the
+engine and C14 for the cluster at 820 MHz, and their ECO (run X04) at
+847 MHz. The ECO moves no pin, strap or macro. The outline is listed below.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -40,7 +40,7 @@ The ECO moves no pin, strap or macro. The outline is listed below.
      - M4 on the west and east edges, M5 on the north edge
    * - supply pins
      - ``VDD`` and ``VSS``, 50 north-south M9 straps each, 2 um wide at a
-       6 um pitch, from y = 0.531 um to y = 483.309 um in layout C13
+       6 um pitch, from y = 0.531 um to y = 483.309 um in layout C14
 
 The cluster uses every layer from M1 to M9 over its whole outline, so no
 chip wire may cross it. Its pins stand on the outline and are reached
@@ -231,18 +231,20 @@ Each west pin stands level with the engine payload pin that it feeds, so
 the bits of a lane lie in the order of the engine's pins and not in bit
 order. The east pins of a lane keep the order of the engine's verdict
 pins and are moved together, where needed, into the part of the engine's
-height that no strip memory covers. In layout C13 the engine's verdict
-pins already lie in that part, so every east pin stands level with its
-engine pin. On the north edge, the pins that enter engine 0 from
-the north stand over their engine pins. All other north pins form one
-row over the east strip, 0.336 um apart, in the order of the table
-above.
+height that no strip memory covers. In layout C14 the east pins of lanes
+1 to 3 stand level with their engine pins. Level with engine 0 the
+verdict pins would reach y = 442.236 um, above the window, so the east
+pins of lane 0 are moved 6.384 um south together. The northmost of them
+stands 0.004 um above the window, because the shift was rounded to the
+M4 track. On the north edge, the pins that enter engine 0 from the north
+stand over their engine pins. All other north pins form one row over the
+east strip, 0.336 um apart, in the order of the table above.
 
 The engine flow places the engine's pins from the engine's netlist, so
 every cluster pin that faces an engine pin is fixed only together with
 the engine, and a rebuilt engine can move it within its window. The
 windows below follow from the floorplan. The extents give the pin
-centres in the final DEF of layout C13. The chip takes the positions from
+centres in the final DEF of layout C14. The chip takes the positions from
 the hand-off's abstract rather than from this table.
 
 .. list-table:: Pin windows and extents by lane, y (um)
@@ -251,29 +253,29 @@ the hand-off's abstract rather than from this table.
 
    * - Lane
      - West window
-     - West pins, C13
+     - West pins, C14
      - East window
-     - East pins, C13
+     - East pins, C14
    * - 0
      - 367.920 to 478.890
-     - 369.948 to 434.940
+     - 369.948 to 452.028
      - 402.520 to 435.848
-     - 405.852 to 424.284
+     - 407.916 to 435.852
    * - 1
      - 246.912 to 357.882
-     - 248.940 to 313.932
+     - 248.940 to 331.020
      - 281.512 to 357.882
-     - 284.844 to 303.276
+     - 293.292 to 321.228
    * - 2
      - 125.952 to 236.922
-     - 127.980 to 192.972
+     - 127.980 to 210.060
      - 160.552 to 236.922
-     - 163.884 to 182.316
+     - 172.332 to 200.268
    * - 3
      - 4.992 to 115.962
-     - 7.020 to 72.012
+     - 7.020 to 89.100
      - 39.592 to 115.962
-     - 42.924 to 61.356
+     - 51.372 to 79.308
 
 The west window of a lane is the height of its engine. The east window
 leaves 1 um to the hit counter memory at the south end of each engine
@@ -286,10 +288,10 @@ stand as listed below. Only the strip row is fixed by the outline alone.
 
    * - Pins
      - Window
-     - Layout C13
+     - Layout C14
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
      - over engine 0, 4.032 to 263.232
-     - 6.060, 197.580, 233.388 to 234.060
+     - 6.060, 178.188, 194.412 to 195.276
    * - ``clk_core``
      - 118.032 to 126.032, where the engine's clock pin is held
      - 125.964
@@ -326,13 +328,13 @@ are listed below.
 Every port budget in section 5 counts from the mean arrival of the
 port's clock at the cluster's registers, so the chip's clock tree is
 balanced against that arrival. The hand-off constraints (section 8) name
-a reference register at that arrival. In layout C13, on the parasitics
-of its sign-off run S25, the mean arrival of ``clk_core`` at SS is
-551.2 ps at the top's registers and 530.6 to 535.8 ps at each engine's
-registers (``make clock-tree-check``). Each engine's clock pin has a
-buffer of its own ahead of it, chosen by the layout flow to bring the
-engine's registers near the top's. The arrival of ``clk_reg`` at the
-top's registers is 148.0 ps at SS.
+a reference register at that arrival. In layout C14, on the parasitics
+of the sign-off runs S29 and S30, the mean arrival of ``clk_core`` at SS
+is 530.7 ps at the top's registers and 510.3 to 517.2 ps at each
+engine's registers (``make clock-tree-check``). Each engine's clock pin
+has a buffer of its own ahead of it, chosen by the layout flow to bring
+the engine's registers near the top's. The arrival of ``clk_reg`` at the
+top's registers is 140.6 ps at SS.
 
 Each clock has a reset, asserted low, as listed below. The effect of each
 reset is given in full in the interface specification, section 8.
@@ -395,8 +397,9 @@ on a clock edge of their own domain.
 
 Every flip-flop but the synchronizer stages is on a scan chain. The
 engine has 8 chains. The cluster has 9, because its ``clk_reg``
-flip-flops take a chain of their own so that no chain mixes clocks. Chain ``n`` (0 to 7) of the cluster enters engine 0 from the
-north, passes chain ``n`` of engines 0 to 3 in turn, leaves engine 3 at its
+flip-flops take a chain of their own so that no chain mixes clocks.
+Chain ``n`` (0 to 7) of the cluster enters engine 0 from the north,
+passes chain ``n`` of engines 0 to 3 in turn, leaves engine 3 at its
 south edge and returns north through a segment of the top's ``clk_core``
 flip-flops. Chain 8 holds the top's ``clk_reg`` flip-flops alone. The
 chains are listed below.
@@ -410,31 +413,26 @@ chains are listed below.
      - In
      - Out
      - Length (flip-flops)
-   * - 0, 1
+   * - 0, 1, 3, 5 to 7
      - ``clk_core``
      - ``scan_in[n]``
      - ``scan_out[n]``
-     - 6,744
-   * - 2 to 6
+     - 8,232
+   * - 2, 4
      - ``clk_core``
      - ``scan_in[n]``
      - ``scan_out[n]``
-     - 6,740
-   * - 7
-     - ``clk_core``
-     - ``scan_in[n]``
-     - ``scan_out[n]``
-     - 6,744
+     - 8,236
    * - 8
      - ``clk_reg``
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 86
 
-Each ``clk_core`` chain holds four engine chains of 1,561 or 1,562
+Each ``clk_core`` chain holds four engine chains of 1,934 or 1,935
 flip-flops and a top segment of 496. The lengths come from the chain
-reports of layouts E12 (12,491 flip-flops in the engine's 8 chains) and
-C13 (4,054 top flip-flops, 3,968 of them on ``clk_core``), and the scan
+reports of layouts E13 (15,474 flip-flops in the engine's 8 chains) and
+C14 (4,054 top flip-flops, 3,968 of them on ``clk_core``), and the scan
 shift test traced the same lengths in the netlists of both revisions.
 Which chain takes the longer engine segment, and how the top's
 flip-flops are shared among the chains, is decided by the layout, so a
@@ -442,8 +440,8 @@ rebuilt layout can give each chain another length, and the length of
 each chain is read from the delivered netlist. The kit's scan flip-flop
 has only an inverted output, so the chains invert at every flip-flop,
 and the repair steps may add inverters between flip-flops. The chains
-shift at 100 MHz, so a full load of the longest chain takes 6,744
-cycles, 67.4 us. The scan shift test (``make scan-shift``) loads and
+shift at 100 MHz, so a full load of the longest chain takes 8,236
+cycles, 82.4 us. The scan shift test (``make scan-shift``) loads and
 unloads two patterns through every chain of both levels.
 
 5 Port budgets
@@ -556,8 +554,8 @@ functional mode and the scan budgets in the shift mode, and the
 sign-off configuration holds each port to the same budget in the other
 mode. From ``rst_reg_n`` to ``reg_ack`` and ``reg_rdata`` the bound is one
 ``clk_reg`` period, 10 ns, of which 6 ns are inside the cluster. The
-budgets at 1.22 ns are signed off by run S25 and those at 1.18 ns by
-run S27.
+budgets at 1.22 ns are signed off by run S30 and those at 1.18 ns by
+run S32.
 
 6 Bump map
 ==========
@@ -603,43 +601,43 @@ the 3% rail budget, are listed below.
      - Bound
      - Run
    * - top, 820 MHz revision
-     - 1.90%
-     - 1.90%
+     - 1.91%
+     - 1.87%
      - 2.0%
-     - S25
+     - S30
    * - top, 847 MHz revision
-     - 1.93%
      - 1.94%
+     - 1.91%
      - 2.0%
-     - S27
+     - S32
    * - engine, 820 MHz revision
      - 0.51%
      - 0.50%
      - 1.0%
-     - S24
+     - S29
    * - engine, 847 MHz revision
      - 0.52%
      - 0.51%
      - 1.0%
-     - S26
+     - S31
    * - both levels summed, 820 MHz revision
-     - 2.40%
-     - 1.46%
+     - 2.42%
+     - 1.47%
      - 3%
      - ``make ir-sum``
    * - both levels summed, 847 MHz revision
-     - 2.45%
-     - 1.49%
+     - 2.46%
+     - 1.50%
      - 3%
      - ``make eco-ir-sum``
 
 Each revision's drop is taken at its own power on the workload, from the
-release sign-off run (record S24).
+release sign-off (record S29).
 
 ``make ir-sum`` records the drop beside the signed-off figure at three other
 registrations of the lattice and on the plan's 100 um and 150 um maps. In
-the release run (record S24) the top's worst drop read as below, at 1.22 ns
-power.
+the release sign-off (record S29) the top's worst drop read as below, at
+1.22 ns power.
 
 .. list-table:: Recorded drop of the top
    :header-rows: 1
@@ -649,20 +647,20 @@ power.
      - ``VDD``
      - ``VSS``
    * - 55 um, moved 27.5 um in x
-     - 1.92%
-     - 1.83%
+     - 1.84%
+     - 1.85%
    * - 55 um, moved 27.5 um in y
-     - 1.79%
-     - 1.98%
-   * - 55 um, moved 13.75 um in x and y
-     - 1.36%
      - 1.80%
+     - 1.96%
+   * - 55 um, moved 13.75 um in x and y
+     - 1.37%
+     - 1.81%
    * - 100 um
-     - 4.00%
-     - 2.45%
+     - 4.03%
+     - 2.47%
    * - 150 um
-     - 7.94%
-     - 6.13%
+     - 8.01%
+     - 6.18%
 
 The moved lattices were not run at 1.18 ns power, where the worst of them
 may pass 2.0%, so the cluster's origin must be on a lattice point.
@@ -683,18 +681,18 @@ below.
      - At 1.18 ns
      - Run
    * - engine, each
-     - 83.4 mW
-     - S24
-     - 84.8 mW
-     - S26
+     - 84.1 mW
+     - S29
+     - 85.5 mW
+     - S31
    * - cluster
-     - 367.6 mW
-     - S25
-     - 374.0 mW
-     - S27
+     - 370.4 mW
+     - S30
+     - 376.8 mW
+     - S32
 
 The cluster figure is the four engines and the top together. The
-memories draw about 94% of the engine's power and 93% of the top's.
+memories draw about 93% of the engine's power and of the top's.
 Memory power is an estimate. The sign-off analysis adds the
 specification's 3 mW for each 256x64 macro and 2 mW for each register
 file (61 macros, 167 mW) to the internal power in the memories' own
@@ -730,7 +728,7 @@ revision. The files are listed below.
        the parasitics in ``spef/``, not on the engine's model.
    * - ``verilog/rxe_cluster.v``, ``verilog/rxe_engine.v``
      - netlists of the final stage, or of the timing ECO for the 847 MHz
-       engine
+       revision
    * - ``spef/<level>_{ss,tt,ff}.spef``
      - parasitics from the level's sign-off run where its report names
        the level's DEF, else from the views session. The kit has one set
@@ -750,14 +748,19 @@ revision. The files are listed below.
 One corner is loaded in each session that writes a Liberty view, because
 with several loaded every view would take the slow corner's
 clock-to-output and hide hold misses at the top. The engine's view is
-timed on the sign-off parasitics that the hand-off carries. Timed on the
-layout flow's own extraction, as the cluster's build reads it, it
-differed from flat timing by up to 13.1 ps (``payload_ready`` setup at SS,
-pessimistic) and 9.5 ps (``payload_ready`` hold at SS, optimistic),
-because that extraction puts about 30% more capacitance on some port
-nets (4.04 fF against 3.12 fF on ``payload_ready``). The abstract is the
-same in both, and ``make handoff`` requires it to equal the one that the
-cluster was built around.
+timed on the sign-off parasitics that the hand-off carries. On layout E12
+(record S24) the view timed on the layout flow's own extraction, as the
+cluster's build reads it, differed from flat timing by up to 13.1 ps
+(``payload_ready`` setup at SS, pessimistic) and 9.5 ps
+(``payload_ready`` hold at SS, optimistic), because that extraction put
+about 30% more capacitance on some port nets (4.04 fF against 3.12 fF on
+``payload_ready``). On E13 that view has not been compared with flat
+timing. Against the handed-off view at SS, on the table points that both
+share, its setup constraint at ``payload_valid`` is 4.8 to 6.7 ps larger
+(pessimistic), its hold constraint there 4.3 to 6.4 ps smaller
+(optimistic), and its clock-to-output arc at ``payload_ready`` up to
+3.1 ps longer. The abstract is the same in both, and ``make handoff``
+requires it to equal the one that the cluster was built around.
 
 ``make handoff-check`` compares each level's view with flat timing on the
 handed-off netlists and parasitics, with the same SDC, within 5 ps. The
@@ -765,7 +768,7 @@ cluster is compared at two ingress and two verdict pins, setup at SS and
 hold at SS and FF. The engine is compared at one port of each interface
 group (``payload_valid``, ``payload_ready``, ``table_valid``,
 ``verdict_valid``, ``hit_valid``, ``alert_valid``, ``rst_core_n``), setup
-and hold at SS and FF. The results of the release build (record S24)
+and hold at SS and FF. The results of the release build (record S29)
 are listed below.
 
 .. list-table:: View check, worst difference against flat timing
@@ -777,22 +780,24 @@ are listed below.
      - 847 MHz
      - Where
    * - cluster
-     - 3.26 ps
-     - 3.25 ps
+     - 3.17 ps
+     - 3.17 ps
      - ``verdict3_action[7]`` setup at SS, view pessimistic
    * - engine
-     - 3.65 ps
-     - 3.65 ps
+     - 4.31 ps
+     - 4.31 ps
      - ``payload_valid`` setup at SS, view pessimistic
 
-About 2.5 ps of most differences is the clock pin: the SDC's clock
-driver sees the view's clock pin as a plain load, but the real wire in
-flat timing (17.4 ps against 14.9 ps on the engine). At the engine's
-``payload_valid`` setup the view's setup arc is about 6 ps pessimistic,
-and the clock pin takes 2.5 ps of that back. The self-test writes each
-level's view from an SDC with a raised late derate and must see the check
-fail. The raised derate moves the input arcs only, so the engine's
-self-test does not exercise its outputs.
+About 2 ps of most differences is the clock pin. The SDC's clock driver
+sees the view's clock pin as a plain load, and in flat timing it drives
+the real wire, so on the engine at SS the clock reaches the view's pin 2.3 ps
+later than flat timing's late arrival (17.19 ps against 14.89 ps) and
+1.75 ps later than its early arrival (14.51 ps against 12.76 ps). At the
+engine's ``payload_valid`` setup the view's setup arc is about 6 ps
+pessimistic, and the clock pin takes 1.75 ps of that back. The
+self-test writes each level's view from an SDC with a raised late derate
+and must see the check fail. The raised derate moves the input arcs
+only, so the engine's self-test does not exercise its outputs.
 
 Several views rest on estimates. The memories have typical-only timing
 views, derated by 10% in each direction, so memory paths are estimates,
@@ -814,28 +819,35 @@ The items below are open or listed at the time of writing.
      - State
      - Check
    * - router's estimate against sign-off, 820 MHz
-     - The router's sign-off estimate reads 118 to 177 ps below
-       sign-off on the ten worst setup paths of the cluster, and coupling
-       is about half of that. Sign-off models no crosstalk. With the
-       router's coupling term taken off sign-off's slack, setup keeps
-       +39.4 ps and hold only +0.4 ps (run T01), so no path goes below
-       zero. The ten worst hold paths, scan inputs of the hit counters'
-       registers, keep 0.4 to 2.8 ps after that term, which no check
-       here measures.
+     - On layout C13 (run T01) the router's sign-off estimate read 118
+       to 177 ps below sign-off on the ten worst setup paths of the
+       cluster, and coupling was about half of that. Sign-off models no
+       crosstalk. With the router's coupling term taken off sign-off's
+       slack, setup kept +39.4 ps and hold only +0.4 ps, so no path went
+       below zero. The ten worst hold paths, scan inputs of the hit
+       counters' registers, kept 0.4 to 2.8 ps after that term, which no
+       check here measures. On C14 the estimate reads -126.1 ps of setup
+       at SS and +4.1 ps of hold at FF, where sign-off reads +106.1 ps
+       and +11.3 ps (run S30). It has not been split into its terms, so
+       the margin after the coupling term is not known for C14.
      - ``make study-aim-terms``
    * - engine views of the cluster's build and sign-off
      - The cluster was built and signed off on engine views timed on the
-       layout flow's own extraction, which differ from flat timing by up
-       to 13.1 ps (pessimistic, setup) and 9.5 ps (optimistic, hold at
-       SS) at ``payload_ready`` (section 8). The paths across the engine
-       ports are judged by flat timing across both levels, which passes.
-       The handed-off engine views are timed on the sign-off parasitics.
+       layout flow's own extraction. On E12 they differed from flat
+       timing by up to 13.1 ps (pessimistic, setup) and 9.5 ps
+       (optimistic, hold at SS) at ``payload_ready``. On E13 they have
+       not been compared with flat timing, and they differ from the
+       handed-off views by up to 6.7 ps at ``payload_valid`` at SS
+       (section 8). The paths across the engine ports are judged by flat
+       timing across both levels, which passes (setup +182.6 ps, hold
+       +28.3 ps at 820 MHz). The handed-off engine views are timed on
+       the sign-off parasitics.
      - ``make flat-timing``, ``make handoff-check``
    * - surviving mutants and other test weaknesses
-     - two of the engine's draw and three of the cluster's survive; one
-       of the cluster's (22) is proved equal to the design. The DR-27
-       check shows only a removed drain (verification, sections 7 and
-       8.5).
+     - Four of each level's draw of 30 survive (engine 2, 5, 6 and 22,
+       cluster 8, 9, 23 and 26), and one of each control draw. Cluster
+       mutant 23 is proved equal to the design. The DR-27 check shows
+       only a removed drain (verification, sections 7 and 8.5).
      - ``make queue-mutant-proof``
    * - memory timing and power
      - estimates, typical-only views and fixed power figures
@@ -843,5 +855,9 @@ The items below are open or listed at the time of writing.
    * - spacing around the outline, rotated placement
      - not yet set or analysed
      -
+   * - engine utilization
+     - 60.79% at placement in layout E13, against the specification's
+       54% +/- 0.5 at RTL freeze, on the outline fixed at freeze
+     - ``make utilization-check``
 
-The sign-off pending list is empty.
+The sign-off pending list holds the engine utilization alone.
