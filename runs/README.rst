@@ -254,6 +254,26 @@ cells, taps and memories over the core.
      - 0
      - 23,693
      - 82.6%
+   * - E13
+     - GDS, views
+     - PASS
+     - 0.158
+     - 0
+     - 0.0102
+     - 0
+     - 0
+     - 53,903
+     - 65.1%
+   * - C14
+     - GDS
+     - PASS
+     - 0.106
+     - 0
+     - 0.0113
+     - 0
+     - 0
+     - 24,409
+     - 82.7%
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -407,6 +427,15 @@ The records are listed below.
        sign-off, ten setup and ten hold paths: coupling is about half of
        the setup difference and all of the hold difference, and takes no
        path below zero.
+   * - E13
+     - Engine with the checkers that follow every trigger, the window bit
+       of each string and the anchor ages, on the frozen outline and flow
+       of E12: 60.79% at placement, against 54% at RTL freeze.
+   * - C14
+     - Cluster on the views of E13, with the RTL and flow of C13.
+   * - X04
+     - 847 MHz ECO of both levels on E13 and C14: the engine unchanged,
+       98 cells of the top added, 215 resized and 14 moved (1.34%).
 
 3 Files
 =======
@@ -581,4 +610,44 @@ The runs below judged the design as a whole rather than one layout stage.
      - PASS (30 checks, the record and the frozen check from the netlist included)
    * - R12
      - ``signoff run --release``, cluster after its ECO, after S27
+     - PASS (31 checks, the record and levels included)
+   * - S28
+     - ``make signoff`` at 7d74392 on layouts E13, C14 and X04, the
+       engine with the checkers that follow every trigger
+     - every sign-off FAIL on design (13 bench runs, 12 allowed) and
+       mutants (below the bar of 26 of 30, survivors not recorded);
+       utilization FAIL (60.79%); the
+       ECO self-tests missed their changed gate (an inverter swapped for
+       an inverter); flat timing +106.0 / +10.1 ps
+   * - S29
+     - release 1.2 ``make signoff`` at ed2e181, engine (E13), 1.22 ns;
+       one run, no step repeated
+     - PASS (28 checks); setup +0.158 ns, hold +0.0102 ns; mutants 26 of
+       30 and 19 of 20; utilization FAIL (60.79%, pending); figures
+       recorded
+   * - S30
+     - release 1.2 ``make signoff``, cluster (C14), 1.22 ns
+     - PASS (29 checks); setup +0.106 ns, hold +0.0113 ns; drop 1.91%
+       and 1.87%
+   * - S31
+     - release 1.2 ``make signoff``, engine after its ECO, 1.18 ns,
+       frozen check from the frozen routed netlist
+     - PASS (29 checks); setup +0.118 ns, hold +0.0102 ns; 0 cells
+       changed
+   * - S32
+     - release 1.2 ``make signoff``, cluster after its ECO (X04), 1.18 ns
+     - PASS (30 checks, levels included); setup +0.182 ns, hold
+       +0.0112 ns; drop 1.94% and 1.91%; 1.34% of the instances changed
+   * - R13
+     - ``signoff run --release``, engine (E13), after S29
+     - PASS (29 checks, the record included)
+   * - R14
+     - ``signoff run --release``, cluster (C14), after S30
+     - PASS (30 checks, the record and levels included)
+   * - R15
+     - ``signoff run --release``, engine after its ECO, after S31
+     - PASS (30 checks, the record and the frozen check from the netlist
+       included)
+   * - R16
+     - ``signoff run --release``, cluster after its ECO (X04), after S32
      - PASS (31 checks, the record and levels included)
