@@ -660,7 +660,7 @@ The points below are not checked by the bench.
   ``end`` are outside the specification and are never driven.
 
 The sign-off mutant draws of the present RTL (30 mutants at each level,
-as drawn by the function lanes of CI and by make signoff run S29) leave the
+as drawn by the function lanes of CI and by runs S29 and S30) leave the
 survivors below; each level catches 26 of 30, the bar. None has a test that
 catches it in the sign-off bench, and one of them (cluster 23) is proved
 equal to the design.
@@ -722,7 +722,8 @@ Two other weaknesses are known. ``make dr27-check`` catches an
 acknowledge given with no drain at all (its self-test), but a drain
 shortened to one to three cycles stayed ``CLEAN`` at 1.22 ns in a probe,
 so it shows only a drain that is removed. And the bench's sign-off runs
-take 56 to 59 s in all (function lanes of CI on this RTL), over the 40 s
+take 51 to 59 s in all (runs S29 to S32 and the function lanes of CI),
+over the 40 s
 above which the sign-off command notes that gate simulation and mutants
 slow down; the node ages of section 3.7 take about a third of it.
 
