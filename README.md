@@ -64,7 +64,10 @@ with one layout run on this RTL. Also open: memory power, which the
 sign-off analysis counts about twice (an estimate, integration notes,
 section 7); the hold margin of the cluster once the router's coupling
 term is counted (studied on C13 only, run T01, since sign-off models no
-crosstalk); and the bench's sign-off runs, which take 51 to 59 s in all,
+crosstalk); the northmost east pin of lane 0, which stands 0.004 um
+above its window, 0.984 um from the hit counter memory where the window
+keeps 1 um (integration notes, section 2); and the bench's sign-off
+runs, which take 51 to 59 s in all,
 over the 40 s above which the sign-off command notes that gate
 simulation and mutants slow down. The mutant draws catch 26 of 30 at
 each level (the bar) and 19 of 20 in control logic; of the eight
