@@ -65,7 +65,7 @@ sign-off analysis counts about twice (an estimate, integration notes,
 section 7); the hold margin of the cluster once the router's coupling
 term is counted (studied on C13 only, run T01, since sign-off models no
 crosstalk); the northmost east pin of lane 0, which stands 0.004 um
-above its window, 0.984 um from the hit counter memory where the window
+above its window, 0.984 um from the alert log memory where the window
 keeps 1 um (integration notes, section 2); and the bench's sign-off
 runs, which take 51 to 59 s in all,
 over the 40 s above which the sign-off command notes that gate
