@@ -383,10 +383,11 @@ engine at one point in its stream.
   lost. Events taken before see the old contents, events taken after see the
   new.
 
-A checker's open events that are still queued when its setting word is
-written take the new checker node ``O``, because the queue stores the checker
-number and not its node. String events carry the window bits computed with
-the settings in force when their beat passed the checker. A packet in flight
+A checker's events that are still queued when its setting word is written
+take the new checker node ``O`` and are judged with the new ``min`` and
+``max``, because the queue stores the checker number and not its settings.
+String events carry the window bits computed with the settings in force when
+their beat passed the checker. A packet in flight
 during a write can thus be detected with old tables and correlated with new
 ones. To change rules consistently, software stops the traffic of the lanes
 and waits for their verdicts before it writes.
@@ -494,28 +495,34 @@ cases are listed below.
        the checker returns to idle one cycle later, as the slot reaches the
        run update. Beats taken before the write use the old settings
        throughout, and beats taken after it start from idle with the new
-       ones. The write drops the checker's recorded triggers and shuts its
-       window, so no trigger from before the write gives an open event or a
-       window bit.
+       ones. The write drops the checker's recorded candidate triggers and
+       shuts its window, so no candidate trigger from before the write gives
+       an open or a window bit, and the first open after the write is marked
+       as the start of a run.
      - ``rxe_engine_tables``, ``rxe_repetition_checker``
      - ``test=tables`` (setting writes in class runs, and the setting write
        inside lane 0 traffic)
-   * - a checker setting write, and that checker's open events still in the
+   * - a checker setting write, and that checker's events still in the
        event queue
-     - checker node register
-     - The queue keeps the checker number, and an open event takes the
+     - checker node register, and the checker's trigger node, ``min`` and
+       ``max`` in the correlation unit
+     - The queue keeps the checker number, and a checker event takes the
        checker's node as it enters the queue output register. Events that
        enter it after the checker has returned to idle take the new node
-       ``O``, and earlier ones keep the old node.
+       ``O``, and earlier ones keep the old node. The correlation unit reads
+       the trigger node, ``min`` and ``max`` as it judges an event, so an
+       event judged after the return to idle uses the new ones.
      - ``rxe_repetition_checker``, ``rxe_event_queue``
      - not tested
    * - two string events with the trigger node in one beat, or a trigger
        while a run of the checker goes on
      - trigger record of the checker
-     - Every trigger is recorded and followed, at any lane of the beat and
-       also inside an earlier trigger's run. The checker reports at most one
-       open event a beat, and the window bit of each string event covers
-       every recorded trigger (specification, section 3.4).
+     - Every candidate trigger is recorded and followed, at any lane of the
+       beat and also inside an earlier trigger's run. The checker reports at
+       most one checker event a beat, with all its opens, and the window bit
+       of each string event covers every candidate trigger. The correlation
+       unit keeps the opens and windows of triggers (specification, sections
+       3.4 and 3.7).
      - ``rxe_repetition_checker``
      - ``test=directed`` (repetition rules whose trigger repeats inside the
        run, at every lane placement), ``test=latency`` (a trigger at every

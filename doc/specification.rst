@@ -49,15 +49,16 @@ The terms below are used throughout.
        Events carry the offset modulo 65,536 (section 3.7 says how the checks
        stay exact).
    * - event
-     - One node visit in the correlation unit: a string hit, a checker open,
+     - One node visit in the correlation unit: a string hit, a checker event,
        or the repeated visit of a sibling node.
    * - node
      - One of 512 correlation records, numbered 0 to 511.
    * - anchor
      - The end offset of the hit that last activated a node.
    * - trigger
-     - A string event at the trigger node of a checker. Its run starts at the
-       byte after it.
+     - A string event at the trigger node of a checker (a candidate trigger)
+       that passes its own node's conditions. Its run starts at the byte
+       after it.
    * - window
      - The bytes that a checker's runs cover between ``min`` and ``max``
        (section 3.4). A string that starts right after a window byte follows
@@ -135,7 +136,7 @@ number as index.
    * - 8:0
      - Trigger node: a string event with this node records a trigger.
    * - 17:9
-     - Checker node ``O``: the node of the checker's open events.
+     - Checker node ``O``: the node of the checker's events.
    * - 23:18
      - Class ``c``.
    * - 31:24
@@ -151,46 +152,60 @@ A write of the setting word also returns the checker to idle: it drops every
 recorded trigger and shuts its window. An enabled checker works on the bytes
 of a packet in order and starts every packet idle.
 
-Triggers. A string event at ``x`` whose node is the trigger node records a
-trigger at ``x``, whose run starts at ``x+1``. The checker follows every
-recorded trigger, at any lane of any beat, also while a run of an earlier
-trigger goes on and also where the trigger's own bytes are in class ``c``.
-A trigger's run is broken by the first byte after it that is not in class
-``c``; a trigger recorded before a setting write, or in an earlier packet,
-has no run.
+Triggers. A string event at ``x`` whose node is the trigger node is a
+candidate trigger at ``x``. It is a trigger when the checker node ``O`` is
+first, or when a visit of its event passes at a node whose next node is ``O``
+(section 3.7), that is, when its string meets the order, distance and history
+conditions of its own node. A trigger's run starts at ``x+1``. The checker
+follows every trigger, at any lane of any beat, also while a run of an
+earlier trigger goes on and also where the trigger's own bytes are in class
+``c``. A run is broken by the first byte after its trigger that is not in
+class ``c``; a candidate trigger recorded before a setting write, or in an
+earlier packet, has no run.
 
 Window. Byte ``x`` is a window byte when it is in class ``c`` and some
 trigger ``t`` has ``min <= x - t <= max`` with every byte from ``t+1`` to
 ``x`` in class ``c``. A string that starts at ``s`` follows the repetition
 exactly when byte ``s-1`` is a window byte, that is, when ``t [c]{min,max}``
-ends at ``s-1`` for some recorded trigger ``t``. This is the regular
-expression's rule for every trigger, wherever the bytes fall in the beat.
+ends at ``s-1`` for some trigger ``t``. This is the regular expression's rule
+for a repetition after any component of a rule, wherever the bytes fall in
+the beat.
 
-Open events. When byte ``x`` is in class and the run of a trigger at
-``x - min`` reaches ``x``, that trigger's run has met its count. The checker
-reports an open event at node ``O`` and offset ``x`` for the first such byte
-of each beat, so at most one open event a beat. The open activates the node
-after ``O`` for the window rule of section 3.7, and is the match of a rule
-that ends with the repetition (``O`` final). Such a rule therefore gives one
-match for each beat in which a run of its checker meets its count; its
-verdict does not depend on where the bytes fall in the beat.
+Opens and checker events. An open of the checker is a byte ``x`` in class
+``c`` at which the run of a candidate trigger at ``x - min`` reaches ``x``
+(every byte from ``x - min + 1`` to ``x`` in class ``c``). The checker gives
+one checker event, at node ``O``, for each beat that holds an open. The event
+carries the beat's opens, marks each open that a byte outside class ``c``
+separates from the checker's open before it, and comes after the beat's
+string events (section 3.5). The correlation unit passes it when at least one
+of its opens is that of a trigger, and its end offset is then the first such
+open. The pass activates the node after ``O`` for the window rule of section
+3.7, and is the match of a rule that ends with the repetition (``O`` final).
+Such a rule therefore gives one match for each beat in which the run of a
+trigger meets its count; its verdict does not depend on where the bytes fall
+in the beat.
 
-The checker keeps the triggers of the last 256 bytes (one bit a byte) and
-counts the length of the current in-class stretch, so that a trigger at
-``x - min`` is seen at ``x`` for any ``min`` up to 255. For each string event
-the checker gives one window bit: whether byte ``s-1`` before the string's
-first byte is a window byte. The string event carries the window bits of all
-checkers (section 3.7).
+The checker keeps the candidate triggers of the last 256 bytes (one bit a
+byte) and counts the length of the current in-class stretch, so that a
+candidate trigger at ``x - min`` is seen at ``x`` for any ``min`` up to 255.
+Whether a candidate trigger is a trigger is known only when the correlation
+unit judges its event, after the checker has seen the bytes that follow it.
+The checker therefore works on candidate triggers, and the correlation unit
+keeps the part that depends on triggers. For each string event the checker
+gives one window bit: whether byte ``s-1`` before the string's first byte is
+a window byte of the candidate triggers. The string event carries the window
+bits of all checkers, and section 3.7 keeps only the windows of triggers.
 
 3.5 Event order and the burst bound
 -----------------------------------
 
-Events reach the correlation unit in order of end offset. Events with the same
-end offset are taken in this order: the string event, then the open events
-in checker order. A node with a sibling is visited again, with the same event,
-straight after it. A node or action table write can fall between two visits of
-one event. Sibling chains must not form a loop. The end of a packet is not an
-event and takes no place in this order (section 5.2).
+Events reach the correlation unit in order of end offset, and the checker
+events of a beat come after all string events of that beat, in checker order.
+For this order a checker event stands at the beat's last byte. A node with a
+sibling is visited again, with the same event, straight after it. A node or
+action table write can fall between two visits of one event. Sibling chains
+must not form a loop. The end of a packet is not an event and takes no place
+in this order (section 5.2).
 
 The burst bound is counted from the last cycle at which the engine held no
 event and no packet. In the ``n`` beats of a stream taken after that cycle,
@@ -238,18 +253,18 @@ A checker node ``O`` has no sibling, and its sibling field is ignored. It has
 ---------------
 
 The unit holds, for each packet, an active bit and a last-hit record for each
-node. The record holds the anchor and, when the node was last activated by an
-open event, the number ``k`` of that open's checker. All active bits are clear
-at the first event of each packet.
+node. The record holds the anchor and, when the node was last activated by a
+checker event, the number ``k`` of that event's checker. All active bits are
+clear at the first event of each packet.
 
-A string event or an open event at node ``n`` with end offset ``e`` passes when
-both of the conditions below hold.
+A string event or a checker event at node ``n`` with end offset ``e`` passes
+when both of the conditions below hold.
 
 1. Node ``n`` is first, or it is active and
 
-   - for a string event at a node last activated by an open of checker ``k``:
-     the event's window bit of checker ``k`` is set, that is, the string
-     starts right after a window byte of ``k`` (section 3.4);
+   - for a string event at a node last activated by a checker event of
+     checker ``k``: the string starts right after a window byte of ``k``
+     (section 3.4);
    - otherwise: ``dmin <= e - anchor(n)`` and (``dmax = 511`` or
      ``e - anchor(n) <= dmax``).
 
@@ -260,8 +275,28 @@ When the event passes:
 
 - a final node gives a match with action index ``next[7:0]``;
 - any other node activates node ``next``: its active bit is set and its anchor
-  becomes ``e``. An open event of checker ``k`` also records ``k``, and a
+  becomes ``e``. A checker event of checker ``k`` also records ``k``, and a
   string event clears it.
+
+A checker event passes condition 1 only when at least one of its opens is
+that of a trigger, and its end offset ``e`` is the first such open. For this
+the unit keeps, for each checker, one bit for each of the last 256 bytes,
+written when the event of a candidate trigger is judged: the bit is set when
+a visit of the event passes at a node whose next node is ``O``. An open at
+``x`` is that of a trigger when ``O`` is first or the bit of ``x - min`` is
+set.
+
+For the window rule the unit keeps, for each checker, the latest open of a
+trigger and whether a marked open has come since, from the checker events.
+A string that starts at ``s`` reads them up to byte ``s-1`` only, so events
+after ``s-1`` do not change its result. Byte ``s-1`` is a window byte of the
+checker when the string's window bit of the checker is set, no marked open
+lies after that open ``y`` up to ``s-1``, and ``s-1 - y <= max - min``. The
+window bit puts ``s-1`` in the run of the checker's latest open before it,
+the marks put ``y`` in the same run, and the latest open of a trigger gives
+the latest trigger that has met its count and so the shortest repetition. A
+checker event is judged with the checker's settings at the time the unit
+takes it.
 
 Both conditions are judged on true packet offsets, whatever the length of the
 packet. Events carry offsets modulo 65,536, and the unit keeps the checks

@@ -16,13 +16,20 @@ module rxe_correlation_unit #(
   input  logic [8:0]       event_node,
   input  logic [15:0]      event_offset,
   input  logic             event_far,
+  input  logic [1:0]       event_length,
   input  logic [CHECKERS-1:0] event_window,
+  input  logic [7:0]       event_lanes,
   input  logic [9:0]       event_stream,
   input  logic [3:0]       event_checker,
   input  logic [15:0]      event_flow,
   input  logic             event_first,
   input  logic [INDEX-1:0] event_packet,
   output logic             event_ready,
+
+  input  logic [9*CHECKERS-1:0] checker_node,
+  input  logic [9*CHECKERS-1:0] checker_trigger,
+  input  logic [8*CHECKERS-1:0] checker_back,
+  input  logic [8*CHECKERS-1:0] checker_span,
 
   input  logic             table_valid,
   input  logic [2:0]       table_select,
@@ -63,11 +70,17 @@ module rxe_correlation_unit #(
   typedef struct packed {
     logic             valid;
     logic             fetched;       // record read on the edge that loaded the slot
+    logic             head;          // first visit of its event
     logic [1:0]       kind;
     logic [8:0]       node;
     logic [15:0]      offset;
     logic             far;           // group far after the one before
-    logic [CHECKERS-1:0] window;
+    logic [1:0]       length;        // string length - 4
+    logic [CHECKERS-1:0] window;     // window bits of the candidate triggers
+    logic [7:0]       lanes;         // checker event: run starts, opens
+    logic [CHECKERS-1:0] candidate;  // string at a checker's trigger node
+    logic [CHECKERS-1:0] checker_select;
+    logic [15:0]      prior_byte;    // byte before the string
     logic [9:0]       stream;
     logic [3:0]       checker_index;
     logic [15:0]      flow;
@@ -94,7 +107,16 @@ module rxe_correlation_unit #(
     logic             age_all;       // anchors of earlier epochs age
     logic             age_one;
     logic             epoch_parity;
+    logic             head;
+    logic [CHECKERS-1:0] candidate;
+    logic [CHECKERS-1:0] next_checker;  // next node is a checker's node O
     logic [CHECKERS-1:0] window;
+    logic [7:0]       lanes;
+    logic [3:0]       lane_marks;    // marks of the candidate triggers of the opens
+    logic [3:0]       lane_forward;  // marks judged on the edge of the read
+    logic             forward_head;
+    logic             forward_value;
+    logic [CHECKERS-1:0] window_byte; // byte before the string in a window of triggers
     logic [7:0]       low;
     logic [7:0]       high;
     logic             history_check;
@@ -122,6 +144,15 @@ module rxe_correlation_unit #(
     logic [INDEX-1:0] packet;
   } result_t;
 
+  // Delayed trigger mark write
+  typedef struct packed {
+    logic                valid;
+    logic                head;
+    logic [CHECKERS-1:0] candidate;
+    logic [CHECKERS-1:0] value;
+    logic [7:0]          offset;
+  } mark_write_t;
+
   // Delayed action write
   typedef struct packed {
     logic        valid;
@@ -147,6 +178,69 @@ module rxe_correlation_unit #(
     return onehot;
   endfunction
 
+  // Checker runs
+  // The window bit of a string says that the byte before it lies in a run
+  // of a candidate trigger that has met its count, so the latest open before
+  // that byte shares its run. The string follows the window when the latest
+  // open of a trigger, read up to the byte before the string, shares that
+  // run and lies within max - min of the byte. Opens stay as lane bits for
+  // two beats, because a string's own bytes can hold a later open that its
+  // check must not see.
+  typedef struct packed {
+    logic        valid;
+    logic [13:0] word;
+    logic [3:0]  starts;   // opens after a break
+    logic [3:0]  opens;    // opens of triggers
+  } beat_record_t;
+
+  typedef struct packed {
+    logic        live;
+    logic [15:0] open;
+  } run_t;
+
+  function automatic logic [1:0] last_lane(input logic [3:0] lanes);
+    logic [1:0] lane;
+    lane = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (lanes[i]) begin
+        lane = 2'(i);
+      end
+    end
+    return lane;
+  endfunction
+
+  // A run start comes before the open of its own lane.
+  function automatic run_t fold(input run_t run, input beat_record_t beat, input logic [3:0] cut);
+    logic [3:0] opens;
+    logic [3:0] starts;
+    run_t       next;
+    opens  = beat.opens & cut;
+    starts = beat.starts & cut;
+    next   = run;
+    if ((opens != '0) && ((starts == '0) || (last_lane(opens) >= last_lane(starts)))) begin
+      next.live = 1'b1;
+      next.open = {beat.word, last_lane(opens)};
+    end else if (starts != '0) begin
+      next.live = 1'b0;
+    end
+    return next;
+  endfunction
+
+  // Lanes of a beat at or before a byte
+  function automatic logic [3:0] cut_at(input beat_record_t beat, input logic [15:0] position);
+    logic [15:0] distance;
+    distance = position - {beat.word, 2'd3};
+    if (!beat.valid) begin
+      return '0;
+    end else if (!distance[15]) begin
+      return 4'hF;
+    end else if (position[15:2] == beat.word) begin
+      return 4'((5'd2 << position[1:0]) - 5'd1);
+    end else begin
+      return '0;
+    end
+  endfunction
+
   // ====================================================================
   // Pipeline clock
   // ====================================================================
@@ -156,6 +250,7 @@ module rxe_correlation_unit #(
   result_t                           result;
   result_t                           lookup;
   action_write_t [ACTION_DELAY-1:0]  action_delay;
+  mark_write_t                       mark_pending;
 
   logic pipe_enable;
   logic pipe_clk;
@@ -173,6 +268,7 @@ module rxe_correlation_unit #(
     pipe_enable = pipe_enable | visit.valid | check.valid;
     pipe_enable = pipe_enable | result.match | result.done;
     pipe_enable = pipe_enable | lookup.match | lookup.done;
+    pipe_enable = pipe_enable | mark_pending.valid;
     for (int i = 0; i < ACTION_DELAY; i++) begin
       pipe_enable = pipe_enable | action_delay[i].valid;
     end
@@ -257,17 +353,26 @@ module rxe_correlation_unit #(
       visit_next.fetched = !table_pause;
       visit_next.clear   = 1'b0;
       visit_next.far     = 1'b0;
+      visit_next.head    = 1'b0;
     end else if (refetch) begin
       visit_next         = visit;
       visit_next.fetched = !table_pause;
     end else if (take) begin
       visit_next.valid         = 1'b1;
       visit_next.fetched       = 1'b1;
+      visit_next.head          = 1'b1;
       visit_next.kind          = event_kind;
       visit_next.node          = event_node;
       visit_next.offset        = event_offset;
       visit_next.far           = event_far;
+      visit_next.length        = event_length;
       visit_next.window        = event_window;
+      visit_next.lanes         = event_lanes;
+      visit_next.prior_byte    = event_offset - 16'd4 - {14'd0, event_length};
+      for (int c = 0; c < CHECKERS; c++) begin
+        visit_next.candidate[c]      = (event_kind == KIND_STRING) & (event_node == checker_trigger[9*c +: 9]);
+        visit_next.checker_select[c] = (event_checker == 4'(c));
+      end
       visit_next.stream        = event_stream;
       visit_next.checker_index = event_checker;
       visit_next.flow          = event_flow;
@@ -332,6 +437,106 @@ module rxe_correlation_unit #(
     end
   end
 
+  // Marks of the candidate triggers of a checker event's opens, read a
+  // stage ahead of the check. The mark of a candidate trigger at t stands
+  // at t + min, the place of its open, so that a beat reads one group.
+  // Marks are written a cycle after the check, so that the late pass
+  // drives a few flip-flops only. The lookup takes a mark still waiting to
+  // be written from that register, and one judged on the same edge from
+  // the check stage a cycle later.
+  logic [CHECKERS-1:0][255:0] marks;
+  logic [CHECKERS-1:0][3:0]   group_marks;
+  logic [3:0]                 lane_marks;
+  logic [3:0]                 lane_forward;
+  logic [7:0]                 pending_slot;
+  logic [7:0]                 forward_slot;
+  logic                       pending_write;
+  logic                       pending_value;
+  logic                       activate;
+
+  always_comb begin
+    for (int c = 0; c < CHECKERS; c++) begin
+      group_marks[c] = marks[c][4*visit.offset[7:2] +: 4];
+    end
+  end
+
+  assign pending_value = |(mark_pending.value & visit.checker_select);
+  assign pending_write = mark_pending.valid & (|(mark_pending.candidate & visit.checker_select)) &
+                         (mark_pending.head | pending_value);
+  assign pending_slot  = mark_pending.offset - checker_back[8*visit.checker_index[2:0] +: 8];
+  assign forward_slot  = check.offset[7:0] - checker_back[8*visit.checker_index[2:0] +: 8];
+
+  always_comb begin
+    lane_marks = '0;
+    for (int c = 0; c < CHECKERS; c++) begin
+      lane_marks = lane_marks | (group_marks[c] & {4{visit.checker_select[c]}});
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (pending_write & (pending_slot == {visit.offset[7:2], 2'(i)})) begin
+        lane_marks[i] = pending_value;
+      end
+      lane_forward[i] = check.valid & (|(check.candidate & visit.checker_select)) &
+                        (forward_slot == {visit.offset[7:2], 2'(i)});
+    end
+  end
+
+  // Window byte before a string, read a stage ahead of the check. The
+  // beat record that the check stage adds on the same edge is taken from
+  // that stage, and a packet start there leaves no earlier state.
+  run_t [CHECKERS-1:0]              runs;
+  beat_record_t [CHECKERS-1:0][1:0] recent;
+  run_t [CHECKERS-1:0]              runs_next;
+  beat_record_t [CHECKERS-1:0][1:0] recent_next;
+  logic [CHECKERS-1:0]              window_byte;
+  logic                             visit_stale;
+  logic                             check_restart;
+  beat_record_t                     check_beat;
+  logic [3:0]                       trigger_lanes;
+
+  assign visit_stale   = visit.clear | visit.far | epoch_step[1];
+  assign check_restart = check.valid & (check.clear | check.age_all);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (check.first_node) begin
+        trigger_lanes[i] = check.lanes[i];
+      end else if (check.lane_forward[i] & (check.forward_head | check.forward_value)) begin
+        trigger_lanes[i] = check.lanes[i] & check.forward_value;
+      end else begin
+        trigger_lanes[i] = check.lanes[i] & check.lane_marks[i];
+      end
+    end
+  end
+
+  always_comb begin
+    check_beat.valid  = check.valid & (check.kind == KIND_OPEN);
+    check_beat.word   = check.offset[15:2];
+    check_beat.starts = check.lanes[7:4];
+    check_beat.opens  = trigger_lanes;
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHECKERS; c++) begin
+      run_t         run;
+      beat_record_t added;
+      logic [15:0]  distance;
+      run         = runs[c];
+      run.live    = run.live & !check_restart;
+      added       = check_beat;
+      added.valid = check_beat.valid & (check.checker_index == 4'(c));
+      for (int r = 0; r < 2; r++) begin
+        beat_record_t kept;
+        kept       = recent[c][r];
+        kept.valid = kept.valid & !check_restart;
+        run = fold(run, kept, cut_at(kept, visit.prior_byte));
+      end
+      run = fold(run, added, cut_at(added, visit.prior_byte));
+      distance       = visit.prior_byte - run.open;
+      window_byte[c] = visit.window[c] & run.live & !visit_stale &
+                       (distance[15:8] == '0) & (distance[7:0] <= checker_span[8*c +: 8]);
+    end
+  end
+
   always_comb begin
     check_next.valid               = fetched;
     check_next.kind                = visit.kind;
@@ -350,7 +555,18 @@ module rxe_correlation_unit #(
     check_next.age_all             = visit.far | epoch_step[1];
     check_next.age_one             = (epoch_step == 2'd1);
     check_next.epoch_parity        = visit.offset[14];
+    check_next.head                = visit.head;
+    check_next.candidate           = visit.candidate;
+    for (int c = 0; c < CHECKERS; c++) begin
+      check_next.next_checker[c]   = (record_next == checker_node[9*c +: 9]);
+    end
+    check_next.lanes               = visit.lanes;
     check_next.window              = visit.window;
+    check_next.lane_marks          = lane_marks;
+    check_next.lane_forward        = lane_forward;
+    check_next.forward_head        = check.head;
+    check_next.forward_value       = activate & (|(check.next_checker & visit.checker_select));
+    check_next.window_byte         = window_byte;
     check_next.low                 = record_low;
     check_next.high                = record_high;
     check_next.history_check       = (record_history != '0);
@@ -379,7 +595,7 @@ module rxe_correlation_unit #(
 
   // Last-hit records, node n in memory n[8] at word n[7:1], half n[0]. A
   // half holds the anchor in 15:0, and in 20:16 the flag and number of the
-  // checker whose open activated the node.
+  // checker whose event activated the node.
   logic [63:0] last_hit_data [2];
   logic        last_hit_write;
   logic [31:0] last_hit_record;
@@ -429,6 +645,23 @@ module rxe_correlation_unit #(
   assign active_bit = !check.clear & (|((aged_young | aged_low) & node_onehot));
   assign young_bit  = |(aged_young & node_onehot);
 
+  // Opens of triggers in a checker event
+  logic         event_trigger;
+  logic [1:0]   first_lane;
+  logic [15:0]  event_end;
+
+  always_comb begin
+    first_lane = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (trigger_lanes[i]) begin
+        first_lane = 2'(i);
+      end
+    end
+  end
+
+  assign event_trigger = |trigger_lanes;
+  assign event_end     = (check.kind == KIND_OPEN) ? {check.offset[15:2], first_lane} : check.offset;
+
   // Last-hit record of the node, or the one written on the edge of its read
   logic [63:0] last_hit_word;
   logic [31:0] last_hit_half;
@@ -463,7 +696,7 @@ module rxe_correlation_unit #(
     end
     window_ok = 1'b0;
     for (int c = 0; c < CHECKERS; c++) begin
-      window_ok = window_ok | (check.window[c] & (owner == 4'(c)));
+      window_ok = window_ok | (check.window_byte[c] & (owner == 4'(c)));
     end
   end
 
@@ -476,23 +709,22 @@ module rxe_correlation_unit #(
                         (check.history_reach & (history_byte >= check.low) & (history_byte <= check.high));
 
   // Decision
-  // A string at a node that a checker's open activated follows that
+  // A string at a node that a checker event activated follows that
   // checker's window, and the other events keep to the distance.
   logic follows;
   logic order_ok;
   logic pass;
   logic match;
-  logic activate;
 
   assign follows  = (check.kind == KIND_STRING) & by_checker;
   assign order_ok = check.first_node | (active_bit & (follows ? window_ok : distance_ok));
-  assign pass     = check.valid & order_ok & history_ok;
+  assign pass     = check.valid & order_ok & history_ok & ((check.kind != KIND_OPEN) | event_trigger);
   assign match    = pass & check.final_node;
   assign activate = pass & !check.final_node;
 
   // Last-hit write on activation
   assign last_hit_write  = activate;
-  assign last_hit_record = {11'd0, check.checker_index, check.kind == KIND_OPEN, check.offset};
+  assign last_hit_record = {11'd0, check.checker_index, check.kind == KIND_OPEN, event_end};
 
   always_ff @(posedge pipe_clk) begin
     for (int n = 0; n < 512; n++) begin
@@ -509,6 +741,107 @@ module rxe_correlation_unit #(
     end
   end
 
+  // Trigger marks, written a cycle after each visit of a candidate trigger
+  always_ff @(posedge pipe_clk) begin
+    mark_pending.valid     <= check.valid & (|check.candidate);
+    mark_pending.head      <= check.head;
+    mark_pending.candidate <= check.candidate;
+    mark_pending.offset    <= check.offset[7:0];
+    for (int c = 0; c < CHECKERS; c++) begin
+      mark_pending.value[c] <= activate & check.next_checker[c];
+    end
+    if (!rst_n) begin
+      mark_pending.valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int c = 0; c < CHECKERS; c++) begin
+      if (mark_pending.valid & mark_pending.candidate[c] & (mark_pending.head | mark_pending.value[c])) begin
+        marks[c][mark_pending.offset - checker_back[8*c +: 8]] <= mark_pending.value[c];
+      end
+    end
+  end
+
+  // Run state
+  // Beats three or more before the event fold into the run state, since no
+  // later string reads them by lane. A run that no later string can reach
+  // is dropped at the next event, so that every offset compare spans less
+  // than 65,536 bytes.
+  logic [13:0] check_word_1;
+  logic [13:0] check_word_2;
+
+  assign check_word_1 = check.offset[15:2] - 14'd1;
+  assign check_word_2 = check.offset[15:2] - 14'd2;
+
+  always_comb begin
+    for (int c = 0; c < CHECKERS; c++) begin
+      run_t               run;
+      beat_record_t [1:0] kept;
+      beat_record_t       beat;
+      logic [15:0]        distance;
+
+      run  = runs[c];
+      kept = recent[c];
+      distance = check.offset - run.open;
+      if (distance > 16'd260) begin
+        run.live = 1'b0;
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (kept[r].valid & (kept[r].word != check.offset[15:2]) & (kept[r].word != check_word_1)
+                          & (kept[r].word != check_word_2)) begin
+          run           = fold(run, kept[r], 4'hF);
+          kept[r].valid = 1'b0;
+        end
+      end
+      if (!kept[0].valid) begin
+        kept[0]       = kept[1];
+        kept[1].valid = 1'b0;
+      end
+      if (check.clear | check.age_all) begin
+        run.live      = 1'b0;
+        kept[0].valid = 1'b0;
+        kept[1].valid = 1'b0;
+      end
+
+      beat.valid  = 1'b1;
+      beat.word   = check.offset[15:2];
+      beat.starts = check.lanes[7:4];
+      beat.opens  = trigger_lanes;
+      if ((check.kind == KIND_OPEN) & (check.checker_index == 4'(c))) begin
+        if (kept[1].valid) begin
+          run     = fold(run, kept[0], 4'hF);
+          kept[0] = kept[1];
+          kept[1] = beat;
+        end else if (kept[0].valid) begin
+          kept[1] = beat;
+        end else begin
+          kept[0] = beat;
+        end
+      end
+
+      if (check.valid) begin
+        runs_next[c]   = run;
+        recent_next[c] = kept;
+      end else begin
+        runs_next[c]   = runs[c];
+        recent_next[c] = recent[c];
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    runs   <= runs_next;
+    recent <= recent_next;
+    if (!rst_n) begin
+      for (int c = 0; c < CHECKERS; c++) begin
+        runs[c].live       <= 1'b0;
+        recent[c][0].valid <= 1'b0;
+        recent[c][1].valid <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
       forward_activate <= 1'b0;
@@ -521,7 +854,7 @@ module rxe_correlation_unit #(
     result.match        <= match;
     result.done         <= check.valid & check.done;
     result.action_index <= check.next[7:0];
-    result.offset       <= check.offset;
+    result.offset       <= event_end;
     result.flow         <= check.flow;
     result.packet       <= check.packet;
     if (!rst_n) begin

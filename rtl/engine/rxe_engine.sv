@@ -93,17 +93,23 @@ module rxe_engine #(
   logic [4*CHECKERS-1:0] trigger;
   logic [6*CHECKERS-1:0] record_group;
   logic [4*CHECKERS-1:0] record_data;
-  logic [CHECKERS-1:0]   open_valid;
-  logic [2*CHECKERS-1:0] open_lane;
+  logic [CHECKERS-1:0]   checker_valid;
+  logic [8*CHECKERS-1:0] checker_lanes;
   logic [4*CHECKERS-1:0] string_window;
   logic [9*CHECKERS-1:0] checker_node;
+  logic [9*CHECKERS-1:0] checker_trigger;
+  logic [8*CHECKERS-1:0] checker_back;
+  logic [8*CHECKERS-1:0] checker_span;
+  logic [7:0]            string_length;
 
   logic                  event_valid;
   logic [1:0]            event_kind;
   logic [8:0]            event_node;
   logic [15:0]           event_offset;
   logic                  event_far;
+  logic [1:0]            event_length;
   logic [CHECKERS-1:0]   event_window;
+  logic [7:0]            event_lanes;
   logic [9:0]            event_stream;
   logic [3:0]            event_checker;
   logic [15:0]           event_flow;
@@ -263,11 +269,21 @@ module rxe_engine #(
       .trigger        (trigger[4*c +: 4]),
       .record_group   (record_group[6*c +: 6]),
       .record_data    (record_data[4*c +: 4]),
-      .open_valid     (open_valid[c]),
-      .open_lane      (open_lane[2*c +: 2]),
+      .event_valid    (checker_valid[c]),
+      .event_lanes    (checker_lanes[8*c +: 8]),
       .string_window  (string_window[4*c +: 4]),
-      .checker_node   (checker_node[9*c +: 9])
+      .checker_node   (checker_node[9*c +: 9]),
+      .event_trigger  (checker_trigger[9*c +: 9]),
+      .event_back     (checker_back[8*c +: 8]),
+      .event_span     (checker_span[8*c +: 8])
     );
+  end
+
+  // String lengths, registered with the string hits, as length - 4
+  always_ff @(posedge datapath_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      string_length[2*k +: 2] <= 2'(hit_length[3*k +: 3] - 3'd4);
+    end
   end
 
   // Trigger record of the checkers
@@ -308,7 +324,7 @@ module rxe_engine #(
     .group_end      (group_end),
     .group_flow     (group_flow),
     .string_valid   (string_valid),
-    .open_valid     (open_valid),
+    .checker_valid  (checker_valid),
     .group_packet   (group_packet),
     .ring_full      (ring_full),
     .done_count     (done_count),
@@ -340,9 +356,10 @@ module rxe_engine #(
     .group_packet   (group_packet),
     .string_valid   (string_valid),
     .string_node    (string_node),
-    .open_valid     (open_valid),
-    .open_lane      (open_lane),
+    .string_length  (string_length),
+    .checker_valid  (checker_valid),
     .string_window  (string_window),
+    .checker_lanes  (checker_lanes),
     .checker_node   (checker_node),
     .queue_full     (queue_full),
     .event_valid    (event_valid),
@@ -350,7 +367,9 @@ module rxe_engine #(
     .event_node     (event_node),
     .event_offset   (event_offset),
     .event_far      (event_far),
+    .event_length   (event_length),
     .event_window   (event_window),
+    .event_lanes    (event_lanes),
     .event_stream   (event_stream),
     .event_checker  (event_checker),
     .event_flow     (event_flow),
@@ -372,13 +391,19 @@ module rxe_engine #(
     .event_node      (event_node),
     .event_offset    (event_offset),
     .event_far       (event_far),
+    .event_length    (event_length),
     .event_window    (event_window),
+    .event_lanes     (event_lanes),
     .event_stream    (event_stream),
     .event_checker   (event_checker),
     .event_flow      (event_flow),
     .event_first     (event_first),
     .event_packet    (event_packet),
     .event_ready     (event_ready),
+    .checker_node    (checker_node),
+    .checker_trigger (checker_trigger),
+    .checker_back    (checker_back),
+    .checker_span    (checker_span),
     .table_valid     (port_valid),
     .table_select    (port_select),
     .table_index     (port_index),

@@ -22,9 +22,10 @@ module rxe_event_queue #(
   input  logic [INDEX-1:0]      group_packet,
   input  logic [3:0]            string_valid,
   input  logic [4*9-1:0]        string_node,
-  input  logic [CHECKERS-1:0]   open_valid,
-  input  logic [2*CHECKERS-1:0] open_lane,
+  input  logic [7:0]            string_length,
   input  logic [4*CHECKERS-1:0] string_window,
+  input  logic [CHECKERS-1:0]   checker_valid,
+  input  logic [8*CHECKERS-1:0] checker_lanes,
   input  logic [9*CHECKERS-1:0] checker_node,
   output logic                  queue_full,
 
@@ -33,7 +34,9 @@ module rxe_event_queue #(
   output logic [8:0]            event_node,
   output logic [15:0]           event_offset,
   output logic                  event_far,
+  output logic [1:0]            event_length,
   output logic [CHECKERS-1:0]   event_window,
+  output logic [7:0]            event_lanes,
   output logic [9:0]            event_stream,
   output logic [3:0]            event_checker,
   output logic [15:0]           event_flow,
@@ -60,7 +63,7 @@ module rxe_event_queue #(
   localparam logic [1:0] KIND_OPEN   = 2'd1;
 
   // Stored group. The lane 0 offset of a beat is a multiple of 4, so only
-  // its word number is kept. Event codes are 0 for none.
+  // its word number is kept.
   typedef struct packed {
     logic                         first;        // first group of its packet
     logic                         far;          // FAR_BEATS or more after the group before
@@ -70,15 +73,16 @@ module rxe_event_queue #(
     logic [7:0]                   beat;
     logic [3:0]                   string_text;
     logic [3:0][8:0]              string_node;
+    logic [3:0][1:0]              string_length;  // length - 4
     logic [3:0][CHECKERS-1:0]     string_window;
-    logic [CHECKERS-1:0][2:0]     open_code;    // lane + 1
+    logic [CHECKERS-1:0][7:0]     checker_lanes;  // run starts, opens
   } group_t;
 
-  // Events still to release, in release order: for each lane the string,
-  // then each checker's open.
+  // Events still to release, in release order: the strings by lane, then
+  // the checker events.
   typedef struct packed {
     logic [3:0]                   text;
-    logic [3:0][CHECKERS-1:0]     lane;
+    logic [CHECKERS-1:0]          checker_event;
   } pending_t;
 
   // Output register
@@ -88,7 +92,9 @@ module rxe_event_queue #(
     logic [8:0]       node;
     logic [15:0]      offset;
     logic             far;
+    logic [1:0]       length;
     logic [CHECKERS-1:0] window;
+    logic [7:0]       lanes;
     logic [9:0]       stream;
     logic [3:0]       checker_index;
     logic [15:0]      flow;
@@ -107,20 +113,19 @@ module rxe_event_queue #(
     logic [7:0]               beat;
     logic [3:0]               string_text;
     logic [3:0][8:0]          string_node;
+    logic [3:0][1:0]          string_length;
     logic [3:0][CHECKERS-1:0] string_window;
+    logic [CHECKERS-1:0][7:0] checker_lanes;
     pending_t                 pending;
   } head_t;
 
-  // Pending events of a group
+  // Pending events of a group. A checker event has at least one open.
   function automatic pending_t expand(input logic [3:0]               string_text,
-                                      input logic [CHECKERS-1:0][2:0] open_code);
+                                      input logic [CHECKERS-1:0][7:0] checker_lanes);
     pending_t pending;
-    pending = '0;
-    for (int k = 0; k < 4; k++) begin
-      pending.text[k] = string_text[k];
-      for (int c = 0; c < CHECKERS; c++) begin
-        pending.lane[k][c] = (open_code[c] == 3'(k + 1));
-      end
+    pending.text = string_text;
+    for (int c = 0; c < CHECKERS; c++) begin
+      pending.checker_event[c] = |checker_lanes[c][3:0];
     end
     return pending;
   endfunction
@@ -137,8 +142,10 @@ module rxe_event_queue #(
     head.beat        = group.beat;
     head.string_text = group.string_text;
     head.string_node = group.string_node;
+    head.string_length = group.string_length;
     head.string_window = group.string_window;
-    head.pending     = expand(group.string_text, group.open_code);
+    head.checker_lanes = group.checker_lanes;
+    head.pending     = expand(group.string_text, group.checker_lanes);
     return head;
   endfunction
 
@@ -178,19 +185,20 @@ module rxe_event_queue #(
     incoming.word   = group_offset[15:2];
     incoming.beat   = group_beat;
     for (int k = 0; k < 4; k++) begin
-      incoming.string_text[k] = string_valid[k];
-      incoming.string_node[k] = string_node[9*k +: 9];
+      incoming.string_text[k]   = string_valid[k];
+      incoming.string_node[k]   = string_node[9*k +: 9];
+      incoming.string_length[k] = string_length[2*k +: 2];
       for (int c = 0; c < CHECKERS; c++) begin
         incoming.string_window[k][c] = string_window[4*c + k];
       end
     end
     for (int c = 0; c < CHECKERS; c++) begin
-      incoming.open_code[c] = open_valid[c] ? {1'b0, open_lane[2*c +: 2]} + 3'd1 : 3'd0;
+      incoming.checker_lanes[c] = checker_valid[c] ? checker_lanes[8*c +: 8] : 8'd0;
     end
   end
 
-  assign incoming_pending = expand(incoming.string_text, incoming.open_code);
-  assign incoming_events  = (|string_valid) | (|open_valid);
+  assign incoming_pending = expand(incoming.string_text, incoming.checker_lanes);
+  assign incoming_events  = (|string_valid) | (|checker_valid);
   assign incoming_group   = group_valid & incoming_events;
 
   // The count saturates, so a long gap marks the group for the epoch count
@@ -229,7 +237,9 @@ module rxe_event_queue #(
   logic [13:0]              source_word;
   logic [7:0]               source_beat;
   logic [3:0][8:0]          source_string_node;
+  logic [3:0][1:0]          source_string_length;
   logic [3:0][CHECKERS-1:0] source_string_window;
+  logic [CHECKERS-1:0][7:0] source_checker_lanes;
 
   always_comb begin
     if (head.valid) begin
@@ -241,7 +251,9 @@ module rxe_event_queue #(
       source_word          = head.word;
       source_beat          = head.beat;
       source_string_node   = head.string_node;
+      source_string_length = head.string_length;
       source_string_window = head.string_window;
+      source_checker_lanes = head.checker_lanes;
     end else begin
       source_pending       = incoming_pending;
       source_first         = incoming.first;
@@ -251,59 +263,49 @@ module rxe_event_queue #(
       source_word          = incoming.word;
       source_beat          = incoming.beat;
       source_string_node   = incoming.string_node;
+      source_string_length = incoming.string_length;
       source_string_window = incoming.string_window;
-    end
-  end
-
-  // First event of each lane
-  logic [3:0]                checker_any;
-  logic [3:0]                lane_any;
-  logic [3:0][LANE_BITS-1:0] lane_index;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      checker_any[k] = |source_pending.lane[k];
-      lane_any[k]    = source_pending.text[k] | checker_any[k];
-      lane_index[k]  = '0;
-      for (int j = CHECKERS - 1; j >= 0; j--) begin
-        if (source_pending.lane[k][j]) begin
-          lane_index[k] = LANE_BITS'(j);
-        end
-      end
+      source_checker_lanes = incoming.checker_lanes;
     end
   end
 
   // Selected event
-  logic        pick_valid;
-  logic [1:0]  pick_lane;
-  logic        pick_text;
-  logic [3:0]  pick_checker;
-  pending_t    pick_rest;
-  logic        pick_last;
-  output_t     pick_slot;
+  logic                 pick_valid;
+  logic                 pick_text;
+  logic [1:0]           pick_lane;
+  logic [LANE_BITS-1:0] pick_checker;
+  pending_t             pick_rest;
+  logic                 pick_last;
+  output_t              pick_slot;
 
   always_comb begin
-    pick_valid = |lane_any;
-    pick_lane  = 2'd3;
+    pick_text = |source_pending.text;
+    pick_lane = 2'd3;
     for (int k = 3; k >= 0; k--) begin
-      if (lane_any[k]) begin
+      if (source_pending.text[k]) begin
         pick_lane = 2'(k);
       end
     end
-    pick_text    = source_pending.text[pick_lane];
-    pick_checker = 4'(lane_index[pick_lane]);
+    pick_checker = '0;
+    for (int c = CHECKERS - 1; c >= 0; c--) begin
+      if (source_pending.checker_event[c]) begin
+        pick_checker = LANE_BITS'(c);
+      end
+    end
+    pick_valid = pick_text | (|source_pending.checker_event);
 
     // Remaining events
     pick_rest = source_pending;
     if (pick_text) begin
       pick_rest.text[pick_lane] = 1'b0;
     end else begin
-      pick_rest.lane[pick_lane][lane_index[pick_lane]] = 1'b0;
+      pick_rest.checker_event[pick_checker] = 1'b0;
     end
     pick_last = (pick_rest == '0);
   end
 
   // Event fields
+  // A checker event stands at the beat's last byte.
   always_comb begin
     pick_slot        = '0;
     pick_slot.valid  = pick_valid;
@@ -316,11 +318,13 @@ module rxe_event_queue #(
     if (pick_text) begin
       pick_slot.kind   = KIND_STRING;
       pick_slot.node   = source_string_node[pick_lane];
+      pick_slot.length = source_string_length[pick_lane];
       pick_slot.window = source_string_window[pick_lane];
     end else begin
       pick_slot.kind          = KIND_OPEN;
       pick_slot.node          = checker_node[9*pick_checker +: 9];
-      pick_slot.checker_index = pick_checker;
+      pick_slot.checker_index = 4'(pick_checker);
+      pick_slot.lanes         = source_checker_lanes[pick_checker];
     end
   end
 
@@ -438,7 +442,7 @@ module rxe_event_queue #(
 
   // Array entries
   // Each entry has its own clock gate, opened by a write of the entry, so
-  // the 6,674 array bits need no hold multiplexers.
+  // the 8,930 array bits need no hold multiplexers.
   for (genvar i = 0; i < STORE; i++) begin : g_entry
     logic   entry_write;
     logic   entry_clk;
@@ -555,7 +559,9 @@ module rxe_event_queue #(
   assign event_node    = out.node;
   assign event_offset  = out.offset;
   assign event_far     = out.far;
+  assign event_length  = out.length;
   assign event_window  = out.window;
+  assign event_lanes   = out.lanes;
   assign event_stream  = out.stream;
   assign event_checker = out.checker_index;
   assign event_flow    = out.flow;

@@ -17,7 +17,7 @@ module rxe_packet_ring #(
   input  logic                group_end,
   input  logic [15:0]         group_flow,
   input  logic [3:0]          string_valid,
-  input  logic [CHECKERS-1:0] open_valid,
+  input  logic [CHECKERS-1:0] checker_valid,
   output logic [INDEX-1:0]    group_packet,
   output logic                ring_full,
 
@@ -48,7 +48,7 @@ module rxe_packet_ring #(
       group_events = group_events + 5'(string_valid[k]);
     end
     for (int c = 0; c < CHECKERS; c++) begin
-      group_events = group_events + 5'(open_valid[c]);
+      group_events = group_events + 5'(checker_valid[c]);
     end
   end
 

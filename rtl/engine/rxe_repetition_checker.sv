@@ -1,6 +1,6 @@
 // ======================================================================
 // rxe_repetition_checker.sv
-// Class windows after every trigger string
+// Runs, windows and opens after candidate triggers
 // ======================================================================
 
 module rxe_repetition_checker (
@@ -27,10 +27,13 @@ module rxe_repetition_checker (
   output logic [5:0]   record_group,
   input  logic [3:0]   record_data,
 
-  output logic         open_valid,
-  output logic [1:0]   open_lane,
+  output logic         event_valid,
+  output logic [7:0]   event_lanes,
   output logic [3:0]   string_window,
-  output logic [8:0]   checker_node
+  output logic [8:0]   checker_node,
+  output logic [8:0]   event_trigger,
+  output logic [7:0]   event_back,
+  output logic [7:0]   event_span
 );
 
   logic       setting_clk;
@@ -58,6 +61,7 @@ module rxe_repetition_checker (
   logic [7:0] reach_left;
   logic [3:0] held;
   logic [7:0] history;
+  logic       broken;
 
   logic [22:0] unused_setting;
 
@@ -193,6 +197,24 @@ module rxe_repetition_checker (
     end
   end
 
+  // Run starts
+  // Each open is marked when a break lies between it and the open before
+  // it, so the correlation unit can tell which opens share a run.
+  logic [3:0] run_start;
+  logic       broken_next;
+
+  always_comb begin
+    broken_next = broken;
+    for (int i = 0; i < 4; i++) begin
+      run_start[i] = opens[i] & broken_next;
+      if (opens[i]) begin
+        broken_next = 1'b0;
+      end else if (breaks[i]) begin
+        broken_next = 1'b1;
+      end
+    end
+  end
+
   // Run state
   // The clear of a setting write lands in an empty slot of the beat pipeline.
   always_ff @(posedge datapath_clk) begin
@@ -200,14 +222,17 @@ module rxe_repetition_checker (
       restart     <= 1'b1;
       window_open <= 1'b0;
       history     <= '0;
+      broken      <= 1'b1;
     end else if (setting_clear) begin
       restart     <= 1'b1;
       window_open <= 1'b0;
       history     <= '0;
+      broken      <= 1'b1;
     end else if (beat_valid) begin
       restart     <= 1'b0;
       window_open <= window_open_next;
       history     <= {window, beat_start ? 4'd0 : history[7:4]};
+      broken      <= broken_next;
     end
   end
 
@@ -246,22 +271,26 @@ module rxe_repetition_checker (
     end
   end
 
-  // Events
+  // Checker events
   always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
-      open_valid <= 1'b0;
+      event_valid <= 1'b0;
     end else begin
-      open_valid <= beat_valid & (|opens);
+      event_valid <= beat_valid & (|opens);
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     string_window <= string_window_next;
-    open_lane     <= '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (opens[i]) begin
-        open_lane <= 2'(i);
-      end
+    event_lanes   <= {run_start, opens};
+  end
+
+  // Settings of the correlation unit follow the node
+  always_ff @(posedge datapath_clk) begin
+    if (setting_clear) begin
+      event_trigger <= trigger_node;
+      event_back    <= back;
+      event_span    <= span;
     end
   end
 
