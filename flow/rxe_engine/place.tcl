@@ -27,7 +27,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # Placement
 # ----------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density 0.75
 
 estimate_parasitics -placement
 repair_design
