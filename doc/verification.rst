@@ -61,25 +61,41 @@ the start, when the asserted resets have acted. A watchdog ends every run.
 
 The model takes the bytes of a packet and the tables and gives the ordered
 event list, the correlation result, the matches and the verdict, as in
-specification sections 3.2 to 3.8. It works on true packet offsets and has no
-length limit. Beat ``k`` of a packet holds bytes ``4k`` to ``4k+3``, which
-fixes the beat of each open event.
+specification sections 3.2 to 3.8 of release 1.3. It works on true packet
+offsets and has no length limit. Beat ``k`` of a packet holds bytes ``4k`` to
+``4k+3``, which fixes the beat of each checker event.
 
-For each checker the model keeps, byte by byte, the last trigger at or before
-that byte and the last byte out of class. Byte ``x`` is a window byte when the
-last trigger at or before ``x - min`` lies no more than ``max`` bytes back and
-after the last byte out of class. An open event is reported at the first byte
-of a beat that has a trigger exactly ``min`` bytes back with no byte out of
-class since. Each string event carries one window bit a checker, the state of
-the byte before its first byte. Events are ordered by end offset, then string
-event, then open events in checker order. A string event visits its node and
-then each node of its sibling chain with the same window bits.
+The detection pass keeps, for each checker and byte, the class membership,
+the last byte at or before it that breaks the runs (a byte out of class, or
+the first byte after a setting write) and the candidate triggers, that is,
+the string events at the trigger node. An open is a byte in class with a
+candidate trigger ``min`` bytes back and no break since. Each beat that holds
+an open gives one checker event a checker, at the checker node and after all
+string events of the beat, in checker order, and the event carries the lanes
+of its opens. A string event visits its node and then each node of its
+sibling chain.
 
-Each node keeps its anchor and the checker of the open that last activated
-it, or none after a string activation. A string event at a node with such a
-checker passes on that checker's window bit, and every other event of a node
-that is not first passes on the distance from the anchor. The history check
-fails for ``h`` above 768 and for a byte before the packet start.
+The correlation pass takes the events in that order. When the event of a
+candidate trigger has made all its visits, the candidate is marked a trigger
+of its checker if the checker node is first or one of the visits passed at a
+node, not final, whose next node is the checker node. A checker event passes
+only when one of its opens has a trigger ``min`` bytes back, and its end
+offset is then the first such open. A checker event without one fails but
+still counts as a visit.
+
+Each node keeps its anchor and the checker whose event last activated it, or
+none after a string activation. A string event at a node with such a checker
+passes when the byte before its first byte is a window byte of that checker:
+the byte is in class and a trigger lies ``min`` to ``max`` bytes back with no
+break since, after the last setting write. The model judges this rule as
+section 3.4 of the specification defines it, and not through the window bits
+and open marks of its section 3.7. Every other event of a node that is not
+first passes on the distance from the anchor. A string of a checker event's
+own beat can anchor the checker node after the event's end offset. The model
+then takes the anchor as lying far back, where the offsets modulo 65,536
+place it, so that it meets an unbounded distance and fails a bounded one. The
+history check fails for ``h`` above 768 and for a byte before the packet
+start.
 
 The cluster part of the model keeps, for each lane, the packets taken and not
 yet retired, and for each engine the counter increments of the packets taken
@@ -173,13 +189,14 @@ The open-record cases take each checker ``c`` in turn. ``ROOT`` activates
 ``TAIL`` (no upper bound) and is the trigger of checker ``c`` (min 2, max 6,
 checker node 151, which activates ``TAIL``) and of checker ``c + 3`` (min 3,
 max 3, checker node final), whose opens fall inside the runs of ``c``. With
-node 151 not first no open passes, and ``TAIL`` keeps the distance rule from
-``ROOT``. With node 151 first ``TAIL`` is judged by the window bit of ``c``,
-also when a string event or an open of the other checker falls between the
-open and ``TAIL``. In ``ROOTabcdTAIL`` only the window of ``c`` holds, and in
-``ROOTab.ROOT.TAIL`` the second ``ROOT`` takes the record of ``c`` away, so
-``TAIL`` matches by distance. A last packet of 66,001 bytes places ``TAIL``
-62,000 bytes after ``ROOT``, past the wrap of the offset at 65,536.
+node 151 not first ``ROOT`` is no trigger of ``c``, because node 150 leads to
+``TAIL``, so no event of ``c`` passes and ``TAIL`` keeps the distance rule
+from ``ROOT``. With node 151 first ``TAIL`` is judged by the window rule of
+``c``, also when a string event or an open of the other checker falls between
+the open and ``TAIL``. In ``ROOTabcdTAIL`` only the window of ``c`` holds,
+and in ``ROOTab.ROOT.TAIL`` the second ``ROOT`` takes the record of ``c``
+away, so ``TAIL`` matches by distance. A last packet of 66,001 bytes places
+``TAIL`` 62,000 bytes after ``ROOT``, past the wrap of the offset at 65,536.
 
 3.2 Table writes inside traffic
 -------------------------------
@@ -188,7 +205,8 @@ The ``tables`` run ends with three detection table writes, each made while
 lane 0 offers a beat every cycle and the other lanes are idle. The traffic is
 500 two-beat packets of ``TRIG`` (checker 0, class 5, min 2, max 4, checker
 node first and final), ``pear``, ``kiwi`` and class runs, with ``kiwi`` also
-across the two beats. The writes are listed below.
+across the two beats. Lower-case letters but ``q`` are in classes 5 and 6.
+The writes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +222,21 @@ across the two beats. The writes are listed below.
      - ``q`` joins class 5
      - ``TRIGqq..`` matches (action 72)
    * - checker setting
-     - checker 0 min 2 to 3, same node
-     - ``TRIGab..`` gives 0
+     - checker 0 class 5 to 6, same counts and node
+     - ``TRIGqq..`` gives 0
 
 Lane 0 must refuse exactly one beat for each write (interface section 3). The
 refused beat marks the place of the write: the model evaluates the beats
 taken before it with the old tables and the rest with the new, and a packet
 cut by a setting write loses the triggers of that checker at that beat. Every
 verdict of lane 0 is then checked, and the counters of actions 70 to 72 must
-read exactly, so a lost lookup fails. The checker node is left unchanged, so
-which queued events take a new node does not arise.
+read exactly, so a lost lookup fails. The setting write changes only the
+class, which the checker alone reads. The correlation unit judges a checker
+event with the ``min`` and ``max`` of the setting at the time it takes the
+event (specification section 3.7), so a write of either would give the
+events of the last beats before it a result that depends on the pipeline,
+which the model does not follow. The checker node is left unchanged for the
+same reason.
 
 3.3 Signature address lines
 ---------------------------
@@ -371,6 +394,145 @@ an odd epoch, by an event that is not the first of its packet, and checked
 the counter of action 100 must read 512 more on every engine for each
 packet, and a node that fails its check leaves a hit out.
 
+3.8 Repetitions after a later component
+---------------------------------------
+
+A string at a checker's trigger node is a trigger only when it meets its own
+node's conditions (specification section 3.4). The ``directed`` run ends with
+rules whose trigger is the second component, loaded as literal table words.
+The bench first checks every word against the model's field layout. Class 0
+holds ``a`` to ``z`` and ``0`` to ``9``. The words are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Write
+     - Word
+     - Content
+   * - signature ``0xCC``
+     - ``0x001C000041414141``
+     - ``AAAA``, node 1
+   * - signature ``0xDE``
+     - ``0x002C000075736572``
+     - ``user``, node 2
+   * - signature ``0x13``
+     - ``0x004C000031323334``
+     - ``1234``, node 4
+   * - node 1
+     - ``0x0000000000040002``
+     - first, next 2
+   * - node 2
+     - ``0x00000001C0700003``
+     - next 3, ``dmin`` 7, ``dmax`` 14
+   * - node 3
+     - ``0x0000003FE0000004``
+     - checker node, next 4
+   * - node 4
+     - ``0x0000000160480000``
+     - final, action 0
+   * - checker 0
+     - ``0x8000000801000602``
+     - trigger node 2, checker node 3, class 0, min 1, max 8
+   * - action 0
+     - ``0x0000810300005151``
+     - verdict ``0x5151``, priority 3, counted
+   * - checker 0, second form
+     - ``0x8000000806000602``
+     - as above with min 6
+   * - node 1, with sibling
+     - ``0x0000000000040E02``
+     - first, next 2, sibling 7
+   * - node 2, with sibling
+     - ``0x00000001C0700C03``
+     - as node 2, sibling 6
+   * - node 7
+     - ``0x0000000000040006``
+     - first, next 6
+   * - node 6
+     - ``0x00000001C0700005``
+     - next 5, ``dmin`` 7, ``dmax`` 14
+   * - node 5
+     - ``0x0000003FE0080002``
+     - checker node, final, action 2
+   * - checker 1
+     - ``0x800000FF01000A02``
+     - trigger node 2, checker node 5, class 0, min 1, max 255
+   * - action 2
+     - ``0x0001820500007272``
+     - verdict ``0x7272``, priority 5, counted, alert
+
+The first nine words give ``AAAA.{3,10}user[a-z0-9]{1,8}1234``. The second
+form of checker 0 puts 6 as ``min``, more than the 4 bytes between two
+``user`` strings in one class run. The last seven words add
+``AAAA.{3,10}user[a-z0-9]{1,}`` through sibling nodes 7 and 6, with its
+checker node final. The last rule set also loads ``CCCC`` at node 8 (first,
+next 6), which activates node 6 alone, and ``mnop`` and ``nopq`` at node 2.
+The texts and their outcomes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Rule set
+     - Text
+     - Outcome
+   * - min 1
+     - ``AAAAuseruser1234``
+     - 0
+   * - min 1
+     - ``AAAA...user!``, 24 dots, ``userqqqqqq1234``
+     - 0
+   * - min 1
+     - ``AAAA...userqq1234``, ``AAAAuseruseruser1234``
+     - ``0x5151``
+   * - min 6
+     - ``AAAA``, 10 dots, ``useruserab1234``
+     - ``0x5151``
+   * - min 6
+     - ``AAAA``, 10 dots, ``useruserabcdef1234``
+     - 0
+   * - min 6
+     - ``AAAAuseruserab1234``
+     - 0
+   * - min 6
+     - ``AAAAuseruserabcdef1234``
+     - ``0x5151``
+   * - both rules
+     - ``AAAA...user!``, 24 dots, ``userqq``, and ``AAAAuserq``
+     - 0
+   * - both rules
+     - ``AAAA...userq``
+     - ``0x7272``, match at 11
+   * - with ``CCCC``
+     - ``CCCC...userq``
+     - ``0x7272``, match at 11
+   * - with ``CCCC``
+     - ``CCCC...user!``, 24 dots, ``userqq``, and ``CCCCuserq``
+     - 0
+   * - with ``CCCC``
+     - ``AAAA..mnopqz``
+     - ``0x7272``, match at 11
+
+In the 16-byte packet the first ``user`` ends 4 bytes after ``AAAA``, and in
+the 50-byte packet the second ``user`` ends 36 bytes after it, so neither is
+a trigger and neither gives a window. With min 6 the byte before ``1234`` lies
+in the window of one of the two ``user`` strings alone, the first of which
+ends 14 or 4 bytes after ``AAAA`` and passes or fails node 2, and the second 4
+bytes later, which fails or passes. Where the failing candidate's run meets
+the count of the final checker node, no match may follow. In ``CCCC...userq``
+the string fails node 2 and passes its sibling node 6, so it is a trigger of
+checker 1 alone. In ``AAAA..mnopqz`` the string ``mnop`` fails node 2 and
+``nopq`` one byte later passes it. Their opens share a beat at the placements
+with 0, 2 or 3 leading bytes, and the checker event must end at the open of
+``nopq``.
+
+Every text is sent on every lane after 0 to 3 dots (240 packets). Each
+verdict is checked against the model and against the outcome above, which
+the model must give too. For action 2 the model must give one match at the
+written end offset plus the leading bytes, or none, and the alert of each
+match is read from the log with the rest of the run's alerts.
+
 4 Runs
 ======
 
@@ -416,7 +578,7 @@ section 1, that they cover.
        of ``login`` in the beat before a lane-0 ``=`` that ends ``host=`` or
        ``num=``, whose own checker opens in the string's beat: the model must
        place the events so, and the rule of the string must match. Then the
-       repetition rules of section 3.5. All logged alerts are read.
+       repetition rules of sections 3.5 and 3.8. All logged alerts are read.
      - DR-01, DR-02, DR-04, DR-05, DR-12, DR-17
    * - ``reset_core``
      - Three core resets in mid-traffic with traffic offered through the
@@ -492,7 +654,9 @@ section 1, that they cover.
    * - ``random``
      - A random rule set (16 rules of strings, distances, checkers, shared
        strings and history checks over 15 symbols) and 150 random packets a
-       lane with random gaps. Rule nodes step through 1 to 511 by 149, so
+       lane with random gaps. About half of the checker rules take as trigger
+       a second string that must end 4 to 26 bytes after the first, so that
+       a trigger can fail its node. Rule nodes step through 1 to 511 by 149, so
        that every digit of the node number varies. Then the node chains of
        section 3.4.
      - (model cross-check)
@@ -640,11 +804,18 @@ The points below are not checked by the bench.
 - The beat in which a setting write takes effect is predicted only for the
   writes of section 3.2, from the refused beat of lane 0. Elsewhere events
   of a checker in the beats around its write are not checked.
-- Which queued open events take a new checker node (interface section 6)
-  is not checked.
-- The window bit of a string whose first byte follows a setting write of its
-  checker while the byte before it precedes the write is not checked. The
-  model gives 0, as the write shuts the window (specification section 3.4).
+- Which queued checker events take a new checker node (interface section 6)
+  is not checked, nor which take the ``min`` and ``max`` of a new setting in
+  the correlation unit. The setting writes of the bench inside traffic
+  change neither.
+- The window rule for a string whose first byte follows a setting write of
+  its checker while the byte before it precedes the write is not checked.
+  The model gives no window byte, as the write shuts the window
+  (specification section 3.4).
+- The bench cannot count the events of the design, and sees a wrong count
+  only as a refusal within the burst bound or a latency above 16 cycles. A
+  checker event with no open of a trigger is therefore checked only through
+  its effect on verdicts, counters and alerts.
 - The far mark and the epoch count of specification section 3.7 are checked
   only on the packets of sections 3.6 and 3.7 and the 66,001-byte packet of
   section 3.1. No packet of the bench is longer than 66,001 bytes. An
@@ -749,6 +920,14 @@ The design before the checkers followed every trigger (review DR-17) failed
 8 of the 24 packets, ``userqquservwxyzz1234`` and ``useruseruserabcd`` at
 every placement, because a trigger inside an armed run was not taken. The
 present design gives all 24, and DR-17 is no longer a listed miss.
+
+In both rules the trigger node is first and leads to the checker node, so
+every ``user`` is a trigger (specification section 3.4) and the outcomes
+hold for release 1.3 unchanged. In ``useruserabcd`` and
+``useruseruserabcd`` a later ``user`` ends in the beat of an earlier one's
+open, at some placements, and anchors the checker node again before the
+checker event is taken (specification section 3.5), which the event must
+still pass.
 
 8.2 Clock gate edges
 --------------------

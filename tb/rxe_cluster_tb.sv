@@ -1285,10 +1285,10 @@ module rxe_cluster_tb;
     foreach (packet.events[i])
       if (packet.events[i].kind == EVENT_STRING && packet.events[i].offset % 4 == 0)
         foreach (packet.events[j])
-          if (packet.events[j].kind == EVENT_OPEN &&
+          if (packet.events[j].kind == EVENT_CHECKER && packet.events[j].opens != 0 &&
               packet.events[j].beat == packet.events[i].beat - 1)
             foreach (packet.events[m])
-              if (packet.events[m].kind == EVENT_OPEN &&
+              if (packet.events[m].kind == EVENT_CHECKER && packet.events[m].opens != 0 &&
                   packet.events[m].beat == packet.events[i].beat &&
                   packet.events[m].checker_index != packet.events[j].checker_index)
                 return 1'b1;
@@ -1454,6 +1454,160 @@ module rxe_cluster_tb;
     triggers_inside_runs();
     deep_runs();
     final_checker_beside_rule();
+    later_trigger_cases();
+  endtask
+
+  // ====================================================================
+  // Repetitions after a later component
+  // ====================================================================
+
+  // A literal table word must be the word that the model's layout gives.
+  function automatic void expect_word(bit [63:0] literal, bit [63:0] built, string what);
+    if (literal !== built)
+      fail($sformatf("%s: literal word %h, the field layout gives %h", what, literal, built));
+  endfunction
+
+  // AAAA.{3,10}user[a-z0-9]{1,8}1234 in the words of the specification.
+  // user is a candidate trigger of checker 0 and a trigger only where node
+  // 2 passes, 7 to 14 bytes after AAAA.
+  localparam bit [63:0] WORD_AAAA     = 64'h001C_0000_4141_4141;
+  localparam bit [63:0] WORD_USER     = 64'h002C_0000_7573_6572;
+  localparam bit [63:0] WORD_DIGITS   = 64'h004C_0000_3132_3334;
+  localparam bit [63:0] WORD_NODE1    = 64'h0000_0000_0004_0002;
+  localparam bit [63:0] WORD_NODE2    = 64'h0000_0001_C070_0003;
+  localparam bit [63:0] WORD_NODE3    = 64'h0000_003F_E000_0004;
+  localparam bit [63:0] WORD_NODE4    = 64'h0000_0001_6048_0000;
+  localparam bit [63:0] WORD_CHECKER0 = 64'h8000_0008_0100_0602;
+  localparam bit [63:0] WORD_ACTION0  = 64'h0000_8103_0000_5151;
+
+  // AAAA.{3,10}user[a-z0-9]{1,} beside it through sibling nodes 7 and 6,
+  // with its checker node 5 final (action 2, which raises an alert)
+  localparam bit [63:0] WORD_NODE1_SIBLING = 64'h0000_0000_0004_0E02;
+  localparam bit [63:0] WORD_NODE2_SIBLING = 64'h0000_0001_C070_0C03;
+  localparam bit [63:0] WORD_NODE5         = 64'h0000_003F_E008_0002;
+  localparam bit [63:0] WORD_NODE6         = 64'h0000_0001_C070_0005;
+  localparam bit [63:0] WORD_NODE7         = 64'h0000_0000_0004_0006;
+  localparam bit [63:0] WORD_CHECKER1      = 64'h8000_00FF_0100_0A02;
+  localparam bit [63:0] WORD_ACTION2       = 64'h0001_8205_0000_7272;
+
+  // the same rule with min 6, more than the 4 bytes between two user strings
+  localparam bit [63:0] WORD_CHECKER0_SIX  = 64'h8000_0008_0600_0602;
+
+  function automatic void check_later_words();
+    expect_word({56'h0, 8'hcc}, 64'(string_bucket("AAAA")), "bucket of AAAA");
+    expect_word({56'h0, 8'hde}, 64'(string_bucket("user")), "bucket of user");
+    expect_word({56'h0, 8'h13}, 64'(string_bucket("1234")), "bucket of 1234");
+    expect_word(WORD_AAAA, string_word("AAAA", 1), "AAAA");
+    expect_word(WORD_USER, string_word("user", 2), "user");
+    expect_word(WORD_DIGITS, string_word("1234", 4), "1234");
+    expect_word(WORD_NODE1, node_word(2, 0, 1, 0, 0, 0, 0, 0, 0), "node 1");
+    expect_word(WORD_NODE2, node_word(3, 0, 0, 0, 7, 14, 0, 0, 0), "node 2");
+    expect_word(WORD_NODE3, node_word(4, 0, 0, 0, 0, DISTANCE_ANY, 0, 0, 0), "node 3");
+    expect_word(WORD_NODE4, node_word(0, 0, 0, 1, 4, 11, 0, 0, 0), "node 4");
+    expect_word(WORD_CHECKER0, checker_word(2, 3, 0, 1, 8, 1'b1), "checker 0");
+    expect_word(WORD_ACTION0, action_word(32'h5151, 3, 1, 1'b1, 1'b0), "action 0");
+    expect_word(WORD_NODE1_SIBLING, node_word(2, 7, 1, 0, 0, 0, 0, 0, 0), "node 1 with sibling 7");
+    expect_word(WORD_NODE2_SIBLING, node_word(3, 6, 0, 0, 7, 14, 0, 0, 0), "node 2 with sibling 6");
+    expect_word(WORD_NODE5, node_word(2, 0, 0, 1, 0, DISTANCE_ANY, 0, 0, 0), "node 5");
+    expect_word(WORD_NODE6, node_word(5, 0, 0, 0, 7, 14, 0, 0, 0), "node 6");
+    expect_word(WORD_NODE7, node_word(6, 0, 1, 0, 0, 0, 0, 0, 0), "node 7");
+    expect_word(WORD_CHECKER1, checker_word(2, 5, 0, 1, 255, 1'b1), "checker 1");
+    expect_word(WORD_ACTION2, action_word(32'h7272, 5, 2, 1'b1, 1'b1), "action 2");
+    expect_word(WORD_CHECKER0_SIX, checker_word(2, 3, 0, 6, 8, 1'b1), "checker 0 with min 6");
+  endfunction
+
+  function automatic string dots(int count);
+    string text = "";
+    repeat (count) text = {text, "."};
+    return text;
+  endfunction
+
+  // Each text as in send_placements, and the model must give action 2 one
+  // match, at the written end offset after the leading bytes, or none.
+  // The alert of that match is read from the log at the end of the run.
+  task automatic send_action2_offsets(string texts [$], bit [31:0] verdicts [$],
+                                      int offsets [$], string what);
+    foreach (texts[i])
+      for (int lane = 0; lane < LANES; lane++)
+        for (int lead = 0; lead < 4; lead++) begin
+          byte unsigned bytes [$];
+          rxe_packet    packet;
+          int           found = -1;
+          repeat (lead) bytes.push_back(".");
+          append_text(bytes, texts[i]);
+          packet = make_packet(lane, bytes);
+          expect_verdict(packet, verdicts[i], $sformatf("%s after %0d bytes", texts[i], lead));
+          foreach (packet.found_matches[m])
+            if (packet.found_matches[m].action == 2) found = packet.found_matches[m].offset;
+          if (stimulus.count_matches(packet, 2) > 1 ||
+              found != ((offsets[i] < 0) ? -1 : offsets[i] + lead))
+            fail($sformatf("model gives %s after %0d bytes %0d matches of action 2, the last at %0d, the directed case expects one at %0d",
+                           texts[i], lead, stimulus.count_matches(packet, 2), found,
+                           offsets[i] + lead));
+          send(packet);
+        end
+    wait_quiet(4000, what);
+    $display("%s: %0d texts at 4 placements on every lane", what, texts.size());
+  endtask
+
+  task automatic later_trigger_cases();
+    check_later_words();
+    clear_tables();
+    table_fill(SELECT_CLASS, 8'h30, 64'h1);
+    table_fill(SELECT_CLASS, 8'h3a, '0);
+    table_fill(SELECT_CLASS, 8'h61, 64'h1);
+    table_fill(SELECT_CLASS, 8'h7b, '0);
+    table_write(SELECT_SIGNATURE, 8'hcc, WORD_AAAA);
+    table_write(SELECT_SIGNATURE, 8'hde, WORD_USER);
+    table_write(SELECT_SIGNATURE, 8'h13, WORD_DIGITS);
+    table_write(SELECT_NODE, 1, WORD_NODE1);
+    table_write(SELECT_NODE, 2, WORD_NODE2);
+    table_write(SELECT_NODE, 3, WORD_NODE3);
+    table_write(SELECT_NODE, 4, WORD_NODE4);
+    table_write(SELECT_CHECKER, 0, WORD_CHECKER0);
+    table_write(SELECT_ACTION, 0, WORD_ACTION0);
+    flush_tables();
+
+    // The first user of the 16-byte packet is 4 bytes after AAAA, and the
+    // second user of the 50-byte packet 36, so neither is a trigger.
+    send_placements('{"AAAAuseruser1234", {"AAAA...user!", dots(24), "userqqqqqq1234"},
+                      "AAAA...userqq1234", "AAAAuseruseruser1234"},
+                    '{32'h0, 32'h0, 32'h5151, 32'h5151}, "AAAA.{3,10}user[a-z0-9]{1,8}1234");
+
+    // Two candidates 4 bytes apart in one class run, the first at 14 or 4
+    // bytes after AAAA and the second 4 bytes later. With min 6 the byte
+    // before 1234 lies in the window of one of them alone.
+    table_write(SELECT_CHECKER, 0, WORD_CHECKER0_SIX);
+    flush_tables();
+    send_placements('{{"AAAA", dots(10), "useruserab1234"}, {"AAAA", dots(10), "useruserabcdef1234"},
+                      "AAAAuseruserab1234", "AAAAuseruserabcdef1234"},
+                    '{32'h5151, 32'h0, 32'h0, 32'h5151}, "AAAA.{3,10}user[a-z0-9]{6,8}1234");
+
+    // AAAA.{3,10}user[a-z0-9]{1,} beside the first rule
+    table_write(SELECT_CHECKER, 0, WORD_CHECKER0);
+    table_write(SELECT_NODE, 1, WORD_NODE1_SIBLING);
+    table_write(SELECT_NODE, 2, WORD_NODE2_SIBLING);
+    table_write(SELECT_NODE, 7, WORD_NODE7);
+    table_write(SELECT_NODE, 6, WORD_NODE6);
+    table_write(SELECT_NODE, 5, WORD_NODE5);
+    table_write(SELECT_CHECKER, 1, WORD_CHECKER1);
+    table_write(SELECT_ACTION, 2, WORD_ACTION2);
+    flush_tables();
+    send_action2_offsets('{{"AAAA...user!", dots(24), "userqq"}, "AAAA...userq", "AAAAuserq"},
+                         '{32'h0, 32'h7272, 32'h0}, '{-1, 11, -1}, "AAAA.{3,10}user[a-z0-9]{1,}");
+
+    // CCCC activates node 6 alone, so that user passes only at the sibling.
+    // mnop and nopq at node 2 end 6 and 7 bytes after AAAA: both open in
+    // the beat for some placements, and the event ends at the open of nopq.
+    load_string("CCCC", 8);
+    load_node(8, 6, 0, 1, 0, 0, 0);
+    load_string("mnop", 2);
+    load_string("nopq", 2);
+    flush_tables();
+    send_action2_offsets('{"CCCC...userq", {"CCCC...user!", dots(24), "userqq"}, "CCCCuserq",
+                           "AAAA..mnopqz"},
+                         '{32'h7272, 32'h0, 32'h0, 32'h7272}, '{11, -1, -1, 11},
+                         "user passing at a sibling node");
   endtask
 
   // ====================================================================
@@ -1779,7 +1933,8 @@ module rxe_cluster_tb;
   task automatic unused_table_writes(int rounds);
     for (int r = 0; r < rounds; r++) begin
       string text;
-      if (stimulus.free_bucket_string(text) < 0) fail("no free signature bucket");
+      if (stimulus.free_bucket_string(text, string_bucket("kraken")) < 0)
+        fail("no free signature bucket");
       load_string(text, 300 + r);
       table_write(SELECT_CLASS, random_range(8'he0, 8'hff), stimulus.random64());
       table_write(SELECT_NODE, random_range(300, 511), stimulus.random64());
@@ -2115,6 +2270,7 @@ module rxe_cluster_tb;
   localparam int ACTION_PEAR   = 71;
   localparam int ACTION_RUN    = 72;
   localparam int CLASS_WRITTEN = 5;
+  localparam int CLASS_SECOND  = 6;
 
   string inside_first  [6] = '{"TRIG", "TRIG", "kiwi", "pear", "..ki", "...."};
   string inside_second [9] = '{"ab..", "abc.", "qq..", "aqq.", "wi..", "kiwi", "pear",
@@ -2128,7 +2284,7 @@ module rxe_cluster_tb;
 
   function automatic void inside_rules();
     clear_tables();
-    table_fill(SELECT_CLASS, 8'h61, 64'(1) << CLASS_WRITTEN);
+    table_fill(SELECT_CLASS, 8'h61, (64'(1) << CLASS_WRITTEN) | (64'(1) << CLASS_SECOND));
     table_fill(SELECT_CLASS, 8'h7b, '0);
     table_write(SELECT_CLASS, "q", '0);
     load_string("pear", NODE_PEAR);
@@ -2182,9 +2338,13 @@ module rxe_cluster_tb;
                          string_word("kiwi", NODE_KIWI), '0, "..kiwi..", verdict_of(ACTION_KIWI));
     write_inside_traffic("class write", SELECT_CLASS, "q", 64'(1) << CLASS_WRITTEN, '0,
                          "TRIGqq..", verdict_of(ACTION_RUN));
+    // The correlation unit takes min and max from the setting as it judges,
+    // so the write changes the class alone, which only the checker reads.
+    // The events of the beats just before the write then give the same
+    // result whichever setting judges them.
     write_inside_traffic("setting write", SELECT_CHECKER, 0,
-                         checker_word(NODE_TRIGGER, NODE_RUN, CLASS_WRITTEN, 3, 4, 1'b1), 8'h01,
-                         "TRIGab..", 32'h0);
+                         checker_word(NODE_TRIGGER, NODE_RUN, CLASS_SECOND, 2, 4, 1'b1), 8'h01,
+                         "TRIGqq..", 32'h0);
   endtask
 
   // ====================================================================
@@ -2847,8 +3007,24 @@ module rxe_cluster_tb;
           int minimum = random_range(1, 5);
           int maximum = minimum + random_range(0, 4);
           bit onode_first = random_range(0, 1);
-          load_node(head, onode, 0, 1, 0, 0, 0, history, low, high);
-          load_checker(checker_index, entry, onode, random_range(0, 5), minimum, maximum);
+          int trigger = entry;
+          int middle = (random_range(0, 1) == 0) ? fresh_string() : -1;
+
+          // Now and then the repetition follows a second string within a
+          // distance of the first, so that its candidate triggers can fail.
+          if (middle >= 0) begin
+            int to = spread_node(node_count++);
+            int dmin = random_range(4, 10);
+            load_node(head, to, 0, 1, 0, 0, 0, history, low, high);
+            stimulus.random_string_node[middle] = to;
+            load_string(stimulus.random_strings[middle], to);
+            load_node(to, onode, 0, 0, 0, dmin, dmin + random_range(0, 16));
+            trigger     = to;
+            onode_first = (random_range(0, 3) == 0);
+          end else begin
+            load_node(head, onode, 0, 1, 0, 0, 0, history, low, high);
+          end
+          load_checker(checker_index, trigger, onode, random_range(0, 5), minimum, maximum);
           if (kind == 3) begin
             load_node(onode, 200 + checker_index, 0, onode_first, 1, 0, DISTANCE_ANY);
             load_action(200 + checker_index, random_range(0, 15), random_range(0, 127),

@@ -34,19 +34,20 @@ package rxe_model_pkg;
   // ====================================================================
 
   typedef enum int {
-    EVENT_STRING = 0,
-    EVENT_OPEN   = 1
+    EVENT_STRING  = 0,
+    EVENT_CHECKER = 1
   } event_kind_e;
 
+  // A checker event stands at the last byte of its beat and carries the
+  // lanes of the beat's opens.
   typedef struct {
     event_kind_e         kind;
     int                  node;
     int                  offset;
     int                  length;
-    bit [CHECKERS-1:0]   window;
+    bit [3:0]            opens;
     int                  checker_index;
     int                  beat;
-    int                  rank;
   } event_t;
 
   typedef struct {
@@ -244,7 +245,7 @@ package rxe_model_pkg;
     rxe_tables tables;
 
     // Per-packet correlation state, valid when the epoch matches. opener
-    // holds the checker whose open last activated the node, or -1.
+    // holds the checker whose event last activated the node, or -1.
     int active_epoch [NODES];
     int anchor       [NODES];
     int opener       [NODES];
@@ -255,6 +256,17 @@ package rxe_model_pkg;
     rxe_tables earlier = null;
     int        switch_beat = 0;
     bit [CHECKERS-1:0] switch_idle = '0;
+
+    // Byte state of the packet under evaluation, at index k * size + x for
+    // checker k: class membership, the last byte at or before x that breaks
+    // the runs, the candidate triggers, and the candidates that the
+    // correlation judged to be triggers.
+    int size;
+    bit member    [];
+    int broken    [];
+    bit candidate [];
+    bit triggered [];
+    int floor [CHECKERS];
 
     function new(rxe_tables tables);
       this.tables = tables;
@@ -271,35 +283,47 @@ package rxe_model_pkg;
       return detection_tables(beat).class_map[value][class_index];
     endfunction
 
+    function bit [63:0] setting_at(int k, int x);
+      return detection_tables(x / 4).setting[k];
+    endfunction
+
     // ------------------------------------------------------------------
     // String detector and repetition checkers
     // ------------------------------------------------------------------
 
-    // Offsets are true packet offsets. For checker k and byte x, latest
-    // holds the last trigger at or before x and window whether x is a
-    // window byte, both at index k * n + x.
-    function void detect(rxe_packet packet);
-      int     n = packet.data.size();
-      int     latest [];
-      bit     window [];
-      int     broken [CHECKERS];
-      int     floor [CHECKERS];
-      int     open_beat [CHECKERS];
-      event_t found [$];
+    function event_t checker_event(int k, int beat, bit [3:0] opens);
+      bit [63:0] setting = setting_at(k, 4 * beat);
+      event_t    e;
+      e.kind          = EVENT_CHECKER;
+      e.node          = int'(setting[17:9]);
+      e.offset        = 4 * beat + 3;
+      e.length        = 0;
+      e.opens         = opens;
+      e.checker_index = k;
+      e.beat          = beat;
+      return e;
+    endfunction
 
-      latest = new[CHECKERS * n];
-      window = new[CHECKERS * n];
-      foreach (broken[k]) begin
-        broken[k]    = -1;
-        floor[k]     = 0;
-        open_beat[k] = -1;
+    // Events come out in end offset order: the string events of a beat,
+    // then its checker events in checker order.
+    function void detect(rxe_packet packet);
+      int       n = packet.data.size();
+      bit [3:0] opens [CHECKERS];
+      event_t   found [$];
+
+      size      = n;
+      member    = new[CHECKERS * n];
+      broken    = new[CHECKERS * n];
+      candidate = new[CHECKERS * n];
+      foreach (floor[k]) begin
+        floor[k] = 0;
+        opens[k] = '0;
       end
 
       for (int x = 0; x < n; x++) begin
         int        beat = x / 4;
         bit        hit = 1'b0;
         int        hit_node = 0;
-        event_t    hit_event;
         rxe_tables view = detection_tables(beat);
 
         if (earlier != null && x == 4 * switch_beat)
@@ -319,98 +343,84 @@ package rxe_model_pkg;
             for (int i = 0; i < length; i++)
               if (entry[8*i +: 8] != packet.data[x-i]) same = 1'b0;
             if (same) begin
-              hit      = 1'b1;
-              hit_node = int'(entry[60:52]);
-              hit_event.kind   = EVENT_STRING;
-              hit_event.node   = hit_node;
-              hit_event.offset = x;
-              hit_event.length = length;
-              hit_event.window = '0;
-              hit_event.checker_index = -1;
-              hit_event.beat   = beat;
-              hit_event.rank   = 0;
+              event_t e;
+              hit             = 1'b1;
+              hit_node        = int'(entry[60:52]);
+              e.kind          = EVENT_STRING;
+              e.node          = hit_node;
+              e.offset        = x;
+              e.length        = length;
+              e.opens         = '0;
+              e.checker_index = -1;
+              e.beat          = beat;
+              found.push_back(e);
             end
           end
         end
 
-        // window bits: the byte before the string's first byte
-        if (hit)
-          for (int k = 0; k < CHECKERS; k++) begin
-            int previous = x - hit_event.length;
-            if (previous >= 0 && previous >= floor[k]) hit_event.window[k] = window[k * n + previous];
-          end
-        if (hit) found.push_back(hit_event);
-
-        // triggers, runs, window bytes and opens of each checker
+        // candidate triggers, runs and opens of each checker
         for (int k = 0; k < CHECKERS; k++) begin
           bit [63:0] setting = view.setting[k];
-          int        trigger = int'(setting[8:0]);
-          int        onode   = int'(setting[17:9]);
-          int        cls     = int'(setting[23:18]);
           int        minimum = int'(setting[31:24]);
-          int        maximum = int'(setting[39:32]);
           int        start   = x - minimum;
-          int        t;
-          bit        member;
+          int        i       = k * n + x;
 
-          latest[k * n + x] = (x > 0) ? latest[k * n + x - 1] : -1;
-          window[k * n + x] = 1'b0;
+          broken[i] = (x > 0) ? broken[i - 1] : -1;
+          member[i] = in_class(packet.data[x], int'(setting[23:18]), beat);
+          if (!member[i] || x == floor[k]) broken[i] = x;
           if (!setting[63]) continue;
 
-          if (hit && hit_node == trigger) latest[k * n + x] = x;
-          member = in_class(packet.data[x], cls, beat);
-          if (!member) begin
-            broken[k] = x;
-            continue;
-          end
-          if (start < 0) continue;
-
-          // the last trigger that is min or more back decides the window
-          t = latest[k * n + start];
-          if (t >= floor[k] && t >= broken[k] && x - t <= maximum)
-            window[k * n + x] = 1'b1;
-          if (t == start && t >= floor[k] && t >= broken[k] && open_beat[k] != beat) begin
-            found.push_back(make_open_event(onode, x, k, beat));
-            open_beat[k] = beat;
-          end
+          if (hit && hit_node == int'(setting[8:0])) candidate[i] = 1'b1;
+          if (member[i] && start >= 0 && start >= floor[k] && candidate[k * n + start] &&
+              broken[i] <= start)
+            opens[k][x % 4] = 1'b1;
         end
-      end
 
-      // order by end offset, then string, then opens in checker order
-      for (int i = 1; i < found.size(); i++) begin
-        event_t e = found[i];
-        int     j = i - 1;
-        while (j >= 0 && sort_key(found[j]) > sort_key(e)) begin
-          found[j+1] = found[j];
-          j--;
-        end
-        found[j+1] = e;
+        // one event a checker for each beat with opens
+        if (x % 4 == 3 || x == n - 1)
+          for (int k = 0; k < CHECKERS; k++) begin
+            if (opens[k] != 0) found.push_back(checker_event(k, beat, opens[k]));
+            opens[k] = '0;
+          end
       end
       packet.events = found;
-    endfunction
-
-    static function event_t make_open_event(int onode, int offset, int checker_index, int beat);
-      event_t e;
-      e.kind   = EVENT_OPEN;
-      e.node   = onode;
-      e.offset = offset;
-      e.length = 0;
-      e.window = '0;
-      e.checker_index = checker_index;
-      e.beat   = beat;
-      e.rank   = 1 + checker_index;
-      return e;
-    endfunction
-
-    static function longint sort_key(event_t e);
-      return longint'(e.offset) * 64 + e.rank;
     endfunction
 
     // ------------------------------------------------------------------
     // Correlation
     // ------------------------------------------------------------------
 
-    function bit judge(rxe_packet packet, event_t e, int node_index);
+    // Byte p is a window byte of checker k when a judged trigger lies min
+    // to max bytes back with its run unbroken up to p.
+    function bit window_byte(int k, int p);
+      bit [63:0] setting;
+      int        minimum, maximum, lowest;
+      if (p < 0 || p < floor[k]) return 1'b0;
+      setting = setting_at(k, p);
+      minimum = int'(setting[31:24]);
+      maximum = int'(setting[39:32]);
+      if (!setting[63] || !member[k * size + p]) return 1'b0;
+      lowest = p - maximum;
+      if (lowest < broken[k * size + p]) lowest = broken[k * size + p];
+      if (lowest < floor[k]) lowest = floor[k];
+      for (int t = p - minimum; t >= lowest; t--)
+        if (triggered[k * size + t]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // first open of the beat whose candidate trigger was judged a trigger
+    function int trigger_open(event_t e);
+      int k = e.checker_index;
+      for (int lane = 0; lane < 4; lane++) begin
+        int        x = 4 * e.beat + lane;
+        bit [63:0] setting = setting_at(k, x);
+        int        t = x - int'(setting[31:24]);
+        if (e.opens[lane] && t >= 0 && triggered[k * size + t]) return x;
+      end
+      return -1;
+    endfunction
+
+    function bit judge(rxe_packet packet, event_t e, int node_index, int offset);
       bit [63:0] record  = tables.node[node_index];
       bit        first   = record[18];
       int        dmin    = int'(record[28:20]);
@@ -419,67 +429,98 @@ package rxe_model_pkg;
       int        low     = int'(record[55:48]);
       int        high    = int'(record[63:56]);
 
+      if (offset < 0) return 1'b0;
       if (!first) begin
         if (active_epoch[node_index] != epoch) return 1'b0;
         if (e.kind == EVENT_STRING && opener[node_index] >= 0) begin
-          if (!e.window[opener[node_index]]) return 1'b0;
+          if (!window_byte(opener[node_index], e.offset - e.length)) return 1'b0;
         end else begin
-          int distance = e.offset - anchor[node_index];
-          if (distance < dmin) return 1'b0;
-          if (dmax != DISTANCE_ANY && distance > dmax) return 1'b0;
+          // A string of the checker event's own beat can anchor its node
+          // after the event's offset. Offsets run on a circle, so such an
+          // anchor lies far back and meets an unbounded distance alone.
+          int distance = offset - anchor[node_index];
+          if (distance < 0) begin
+            if (dmax != DISTANCE_ANY) return 1'b0;
+          end else begin
+            if (distance < dmin) return 1'b0;
+            if (dmax != DISTANCE_ANY && distance > dmax) return 1'b0;
+          end
         end
       end
       if (history != 0) begin
-        int position = e.offset - history;
+        int position = offset - history;
         if (position < 0 || history > HISTORY_REACH) return 1'b0;
         if (packet.data[position] < low || packet.data[position] > high) return 1'b0;
       end
       return 1'b1;
     endfunction
 
-    function void visit(rxe_packet packet, event_t e, int node_index, bit sibling);
+    // A checker event that passes takes the end offset of its first open
+    // of a trigger. One without such an open fails but is still a visit.
+    function bit visit(rxe_packet packet, event_t e, int node_index, bit sibling);
       bit [63:0] record = tables.node[node_index];
+      int        offset = e.offset;
       visit_t    v;
+
+      if (e.kind == EVENT_CHECKER) offset = trigger_open(e);
       v.kind    = e.kind;
       v.node    = node_index;
-      v.offset  = e.offset;
+      v.offset  = (offset >= 0) ? offset : e.offset;
       v.beat    = e.beat;
       v.sibling = sibling;
-      v.passed  = 1'b0;
+      v.passed  = judge(packet, e, node_index, offset);
 
-      if (judge(packet, e, node_index)) begin
-        v.passed = 1'b1;
+      if (v.passed) begin
         if (record[19]) begin
           match_t m;
           m.action = int'(record[7:0]);
-          m.offset = e.offset;
+          m.offset = offset;
           m.node   = node_index;
           packet.found_matches.push_back(m);
         end else begin
           int target = int'(record[8:0]);
           active_epoch[target] = epoch;
-          anchor[target]       = e.offset;
-          opener[target]       = (e.kind == EVENT_OPEN) ? e.checker_index : -1;
+          anchor[target]       = offset;
+          opener[target]       = (e.kind == EVENT_CHECKER) ? e.checker_index : -1;
         end
       end
       packet.visits.push_back(v);
+      return v.passed;
+    endfunction
+
+    // A candidate trigger is a trigger when its checker node is first or
+    // a visit of its event passed at a node that leads to it.
+    function void judge_candidates(event_t e, int passed_nodes [$]);
+      for (int k = 0; k < CHECKERS; k++) begin
+        bit [63:0] setting = setting_at(k, e.offset);
+        int        onode = int'(setting[17:9]);
+        if (!candidate[k * size + e.offset]) continue;
+        if (tables.node[onode][18]) triggered[k * size + e.offset] = 1'b1;
+        foreach (passed_nodes[i]) begin
+          bit [63:0] record = tables.node[passed_nodes[i]];
+          if (!record[19] && int'(record[8:0]) == onode) triggered[k * size + e.offset] = 1'b1;
+        end
+      end
     endfunction
 
     function void correlate(rxe_packet packet);
       epoch++;
+      triggered = new[CHECKERS * size];
       packet.visits.delete();
       packet.found_matches.delete();
       foreach (packet.events[i]) begin
         event_t e = packet.events[i];
-        visit(packet, e, e.node, 1'b0);
+        int     passed_nodes [$];
+        if (visit(packet, e, e.node, 1'b0)) passed_nodes.push_back(e.node);
         if (e.kind == EVENT_STRING) begin
           int next_sibling = int'(tables.node[e.node][17:9]);
           int guard = 0;
           while (next_sibling != 0 && guard < NODES) begin
-            visit(packet, e, next_sibling, 1'b1);
+            if (visit(packet, e, next_sibling, 1'b1)) passed_nodes.push_back(next_sibling);
             next_sibling = int'(tables.node[next_sibling][17:9]);
             guard++;
           end
+          judge_candidates(e, passed_nodes);
         end
       end
     endfunction
@@ -1054,14 +1095,15 @@ package rxe_model_pkg;
       return {random32(), random32()};
     endfunction
 
-    // a bucket free of rule strings, filled with bytes that traffic never carries
-    function int free_bucket_string(output string text);
+    // a bucket free of rule strings and apart from a bucket kept for a later
+    // rule, filled with bytes that traffic never carries
+    function int free_bucket_string(output string text, input int reserved = -1);
       for (int attempt = 0; attempt < 1000; attempt++) begin
         int bucket;
         text = "";
         repeat (random_range(4, 6)) text = {text, string'(8'(random_range(8'hf0, 8'hff)))};
         bucket = string_bucket(text);
-        if (!model.tables.signature[bucket][51]) return bucket;
+        if (!model.tables.signature[bucket][51] && bucket != reserved) return bucket;
       end
       return -1;
     endfunction

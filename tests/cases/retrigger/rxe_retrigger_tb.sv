@@ -155,8 +155,9 @@ module rxe_retrigger_tb;
   localparam int        ACTION     = 12;
   localparam bit [31:0] VERDICT    = 32'hA500_C055;
 
-  // The checker node has dmin 0 and no upper bound, and the final string
-  // takes its window bit.
+  // The trigger node is first and leads to the checker node, so every user
+  // is a trigger. The checker node has dmin 0 and no upper bound, and the
+  // final string follows the window rule.
   task automatic load_rule(string final_text, int minimum, int maximum);
     for (int select = 0; select < 5; select++) table_write(select, 0, '0, 1'b1);
     table_write(1, 8'h61, 64'h1, 1'b1);
