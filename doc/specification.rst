@@ -280,11 +280,13 @@ When the event passes:
 
 A checker event passes condition 1 only when at least one of its opens is
 that of a trigger, and its end offset ``e`` is the first such open. For this
-the unit keeps, for each checker, one bit for each of the last 256 bytes,
+the unit keeps, for each checker, one bit for each of the last 512 bytes,
 written when the event of a candidate trigger is judged: the bit is set when
 a visit of the event passes at a node whose next node is ``O``. An open at
 ``x`` is that of a trigger when ``O`` is first or the bit of ``x - min`` is
-set.
+set. The candidates of the open's own beat are judged before its checker
+event, up to 3 bytes after ``x``, so with ``min`` up to 255 the bits in use
+span 259 bytes, more than 256.
 
 For the window rule the unit keeps, for each checker, the latest open of a
 trigger and whether a marked open has come since, from the checker events.

@@ -150,7 +150,7 @@ module rxe_correlation_unit #(
     logic                head;
     logic [CHECKERS-1:0] candidate;
     logic [CHECKERS-1:0] value;
-    logic [7:0]          offset;
+    logic [8:0]          offset;
   } mark_write_t;
 
   // Delayed action write
@@ -443,28 +443,31 @@ module rxe_correlation_unit #(
   // Marks are written a cycle after the check, so that the late pass
   // drives a few flip-flops only. The lookup takes a mark still waiting to
   // be written from that register, and one judged on the same edge from
-  // the check stage a cycle later.
-  logic [CHECKERS-1:0][255:0] marks;
+  // the check stage a cycle later. An open reads a mark up to 255 bytes
+  // back after the candidates of its own beat have been judged, so 256
+  // slots would let a candidate 256 bytes on overwrite the mark that the
+  // open needs. 512 slots keep them apart.
+  logic [CHECKERS-1:0][511:0] marks;
   logic [CHECKERS-1:0][3:0]   group_marks;
   logic [3:0]                 lane_marks;
   logic [3:0]                 lane_forward;
-  logic [7:0]                 pending_slot;
-  logic [7:0]                 forward_slot;
+  logic [8:0]                 pending_slot;
+  logic [8:0]                 forward_slot;
   logic                       pending_write;
   logic                       pending_value;
   logic                       activate;
 
   always_comb begin
     for (int c = 0; c < CHECKERS; c++) begin
-      group_marks[c] = marks[c][4*visit.offset[7:2] +: 4];
+      group_marks[c] = marks[c][4*visit.offset[8:2] +: 4];
     end
   end
 
   assign pending_value = |(mark_pending.value & visit.checker_select);
   assign pending_write = mark_pending.valid & (|(mark_pending.candidate & visit.checker_select)) &
                          (mark_pending.head | pending_value);
-  assign pending_slot  = mark_pending.offset - checker_back[8*visit.checker_index[2:0] +: 8];
-  assign forward_slot  = check.offset[7:0] - checker_back[8*visit.checker_index[2:0] +: 8];
+  assign pending_slot  = mark_pending.offset - {1'b1, checker_back[8*visit.checker_index[2:0] +: 8]};
+  assign forward_slot  = check.offset[8:0] - {1'b1, checker_back[8*visit.checker_index[2:0] +: 8]};
 
   always_comb begin
     lane_marks = '0;
@@ -472,11 +475,11 @@ module rxe_correlation_unit #(
       lane_marks = lane_marks | (group_marks[c] & {4{visit.checker_select[c]}});
     end
     for (int i = 0; i < 4; i++) begin
-      if (pending_write & (pending_slot == {visit.offset[7:2], 2'(i)})) begin
+      if (pending_write & (pending_slot == {visit.offset[8:2], 2'(i)})) begin
         lane_marks[i] = pending_value;
       end
       lane_forward[i] = check.valid & (|(check.candidate & visit.checker_select)) &
-                        (forward_slot == {visit.offset[7:2], 2'(i)});
+                        (forward_slot == {visit.offset[8:2], 2'(i)});
     end
   end
 
@@ -746,7 +749,7 @@ module rxe_correlation_unit #(
     mark_pending.valid     <= check.valid & (|check.candidate);
     mark_pending.head      <= check.head;
     mark_pending.candidate <= check.candidate;
-    mark_pending.offset    <= check.offset[7:0];
+    mark_pending.offset    <= check.offset[8:0];
     for (int c = 0; c < CHECKERS; c++) begin
       mark_pending.value[c] <= activate & check.next_checker[c];
     end
@@ -758,7 +761,7 @@ module rxe_correlation_unit #(
   always_ff @(posedge pipe_clk) begin
     for (int c = 0; c < CHECKERS; c++) begin
       if (mark_pending.valid & mark_pending.candidate[c] & (mark_pending.head | mark_pending.value[c])) begin
-        marks[c][mark_pending.offset - checker_back[8*c +: 8]] <= mark_pending.value[c];
+        marks[c][9'(mark_pending.offset - {1'b1, checker_back[8*c +: 8]})] <= mark_pending.value[c];
       end
     end
   end
