@@ -150,8 +150,17 @@ module rxe_correlation_unit #(
     logic                head;
     logic [CHECKERS-1:0] candidate;
     logic [CHECKERS-1:0] value;
-    logic [8:0]          offset;
+    logic [15:0]         offset;
+    logic [INDEX-1:0]    packet;
   } mark_write_t;
+
+  // Marks of a beat's group that its own candidates displaced
+  typedef struct packed {
+    logic             valid;
+    logic [13:0]      word;
+    logic [INDEX-1:0] packet;
+    logic [3:0]       marks;
+  } displaced_t;
 
   // Delayed action write
   typedef struct packed {
@@ -443,11 +452,18 @@ module rxe_correlation_unit #(
   // Marks are written a cycle after the check, so that the late pass
   // drives a few flip-flops only. The lookup takes a mark still waiting to
   // be written from that register, and one judged on the same edge from
-  // the check stage a cycle later. An open reads a mark up to 255 bytes
-  // back after the candidates of its own beat have been judged, so 256
-  // slots would let a candidate 256 bytes on overwrite the mark that the
-  // open needs. 512 slots keep them apart.
-  logic [CHECKERS-1:0][511:0] marks;
+  // the check stage a cycle later.
+  //
+  // With min 253 to 255 a candidate of the open's own beat, judged before
+  // the beat's checker event, writes the slot of a mark 256 bytes back
+  // that the event still needs. The write saves the group's old marks
+  // first, and the beat's lookup reads them from there. Slot compares of
+  // the forward paths take 9 bits for the same reason.
+  logic [CHECKERS-1:0][255:0] marks;
+  displaced_t [CHECKERS-1:0]  displaced;
+  logic [CHECKERS-1:0][8:0]   write_slot;
+  logic [CHECKERS-1:0]        write_mark;
+  logic [CHECKERS-1:0]        write_displaces;
   logic [CHECKERS-1:0][3:0]   group_marks;
   logic [3:0]                 lane_marks;
   logic [3:0]                 lane_forward;
@@ -459,14 +475,19 @@ module rxe_correlation_unit #(
 
   always_comb begin
     for (int c = 0; c < CHECKERS; c++) begin
-      group_marks[c] = marks[c][4*visit.offset[8:2] +: 4];
+      if (displaced[c].valid & (displaced[c].word == visit.offset[15:2]) &
+          (displaced[c].packet == visit.packet)) begin
+        group_marks[c] = displaced[c].marks;
+      end else begin
+        group_marks[c] = marks[c][4*visit.offset[7:2] +: 4];
+      end
     end
   end
 
   assign pending_value = |(mark_pending.value & visit.checker_select);
   assign pending_write = mark_pending.valid & (|(mark_pending.candidate & visit.checker_select)) &
                          (mark_pending.head | pending_value);
-  assign pending_slot  = mark_pending.offset - {1'b1, checker_back[8*visit.checker_index[2:0] +: 8]};
+  assign pending_slot  = mark_pending.offset[8:0] - {1'b1, checker_back[8*visit.checker_index[2:0] +: 8]};
   assign forward_slot  = check.offset[8:0] - {1'b1, checker_back[8*visit.checker_index[2:0] +: 8]};
 
   always_comb begin
@@ -749,7 +770,8 @@ module rxe_correlation_unit #(
     mark_pending.valid     <= check.valid & (|check.candidate);
     mark_pending.head      <= check.head;
     mark_pending.candidate <= check.candidate;
-    mark_pending.offset    <= check.offset[8:0];
+    mark_pending.offset    <= check.offset;
+    mark_pending.packet    <= check.packet;
     for (int c = 0; c < CHECKERS; c++) begin
       mark_pending.value[c] <= activate & check.next_checker[c];
     end
@@ -758,10 +780,38 @@ module rxe_correlation_unit #(
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < CHECKERS; c++) begin
+      write_slot[c]      = mark_pending.offset[8:0] - {1'b1, checker_back[8*c +: 8]};
+      write_mark[c]      = mark_pending.valid & mark_pending.candidate[c] &
+                           (mark_pending.head | mark_pending.value[c]);
+      write_displaces[c] = write_mark[c] & (write_slot[c][8:2] == (mark_pending.offset[8:2] ^ 7'h40));
+    end
+  end
+
   always_ff @(posedge pipe_clk) begin
     for (int c = 0; c < CHECKERS; c++) begin
-      if (mark_pending.valid & mark_pending.candidate[c] & (mark_pending.head | mark_pending.value[c])) begin
-        marks[c][9'(mark_pending.offset - {1'b1, checker_back[8*c +: 8]})] <= mark_pending.value[c];
+      if (write_mark[c]) begin
+        marks[c][write_slot[c][7:0]] <= mark_pending.value[c];
+      end
+    end
+  end
+
+  // Displaced marks, kept until an event of a later beat
+  always_ff @(posedge pipe_clk) begin
+    for (int c = 0; c < CHECKERS; c++) begin
+      if (write_displaces[c] & !(displaced[c].valid & (displaced[c].word == mark_pending.offset[15:2]) &
+                                 (displaced[c].packet == mark_pending.packet))) begin
+        displaced[c].valid  <= 1'b1;
+        displaced[c].word   <= mark_pending.offset[15:2];
+        displaced[c].packet <= mark_pending.packet;
+        displaced[c].marks  <= marks[c][4*write_slot[c][7:2] +: 4];
+      end else if (check.valid & ((check.offset[15:2] != displaced[c].word) |
+                                  (check.packet != displaced[c].packet))) begin
+        displaced[c].valid <= 1'b0;
+      end
+      if (!rst_n) begin
+        displaced[c].valid <= 1'b0;
       end
     end
   end
