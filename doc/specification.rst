@@ -280,13 +280,15 @@ When the event passes:
 
 A checker event passes condition 1 only when at least one of its opens is
 that of a trigger, and its end offset ``e`` is the first such open. For this
-the unit keeps, for each checker, one bit for each of the last 512 bytes,
+the unit keeps, for each checker, one bit for each of the last 256 bytes,
 written when the event of a candidate trigger is judged: the bit is set when
 a visit of the event passes at a node whose next node is ``O``. An open at
 ``x`` is that of a trigger when ``O`` is first or the bit of ``x - min`` is
-set. The candidates of the open's own beat are judged before its checker
-event, up to 3 bytes after ``x``, so with ``min`` up to 255 the bits in use
-span 259 bytes, more than 256.
+set. The candidates of the open's own beat, up to 3 bytes after ``x``, are
+judged before its checker event, so with ``min`` of 253 to 255 the bits in
+use span up to 259 bytes. A bit written for a candidate of the beat then
+takes the place of one that the beat's opens still need, and the unit keeps
+the four bits that it displaced until an event of a later beat.
 
 For the window rule the unit keeps, for each checker, the latest open of a
 trigger and whether a marked open has come since, from the checker events.
