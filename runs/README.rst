@@ -274,6 +274,26 @@ cells, taps and memories over the core.
      - 0
      - 24,409
      - 82.7%
+   * - E14
+     - GDS, views
+     - not run
+     - 0.076 (flow)
+     - 0
+     - 0.0030 (flow)
+     - 0
+     - 0
+     - 77,883
+     - 79.1%
+   * - E15
+     - detailed route
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 521
+     - 73,134 (placed)
+     - 78.8% (placed)
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -436,6 +456,10 @@ The records are listed below.
    * - X04
      - 847 MHz ECO of both levels on E13 and C14: the engine unchanged,
        98 cells of the top added, 215 resized and 14 moved (1.34%).
+   * - E14, E15
+     - Engine with judged triggers at placement density 0.75, and with
+       trigger marks for 512 bytes, which did not route on the frozen
+       outline.
 
 3 Files
 =======
