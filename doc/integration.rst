@@ -16,9 +16,12 @@ logic and memories fill a 38 um strip along the east edge. Payload enters
 on the west edge, verdicts leave on the east edge, and the register port,
 clocks, resets and test pins are on the north edge. The south edge has no
 pins. Unless a figure names another run, the layout figures come from
-the layouts of the release sign-off (record S29), which are E13 for the
-engine and C14 for the cluster at 820 MHz, and their ECO (run X04) at
-847 MHz. The ECO moves no pin, strap or macro. The outline is listed below.
+the layouts of the release 1.2 sign-off (record S29), which are E13 for
+the engine and C14 for the cluster at 820 MHz, and their ECO (run X04) at
+847 MHz. The layouts of release 1.3 (E16, C15 and ECO X05, record S33)
+are built by the same flow on the same outlines, pins, macros and straps,
+and their own figures are in the README and that record. The ECO moves
+no pin, strap or macro. The outline is listed below.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -413,35 +416,29 @@ chains are listed below.
      - In
      - Out
      - Length (flip-flops)
-   * - 0, 1, 3, 5 to 7
+   * - 0 to 7
      - ``clk_core``
      - ``scan_in[n]``
      - ``scan_out[n]``
-     - 8,232
-   * - 2, 4
-     - ``clk_core``
-     - ``scan_in[n]``
-     - ``scan_out[n]``
-     - 8,236
+     - 10,956
    * - 8
      - ``clk_reg``
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 86
 
-Each ``clk_core`` chain holds four engine chains of 1,934 or 1,935
-flip-flops and a top segment of 496. The lengths come from the chain
-reports of layouts E13 (15,474 flip-flops in the engine's 8 chains) and
-C14 (4,054 top flip-flops, 3,968 of them on ``clk_core``), and the scan
-shift test traced the same lengths in the netlists of both revisions.
-Which chain takes the longer engine segment, and how the top's
+Each ``clk_core`` chain holds four engine chains of 2,615 flip-flops
+and a top segment of 496. The lengths come from the chain reports of
+layouts E16 (20,920 flip-flops in the engine's 8 chains) and C15 (4,054
+top flip-flops, 3,968 of them on ``clk_core``). Which chain takes a
+longer engine segment, when the count does not divide by 8, and how the top's
 flip-flops are shared among the chains, is decided by the layout, so a
 rebuilt layout can give each chain another length, and the length of
 each chain is read from the delivered netlist. The kit's scan flip-flop
 has only an inverted output, so the chains invert at every flip-flop,
 and the repair steps may add inverters between flip-flops. The chains
-shift at 100 MHz, so a full load of the longest chain takes 8,236
-cycles, 82.4 us. The scan shift test (``make scan-shift``) loads and
+shift at 100 MHz, so a full load of the longest chain takes 10,956
+cycles, 109.6 us. The scan shift test (``make scan-shift``) loads and
 unloads two patterns through every chain of both levels.
 
 5 Port budgets
@@ -856,7 +853,7 @@ The items below are open or listed at the time of writing.
      - not yet set or analysed
      -
    * - engine utilization
-     - 60.79% at placement in layout E13, against the specification's
+     - 74.47% at placement in layout E16, against the specification's
        54% +/- 0.5 at RTL freeze, on the outline fixed at freeze
      - ``make utilization-check``
 

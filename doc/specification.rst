@@ -615,9 +615,9 @@ cells, taps and macros fill 54% of the core (run E11: 6,554 um2 of cells and
 182 um2 of taps). ``scripts/engine_outline.py`` solves it from the placed
 engine's area report, with the cluster's height at 1.6 times its width. The
 first outline, 236 x 104 um, was 58.4% full. The checkers that follow every
-trigger and the anchor ages of section 3.7, added after the freeze on the
-same outline, bring the placed engine to 60.79% (layout E13: 8,495 um2 of
-cells), which misses the 54% and is listed as open.
+trigger, the anchor ages and the trigger marks of section 3.7, added after
+the freeze on the same outline, bring the placed engine to 74.47% (layout
+E16: 12,555.5 um2 of cells), which misses the 54% and is listed as open.
 
 Inside each engine the macros form a north row and a south row with the logic
 between them and in the gaps. The four signature tables are in the north-west
