@@ -6,6 +6,11 @@
 include = "signoff/rxe_engine.limits.toml"
 design  = "designs/rxe_engine.json"
 
+# The routed engine (81,000 cells) simulates about seven times slower than
+# its synthesized netlist, and the bench's latency run then needs close to
+# the default 20 minutes a run
+patience = 2
+
 [vars]
 period_ps = "1220"                  # -D period_ps=1180 for the 847 MHz ECO
 workload  = "test=workload"         # its run at 1.18 ns: "test=workload +period_ns=1.18"

@@ -6,6 +6,11 @@
 include = "signoff/rxe_engine.limits.toml"
 design  = "designs/rxe_engine.json"
 
+# The routed engine (81,000 cells) simulates about seven times slower than
+# its synthesized netlist, and the bench's latency run then needs close to
+# the default 20 minutes a run
+patience = 2
+
 # eco_round = "round1" and so on judges one round of the ECO.
 [vars]
 period_ps = "1180"
