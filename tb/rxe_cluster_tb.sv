@@ -1493,6 +1493,11 @@ module rxe_cluster_tb;
   // the same rule with min 6, more than the 4 bytes between two user strings
   localparam bit [63:0] WORD_CHECKER0_SIX  = 64'h8000_0008_0600_0602;
 
+  // checker 1 with min and max 253 to 255, for candidates 256 bytes apart
+  localparam bit [63:0] WORD_CHECKER1_MIN [3] = '{64'h8000_00FF_FF00_0A02,
+                                                  64'h8000_00FF_FE00_0A02,
+                                                  64'h8000_00FF_FD00_0A02};
+
   function automatic void check_later_words();
     expect_word({56'h0, 8'hcc}, 64'(string_bucket("AAAA")), "bucket of AAAA");
     expect_word({56'h0, 8'hde}, 64'(string_bucket("user")), "bucket of user");
@@ -1514,6 +1519,9 @@ module rxe_cluster_tb;
     expect_word(WORD_CHECKER1, checker_word(2, 5, 0, 1, 255, 1'b1), "checker 1");
     expect_word(WORD_ACTION2, action_word(32'h7272, 5, 2, 1'b1, 1'b1), "action 2");
     expect_word(WORD_CHECKER0_SIX, checker_word(2, 3, 0, 6, 8, 1'b1), "checker 0 with min 6");
+    foreach (WORD_CHECKER1_MIN[i])
+      expect_word(WORD_CHECKER1_MIN[i], checker_word(2, 5, 0, 255 - i, 255, 1'b1),
+                  $sformatf("checker 1 with min %0d", 255 - i));
   endfunction
 
   function automatic string dots(int count);
@@ -1608,6 +1616,113 @@ module rxe_cluster_tb;
                            "AAAA..mnopqz"},
                          '{32'h7272, 32'h0, 32'h0, 32'h7272}, '{11, -1, -1, 11},
                          "user passing at a sibling node");
+
+    // the log holds 256 alerts, and the cases below raise 124
+    check_log("repetition cases", 1'b1, 1'b1);
+    mark_aliasing_cases();
+    broken_run_cases();
+  endtask
+
+  // Each text as in send_action2_offsets, but with one placement a lane
+  task automatic send_action2_spread(string texts [$], bit [31:0] verdicts [$], int offsets [$],
+                                     string what);
+    foreach (texts[i])
+      for (int lane = 0; lane < LANES; lane++) begin
+        byte unsigned bytes [$];
+        rxe_packet    packet;
+        int           found = -1;
+        repeat (lane) bytes.push_back(".");
+        append_text(bytes, texts[i]);
+        packet = make_packet(lane, bytes);
+        expect_verdict(packet, verdicts[i], $sformatf("%s after %0d bytes", texts[i], lane));
+        foreach (packet.found_matches[m])
+          if (packet.found_matches[m].action == 2) found = packet.found_matches[m].offset;
+        if (stimulus.count_matches(packet, 2) > 1 ||
+            found != ((offsets[i] < 0) ? -1 : offsets[i] + lane))
+          fail($sformatf("model gives %s after %0d bytes %0d matches of action 2, the last at %0d, the directed case expects one at %0d",
+                         texts[i], lane, stimulus.count_matches(packet, 2), found,
+                         offsets[i] + lane));
+        send(packet);
+      end
+    wait_quiet(4000, what);
+    $display("%s: %0d texts, one placement a lane", what, texts.size());
+  endtask
+
+  // Candidates 256 bytes apart with min 253 to 255, so that the open of
+  // the first shares a beat with the second or lies up to 3 bytes before
+  // it. Capitals join class 0, so that AAAA can stand inside a run. In the
+  // first text the first user passes node 2 and opens at min, and the
+  // second fails it. In the second the first user ends 16 bytes after AAAA
+  // and fails, and the second passes after a later AAAA but has no run.
+  //
+  // Node 6 then takes the inactive siblings 9 and 10, so each user makes
+  // four visits and the mark of the second user overwrites that of the
+  // first two visits before the checker event of its beat looks it up. The
+  // saved marks must then serve, and outlast the later visits of their own
+  // beat. Every other checker then takes the place of checker 1, with the
+  // rest disabled so that none hides another. There a third text breaks
+  // the run 11 bytes after the trigger, so that the byte at min lies a
+  // little over 8 bytes before the end of the reach of the break.
+  task automatic mark_aliasing_cases();
+    string missed = {"AAAA...user", run_of(252), "user!"};
+    string false_match = {"AAAA", dots(12), "user", run_of(241), "AAAA", run_of(7), "user!"};
+    string broken = {"AAAA...user", run_of(10), ".", run_of(250)};
+    int    order [$] = '{0, 2, 3, 4, 5, 6, 7};
+
+    table_fill(SELECT_CLASS, 8'h41, 64'h1);
+    table_fill(SELECT_CLASS, 8'h5b, '0);
+    table_fill(SELECT_CLASS, 8'h61, 64'h1);
+    table_fill(SELECT_CLASS, 8'h7b, '0);
+    table_write(SELECT_CHECKER, 0, checker_word(2, 3, 0, 1, 8, 1'b0));
+    for (int visits = 2; visits <= 4; visits += 2) begin
+      if (visits == 4) begin
+        load_node(6, 5, 9, 0, 0, 7, 14);
+        load_node(9, 0, 10, 0, 0, 0, 0);
+        load_node(10, 0, 0, 0, 0, 0, 0);
+      end
+      foreach (WORD_CHECKER1_MIN[i]) begin
+        int minimum = 255 - i;
+        table_write(SELECT_CHECKER, 1, WORD_CHECKER1_MIN[i]);
+        flush_tables();
+        send_action2_offsets('{missed, false_match}, '{32'h7272, 32'h0}, '{10 + minimum, -1},
+                             $sformatf("candidates 256 bytes apart, %0d visits, checker 1, min %0d",
+                                       visits, minimum));
+      end
+    end
+
+    table_write(SELECT_CHECKER, 1, checker_word(2, 5, 0, 253, 255, 1'b0));
+    foreach (order[k]) begin
+      int minimum = 255 - k % 3;
+      table_write(SELECT_CHECKER, order[k], checker_word(2, 5, 0, minimum, 255, 1'b1));
+      flush_tables();
+      send_action2_spread('{missed, false_match, broken}, '{32'h7272, 32'h0, 32'h0},
+                          '{10 + minimum, -1, -1},
+                          $sformatf("candidates 256 bytes apart, 4 visits, checker %0d, min %0d",
+                                    order[k], minimum));
+      table_write(SELECT_CHECKER, order[k], checker_word(2, 5, 0, minimum, 255, 1'b0));
+    end
+  endtask
+
+  // AAAA.{3,10}user[a-z0-9]{1,255}1234 on each checker in turn. The second
+  // user lies 20 bytes after AAAA and is no trigger, and its open after
+  // the dots starts a run without one, so 1234 at the end of that run must
+  // not match, although the trigger's open lies 32 bytes back. The events
+  // of the third user come more than two beats after that open. The two
+  // long texts place 1234 at the last byte of the window and one past it,
+  // once a lane.
+  task automatic broken_run_cases();
+    for (int c = 0; c < CHECKERS; c++) begin
+      table_write(SELECT_CHECKER, c, checker_word(2, 3, 0, 1, 255, 1'b1));
+      flush_tables();
+      send_placements('{{"AAAA...userq", dots(8), "userq", run_of(14), "userq1234"},
+                        {"AAAA...userq", run_of(8), "userq", run_of(14), "userq1234"}},
+                      '{32'h0, 32'h5151}, $sformatf("run broken after a trigger, checker %0d", c));
+      send_action2_spread('{{"AAAA...user", run_of(255), "1234"},
+                            {"AAAA...user", run_of(256), "1234"}},
+                          '{32'h5151, 32'h0}, '{-1, -1},
+                          $sformatf("window of 255 bytes, checker %0d", c));
+      table_write(SELECT_CHECKER, c, checker_word(2, 3, 0, 1, 255, 1'b0));
+    end
   endtask
 
   // ====================================================================
@@ -1865,14 +1980,50 @@ module rxe_cluster_tb;
     end
   endtask
 
+  // Alerts of groups stored in the event queue of lane 0. The wide string
+  // holds the correlation unit for 33 visits, so each of the 96 one-beat
+  // packets behind it is stored, and the write pointer passes every entry
+  // twice. The flows alternate between a value and its complement, so
+  // every entry carries each flow bit as 0 and as 1, and the log must give
+  // each alert's flow. One lane alone keeps the alerts within the FIFO.
+  task automatic queued_alert_flows();
+    int        words [3] = '{3, 6, 7};
+    bit [15:0] flow = 16'(random32());
+    int        excess = 0;
+    int        peak;
+    rxe_packet packet = backlog_packet(0, BACKLOG_WIDE);
+
+    peak = stimulus.burst_excess(packet, excess, 1'b1);
+    send(packet);
+    for (int i = 0; i < 96; i++) begin
+      byte unsigned data [] = new[4];
+      int           observed;
+      for (int j = 0; j < 4; j++) data[j] = stimulus.flood_words[words[i % 3]][j];
+      packet = model.make_packet(0, (i % 2 == 0) ? flow : ~flow, data);
+      observed = stimulus.burst_excess(packet, excess, 1'b1);
+      if (observed > peak) peak = observed;
+      if (packet.alerts.size() != 1) fail("queued alert packet without its alert");
+      send(packet);
+    end
+    if (peak > BURST_ALLOWANCE)
+      fail($sformatf("queued alerts exceed the burst bound by %0d", peak));
+    wait_quiet(4000, "queued alerts");
+    check_log("queued alerts", 1'b1, 1'b1);
+  endtask
+
   task automatic test_alerts();
     bit [31:0] dropped_before, dropped_after;
-    load_standard_rules(RULES_FLOOD);
+    clear_tables();
+    load_classes();
+    build_flood_rules();
+    build_wide_rule();
+    flush_tables();
 
     // four lanes alerting in the same cycles, within the FIFOs
     sparse_alerts(24);
     wait_quiet(4000, "alerts together");
     check_log("alerts together", 1'b1, 1'b1);
+    queued_alert_flows();
 
     // one-beat flood of alerts on every lane: FIFOs and then the log overflow
     flood_alerts_only = 1'b1;
