@@ -292,3 +292,34 @@ are described in the verification document.
        self-test, which restores the early acknowledge and must see the
        loss, and the bench's ``test=reset_core`` (64 action fills with a
        core reset swept across the acknowledge)
+   * - DR-28
+     - serious
+     - Found after release 1.2: a checker took every string at its trigger
+       node as a trigger, also one that failed its own node. For
+       ``AAAA.{3,10}user[a-z0-9]{1,8}1234``, "AAAAuseruser1234" (the first
+       ``user`` ends 4 bytes after ``AAAA``) and a 50-byte packet whose
+       second ``user`` ends 36 bytes after ``AAAA`` both gave the rule's
+       action instead of 0, and ``AAAA.{3,10}user[a-z0-9]{1,}`` matched on
+       ``AAAA...user!``, 24 dots and ``userqq``.
+     - The checker works on candidate triggers. The correlation unit marks
+       a candidate as a trigger when a visit of its event passes at a node
+       whose next node is ``O``, passes a checker event only at an open of
+       a trigger, and takes the string window from the runs of triggers
+       (specification 3.4, 3.5 and 3.7).
+     - ``test=directed`` (repetitions after a later component, on every
+       lane after 0 to 3 leading bytes), ``test=random``
+   * - DR-29
+     - serious
+     - From the review of the DR-28 fix: with 256 mark slots a candidate
+       of an open's own beat, judged before the beat's checker event,
+       overwrote the mark of the candidate 256 bytes back when ``min`` is
+       253 to 255. With ``AAAA.{3,10}user[a-z0-9]{255}`` beside the rule
+       above, ``AAAA...user``, 252 ``q`` and ``user!`` missed its match,
+       and a failing ``user`` 256 bytes before a passing one gave a false
+       match, in 12 of 24 runs at ``min`` 253 to 255.
+     - A write that takes a slot still needed by its own beat first saves
+       the group's old marks, which the beat's lookup reads, and the
+       forward paths compare 9 bits of the slot (specification 3.7). 512
+       slots also mended it but did not route on the frozen outline.
+     - ``test=directed`` (candidates 256 bytes apart at ``min`` 253, 254
+       and 255)

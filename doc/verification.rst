@@ -533,6 +533,113 @@ the model must give too. For action 2 the model must give one match at the
 written end offset plus the leading bytes, or none, and the alert of each
 match is read from the log with the rest of the run's alerts.
 
+The run then checks the trigger marks of specification section 3.7 with two
+candidates 256 bytes apart, whose marks take the same one of the 256 slots.
+Capitals join class 0, so that ``AAAA`` can stand inside a run, and checker
+0 is disabled. Checker 1 is written with ``min`` 255, 254 and 253 in turn
+(``AAAA.{3,10}user[a-z0-9]{min,255}``), with the words below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Write
+     - Word
+     - Content
+   * - checker 1, ``min`` 255
+     - ``0x800000FFFF000A02``
+     - trigger node 2, checker node 5, class 0, min 255, max 255
+   * - checker 1, ``min`` 254
+     - ``0x800000FFFE000A02``
+     - as above with min 254
+   * - checker 1, ``min`` 253
+     - ``0x800000FFFD000A02``
+     - as above with min 253
+
+Each ``min`` takes the two texts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Text
+     - Outcome
+   * - ``AAAA...user``, 252 ``q``, ``user!``
+     - ``0x7272``, match at 10 + ``min``
+   * - ``AAAA``, 12 dots, ``user``, 241 ``q``, ``AAAA``, 7 ``q``, ``user!``
+     - 0
+
+In the first text the first ``user`` passes node 2 and opens ``min`` bytes
+on, and the second fails node 2. In the second text the first ``user`` ends
+16 bytes after ``AAAA`` and fails, and the second passes, 11 bytes after the
+later ``AAAA``, but has no run. With ``min`` of 253 to 255 the open of the
+first candidate lies 1 to 3 bytes before the second, in its beat at some
+placements. Each text is sent on every lane after 0 to 3 dots, and each
+verdict and match offset is checked as above.
+
+The three settings are then sent again with the inactive siblings 9 and 10
+after node 6, so that each ``user`` makes four visits. The mark of the second
+candidate is then written two visits before the checker event of its beat
+looks up the slot, and the four marks that it displaced must serve that
+lookup and outlast the later visits of the beat. Last, checkers 0 and 2 to 7
+take the place of checker 1 in turn, with the other checkers disabled so that
+none can hide another. Checkers 0, 4 and 7 take ``min`` 255, checkers 2 and 5
+take 254, and checkers 3 and 6 take 253. In these seven sets each text is
+sent once on each lane, after as many dots as the lane number (248 packets
+with marks 256 bytes apart in all).
+
+The design before review DR-29, with 256 slots and no saved marks, failed
+126 of the 248 packets in Verilator, with these files in a work tree of that
+revision. With checker 1 it failed the placements below, on every lane and
+with two and four visits alike, and in the seven other sets it failed 30 of
+56 packets at the same placements. Action 2's alerts then no longer matched
+the log, and its counter read wrong on every engine. A design with 512 slots
+and the present design pass every packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - ``min``
+     - First text (match missed), leading dots
+     - Second text (false match), leading dots
+   * - 255
+     - 0, 1, 3
+     - 0, 2, 3
+   * - 254
+     - 0, 1
+     - 0, 3
+   * - 253
+     - 1
+     - 0
+
+Before these cases the log is read and released, because the log holds 256
+entries and the cases raise 124 alerts.
+
+The section ends with ``AAAA.{3,10}user[a-z0-9]{1,255}1234`` on each
+checker in turn (trigger node 2, checker node 3, class 0, min 1, max 255),
+with the other checkers disabled. Each text is sent on every lane after 0 to
+3 dots (256 packets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Text
+     - Outcome
+   * - ``AAAA...userq``, 8 dots, ``userq``, 14 ``q``, ``userq1234``
+     - 0
+   * - ``AAAA...userq``, 8 ``q``, ``userq``, 14 ``q``, ``userq1234``
+     - ``0x5151``
+
+In the first text the second ``user`` ends 20 bytes after ``AAAA`` and is no
+trigger, and its open after the dots starts a run without one. The byte
+before ``1234`` is then no window byte, although the trigger's open lies 32
+bytes back and within the span. The third ``user`` and its open come more
+than two beats after the open that started the run, so the run state of the
+correlation unit has taken that open in before ``1234`` reads it. In the
+second text no byte breaks the run of the trigger, and ``1234`` matches.
+
 4 Runs
 ======
 
@@ -578,8 +685,10 @@ section 1, that they cover.
        of ``login`` in the beat before a lane-0 ``=`` that ends ``host=`` or
        ``num=``, whose own checker opens in the string's beat: the model must
        place the events so, and the rule of the string must match. Then the
-       repetition rules of sections 3.5 and 3.8. All logged alerts are read.
-     - DR-01, DR-02, DR-04, DR-05, DR-12, DR-17
+       repetition rules of sections 3.5 and 3.8, with trigger marks 256
+       bytes apart and runs broken after a trigger on every checker. All
+       logged alerts are read.
+     - DR-01, DR-02, DR-04, DR-05, DR-12, DR-17, DR-28, DR-29
    * - ``reset_core``
      - Three core resets in mid-traffic with traffic offered through the
        release. A core reset in mid-packet with the stream idle after it.
@@ -638,8 +747,12 @@ section 1, that they cover.
      - DR-09
    * - ``alerts``
      - Four lanes alerting in the same cycles within the FIFOs: the log must
-       hold every alert, in order for each engine, with none dropped. A
-       one-beat alert flood that overflows the FIFOs and the log: logged
+       hold every alert, in order for each engine, with none dropped. On
+       lane 0, ``wide`` (33 visits) and 96 one-beat alert packets behind
+       it, so that every group is stored in the event queue and the write
+       pointer passes each entry twice. Their flows alternate between a
+       value and its complement, and the log must hold every alert with its
+       flow. A one-beat alert flood that overflows the FIFOs and the log: logged
        entries must follow each engine's alerts in order, and
        ``ALERT_HEAD`` plus ``ALERT_DROPPED`` must equal the alerts raised.
        After ``ALERT_TAIL`` releases the log, new alerts are all logged.
@@ -830,11 +943,19 @@ The points below are not checked by the bench.
 - A signature length other than 4, 5 or 6 and a beat below 4 bytes without
   ``end`` are outside the specification and are never driven.
 
-The sign-off mutant draws of the present RTL (30 mutants at each level,
-as drawn by the function lanes of CI and by runs S29 and S30) leave the
-survivors below; each level catches 26 of 30, the bar. None has a test that
-catches it in the sign-off bench, and one of them (cluster 23) is proved
-equal to the design.
+The engine's mutant draw of the present RTL, with the saved marks of
+specification section 3.7, caught 23 of its 30 mutants with the bench
+before the cases of section 3.8 on trigger marks 256 bytes apart and broken
+runs and the queued alerts of the ``alerts`` run. Those cases catch three
+more (engine 14, the save of checker 0's displaced marks switched off,
+engine 17, bit 12 of the flow in event queue entry 22 held at 0, and engine
+18, the run of every checker event of one checker kept live), so the
+sign-off mutant run of the engine with the present bench catches 26 of 30,
+the bar, and 18 of the 20 control mutants. The cluster rows below come from
+the draws of runs S29 and S30, on the RTL before the saved marks, and the
+cluster draw has not been repeated on the present RTL. The survivors are
+listed below. None has a test that catches it in the sign-off bench, and one
+of them (cluster 23) is proved equal to the design.
 
 .. list-table::
    :header-rows: 1
@@ -843,7 +964,7 @@ equal to the design.
    * - Mutant
      - Change
      - Why it survives
-   * - engine 2
+   * - engine 3
      - the reset term of the clock gate of packet ring entry 46's action
        held off (``rxe_packet_ring.sv`` line 121)
      - An entry's action is read only when its matched bit is set, and the
@@ -862,9 +983,9 @@ equal to the design.
        simulation cannot tell from the rising one at the design's ports.
        ``make clock-gate-check`` (section 8.2) catches the same change
        with a bound edge check, which the sign-off bench does not take.
-   * - engine 22
+   * - engine 24
      - bit 12 of the low end of the unbounded distance window held at 1
-       (``rxe_correlation_unit.sv`` line 314)
+       (``rxe_correlation_unit.sv`` line 428)
      - It removes from the window only anchors 61,440 to 65,535 bytes
        before the event on the 16-bit circle, where no young anchor lies
        (specification section 3.7), and it leaves the wrap of the window
