@@ -584,17 +584,22 @@ looks up the slot, and the four marks that it displaced must serve that
 lookup and outlast the later visits of the beat. Last, checkers 0 and 2 to 7
 take the place of checker 1 in turn, with the other checkers disabled so that
 none can hide another. Checkers 0, 4 and 7 take ``min`` 255, checkers 2 and 5
-take 254, and checkers 3 and 6 take 253. In these seven sets each text is
-sent once on each lane, after as many dots as the lane number (248 packets
-with marks 256 bytes apart in all).
+take 254, and checkers 3 and 6 take 253. These seven sets add a third text,
+``AAAA...user``, 10 ``q``, a dot and 250 ``q``, which must give 0. Its dot
+breaks the run 11 bytes after the trigger, so no open may follow for the
+next ``min`` bytes, and the byte ``min`` bytes after the trigger lies 12
+bytes before the end of that reach. In these seven sets each text is sent once on each
+lane, after as many dots as the lane number (248 packets with marks 256
+bytes apart in all, and 28 with the broken run).
 
-The design before review DR-29, with 256 slots and no saved marks, failed
-126 of the 248 packets in Verilator, with these files in a work tree of that
-revision. With checker 1 it failed the placements below, on every lane and
-with two and four visits alike, and in the seven other sets it failed 30 of
-56 packets at the same placements. Action 2's alerts then no longer matched
-the log, and its counter read wrong on every engine. A design with 512 slots
-and the present design pass every packet.
+The design before review DR-29, with 256 slots and no saved marks, failed 126
+of the 248 packets with marks 256 bytes apart in Verilator, with these files
+in a work tree of that revision, and gave every other packet of this section
+as written. With checker 1 it failed the placements below, on every lane and
+with two and four visits alike, and in the seven other sets it failed 30 of 56
+packets at the same placements. Action 2's alerts then no longer matched the
+log, and its counter read wrong on every engine. A design with 512 slots and
+the present design pass every packet.
 
 .. list-table::
    :header-rows: 1
@@ -618,8 +623,7 @@ entries and the cases raise 124 alerts.
 
 The section ends with ``AAAA.{3,10}user[a-z0-9]{1,255}1234`` on each
 checker in turn (trigger node 2, checker node 3, class 0, min 1, max 255),
-with the other checkers disabled. Each text is sent on every lane after 0 to
-3 dots (256 packets).
+with the other checkers disabled.
 
 .. list-table::
    :header-rows: 1
@@ -631,6 +635,10 @@ with the other checkers disabled. Each text is sent on every lane after 0 to
      - 0
    * - ``AAAA...userq``, 8 ``q``, ``userq``, 14 ``q``, ``userq1234``
      - ``0x5151``
+   * - ``AAAA...user``, 255 ``q``, ``1234``
+     - ``0x5151``
+   * - ``AAAA...user``, 256 ``q``, ``1234``
+     - 0
 
 In the first text the second ``user`` ends 20 bytes after ``AAAA`` and is no
 trigger, and its open after the dots starts a run without one. The byte
@@ -639,6 +647,10 @@ bytes back and within the span. The third ``user`` and its open come more
 than two beats after the open that started the run, so the run state of the
 correlation unit has taken that open in before ``1234`` reads it. In the
 second text no byte breaks the run of the trigger, and ``1234`` matches.
+In the last two texts the byte before ``1234`` lies 255 and 256 bytes after
+the trigger, at the last byte of its window and one past it. These two are
+sent once on each lane, after as many dots as the lane number, and the
+first two on every lane after 0 to 3 dots (320 packets).
 
 4 Runs
 ======
@@ -944,14 +956,16 @@ The points below are not checked by the bench.
   ``end`` are outside the specification and are never driven.
 
 The engine's mutant draw of the present RTL, with the saved marks of
-specification section 3.7, caught 23 of its 30 mutants with the bench
-before the cases of section 3.8 on trigger marks 256 bytes apart and broken
-runs and the queued alerts of the ``alerts`` run. Those cases catch three
-more (engine 14, the save of checker 0's displaced marks switched off,
-engine 17, bit 12 of the flow in event queue entry 22 held at 0, and engine
-18, the run of every checker event of one checker kept live), so the
-sign-off mutant run of the engine with the present bench catches 26 of 30,
-the bar, and 18 of the 20 control mutants. The cluster rows below come from
+specification section 3.7, caught 23 of its 30 mutants with the bench before
+the cases of section 3.8 on trigger marks 256 bytes apart and broken runs and
+the queued alerts of the ``alerts`` run. Those cases catch three more. Engine
+14 never saves the marks that checker 0 displaces, engine 17 holds bit 12 of
+the flow in event queue entry 22 at 0, and engine 18 sets the live bit of one
+checker's run at every event, so that a run broken by an open without a
+trigger comes back. A sign-off mutant run of the engine with the present bench
+catches 26 of 30, the bar, and all 20 control mutants, of which the saved
+marks, the reach after a break and the window of 255 bytes in section 3.8
+catch three that the earlier bench missed. The cluster rows below come from
 the draws of runs S29 and S30, on the RTL before the saved marks, and the
 cluster draw has not been repeated on the present RTL. The survivors are
 listed below. None has a test that catches it in the sign-off bench, and one
@@ -1013,11 +1027,17 @@ of them (cluster 23) is proved equal to the design.
 Two other weaknesses are known. ``make dr27-check`` catches an
 acknowledge given with no drain at all (its self-test), but a drain
 shortened to one to three cycles stayed ``CLEAN`` at 1.22 ns in a probe,
-so it shows only a drain that is removed. And the bench's sign-off runs
-take 51 to 59 s in all (runs S29 to S32 and the function lanes of CI),
-over the 40 s
-above which the sign-off command notes that gate simulation and mutants
-slow down; the node ages of section 3.7 take about a third of it.
+so it shows only a drain that is removed. And the bench's runs are over
+the 40 s above which the sign-off command notes that gate simulation and
+mutants slow down. They took 51 to 59 s in all in runs S29 to S32 and the
+function lanes of CI. With the present RTL and bench they took 124 s in
+the engine mutant run and 115 s in a cluster bench run, on a machine shared
+with other sign-off runs. The node ages of
+section 3.7 take about a third of it. The cases of section 3.8 on trigger
+marks, broken runs and windows of 255 bytes add 32 us of simulated time to
+the ``directed`` run (100 us to 132 us, about 3 to 4 s in Verilator), and
+the queued alerts add 19 us to the ``alerts`` run (38 us to 57 us, about
+2 s), most of it in reading the log.
 
 8 Separate tests
 ================
