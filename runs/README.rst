@@ -294,6 +294,26 @@ cells, taps and memories over the core.
      - 521
      - 73,134 (placed)
      - 78.8% (placed)
+   * - E16
+     - GDS, views
+     - PASS
+     - 0.184
+     - 0
+     - 0.0075
+     - 0
+     - 0
+     - 81,408
+     - 80.4%
+   * - C15
+     - GDS
+     - FAIL
+     - 0.133
+     - 0
+     - 0.0152
+     - 0
+     - 0
+     - 26,044
+     - 82.8%
 
 The cluster runs are listed below. Their slack is taken the same way,
 from the cluster SDC, with the engine as a block by its slow view, and
@@ -460,6 +480,9 @@ The records are listed below.
      - Engine with judged triggers at placement density 0.75, and with
        trigger marks for 512 bytes, which did not route on the frozen
        outline.
+   * - E16, C15, X05
+     - Release 1.3 layouts of the RTL with saved marks, and the 847 MHz
+       ECO, which changed no cell (record S33).
 
 3 Files
 =======
@@ -675,3 +698,18 @@ The runs below judged the design as a whole rather than one layout stage.
    * - R16
      - ``signoff run --release``, cluster after its ECO (X04), after S32
      - PASS (31 checks, the record and levels included)
+   * - S33
+     - release 1.3, engine (E16), 1.22 ns, run again after the bench and
+       patience commits
+     - PASS (27 checks); setup +0.184 ns, hold +0.0075 ns; mutants 26 of
+       30 and 20 of 20; figures recorded
+   * - S34
+     - release 1.3, cluster (C15), 1.22 ns
+     - FAIL on power, ir and levels, which found no engine report while
+       S33 ran; 25 checks pass; setup +0.133 ns, hold +0.0152 ns
+   * - S35
+     - release 1.3, engine after its ECO, 1.18 ns
+     - stopped after 13 checks, for lack of session time
+   * - S36
+     - release 1.3, cluster after its ECO (X05), 1.18 ns
+     - stopped after 4 checks, for lack of session time

@@ -13,71 +13,78 @@ class bitmaps in memory and repetition checkers armed by trigger strings.
 The cluster holds 61 SRAM macros and is specified at 820 MHz, then 847 MHz by
 timing ECO.
 
-![Routed cluster of the 847 MHz revision, layout C14 after its ECO (run X04): four engines stacked north to south, the top's logic, memories and routes in the east strip; M2 to M6 drawn. Drawn by scripts/layout_picture.py from the ECO stage's GDS.](doc/images/rxe_cluster.png)
+![Routed cluster of the 847 MHz revision, layout C15 after its ECO (run X05): four engines stacked north to south, the top's logic, memories and routes in the east strip; M2 to M6 drawn. Drawn by scripts/layout_picture.py from the ECO stage's GDS.](doc/images/rxe_cluster.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit that carries this README. Its figures come from
-one `make signoff` at commit ed2e181 (record `runs/S29.rst`). The build
-folder was empty at the start of that session: the layout step rebuilt
-both levels of both revisions from the RTL to GDS (layouts E13 and C14,
-timing ECO X04) from the same inputs, a few minutes before, and then
-every sign-off and every check of the project's own ran once, with no
-step run again. Later commits add records and documents only.
+Release 1.3 is the commit that carries this README. A checker now follows
+only triggers whose string passes its own node, so a repetition after a
+later component of a rule gives the regular expression's verdict (review
+DR-28, specification sections 3.4, 3.5 and 3.7). The checker reports
+candidate triggers, and the correlation unit marks a candidate as a
+trigger when a visit of its event passes at a node that leads to the
+checker node, passes a checker event only at an open of a trigger, and
+takes the string window from the runs of triggers. The marks keep 256
+slots a checker, with the four marks that a candidate of an open's own
+beat displaces saved for that beat (review DR-29). The testbench's
+directed run covers both findings, and its new cases fail on the RTL
+before each fix (verification plan, section 3.8).
 
-Since release 1.1 the engine's repetition checkers follow every trigger
-through a record of the last 256 bytes, each string event carries a
-window bit for each checker, and every check of the correlation unit is
-made on true offsets in packets of any length, with anchors aged by
-16,384-byte epochs (specification, sections 3.4 and 3.7). Review DR-17
-is no longer a listed miss (`make retrigger-check`).
+Both levels and both revisions were laid out again from the RTL of commit
+31632d4 (record `runs/S33.rst`): engine E16, cluster C15 and the timing
+ECO X05, which changed no cell at either level. The build folder was
+empty at the start, and the layout step of `make signoff` built them at
+commit 9bd8c25. `make signoff` at commit 884e322 found them up to date and
+passed every check of the project's own that it reached except the engine
+utilization. Both engine sign-off runs failed on the engine's mutants (the
+bench then caught 23 of 30) and on the gate simulation of the routed
+engine, whose latency runs passed the 20-minute time-out, and the run was
+stopped during the cluster's sign-off. After the engine's patience of 2
+(commit 0288798) and the bench commit 161dee1, the four sign-off runs were
+made again on the same layouts at commit 161dee1, by their make targets
+and each with `--record`. The engine at 1.22 ns (run S33) ended in SIGNOFF
+PASS (27 checks). The cluster at 1.22 ns (run S34) passed 25 checks and
+failed power, ir and levels, which read the engine's report and reached it
+while the engine's run was still going. Those three were run again alone after S33 (`--only power,ir,levels`): power passed; ir and levels had not ended when the session's time ran out, so the cluster is not signed off at 1.22 ns either. The 847 MHz runs of
+the engine (S35) and of the cluster (S36) were stopped unfinished for lack
+of session time, after 13 and 4 checks had passed.
 
-**820 MHz revision (1.22 ns): SIGNOFF PASS at both levels.** The engine
-(layout E13, run S29, 28 checks) and the cluster (layout C14, run S30,
-29 checks) each ended in SIGNOFF PASS.
+**820 MHz revision (1.22 ns): the engine is signed off; the cluster is
+not (above).** **847 MHz revision (1.18 ns): not signed off in this
+release.** Its ECO (run X05) changed no cell at either level, its
+equivalence and frozen checks, scan shift test and SLVT check passed,
+and the first make run's engine ECO sign-off passed every check except
+mutants and gate simulation, the two that the bench and patience commits
+mended, with setup +0.144 ns and hold +0.0075 ns. The figures below name
+their runs; the 847 MHz column shows what was run.
 
-**847 MHz revision (1.18 ns): SIGNOFF PASS at both levels.** The timing
-ECO (run X04) left the engine unchanged and changed 327 cells of the top
-(98 added, 215 resized, 14 moved; 1.34% of its instances, 3% allowed).
-The engine's ECO run (S31, 29 checks) and the cluster's (S32, 30
-checks) each ended in SIGNOFF PASS. The engine's frozen check starts
-from the frozen routed netlist, since its ECO layout is the frozen layout
-byte for byte, and judged ports, netlist, clock tree and logic (0
-changes); `make engine-eco-frozen-check` requires the ECO DEF to equal
-the frozen DEF while the start is a netlist (it does). The cluster's
-frozen check starts from the frozen routed DEF and judged ports, pins,
-pin order, outline and logic (0 changes).
-
-`signoff run --release` passed at all four levels after the run, in its
-build folder, each with the record check against `runs/signoff.csv`: the
-820 MHz engine (run R13, 29 checks) and cluster (R14, 30 checks), and the
-847 MHz engine (R15, 30 checks) and cluster (R16, 31 checks).
-
-**Open.** Every own check of `make signoff` passed except one: the
-engine utilization is 60.79% at placement (layout E13) against the
-specification's 54% +/- 0.5 at RTL freeze, on the outline fixed at
-freeze. The checker and epoch change adds 2,048 trigger-record and 512
-node-age flip-flops and their logic; the scan flip-flops, memories and
-taps alone fill 50.9% of the core, so the target cannot be met on this
-outline without cutting function. It is listed in `signoff/pending`,
-with one layout run on this RTL. Also open: memory power, which the
-sign-off analysis counts about twice (an estimate, integration notes,
+**Open.** The engine utilization is 74.47% at placement (layout E16)
+against the specification's 54% +/- 0.5 at RTL freeze, on the outline
+fixed at freeze; the judged triggers added the trigger marks, run state
+and window logic of the correlation unit (synthesis 38,651 to 59,469
+cells). It is listed in `signoff/pending`. Also open: memory power, which
+the sign-off analysis counts about twice (an estimate, integration notes,
 section 7); the hold margin of the cluster once the router's coupling
-term is counted (studied on C13 only, run T01, since sign-off models no
-crosstalk); the northmost east pin of lane 0, which stands 0.004 um
-above its window, 0.984 um from the alert log memory where the window
-keeps 1 um (integration notes, section 2); and the bench's sign-off
-runs, which take 51 to 59 s in all,
-over the 40 s above which the sign-off command notes that gate
-simulation and mutants slow down. The mutant draws catch 26 of 30 at
-each level (the bar) and 19 of 20 in control logic; of the eight
-survivors, cluster mutant 23 is proved equal to the design (`make
-queue-mutant-proof`), and the others, which no bench test catches, are
-listed in the verification plan, section 7, with why each survives.
+term is counted (studied on C13 only, run T01); the northmost east pin of
+lane 0, 0.004 um above its window (integration notes, section 2); a
+checker setting write while events of the checker are still queued, for
+which the correlation unit judges the queued events with the new `min`
+and `max` and may pass an open of a failed candidate (interface, section
+7.2; a review probe with a 160-byte backlog gave a false match, not a
+bench test); and the bench's sign-off runs, which take about 100 s in all
+on this machine, over the 40 s above which the sign-off command notes
+that gate simulation and mutants slow down.
 
-Release 1.1 (commit 7919605 and its records `runs/S24.rst`) signed off
-the RTL before the checker and epoch change, with DR-17 as a listed
-miss; its figures are in that record.
+The continuous-integration lanes of the cluster's function checks, the
+layout steps and the simulation checks passed on a clean clone of commit
+884e322 with an empty `HOME`. The engine's function lane was not run
+there; its checks (lock, design, bench, coverage, mutants) passed in run
+S33 on commit 161dee1, with the bench of this release.
+
+Release 1.2 (commit ee0f625 and its record `runs/S29.rst`) signed off the
+RTL whose checkers took every string at the trigger node as a trigger.
+The ECO and layout scripts that it ran are those of this release; none
+was left unused by the new layouts.
 
 The static drop is signed off at the derived bump lattice only: VDD bumps
 on a 55 um square lattice through the cluster's origin and VSS bumps
@@ -90,34 +97,34 @@ um.
 
 | Target (specification) | Required | 820 MHz | Run | 847 MHz | Run |
 |---|---|---|---|---|---|
-| Engine setup at SS | slack >= 0 | +0.158 ns | S29 | +0.118 ns | S31 |
-| Engine hold, SS and FF, both modes | slack >= 0 | +0.0102 ns | S29 | +0.0102 ns | S31 |
-| Cluster setup at SS | slack >= 0 | +0.106 ns | S30 | +0.182 ns | S32 |
-| Cluster hold, SS and FF, both modes | slack >= 0 | +0.0113 ns | S30 | +0.0112 ns | S32 |
-| Flat timing across both levels, SS and FF, both modes | slack >= 0 | setup +0.106 ns, hold +0.0101 ns; across an engine port +0.1826 ns and +0.0283 ns | `make flat-timing` | setup +0.116 ns, hold +0.0101 ns; across an engine port +0.1847 ns and +0.0289 ns | `make eco-flat-timing` |
-| Clock arrival at the port registers of both levels | within 5% of the period or 30 ps of their mean | 49.6 ps from the mean at SS, 52.0 ps at FF (bar 61 ps) | `make clock-tree-check` | 49.1 ps at SS, 51.6 ps at FF (bar 59 ps) | `make eco-clock-tree-check` |
-| Cluster throughput at 847 MHz | >= 108 Gb/s | 108.2 Gb/s (127.73 bits a cycle) | S30, bench `test=workload` | same RTL | |
-| Engine throughput at 847 MHz (lowest) | >= 27 Gb/s | 27.04 Gb/s (31.928 bits a cycle) | S30 | same RTL | |
+| Engine setup at SS | slack >= 0 | +0.184 ns | S33 | +0.144 ns (first make run) | S35, not signed off |
+| Engine hold, SS and FF, both modes | slack >= 0 | +0.0075 ns | S33 | +0.0075 ns (first make run) | S35, not signed off |
+| Cluster setup at SS | slack >= 0 | +0.133 ns | S34 | not run | |
+| Cluster hold, SS and FF, both modes | slack >= 0 | +0.0152 ns | S34 | not run | |
+| Flat timing across both levels | slack >= 0 | setup +0.110 ns, hold +0.0075 ns; across an engine port +0.110 ns and +0.0357 ns | `make flat-timing` | not run | |
+| Clock arrival at the port registers of both levels | within 5% of the period or 30 ps of their mean | 39.4 ps from the mean at SS, 30.9 ps at FF (bar 61 ps) | `make clock-tree-check` | not run | |
+| Cluster throughput at 847 MHz | >= 108 Gb/s | 108.2 Gb/s (127.73 bits a cycle) | S33, bench `test=workload` | same RTL | |
+| Engine throughput at 847 MHz (lowest) | >= 27 Gb/s | 27.04 Gb/s (31.928 bits a cycle) | S33 | same RTL | |
 | Verdict latency | <= 16 cycles | 11 cycles | bench `test=latency` | same RTL | |
-| Total cells (estimate about 111,000) | | 170,703 synthesized (4 x 38,651 + 16,099); 240,021 routed (4 x 53,903 + 24,409), taps and fill aside | E13, C14 | 240,119 routed | X04 |
-| Engine cells (estimate about 24,000; 28,000 with the packet ring) | | 38,651 synthesized; 53,903 routed, of which 14,031 buffers | S29 | unchanged | X04 |
-| Top cells (estimate about 15,000) | | 16,099 synthesized; 24,409 routed, of which 8,042 buffers | S30 | 98 added, 215 resized, 14 moved | X04 |
-| ECO changes, each level | <= 3% of the instances | | | engine 0 of 53,917, top 327 of 24,418 (1.34%) | X04 |
-| SLVT share, each level | <= 28% | 0% | `make slvt-check` | engine 0%, top 1.0% (239 cells) | `make eco-slvt-check` |
-| Engine utilization at RTL freeze | 54% +/- 0.5 | **60.79% at placement: missed, open** | E13 | | |
-| Channels between engines | <= 12 um | 9.99 to 10.04 um | C14 | | |
-| Cluster outline, height over width | about 1.6 | 483.88 / 303.2 um = 1.60 | C14 | | |
-| Layers | engine M1 to M6, top M1 to M7, M8 and M9 power | as required | E13, C14 | as required | X04 |
-| Static IR drop, engine share | <= 1.0% | VDD 0.51%, VSS 0.50% | S29 | VDD 0.52%, VSS 0.51% | S31 |
-| Static IR drop, top share, 55 um lattice | <= 2.0% | VDD 1.91% (engine 3), VSS 1.87% (engine 3's counter memory) | S30 | VDD 1.94%, VSS 1.91% | S32 |
-| Static IR drop, both levels summed, 55 um lattice | <= 3% | VDD 2.42%, VSS 1.47% | `make ir-sum` | VDD 2.46%, VSS 1.50% | `make eco-ir-sum` |
-| Power on the workload, engine / cluster | estimate | 84.1 mW / 370.4 mW | S29, S30 | 85.5 mW / 376.8 mW | S31, S32 |
-| Coverage, lines and branches, engine / cluster | >= 90% | 99.2% and 98.0% / 99.3% and 97.7% | S29, S30 | same RTL | |
-| Mutants caught, engine / cluster | 85% all, 70% control | 87% and 95% / 87% and 95% | S29, S30 | same RTL | |
+| Total cells (estimate about 111,000) | | 254,042 synthesized (4 x 59,469 + 16,166); 351,676 routed (4 x 81,408 + 26,044), taps and fill aside | E16, C15 | unchanged | X05 |
+| Engine cells (estimate about 24,000; 28,000 with the packet ring) | | 59,469 synthesized; 81,408 routed, of which 19,462 buffers | S33, E16 | unchanged | X05 |
+| Top cells (estimate about 15,000) | | 16,166 synthesized; 26,044 routed, of which 9,478 buffers | C15 | unchanged | X05 |
+| ECO changes, each level | <= 3% of the instances | | | 0 at each level | X05 |
+| SLVT share, each level | <= 28% | 0% | `make slvt-check` | 0% | `make eco-slvt-check` |
+| Engine utilization at RTL freeze | 54% +/- 0.5 | **74.47% at placement: missed, open** | E16 | | |
+| Channels between engines | <= 12 um | 9.99 to 10.04 um | C15 | | |
+| Cluster outline, height over width | about 1.6 | 483.88 / 303.2 um = 1.60 | C15 | | |
+| Layers | engine M1 to M6, top M1 to M7, M8 and M9 power | as required | E16, C15 | as required | X05 |
+| Static IR drop, engine share | <= 1.0% | 0.51% (worst rail) | S33 | not run | |
+| Static IR drop, top share, 55 um lattice | <= 2.0% | not known (ir not ended) | S34, power, ir and levels run again | not run | |
+| Power on the workload, engine / cluster | estimate | 85.8 mW / see record S33 | S33, S34 | 87.2 mW engine (first make run) | |
+| Coverage, lines and branches, engine / cluster | >= 90% | 99.4% and 98.4% / 99.4% and 97.9% | S33, S34 | same RTL | |
+| Mutants caught, engine / cluster | 85% all, 70% control | 87% and 100% / 90% and 95% | S33, S34 | same RTL | |
 
-The drop at the other bump maps, recorded by `make ir-sum` in the same
-run at 1.22 ns power, is listed below (top's worst drop; sum with the
-engine's own).
+The drop at the other bump maps, recorded by `make ir-sum` on the layouts
+of release 1.2 (record `runs/S29.rst`, at 1.22 ns power), is listed below
+(top's worst drop; sum with the engine's own). It was not run again on the
+layouts of this release.
 
 | Bump map | Top VDD | Top VSS | Summed VDD | Summed VSS |
 |---|---|---|---|---|
@@ -133,24 +140,25 @@ over that engine's footprint. The moved lattices were run at 1.22 ns power
 only, and at 1.18 ns their worst point (1.96%) may pass 2.0%.
 
 The project's own checks, for what the sign-off command does not measure,
-gave the results below in the same run (record `runs/S29.rst`).
+gave the results below (record `runs/S33.rst`). Those that read the
+sign-off runs' parasitics and drop were run after S33 and S34.
 
 | Check | Target | 820 MHz | 847 MHz |
 |---|---|---|---|
-| `make flat-timing`, `eco-flat-timing` | every slack >= 0, four sessions | pass: setup +106.0 ps, hold +10.1 ps, across an engine port +182.6 ps and +28.3 ps | pass: setup +116.2 ps, hold +10.1 ps, across an engine port +184.7 ps and +28.9 ps |
-| `make clock-tree-check`, `eco-clock-tree-check` | port registers of both levels within 61 ps (59 ps at 1.18 ns) of the mean arrival | pass: 49.6 ps at SS (port registers: top mean 537.6 ps, engines 511.5 ps), 52.0 ps at FF | pass: 49.1 ps at SS, 51.6 ps at FF |
-| `make ir-sum`, `eco-ir-sum` | engine plus top <= 3% a rail, 55 um lattice | pass: VDD 2.42%, VSS 1.47% | pass: VDD 2.46%, VSS 1.50% |
-| `make scan-shift`, `eco-scan-shift` | every chain loads and unloads two patterns | pass: 8 engine chains (15,474 flip-flops), 9 cluster chains (4,054 top flip-flops) | pass |
+| `make flat-timing` | every slack >= 0, four sessions | pass: setup +110.0 ps, hold +7.5 ps, across an engine port +110.0 ps and +35.7 ps | not run |
+| `make clock-tree-check` | port registers of both levels within 61 ps of the mean arrival | pass: 39.4 ps at SS, 30.9 ps at FF (spreads 59.4 and 54.5 ps) | not run |
+| `make ir-sum` | engine plus top <= 3% a rail, 55 um lattice | not run | not run |
+| `make scan-shift`, `eco-scan-shift` | every chain loads and unloads two patterns | pass: 8 engine chains (20,920 flip-flops), 9 cluster chains (4,054 top flip-flops) | pass |
 | `make reset-check` | no control output unknown after reset, four-state | pass | same RTL |
 | `make retrigger-check` | regular-expression outcome of rules whose trigger repeats inside the run, every placement | pass: 24 of 24 packets | same RTL |
 | `make setting-reset` | every checker setting loads with its node across a core reset | pass: 240 writes | same RTL |
 | `make clock-gate-check` | a gated clock rises only with its source clock | pass: `latency` and `directed` runs | same RTL |
-| `make slvt-check` | at most 28% at each level | pass: 0% | pass: engine 0%, top 1.0% |
-| `make utilization-check` | engine 54% +/- 0.5 at placement, channels at most 12 um, outline ratio about 1.6 | **fail: 60.79%** (open, `signoff/pending`); channels 9.99 to 10.04 um, ratio 1.60 | |
+| `make slvt-check` | at most 28% at each level | pass: 0% | pass: 0% |
+| `make utilization-check` | engine 54% +/- 0.5 at placement, channels at most 12 um, outline ratio about 1.6 | **fail: 74.47%** (open, `signoff/pending`); channels 9.99 to 10.04 um, ratio 1.60 | |
 | `make cluster-bumps-check` | bump files match the floorplan | pass | |
-| `make engine-eco-equiv`, `cluster-eco-equiv` | each ECO round equal to the frozen netlist | | proved, both levels |
-| `make engine-eco-frozen-check`, `cluster-eco-frozen-check` | macros and supply wires equal to the start; the engine's DEF equal to the frozen DEF while its sign-off starts from the netlist | | pass, both levels; engine DEF equal byte for byte |
-| `make queue-mutant-proof` | cluster mutant 23 equal to the event queue in every state | pass: 14,858 points proved, 0 unproven | same RTL |
+| `make engine-eco-equiv`, `cluster-eco-equiv` | each ECO round equal to the frozen netlist | | pass, both levels |
+| `make engine-eco-frozen-check`, `cluster-eco-frozen-check` | macros and supply wires equal to the start | | pass, both levels; engine DEF equal byte for byte |
+| `make queue-mutant-proof` | cluster mutant 23 equal to the event queue in every state | pass | same RTL |
 | `make dr26-check`, `dr27-check` | no alert lost uncounted across a core reset; no acknowledged table write lost, at 1.22 and 1.18 ns | pass: DR-26 50 of 50 reset positions; DR-27 2,476 of 2,476 writes at each period | same RTL (DR-27 at 1.18 ns too) |
 
 Each check has a self-test that runs it on a bad input kept in
@@ -167,8 +175,8 @@ packets.
 manifest, and `make handoff-check` compares each level's view with flat
 timing on the handed-off netlists and parasitics within 5 ps: the
 cluster's at two ingress and two verdict pins, the engine's at one port
-of each interface group, setup and hold at SS and FF. On the build of
-record S29 it passed on both revisions: worst difference 3.17 ps for the
+of each interface group, setup and hold at SS and FF. It was not run on
+the layouts of this release. On the build of record S29 it passed on both revisions: worst difference 3.17 ps for the
 cluster view and 4.31 ps for the engine view, at each revision. Its
 self-test writes each level's view from a shifted SDC and must see the
 check fail; it did (820 MHz: 23.21 ps and 14.76 ps). The engine's views
