@@ -69,7 +69,7 @@ The outcomes are listed below. The logs of the runs are kept in
      - SIGNOFF FAIL: 25 checks pass (setup +0.133 ns, hold +0.0152 ns,
        mutants 27 of 30 (90%) and 19 of 20, gate simulation 24 of 24,
        drc, lvs); power, ir and levels read the engine's report and
-       reached it while S33 was still running. Run again alone after S33 (``--only power,ir,levels``): power passed; ir and levels had not ended when the session's time ran out, so the cluster is not signed off at 1.22 ns either.
+       reached it while S33 was still running. Run again alone after S33 (``--only power,ir,levels``): power passed; ir (worst rail 1.95%, bar 2.0%) and levels passed too. Every check of the cluster at 1.22 ns has thus passed, but in two runs and not in one whole run, so it is not signed off.
    * - S35
      - engine after its ECO, 1.18 ns
      - stopped after 13 checks had passed, for lack of session time; the

@@ -45,7 +45,7 @@ made again on the same layouts at commit 161dee1, by their make targets
 and each with `--record`. The engine at 1.22 ns (run S33) ended in SIGNOFF
 PASS (27 checks). The cluster at 1.22 ns (run S34) passed 25 checks and
 failed power, ir and levels, which read the engine's report and reached it
-while the engine's run was still going. Those three were run again alone after S33 (`--only power,ir,levels`): power passed; ir and levels had not ended when the session's time ran out, so the cluster is not signed off at 1.22 ns either. The 847 MHz runs of
+while the engine's run was still going. Those three were run again alone after S33 (`--only power,ir,levels`): power passed; ir (worst rail 1.95%, bar 2.0%) and levels passed too. Every check of the cluster at 1.22 ns has thus passed, but in two runs and not in one whole run, so it is not signed off. The 847 MHz runs of
 the engine (S35) and of the cluster (S36) were stopped unfinished for lack
 of session time, after 13 and 4 checks had passed.
 
@@ -116,8 +116,8 @@ um.
 | Cluster outline, height over width | about 1.6 | 483.88 / 303.2 um = 1.60 | C15 | | |
 | Layers | engine M1 to M6, top M1 to M7, M8 and M9 power | as required | E16, C15 | as required | X05 |
 | Static IR drop, engine share | <= 1.0% | 0.51% (worst rail) | S33 | not run | |
-| Static IR drop, top share, 55 um lattice | <= 2.0% | not known (ir not ended) | S34, power, ir and levels run again | not run | |
-| Power on the workload, engine / cluster | estimate | 85.8 mW / see record S33 | S33, S34 | 87.2 mW engine (first make run) | |
+| Static IR drop, top share, 55 um lattice | <= 2.0% | 1.95% (worst rail) | S34, power, ir and levels run again | not run | |
+| Power on the workload, engine / cluster | estimate | 85.8 mW / 377.0 mW | S33, S34 | 87.2 mW engine (first make run) | |
 | Coverage, lines and branches, engine / cluster | >= 90% | 99.4% and 98.4% / 99.4% and 97.9% | S33, S34 | same RTL | |
 | Mutants caught, engine / cluster | 85% all, 70% control | 87% and 100% / 90% and 95% | S33, S34 | same RTL | |
 
