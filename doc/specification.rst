@@ -265,6 +265,8 @@ when both of the conditions below hold.
    - for a string event at a node last activated by a checker event of
      checker ``k``: the string starts right after a window byte of ``k``
      (section 3.4);
+   - for a checker event: no distance condition, because a trigger later in
+     its beat can already have moved the anchor of ``O`` past ``e``;
    - otherwise: ``dmin <= e - anchor(n)`` and (``dmax = 511`` or
      ``e - anchor(n) <= dmax``).
 
