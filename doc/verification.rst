@@ -965,11 +965,10 @@ checker's run at every event, so that a run broken by an open without a
 trigger comes back. A sign-off mutant run of the engine with the present bench
 catches 26 of 30, the bar, and all 20 control mutants, of which the saved
 marks, the reach after a break and the window of 255 bytes in section 3.8
-catch three that the earlier bench missed. The cluster rows below come from
-the draws of runs S29 and S30, on the RTL before the saved marks, and the
-cluster draw has not been repeated on the present RTL. The survivors are
-listed below. None has a test that catches it in the sign-off bench, and one
-of them (cluster 23) is proved equal to the design.
+catch three that the earlier bench missed. The cluster's draw of the
+present RTL (run S34) caught 27 of its 30 mutants and 19 of its 20 control
+mutants. The survivors of both draws are listed below, with the reason each
+survives. None has a test that catches it in the sign-off bench.
 
 .. list-table::
    :header-rows: 1
@@ -1011,18 +1010,27 @@ of them (cluster 23) is proved equal to the design.
        it crosses to ``clk_reg`` (``rxe_register_port.sv`` line 118), so
        ``reg_rdata`` is the same. The bench checks that ``reg_rdata`` is 0
        outside a read acknowledge.
-   * - cluster 23
-     - the lane 0 text bit held at 0 in the remaining-event mask when a
-       string event is released (``rxe_event_queue.sv`` line 299)
-     - The change cannot be observed, so no test can catch it (section 8.5).
-   * - cluster 26
+   * - cluster 27
      - the age compare of one node of engine 2 held at 0, so that the
        node's anchor never ages over single epoch edges
-       (``rxe_correlation_unit.sv`` line 423)
+       (``rxe_correlation_unit.sv`` line 663)
      - A young anchor that should have aged lies 16,384 bytes or more back
        and fails a bounded distance anyway, unless it lies about 65,536
        bytes back. The bench has such a packet for node 49 alone (section
        7, far mark and epoch count).
+   * - cluster 94 (control)
+     - bit 1 of the reach count of checker 1 of engine 2 forced to 1 in a
+       cycle without a beat (``rxe_repetition_checker.sv`` line 240, the
+       hold input of the register's multiplexer)
+     - The reach count is the number of class bytes still needed after the
+       latest break before a trigger's open counts. A packet start or a
+       setting write is a break and reloads it, so the change acts only
+       in a gap between two beats of one packet. There it raises the
+       count by 2 when its bit 1 is clear, so the first two bytes after
+       the gap at which the count lets an open count refuse it. No verdict
+       of the bench depends on such an open of checker 1 on lane 2. A
+       better test, an open of every checker on the first bytes after a
+       gap in a packet, on every lane, is not yet written.
 
 Two other weaknesses are known. ``make dr27-check`` catches an
 acknowledge given with no drain at all (its self-test), but a drain
@@ -1168,7 +1176,8 @@ lost in Verilator and five in the four-state simulator.
 8.5 Event queue mutant
 ----------------------
 
-Cluster mutant 23 holds at 0 bit 0 (lane 0) of the text field at input A of
+Cluster mutant 23 of the draws of runs S29 and S30, on the RTL before the
+judged triggers, holds at 0 bit 0 (lane 0) of the text field at input A of
 the multiplexer that writes ``pick_rest.text[pick_lane]``, as the draw's
 note names it (``source_pending[32]``, a ``$mux`` of 4 bits, pin A, bit 0).
 That input is the value kept for lane 0 when a string event of another lane
