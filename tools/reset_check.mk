@@ -62,6 +62,56 @@ retrigger-check:
 	@echo "PASS retrigger  $$(grep -h '^RETRIGGER PASS [0-9]* packets' $(RETRIGGER_DIR)/retrigger.log)"
 
 # ----------------------------------------------------------------------
+# Reach after a gap
+# ----------------------------------------------------------------------
+
+# Opens of every checker on the first bytes after idle cycles inside a
+# packet, on every lane. The self-test patches a copy of the checker with
+# cluster mutant 94 of the sign-off draw, whose enable the testbench
+# forces in checker 1 of engine 2 and then in checker 0 of engine 0, and
+# each run must miss packets. The copy with its enable low must pass.
+REACH_GAP_DIR        := $(BUILD)/reach_gap
+REACH_GAP_CASES      := tests/cases/reach_gap
+REACH_GAP_SPOILED    := $(REACH_GAP_DIR)/selftest/rxe_repetition_checker.sv
+REACH_GAP_MUTANT_RTL := $(filter-out rtl/engine/rxe_repetition_checker.sv,$(RESET_RTL)) $(REACH_GAP_SPOILED)
+REACH_GAP_OTHER      := +define+REACH_GAP_MUTANT_CHECKER=dut.u_engine0.g_checker[0].u_checker
+
+# $(1) output folder, $(2) RTL files, $(3) run name, $(4) defines
+define reach_gap_run
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(RESET_MODELS) $(REACH_GAP_CASES)/rxe_reach_gap_tb.sv > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top rxe_reach_gap_tb --threads $(SIM_THREADS) $(4) > $(1)/$(3).log 2>&1 || true
+	@grep -h "^REACH GAP \(PASS\|FAIL\) [0-9]" $(1)/$(3).log | sed "s/^/$(3): /" | tail -1 \
+	  || echo "$(3): no outcome, see $(1)/$(3).log"
+endef
+
+.PHONY: reach-gap-check reach-gap-check-selftest
+reach-gap-check:
+	$(call reach_gap_run,$(REACH_GAP_DIR),$(RESET_RTL),reach_gap,)
+	@if grep -q "^REACH GAP FAIL" $(REACH_GAP_DIR)/reach_gap.log || ! grep -q "^REACH GAP PASS [0-9]* packets" $(REACH_GAP_DIR)/reach_gap.log; then \
+	  echo "FAIL reach_gap  see $(REACH_GAP_DIR)/reach_gap.log"; exit 1; fi
+	@echo "PASS reach_gap  $$(grep -h '^REACH GAP PASS [0-9]* packets' $(REACH_GAP_DIR)/reach_gap.log)"
+
+reach-gap-check-selftest:
+	mkdir -p $(REACH_GAP_DIR)/selftest
+	cp rtl/engine/rxe_repetition_checker.sv $(REACH_GAP_SPOILED)
+	patch -s $(REACH_GAP_SPOILED) $(REACH_GAP_CASES)/mutant94.patch
+	! cmp -s $(REACH_GAP_SPOILED) rtl/engine/rxe_repetition_checker.sv
+	$(call reach_gap_run,$(REACH_GAP_DIR)/selftest,$(REACH_GAP_MUTANT_RTL),enable_low,)
+	$(call reach_gap_run,$(REACH_GAP_DIR)/selftest,$(REACH_GAP_MUTANT_RTL),mutant94,+define+REACH_GAP_MUTANT)
+	$(call reach_gap_run,$(REACH_GAP_DIR)/selftest,$(REACH_GAP_MUTANT_RTL),engine0_checker0,+define+REACH_GAP_MUTANT '$(REACH_GAP_OTHER)')
+	@grep -q "^REACH GAP PASS [0-9]* packets" $(REACH_GAP_DIR)/selftest/enable_low.log \
+	  || { echo "selftest: the patched checker failed the reach gap test with its enable low"; exit 1; }
+	@for run in mutant94 engine0_checker0; do \
+	  grep -q "^REACH GAP FAIL lane " $(REACH_GAP_DIR)/selftest/$$run.log \
+	    && grep -q "^REACH GAP FAIL [0-9]* misses in [0-9]* packets" $(REACH_GAP_DIR)/selftest/$$run.log \
+	    || { echo "selftest: $$run passed the reach gap test or gave no outcome, see $(REACH_GAP_DIR)/selftest/$$run.log"; exit 1; }; \
+	done
+	@echo "selftest: mutant 94 caught in checker 1 of engine 2" \
+	  "($$(grep -c '^REACH GAP FAIL lane ' $(REACH_GAP_DIR)/selftest/mutant94.log) packets)" \
+	  "and in checker 0 of engine 0 ($$(grep -c '^REACH GAP FAIL lane ' $(REACH_GAP_DIR)/selftest/engine0_checker0.log) packets)"
+
+# ----------------------------------------------------------------------
 # Checker setting write cut by a core reset
 # ----------------------------------------------------------------------
 
