@@ -456,7 +456,7 @@ ci-layout:
 ci-checks:
 	$(MAKE) --no-print-directory -j1 reset-check reset-check-selftest setting-reset setting-reset-selftest \
 	  clock-gate-check clock-gate-check-selftest dr26-check dr26-check-selftest dr27-check dr27-check-selftest \
-	  retrigger-check
+	  retrigger-check reach-gap-check reach-gap-check-selftest
 
 # Constraints and taps before routing: the engine on its placed DEF, the
 # cluster on its netlist, synthesized against views of the placed engine
@@ -670,10 +670,10 @@ SIGNOFF_VERDICT := $(BUILD)/signoff/verdicts.txt
 SIGNOFF_GROUPS := \
   layout:engine-gds,engine-views,cluster-final,cluster-gds,engine-eco,engine-eco-views,cluster-eco \
   bumps:cluster-bumps-check \
-  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+retrigger:retrigger-check+queue-proof:queue-mutant-proof,queue-mutant-proof-selftest \
+  engine-signoff:signoff-engine+engine-eco-signoff:signoff-engine-eco+scan-shift:scan-shift+reset-check:reset-check+setting-reset:setting-reset+clock-gate:clock-gate-check+dr-checks:dr26-check,dr27-check+retrigger:retrigger-check+reach-gap:reach-gap-check+queue-proof:queue-mutant-proof,queue-mutant-proof-selftest \
   cluster-signoff:signoff-cluster+cluster-eco-signoff:signoff-cluster-eco+slvt-share:slvt-check+utilization:utilization-check+eco-checks:engine-eco-equiv,engine-eco-frozen-check,cluster-eco-equiv,cluster-eco-frozen-check+eco-scan-shift:eco-scan-shift+eco-slvt-share:eco-slvt-check \
   ir-records:ir-records \
-  ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+eco-ir-sum:eco-ir-sum+eco-flat-timing:eco-flat-timing+eco-clock-tree:eco-clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest,dr26-check-selftest,dr27-check-selftest,engine-eco-selftest,cluster-eco-selftest
+  ir-sum:ir-report+flat-timing:flat-timing+clock-tree:clock-tree-check+eco-ir-sum:eco-ir-sum+eco-flat-timing:eco-flat-timing+eco-clock-tree:eco-clock-tree-check+selftests:hier-selftest,scan-shift-selftest,reset-check-selftest,setting-reset-selftest,clock-gate-check-selftest,dr26-check-selftest,dr27-check-selftest,engine-eco-selftest,cluster-eco-selftest,reach-gap-check-selftest
 
 .PHONY: signoff signoff-engine signoff-cluster
 signoff:

@@ -1028,9 +1028,10 @@ survives. None has a test that catches it in the sign-off bench.
        in a gap between two beats of one packet. There it raises the
        count by 2 when its bit 1 is clear, so the first two bytes after
        the gap at which the count lets an open count refuse it. No verdict
-       of the bench depends on such an open of checker 1 on lane 2. A
-       better test, an open of every checker on the first bytes after a
-       gap in a packet, on every lane, is not yet written.
+       of the sign-off bench depends on such an open of checker 1 on lane
+       2, so that bench does not catch it. ``make reach-gap-check``
+       (section 8.6) does: with the mutant in that checker its test misses
+       6 of its 768 packets.
 
 Two other weaknesses are known. ``make dr27-check`` catches an
 acknowledge given with no drain at all (its self-test), but a drain
@@ -1199,3 +1200,112 @@ clears lane 3's text bit in the same branch and so drops a pending lane 3
 string whenever a lower lane's string is released first, and must see an
 unproven point. Both targets run in ``make signoff``. The bench has no case
 for the mutant, since no input sequence gives an output that differs.
+
+8.6 Reach after a gap
+---------------------
+
+The reach count of the checkers across idle cycles inside a packet is
+checked by a testbench of its own, ``tests/cases/reach_gap/rxe_reach_gap_tb.sv``.
+It holds ``rxe_cluster`` alone and loads one rule for each of the 8
+checkers through the register port, as listed below. Every trigger node is
+first and leads to the checker node, which activates the follow string or,
+where the rule ends with the repetition, is final itself. The triggers
+place the break before the run in three ways: before the trigger string,
+at its last byte, or at the byte before its last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Checker
+     - Rule
+     - Break before the run
+   * - 0
+     - ``user[a-z]{3,6}1234``
+     - before ``user``
+   * - 1
+     - ``port:8[0-9]{1,4}/tcp``
+     - ``:``
+   * - 2
+     - ``GET [a-z]{1,4}``, checker node final
+     - the space
+   * - 3
+     - ``tag:[A-Z]{4,8}!END``
+     - ``:``
+   * - 4
+     - ``data[a-z0-9]{2,10}<EOF>``
+     - before ``data``
+   * - 5
+     - ``RUN:[0-9]{6}``, checker node final
+     - ``:``
+   * - 6
+     - ``Hdr-X[A-Z]{1,2}done``
+     - ``-``
+   * - 7
+     - ``item[a-z0-9]{13,20}STOP``
+     - before ``item``
+
+Each rule gets six packets after 0 to 3 dots, so that byte ``min`` after
+the trigger falls on every lane of a beat. They hold a run of ``min``
+and of ``max`` class bytes, a run one byte short and one byte over, the
+``min`` run after four more dots, and a second trigger whose own run meets
+``min``. For ``user``, ``data`` and ``item`` the second trigger lies inside
+the first one's run, far past ``min``, and the first one's window ends
+before the follow string. The idle cycles (1 to 3) are placed in front of
+the beat that holds byte ``min`` after the trigger, and one beat earlier in
+the packet with four more dots. The ``max`` run has a second gap of 2 to 5
+cycles in front of the next beat. The runs of ``min`` and ``max``
+bytes, the earlier gap and the second trigger must give the rule's action,
+and the short run must give 0. The run one byte over gives 0, except for
+``GET`` and ``RUN:``, whose rules end with the repetition and so match. The
+192 packets are sent on all four lanes at once, each lane with its own gap
+lengths (768 packets). The expected outcome is stated for each packet and
+must also agree with the regular expressions, which the testbench
+evaluates on the packet text, so that a slip in the list cannot pass as a
+fault of the design. The action and flow tag of every verdict are checked
+in order on each lane. A passing run ends with ``REACH GAP PASS 768
+packets``, and each miss prints a ``REACH GAP FAIL`` line. ``make
+reach-gap-check`` runs the test in the four-state simulator and passes only
+on that line with no miss.
+
+``tests/cases/reach_gap/mutant94.patch`` writes cluster mutant 94 of
+section 7 as RTL on a copy of ``rxe_repetition_checker.sv``. An enable,
+low unless forced, sets bit 1 of the held reach count in a datapath cycle
+without a beat. With ``REACH_GAP_MUTANT`` defined the testbench forces the
+enable in checker 1 of engine 2, or in the instance that
+``REACH_GAP_MUTANT_CHECKER`` names. ``make reach-gap-check-selftest`` runs
+the copy three times. With the enable low it must pass, and with the
+mutant in checker 1 of engine 2 and then in checker 0 of engine 0 it must
+miss packets. The outcomes on the present RTL are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Outcome
+   * - ``make reach-gap-check``
+     - ``REACH GAP PASS 768 packets``, about 3 s
+   * - self-test, enable low
+     - ``REACH GAP PASS 768 packets``
+   * - self-test, checker 1 of engine 2 (mutant 94)
+     - 6 misses, all rule 1 on lane 2
+   * - self-test, checker 0 of engine 0
+     - 3 misses, all rule 0 on lane 0
+
+A sweep outside make forced the enable in each of the 32 checkers in turn.
+Every run missed 3 to 9 packets, all of the forced checker's rule on its
+own lane. Each miss is an open that the mutant refuses on the first byte
+after the gap, on the second where the byte before the trigger's last is
+the break (``port:8``, ``Hdr-X``), on the fourth where the trigger's last
+byte is the break and lies in the beat before the gap (``tag:``, ``RUN:``),
+or on the first byte of the second beat after the gap (``RUN:``, four more
+dots). The mutant only refuses opens, so the packets that must give 0
+check the counts of the specification and not the mutant. The test also
+passed in Verilator (``--binary --timing``), and with mutant 94 in checker
+1 of engine 2 it missed the same 6 packets there.
+
+The test judges verdicts alone, as that of section 8.1 does. Its gaps come
+from ``valid`` held low, not from a beat refused for a signature or class
+write inside a packet, and no ``min`` is above 13 (the trigger record is
+read only for ``RUN:`` and ``item``).
