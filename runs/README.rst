@@ -713,3 +713,17 @@ The runs below judged the design as a whole rather than one layout stage.
    * - S36
      - release 1.3, cluster after its ECO (X05), 1.18 ns
      - stopped after 4 checks, for lack of session time
+   * - S37
+     - release 1.3 ``make signoff`` at e58a61d, engine (E16), 1.22 ns
+     - PASS (27 checks); setup +0.184 ns, hold +0.0075 ns; mutants 26 of
+       30 and 20 of 20
+   * - S38
+     - same run, engine after its ECO, 1.18 ns
+     - PASS (28 checks); setup +0.144 ns, hold +0.0075 ns; 0 cells
+       changed
+   * - S39
+     - same run, cluster (C15), 1.22 ns
+     - not finished: the machine was shut down while it ran
+   * - S40
+     - same run, cluster after its ECO (X05), 1.18 ns
+     - not finished: the machine was shut down while it ran
