@@ -226,7 +226,8 @@ CLUSTER_ECO_MACRO_LEFS := $(ECO_MACRO_LEFS) --lef $(ECO_ENGINE_LEF)
 
 .PHONY: cluster-eco-frozen-check
 cluster-eco-frozen-check: $(CLUSTER_ECO_FINAL)/$(CLUSTER).def $(ECO_ENGINE_LEF)
-	python3 scripts/eco_frozen_check.py $(CLUSTER_FINAL)/$(CLUSTER).def $< $(CLUSTER_ECO_MACRO_LEFS)
+	python3 scripts/eco_frozen_check.py $(CLUSTER_FINAL)/$(CLUSTER).def $< $(CLUSTER_ECO_MACRO_LEFS) \
+	  --config signoff/rxe_cluster_eco.toml
 
 # ----------------------------------------------------------------------
 # Self-test

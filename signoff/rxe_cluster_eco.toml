@@ -28,10 +28,19 @@ gds   = "$build/eco/rxe_cluster/$eco_round/rxe_cluster.gds"
 # Frozen revision
 # ----------------------------------------------------------------------
 
+# The cluster met 1.18 ns with no change, so its ECO layout is the frozen
+# DEF byte for byte, and a DEF start is refused as the final layout itself.
+# The start is therefore the frozen routed netlist, which judges the logical
+# kinds. The physical kinds (pins, pin order, outline, placement) rest on
+# make cluster-eco-frozen-check, which requires the two DEF files to be
+# equal while this start is a netlist, and stops make signoff otherwise.
+# The outline is also held by the locked die_area_um2 goal. A round that
+# changes the cluster needs the DEF start and its keep list back:
+# ["ports", "pins", "pin_order", "outline", "logic"].
 [frozen]
-start  = "$build/rxe_cluster/final/rxe_cluster.def"
-keep   = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "the 847 MHz revision is a timing ECO on the routed 820 MHz cluster, which may size, swap Vt, buffer and move cells around the fixed engines and memories, and keeps the function, the ports and their pins, and the outline that the chip floorplan holds"
+start  = "$build/rxe_cluster/final/rxe_cluster.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the 847 MHz revision is a timing ECO on the routed 820 MHz cluster, and the cluster met it with no change: every cell, connection and clock tree cell of the frozen routed netlist is kept, and the function and the ports with it"
 
 # The workload run at the revision's period gives the activity for power
 [power]
