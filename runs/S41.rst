@@ -70,7 +70,7 @@ revisions, and the self-tests.
 ==========
 
 The sign-off command refuses a frozen start whose content equals the
-final layout, as it did for the engine in release 1.1. The cluster's ECO
+final layout, as it did for the engine before commit 7919605. The cluster's ECO
 configuration had kept its DEF start from release 1.2, whose cluster ECO
 changed 1.34% of the instances. Commit bf46ef2 gives it the engine's
 arrangement (record S45). On this machine a sign-off run takes about 35
