@@ -178,9 +178,12 @@ reason = "access fields held from request to acknowledge and read data held from
 figure = "period_ns"
 max    = 1.18
 
-# Cells added, removed, resized and moved over all rounds, as a share of
-# the frozen database's placed cells
+# Cells added, removed and resized over all rounds, as a share of the
+# frozen database's placed cells. A netlist start gives no cells_moved:
+# moves are counted by each round's changes report and are 0 while the
+# DEF equals the frozen one (make cluster-eco-frozen-check). With a DEF
+# start, cells_moved joins the sum again.
 [[goal]]
 figure = "eco_changes_pct"
-value  = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+value  = "100 * (cells_added + cells_removed + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max    = 3.0
