@@ -727,3 +727,37 @@ The runs below judged the design as a whole rather than one layout stage.
    * - S40
      - same run, cluster after its ECO (X05), 1.18 ns
      - not finished: the machine was shut down while it ran
+   * - S41
+     - release 1.3 ``make signoff`` at 677bbc5 on a new machine, engine
+       (E16), 1.22 ns, layouts rebuilt from an empty build folder
+     - PASS (27 checks); setup +0.184 ns, hold +0.0075 ns
+   * - S42
+     - same run, engine after its ECO, 1.18 ns
+     - PASS (28 checks); setup +0.144 ns, hold +0.0075 ns
+   * - S43
+     - same run, cluster (C15), 1.22 ns
+     - PASS (28 checks); setup +0.133 ns, hold +0.0152 ns; drop 1.95% and
+       1.67%
+   * - S44
+     - same run, cluster after its ECO (X05), 1.18 ns
+     - FAIL on frozen (DEF start equal to the final layout) and goals
+   * - S45
+     - release 1.3 ``make signoff`` at bf46ef2, engine (E16), 1.22 ns
+     - PASS (27 checks); setup +0.184 ns, hold +0.0075 ns; mutants 26 of
+       30 and 20 of 20; figures recorded
+   * - S46
+     - same run, engine after its ECO, 1.18 ns
+     - PASS (28 checks); setup +0.144 ns, hold +0.0075 ns; 0 cells
+       changed
+   * - S47
+     - same run, cluster (C15), 1.22 ns
+     - PASS (28 checks, levels included); setup +0.133 ns, hold
+       +0.0152 ns; drop 1.95% and 1.67%
+   * - S48
+     - same run, cluster after its ECO (X05), 1.18 ns
+     - FAIL on goals only (change share named unmeasured moves)
+   * - S49
+     - ``make signoff-cluster-eco`` at aa0ac52, cluster after its ECO
+       (X05), 1.18 ns, same build
+     - PASS (29 checks, levels included); setup +0.111 ns, hold
+       +0.0152 ns; drop 1.98% and 1.71%; 0 cells changed
