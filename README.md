@@ -36,8 +36,13 @@ Both levels and both revisions were laid out from the RTL of commit
 31632d4 (record `runs/S33.rst`): engine E16, cluster C15 and the timing
 ECO X05, which changed no cell at either level. On a new machine with an
 empty build folder, `make signoff` at commit 677bbc5 rebuilt them to the
-same cell counts and flow slack (record `runs/S41.rst`). `make signoff`
-at commit bf46ef2 then ran every check again on that build, whose layout
+same cell counts and flow slack (record `runs/S41.rst`). In that run the
+cluster's 847 MHz frozen check failed (run S44), because the ECO layout
+equals its start byte for byte and the sign-off command refuses such a
+DEF start; commit bf46ef2 starts it from the frozen routed netlist, as
+the engine's does, with `make cluster-eco-frozen-check` holding the DEF
+equal byte for byte. `make signoff` at commit bf46ef2 then ran every check
+again on that build, whose layout
 stages were up to date by their content stamps (record `runs/S45.rst`).
 In it the engine at 1.22 ns (run S45), the engine after its ECO at
 1.18 ns (S46) and the cluster at 1.22 ns (S47) ended in SIGNOFF PASS, and
