@@ -761,3 +761,9 @@ The runs below judged the design as a whole rather than one layout stage.
        (X05), 1.18 ns, same build
      - PASS (29 checks, levels included); setup +0.111 ns, hold
        +0.0152 ns; drop 1.98% and 1.71%; 0 cells changed
+   * - R17
+     - ``signoff run --release``, engine (E16), after S49
+     - PASS (28 checks, the record included)
+   * - R18
+     - ``signoff run --release``, engine after its ECO, after S49
+     - PASS (29 checks, the record included)

@@ -78,11 +78,36 @@ the clock-tree checks (39.4 ps at SS and 30.9 ps at FF from the mean)
 and the self-tests passed. ``utilization`` failed: the engine at 74.47%
 (target 54% +/- 0.5), listed in ``signoff/pending``.
 
-3 Findings
+3 Release runs
+==============
+
+``signoff run --release`` ran at both engine levels after S49, in the same
+build at commit d2bcc3d (documents and records since aa0ac52), six threads
+each, side by side, each with its own output folder and the record check
+against the committed ``runs/signoff.csv``. Their logs are
+``runs/S45/release-engine-r17.txt`` and ``runs/S45/release-engine-eco-r18.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Run
+     - Level
+     - Outcome
+   * - R17
+     - engine (E16), 1.22 ns, ``--release``
+     - SIGNOFF PASS (28 checks, the record included)
+   * - R18
+     - engine after its ECO, 1.18 ns, ``--release``
+     - SIGNOFF PASS (29 checks, the record included)
+
+The cluster's ``--release`` runs at both revisions were not made, for
+lack of session time.
+
+4 Findings
 ==========
 
 With an ECO that changes no cell, a frozen check from the DEF cannot run,
 and the change share must leave out moves, at both levels alike. The
 configurations say which start and sum to restore when a round changes a
-level. ``signoff run --release`` and ``make handoff-check`` were not run on
-these layouts.
+level. ``make handoff-check`` was not run on these layouts.

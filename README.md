@@ -77,9 +77,11 @@ and `max` and may pass an open of a failed candidate (interface, section
 7.2; a review probe with a 160-byte backlog gave a false match, not a
 bench test); the bench's sign-off runs, which took 47 to 48 s in runs S45 to S48
 (119 s on the machine of record S37), over the 40 s above which the
-sign-off command notes that gate simulation and mutants slow down; and
-`signoff run --release` and `make handoff-check`, which were not run on
-the layouts of this release.
+sign-off command notes that gate simulation and mutants slow down; `signoff
+run --release` of the cluster at either revision, which was not run on
+these layouts (the engine's passed at both: runs R17 and R18, record
+`runs/S45.rst`); and `make handoff-check`, not run on these layouts
+either.
 
 Continuous integration (`.ci/run`, all four lanes) passed on clean clones
 of commits 677bbc5 (15 min 51 s) and aa0ac52 (16 min 48 s) with an empty
